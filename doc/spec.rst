@@ -1,0 +1,659 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  function, numbers and schedule of the precoder
+.. ----------------------------------------------------------------------------
+
+=======================================
+Seamount-NSP functional specification
+=======================================
+
+1. Function
+===========
+
+For every subband the block receives the coupling matrix G (8 receive
+directions by 64 transmit antennas) and the channel rows h_u of 8 users, where
+user u receives y_u = h_u x for a transmit vector x. It returns a 64 by 8 weight
+matrix W whose column u is the precoder of user u, with G W = 0 and with W
+close to the regularized zero-forcing precoder inside the null space of G.
+
+The coupling buffer holds A = G^H (word i is row i of A, the conjugated column
+i of G). The channel buffer holds C with C[i][u] = h_u[i], as received. The
+algebra below uses exact arithmetic. Section 2 and later sections give the
+rounding.
+
+1. Eight Householder reflectors H_k = I - 2 u_k u_k^H (k = 0..7, ||u_k|| = 1,
+   u_k[i] = 0 for i < k) reduce A to upper triangular form,
+   H_7 ... H_0 A = R. Then Q = H_0 H_1 ... H_7 and A = Q R.
+2. The projected channels are P = rows 8..63 of Q^H conj(C). Column u of P is
+   Q_N^H h_u^H, where Q_N is columns 8..63 of Q, so P = Heff^H for the effective
+   channel Heff = H Q_N (8 by 56).
+3. The Gram matrix is M = P^H P = Heff Heff^H (8 by 8, Hermitian).
+4. The null-space weights are W' = c P (M + lambda I)^-1 (56 by 8), where the
+   real factor c sets the output norm (section 8).
+5. The weights are W = Q [0; W'], with eight zero rows on top.
+
+Because rows 8..63 of Q^H A are zero, G W = A^H Q [0; W'] = R^H [0; W'] = 0
+for every input, including a rank-deficient G. The received signals are
+H W = c M (M + lambda I)^-1, which tends to c I as lambda goes to zero.
+
+A Householder vector is built from the column x = (A[k][k], ..., A[63][k]) of
+the partly reduced matrix. With rho = abs(x_0), sigma = ||x|| and the phase
+ph = x_0 / rho (ph = 1 when x_0 = 0), the vector is v = x + ph sigma e_0,
+||v||^2 = 2 sigma (sigma + rho), and u_k = v / ||v||. A zero column gives
+u_k = 0, so H_k is the identity.
+
+The register LAMBDA holds lambda in the scalar format of section 5, bits
+[25:18] exponent and [17:0] mantissa, in units of the Gram matrix of the raw
+integer channel samples (H H^H with the 16-bit inputs taken as integers). Its
+reset value is 0 (zero forcing). The engine uses the value captured when the
+last input beat of the subband is accepted.
+
+2. Number formats
+=================
+
+Every stored matrix is 16-bit two's-complement I and Q with one block exponent
+per matrix. Lane products are exact, accumulation is 44-bit two's complement,
+and every lane write-back rounds half to even and saturates each part to
+[-32768, 32767]. The formats are listed in the table below, where a stored
+integer X stands for the value X times its scale.
+
+============  =============  ==================================================
+quantity      storage        scale
+============  =============  ==================================================
+A (input)     cbuf           1 (raw integers)
+A (stored)    cbuf           2^sA after the first QR write-back
+C             hbuf           1 (raw integers)
+P             pbuf           2^sC
+u_k           vbuf           2^-14 (Q1.14, 16384 = 1.0)
+t             lane register  scale of the matrix being updated
+M16           Gram scratch   2^(2 sC + g)
+L16           Gram scratch   2^(sC + g/2 - 8)
+T16           Gram scratch   2^(-sC - g/2 - eT)
+B16           Gram scratch   2^(-2 sC - g - 2 eT + sB)
+B'16          Gram scratch   chosen so that P16 B'16 / 2^w is the output scale
+W'            ubuf           output scale, ||W'||_F = 2^15
+W             output         output scale, ||W||_F = 2^15
+============  =============  ==================================================
+
+The block exponents sA, sC, g, eT, sB and the weight shift w are integers that
+the scalar unit computes at run time (section 7). The scalar format (18-bit
+mantissa m in [2^17, 2^18), 8-bit exponent e, value m 2^(e-144), zero as
+m = 0, e = 0) and its operations are those of the scalar unit model
+(model/scalar.py). Its conversions and arithmetic truncate. Its reciprocal and
+reciprocal square root are table interpolations within one unit of the last
+place.
+
+Rounding happens at exactly these points:
+
+* every lane write-back (round half to even, then saturation), section 3,
+* every scalar operation (truncation or table), section 5,
+* the input writer's conjugation of G, where -32768 becomes +32767.
+
+3. Lane
+=======
+
+3.1 Arithmetic
+--------------
+
+A lane op takes operand A (16-bit complex) and operand B (16-bit complex),
+either of which may be conjugated, and forms the exact product p = A B. The
+conjugate of an imaginary part of -32768 is +32768, which the lane carries
+exactly. In square mode operand A is conj(B), so p = abs(B)^2 is real. The op
+then forms
+
+    v = base + p, or v = base - p when the op negates,
+
+where base is zero, the op's accumulator acc[slot], or the addend D (a 16-bit
+complex element, optionally conjugated) times 2^a. Every part of v is a 44-bit
+two's-complement integer. The schedule guarantees that no sum leaves that
+range, so the lane needs no overflow handling.
+
+An op may write v into acc[slot]. An op with write-back forms
+
+    r = saturate16(round_half_even(v / 2^b))
+
+separately for I and Q and writes r to its destination. The shift is
+b = clamp(b0 - E, 0, 63) when the op takes its shift from the scalar bus and
+b = b0 otherwise, where b0 is the op's constant shift and E the bus exponent
+(section 4). The addend shift is a = a0 + E or a = a0 in the same way, and
+never leaves [0, 31] in the schedule.
+
+3.2 Registers
+-------------
+
+With L lanes a memory word's element e is handled by lane e mod L in slot
+floor(e / L), so a word takes S = ceil(8 / L) slots (two at four lanes). Each
+lane holds the registers below, one of each per slot.
+
+==========  ======  ===========================================================
+register    bits    use
+==========  ======  ===========================================================
+acc[s]      2 x 44  accumulator of the dot product or sum of slot s
+v           2 x 44  stage-2 result, the input of the write-back rounding
+O[s]        2 x 16  write-back result of slot s, memory write element
+R[s]        2 x 16  write-back result kept as an operand (t, numerators)
+==========  ======  ===========================================================
+
+A write-back to O[s] also presents element l + L s of the memory write word.
+O[s] and R[s] are both valid operand B sources, which is how a fused pass feeds
+an updated element back into a dot product. An op names its element slot
+(element, O and R) and its accumulator separately.
+
+3.3 Pipeline
+------------
+
+An op is issued in its operand cycle t, in which the element bus and the
+lane's own operand B and addend registers capture their sources, and in which
+the scalar bus value (mantissa, exponent, flag) is taken for the op. A to_fixed
+command issued in cycle t serves ops issued from cycle t on.
+Stage 1 (partial products) is cycle t+1, stage 2 (compression, post-add,
+accumulate, writes acc and v) is cycle t+2 and stage 3 (rounding, writes the
+destination) is cycle t+3. A result is usable as an operand from cycle t+4. An
+accumulator written by the op issued in cycle t is read as base by an op
+issued in cycle t+1, so one slot can accumulate in every cycle. The scalar
+unit reads acc or v of a lane from cycle t+3.
+
+3.4 Op kinds
+------------
+
+The schedule uses the op kinds in the table below. "element" is element e of
+the read word that the pass selects, "E" the element bus and "S" the scalar
+bus. Every op kind uses the slot of its element.
+
+=====  ===========  ===============  ========  ===  =====  ===========  =========
+kind   operand A    operand B        base      neg  acc    write-back   dest
+=====  ===========  ===============  ========  ===  =====  ===========  =========
+NRM    square       element or Gram  0 / acc   no   write  no
+FNRM   square       O                0 / acc   no   write  no
+DOT    conj(E)      element          0 / acc   no   write  last, b      R
+FDOT   conj(E)      O                0 / acc   no   write  last, b      R
+UPD    E            R (t)            D 2^a     yes  no     b = 14       O
+SCL    S            element, R, G    0         no   no     b            O, R, G
+ONE    S            1                0         no   no     b = 0        G
+REF    S            element or 1     0         no   no     b - E        O
+GRM    E            conj(element)    0 / acc   no   write  last, b - E  G
+CHL    conj(E)      G                D 2^16    yes  write  last, 16     R
+TRI    E            G                0 / acc   no   write  last, b - E  R
+BIN    E            conj(G)          0 / acc   no   write  last, b - E  G
+WGT    E            G                0 / acc   no   write  last, b - E  O
+=====  ===========  ===============  ========  ===  =====  ===========  =========
+
+"0 / acc" means base 0 on the first product of a sum and acc after it. "last"
+means that only the last op of a sum writes back. G is the Gram scratch. UPD
+takes the addend D from the read word element and CHL from the Gram scratch.
+CHL also forms the Cholesky pivot, because for the pivot row its operands are
+conj(L16_jk) and L16_jk. A ZRO op (no product, base 0) writes zero.
+In the first pass over a raw matrix, DOT and UPD conjugate operand B and the
+addend where section 6 says so.
+
+4. Buses, operands and memories
+===============================
+
+The element bus E is a 2 x 16-bit register loaded in the operand cycle from
+one element of a read word (any memory, optionally conjugated) or from one
+entry of the Gram scratch. The scalar bus S is the to_fixed result register of
+the scalar unit: a 16-bit signed mantissa M, an exponent E (10-bit two's
+complement, value M 2^E) and a flag `one`. A scalar bus value stays until the
+next to_fixed command. Operand A = S means the real value M.
+
+Operand B "element" is element e of the read word of the memory that the pass
+selects, "one" is 1 + 0j, and the REF op of section 6.2 takes the element when
+`one` is clear and 1 + 0j when it is set.
+
+Each memory wrapper serves one request a cycle. A read requested in cycle t
+presents its word at the wrapper output from cycle t+3, and the word stays
+there until the next read of that memory. A write requested in cycle t is in
+the array at the edge that starts cycle t+2, so a read requested in cycle t+1
+or later returns the new word. The write word is taken from the lanes' O
+registers (element e from lane e mod L, O[floor(e / L)]) into a write
+register at a cycle that the sequencer names, with the elements that the pass
+leaves inactive set to zero, and the write request follows one cycle later.
+The sequencer places capture and request so that no write meets a read on one
+memory.
+
+The Gram scratch holds a lower triangle of complex 16-bit entries G(r, c),
+0 <= c <= r <= 7. A read of G(r, c) with r < c returns conj(G(c, r)) for a
+Hermitian matrix and zero for a triangular one, as the pass states. Each lane
+slot has a read port and a write port addressed by its own index
+v = l + L s and the op's common index j, as G(v, j) or G(j, v).
+
+5. Scalar unit
+==============
+
+The scalar unit follows the bit-exact model model/scalar.py. The operations
+and latencies used by the schedule are listed below. A command is issued in a
+cycle and its result can be the operand of a command issued that many cycles
+later. One command issues per cycle.
+
+===========  =======  ==========================================================
+operation    cycles   function
+===========  =======  ==========================================================
+to_float     1        a lane register (acc or v, I part) times 2^offset
+mul          2        product, truncated
+add          1        sum, truncated
+sub          1        difference, truncated, zero when negative
+rsqrt        3        reciprocal square root, rsqrt(0) = 0
+recip        3        reciprocal, recip(0) = 0
+to_fixed     1        writes the scalar bus: mantissa and exponent
+pick         1        the first operand, or the second when a third is zero
+exponent     1        integer register from a float or lane register
+===========  =======  ==========================================================
+
+sub and pick are not yet in model/scalar.py. The model defines them in
+model/nsp_model.py with the semantics above: sub(a, b) is the exact a - b
+truncated to 18 bits, or zero when a <= b; pick(a, b, z) is b when the scalar
+z is zero and a otherwise. The integer block-exponent arithmetic of section 7
+is part of the scalar unit. Its results reach the lanes through the bus
+exponent E, loaded with mantissa 0 by a to_fixed of an integer.
+
+6. Schedule
+===========
+
+The engine runs one fixed sequence of passes per subband. A pass walks rows of
+a memory in a fixed order, and every row takes the same number of slots of
+every lane. The pass list below is the contract. Section 9 gives the exact
+cycles of every pass for four lanes. In the table, n rows is the row count,
+slots the lane cycles per row at four lanes, and ops the op kinds per row.
+
+6.1 Column norms (phase N)
+--------------------------
+
+===  ==========================  ======  =====  ================================
+no.  pass                        rows    slots  ops per row
+===  ==========================  ======  =====  ================================
+N1   norms of A (cbuf, raw)      64      2      NRM for elements 0..7
+N2   norms of C (hbuf, raw)      64      2      NRM for elements 0..7
+===  ==========================  ======  =====  ================================
+
+N1 reads row 0 first, and the scalar unit captures v of element 0 of row 0
+(the square of A[0][0]) for reflector 0. After N1 the scalar unit reads the 8
+accumulators, sets sA (section 7.1) and starts reflector 0 from the column
+norm of column 0 (acc of element 0). After N2 it sets sC.
+
+6.2 QR of A (phase Q), reflectors k = 0..7
+------------------------------------------
+
+Each reflector takes a build pass, a dot pass and an update pass (no dot or
+update pass for k = 7).
+
+========  =====================  ====================  =====  =================
+pass      function               rows, in order        slots  ops per row
+========  =====================  ====================  =====  =================
+Qk.REF    write u_k to vbuf      8..63, then 0..7      1      one REF or ZRO
+Qk.DOT    s_c = u_k^H a_c        8..63, then k..7      2/1    DOT, c = k+1..7
+Qk.UPD    a_c -= u_k t_c, norm   k+1..63               2      UPD, c > k; FNRM
+========  =====================  ====================  =====  =================
+
+Qk.REF reads cbuf row i (i >= k) and writes u_k[i] as element i mod 8 of vbuf
+word 8k + floor(i / 8). Row i > k is an SCL op x_i d (S = d, shift
+b0 = -14, from the bus). Row k is a REF op x_k g, or 1 g when x_k = 0 (the
+`one` flag). Rows i < k are ZRO. Rows 0..7 come last, row k last of all, so the
+scalar g can be computed after d. Each vbuf word is written when its eight
+rows are done, word 8k last.
+
+Qk.DOT reads cbuf row i and vbuf word 8k + floor(i / 8) and puts
+conj(u_k[i]) on E. Columns c = k+1..7 accumulate in their own slots (2 slots
+for k <= 2, 1 for k >= 3). The last row writes back t_c = round(2 s_c) at the
+matrix scale with b0 = 13 (b0 = 13, bus exponent -sA, for k = 0) into R.
+
+Qk.UPD reads cbuf row i, does UPD for columns c > k with a0 = 14 (k = 0:
+a0 = 14 with bus exponent -sA, so raw A is rescaled on its first write-back)
+and writes the row back in place. Columns c <= k are never read again, and the
+write sets them to zero, so no element has to pass through. The lane that holds
+column k+1 also squares its own fresh result (FNRM from O) in a free slot. The
+square of row k+1 (the pivot) is the first of the sum (base 0), and the scalar
+unit captures it from v. The square needs a cycle of its own, because its
+operand A is not the element bus, so a row takes one cycle per active update
+slot plus one (3 cycles for k <= 2 and 2 for k >= 3 at four lanes). The square
+of a row is issued in a later row, in the window in which its O register still
+holds the result.
+
+6.3 Projection (phase P)
+------------------------
+
+=========  ============================  =============  =====  ===============
+pass       function                      rows           slots  ops per row
+=========  ============================  =============  =====  ===============
+P.DOT      s = u_0^H conj(c)  (hbuf)     0..63          2      DOT, conj B
+Pk (0..6)  update by u_k, dot u_{k+1}    k..63          4      UPD x8, FDOT x8
+P7         update by u_7                 7..63          2      UPD x8
+=========  ============================  =============  =====  ===============
+
+P0 reads hbuf and writes pbuf (conjugated addend, bus exponent -sC for the
+addend and for the t of P.DOT). Pk for k >= 1 reads and writes pbuf in place.
+In Pk the two UPD slots of row i come first and the two FDOT slots of the same
+row follow after the UPD results are in O. Row k has no FDOT because
+u_{k+1}[k] = 0. The last FDOT of a pass writes back t for the next pass.
+
+6.4 Gram matrix (phase G)
+-------------------------
+
+=======  =================================  ======  =====  ===================
+pass     function                           rows    slots  ops per row
+=======  =================================  ======  =====  ===================
+G.D      diagonal M_vv                      8..63   2      NRM x8
+G.u      M_vu = sum conj(P_iu) P_iv, v > u  8..63   2/1    GRM, v = u+1..7
+=======  =================================  ======  =====  ===================
+
+G.u runs for u = 0..6, with 2 slots for u <= 2 and 1 slot for u >= 3. After
+G.D the scalar unit sets g (section 7.3) and the diagonal is written as
+M16_vv = round(M_vv / 2^g). Every G.u writes M16_vu = round(M_vu / 2^g) into
+G(v, u).
+
+6.5 Cholesky, inverse and output scale (phase C)
+------------------------------------------------
+
+The Gram scratch is overwritten in place, in the order below.
+
+1. Cholesky, for j = 0..7: PIV forms the pivot j with addend M16_jj and the
+   squares abs(L16_jk)^2, k < j. CHL forms the numerator of every row i > j with
+   addend M16_ij and the products L16_ik conj(L16_jk), k < j, and writes
+   num16_ij = round(num / 2^16) into R. The scalar unit computes
+   r_j = rsqrt(pivot + lambda_g). SCL writes L16_ij = round(num16_ij r_j 2^8)
+   into G(i, j).
+2. Diagonal of T: ONE writes T16_ii = round(r_i 2^eT) into G(i, i).
+3. Rows of T, for i = 1..7: TRI accumulates sum over k of L16_ik T16_kj
+   (k = j..i-1) for every j < i, writes num16 = round(sum / 2^(sh_i - 6)) into
+   R, where r_i = M 2^-sh_i on the bus, and SCL writes
+   T16_ij = round(-num16 M / 2^14) into G(i, j).
+4. B diagonal: square ops form B_vv = sum over k >= v of abs(T16_kv)^2 in the
+   accumulator of v. The scalar unit sets sB = max(0, E - 14), with E the bit
+   length of the largest B_vv, and sums to_float(B_vv) for v = 0..7 in order
+   into the trace.
+5. B columns, for u = 0..7: BIN forms B_vu = sum over k >= u of
+   T16_ku conj(T16_kv) for v >= u (T16_kv = 0 for k < v) and writes
+   B16_vu = round(B_vu / 2^sB) into G(v, u).
+6. Squares: square ops sum abs(B16_vu)^2 over u <= v into the accumulator of v,
+   and a second set forms abs(B16_vv)^2. The scalar unit sums to_float of each set
+   for v = 0..7 in order (lower sum and diagonal sum).
+7. The scalar unit forms the weight norm and sets w and kappa (section 8).
+   SCL writes B'16_vu = round(B16_vu kappa) into G(v, u) for v >= u.
+8. ubuf words 0..7 are written as zero while the ubuf port is idle.
+
+6.6 Weights in null space (phase W)
+-----------------------------------
+
+======  ===============================  ======  =====  ======================
+pass    function                         rows    slots  ops per row
+======  ===============================  ======  =====  ======================
+W       W'_iv = sum_u P_iu B'_uv         8..63   16     WGT, u = 0..7, v = 0..7
+======  ===============================  ======  =====  ======================
+
+The pbuf word of row i stays on the read bus for the whole row. E carries
+P_iu for u = 0..7 in turn, and slot s of lane l reads B'(u, v) with
+v = l + L s. The last op of each sum writes W'16_iv = round(sum / 2^w) into O,
+and the row is written to ubuf word i.
+
+6.7 Map-back (phase M)
+----------------------
+
+=========  ============================  =============  =====  ===============
+pass       function                      rows           slots  ops per row
+=========  ============================  =============  =====  ===============
+M.DOT      s = u_7^H w  (ubuf)           8..63          2      DOT
+Mk (7..1)  update by u_k, dot u_{k-1}    k..63          4      UPD x8, FDOT x8
+M0         update by u_0, to the output  0..63          2      UPD x8
+=========  ============================  =============  =====  ===============
+
+Mk reads and writes ubuf in place. Row k-1 needs no FDOT in Mk because it is
+still zero. M0 does not write back. Its words go to the output streamer, one
+word every two cycles, which the streamer sends as two beats each, so the 128
+beats leave on consecutive cycles.
+
+7. Turnarounds and block exponents
+==================================
+
+7.1 Matrix exponents
+--------------------
+
+sA is set from the largest column norm of the raw coupling matrix so that
+every stored column norm stays below 2^14, and with it every element and every
+t = 2 u^H a below 2^15. With E the bit length of the largest of the eight
+44-bit column sums of squares,
+
+    sA = clamp(ceil((E - 28) / 2), -13, 5),
+
+and sC is set the same way from the channel norms. A unitary update keeps the
+column norms, so no later write-back of A or P can saturate except by
+rounding.
+
+7.2 Reflector turnaround
+------------------------
+
+The scalar sequence of reflector k is listed below, with c0 the cycle after
+the last accumulate of the column norm N (three cycles after its issue).
+R2 = to_float(rho^2, +1) and recip(R2) are computed earlier from the captured
+pivot square.
+
+=====  =========================  =======================================
+cycle  command                    result
+=====  =========================  =======================================
+c0     F  = to_float(N, +1)       2 N
+c1     P  = mul(F, R2)            4 rho^2 N
+c3     Q  = rsqrt(P)
+c6     q  = mul(P, Q)             2 rho sigma
+c8     V  = add(F, q)             ||v||^2
+c9     D  = rsqrt(V)              d = 1 / ||v||
+c10    W  = add(R2, q)
+c11    Z  = mul(W, recip(R2))     1 + sigma / rho
+c12    to_fixed(D)                d on the bus from c13
+c13    G  = mul(D, Z)             g
+=====  =========================  =======================================
+
+The first SCL op using d issues in c12, so its stage 1 is c13 and the
+turnaround from the last accumulate (stage 2) is 14 cycles. For k = 0, N is
+the column-0 sum of N1 and the pivot square the value captured from row 0.
+When rho = 0 the bus value for row k is 1 / sqrt(2) times (N > 0) with the
+flag `one` set, chosen by pick.
+
+7.3 Gram exponent and regularization
+------------------------------------
+
+After G.D the scalar unit forms lambda_s = LAMBDA 2^(-2 sC) and
+X = max_v(M_vv) + lambda_s, and sets g = max(0, E(X) - 14), where E(X) is
+the bit length of the integer part of X. Every entry of M16 + lambda_g I then
+lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
+
+7.4 Cholesky turnaround
+-----------------------
+
+The pivot j is read in c0 as to_float(acc, -16), lambda_g is added in c1,
+r_j = rsqrt in c2, and to_fixed(r_j) in c5 puts r_j on the bus from c6 for the
+SCL ops of column j. The turnaround is 7 cycles. A zero or negative pivot with
+lambda = 0 gives r_j = 0, so column j of L, row and column j of T and of B, and
+the weights of user j are zero.
+
+8. Output scale
+===============
+
+The output is normalized to ||W||_F = 2^15 exactly up to rounding. Q is
+unitary, so ||W||_F = ||W'||_F. The scale 2^15 keeps every output part inside
+16 bits for any input, because no element of a column of W can exceed the
+column norm, which is at most 2^15. Balanced users get column norms of about
+2^15 / sqrt(8) = 11,585 and elements of about 1,450 rms at 64 antennas.
+Saturation can only come from rounding of a column that holds the whole norm
+in one real or imaginary part.
+
+The norm is taken from B = (M16 + lambda_g I)^-1 without forming W', through
+trace(B M16 B) = trace B - lambda_g ||B||_F^2. In the integer scales of
+section 2, with tr the trace sum of step 4 of section 6.5 and sq = 2 (lower
+sum) - (diagonal sum) of step 6:
+
+    nu    = sub(scale(tr, -2 eT), mul(lambda_g, scale(sq, 2 sB - 4 eT)))
+    y     = scale(nu, g + 4 eT - 2 sB)          (= ||P16 B16||_F^2)
+    k0    = scale(rsqrt(y), 15)
+    w     = max(0, 126 - exponent(k0)), or 0 when k0 = 0
+    kappa = scale(k0, w)
+
+where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
+B'16 = round(B16 kappa) stays below 2^14. The weights pass shifts by w, so
+||W'16||_F = 2^15 up to rounding. With zero weights (every pivot zero) nu is
+zero, kappa is zero and the output is zero. The subtraction loses accuracy
+when lambda is far above the eigenvalues of M. Section 10 gives the measured
+norm error.
+
+9. Cycle counts and latency
+===========================
+
+The schedule generator (model/schedule.py) places every pass of section 6 at
+the earliest cycle that respects the lane pipeline, the memory ports, the
+scalar unit and every data dependency of sections 3 to 5, and prints the table
+below. Engine cycle 0 is the cycle after ``start``, two cycles after the edge
+that accepts the last input beat. A phase is counted from the last op of the
+phase before it to its own last op.
+
+==============================  ======  ======  ======  ======
+phase                           L = 3   L = 4   L = 5   L = 6
+==============================  ======  ======  ======  ======
+N  column norms                    388     260     260     260
+Q  QR of A                       2,806   2,330   2,442   2,552
+P  projection                    2,991   2,002   2,002   2,002
+G  Gram matrix                     961     680     736     792
+C  Cholesky, inverse, scale        450     368     373     377
+W  weights                       1,347     899     899     899
+M  map-back                      2,946   1,972   1,972   1,972
+first weight beat (engine)      11,701   8,387   8,560   8,730
+engine busy cycles              11,893   8,515   8,688   8,858
+latency L                       11,704   8,390   8,563   8,733
+==============================  ======  ======  ======  ======
+
+The block is built with four lanes, and its latency is frozen at
+**L = 8,390** ``clk`` cycles: the first weight beat of a subband is on the
+output port in the cycle that begins L edges after the edge that accepted the
+subband's last input beat, for every subband and every data value. The other
+127 beats follow on consecutive cycles.
+
+The engine is busy for 8,515 cycles (engine cycles 0 to 8,514, the last being
+the cycle in which the last beat is handed to the output streamer) and asserts
+``start_ready`` from the next cycle. With input offered back to back, the
+next last beat is accepted two cycles later and its engine cycle 0 follows two
+cycles after that, so consecutive first weight beats are **8,519** cycles
+apart. That is the expected value of ``FIGURE subband_cycles``, below the
+limit of 10,000.
+
+Three lanes miss the limit. Five and six lanes are slower than four in this
+schedule, because a word's eight elements still take two slots and the squares
+of section 6.2 cost a cycle of their own. More lanes would only pay with a
+schedule that spreads the products of several rows over the lanes, which this
+one does not do.
+
+10. Resets and idle behaviour
+=============================
+
+The engine starts a subband only on ``start`` and runs the fixed sequence to
+its end. It holds no state from one subband to the next that reaches the
+output: every memory word and Gram entry that a subband reads was written
+earlier in the same subband, including ubuf words 0..7, which are written as
+zero in phase C. The first subband after a reset therefore gives the same
+output whatever the memories held.
+
+A core reset (``rst``) stops the engine in any cycle. The sequencer returns to
+idle, its requests, lane ops, scalar commands and beat strobes are zero from the
+first cycle of reset, and ``start_ready`` is 0 during reset and 1 from the
+first cycle after it. A subband that was being computed is lost and no further
+beat of it leaves. The lane, scalar and Gram registers are reset too, although
+no result depends on their content. A register-domain reset alone does not
+affect the engine.
+
+11. Control interface
+=====================
+
+The sequencer (``nsp_sequencer``) drives every engine control in the operand
+cycle of the op or the cycle of the request, from registers. The signals are
+listed below by group. The top connects them to the lanes (``nsp_lane``), the
+Gram scratch (``nsp_gram``), the scalar unit (``nsp_scalar``), the memory
+wrappers and the output streamer.
+
+11.1 Start and status
+---------------------
+
+============  ===  ============================================================
+signal        dir  function
+============  ===  ============================================================
+start         in   pulse, a subband is complete; engine cycle 0 is the next cycle
+start_ready   out  the engine is idle and accepts ``start``
+busy          out  engine cycles 0 to 8,514 of a subband
+============  ===  ============================================================
+
+11.2 Memory requests
+--------------------
+
+The engine side of each memory is one request group. cbuf and hbuf name the
+buffer pair that the top hands to the engine at ``start``.
+
+==============================  ===  ===========================================
+signal                          dir  function
+==============================  ===  ===========================================
+<m>_request, <m>_write          out  request and write, m = cbuf hbuf vbuf pbuf ubuf
+<m>_address [5:0]               out  word address
+write_capture                   out  load the write register from the O registers
+write_mask [7:0]                out  elements kept at capture, the others are zero
+==============================  ===  ===========================================
+
+The write register feeds the write data of every memory. A write request in
+cycle t writes the value the write register holds in cycle t.
+
+11.3 Element bus
+----------------
+
+===========================  ===  ==============================================
+signal                       dir  function
+===========================  ===  ==============================================
+element_load                 out  load E in this cycle
+element_source [2:0]         out  0 cbuf, 1 hbuf, 2 vbuf, 3 pbuf, 4 ubuf, 5 Gram
+element_index [2:0]          out  element of the read word, or Gram row
+element_column [2:0]         out  Gram column
+element_conjugate            out  load conj of the element
+===========================  ===  ==============================================
+
+11.4 Lane op
+------------
+
+Every lane receives the same op fields. Lane l acts only when its enable bit
+is set, and a lane that does not act writes no register.
+
+===========================  ===  ==============================================
+signal                       dir  function
+===========================  ===  ==============================================
+op_enable [L-1:0]            out  lanes that act in this operand cycle
+op_slot                      out  element slot s: element l + L s, O[s], R[s]
+op_accumulator               out  accumulator used as base and written
+op_a_source [1:0]            out  0 zero, 1 E, 2 S, 3 square (conj of B)
+op_a_conjugate               out  conjugate operand A
+op_b_source [2:0]            out  0 zero, 1 word element, 2 R, 3 O, 4 Gram,
+                                  5 one, 6 word element or one by S flag
+op_b_conjugate               out  conjugate operand B
+op_word_source [2:0]         out  memory whose read word gives B and the addend
+op_base [1:0]                out  0 zero, 1 accumulator, 2 addend
+op_addend_source             out  0 word element, 1 Gram
+op_addend_conjugate          out  conjugate the addend
+op_addend_shift [4:0]        out  a0
+op_addend_from_bus           out  a = a0 + E
+op_negate                    out  subtract the product
+op_accumulate                out  write v into the accumulator
+op_writeback                 out  round v and write the destination
+op_shift [6:0]               out  b0, two's complement
+op_shift_from_bus            out  b = clamp(b0 - E, 0, 63)
+op_destination [1:0]         out  0 O, 1 R, 2 Gram
+op_gram_index [2:0]          out  common Gram index j
+op_gram_orientation          out  0 G(v, j), 1 G(j, v), v = l + L s
+op_gram_hermitian            out  0 zero above the diagonal, 1 conj of mirror
+===========================  ===  ==============================================
+
+11.5 Scalar commands and beats
+------------------------------
+
+The scalar command port is that of ``nsp_scalar`` (operation, destination,
+operands, lane register source, immediate, flags), one command per cycle, in
+the sequences of section 7. The beat strobes below go to the output streamer.
+
+===========================  ===  ==============================================
+signal                       dir  function
+===========================  ===  ==============================================
+beat_valid                   out  a weight beat is presented in this cycle
+beat_last                    out  the beat is beat 128
+beat_slot                    out  the beat is O[beat_slot] of lanes 0..L-1
+===========================  ===  ==============================================
+
+At four lanes a beat is exactly one slot (elements 4 s..4 s+3), and M0 issues
+its two slots on consecutive cycles, so the beats of a word are the O
+registers of slot 0 and then slot 1, each in the cycle in which it is written.

@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# cases.py  input subbands of the test cases
+# ----------------------------------------------------------------------------
+"""Deterministic input subbands for the model tests and the test vectors.
+
+A subband is a dict with G and H (8 x 64 complex integer arrays, 16-bit
+parts) and the LAMBDA register word.
+"""
+
+import numpy as np
+
+import scalar
+
+FULL_SCALE = 32767
+
+
+def quantize(matrix):
+    real = np.clip(np.round(matrix.real), -32768, 32767)
+    imaginary = np.clip(np.round(matrix.imag), -32768, 32767)
+    return real + 1j * imaginary
+
+
+def complex_gaussian(generator, shape, rms):
+    return (generator.normal(size=shape) + 1j * generator.normal(size=shape)) * rms / np.sqrt(2)
+
+
+def lambda_word(value):
+    return scalar.pack(scalar.from_value(value))
+
+
+def lambda_value(word):
+    return float(scalar.value(scalar.unpack(word)))
+
+
+def subband(coupling, channels, regularization_word):
+    return {"G": quantize(coupling), "H": quantize(channels), "lambda": int(regularization_word)}
+
+
+# ----------------------------------------------------------------------------
+# Realistic subbands
+# ----------------------------------------------------------------------------
+
+def realistic(generator):
+    """Coupling from a near-field array model, users with path-loss spread.
+
+    The coupling of receive direction r to antenna i has a magnitude that
+    falls with their distance on a 8 x 8 panel and a phase from that distance.
+    Users are Rayleigh with a mild exponential antenna correlation and
+    +-3 dB of power spread. LAMBDA is 8 noise powers at 20 dB SNR per user.
+    """
+    positions = np.array([(index % 8, index // 8) for index in range(64)], dtype=float)
+    receivers = generator.uniform(-2.0, 9.0, size=(8, 2))
+    distance = np.sqrt(((receivers[:, None, :] - positions[None, :, :]) ** 2).sum(axis=2) + 1.0)
+    phase = 2 * np.pi * distance / 0.5 + generator.uniform(0, 2 * np.pi, size=(8, 1))
+    coupling = (1.0 / distance) * np.exp(1j * phase)
+    coupling += complex_gaussian(generator, (8, 64), 0.05)
+    coupling *= 9000.0 / np.sqrt(np.mean(np.abs(coupling) ** 2))
+
+    correlation = 0.4 * np.exp(1j * generator.uniform(0, 2 * np.pi))
+    indices = np.arange(64)
+    covariance = correlation ** np.abs(indices[:, None] - indices[None, :])
+    covariance = np.where(indices[:, None] >= indices[None, :], covariance, covariance.conj().T)
+    root = np.linalg.cholesky(covariance + 1e-9 * np.eye(64))
+    gains = 10 ** (generator.uniform(-3, 3, size=8) / 20)
+    channels = complex_gaussian(generator, (8, 64), 1.0) @ root.T
+    channels *= gains[:, None] * 2000.0
+
+    channels_q = quantize(channels)
+    per_user = np.mean(np.sum(np.abs(channels_q) ** 2, axis=1))
+    regularization = 8 * per_user / 100.0
+    return subband(coupling, channels_q, lambda_word(regularization))
+
+
+def workload(count=24, seed=2024):
+    generator = np.random.default_rng(seed)
+    return [realistic(generator) for _ in range(count)]
+
+
+# ----------------------------------------------------------------------------
+# Requirement cases
+# ----------------------------------------------------------------------------
+
+def back_to_back(seed=11):
+    generator = np.random.default_rng(seed)
+    return [realistic(generator), realistic(generator)]
+
+
+def scaled_pair(seed=12):
+    """One subband at full amplitude and at a quarter (12 dB lower)."""
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    coupling = quantize(base["G"] / 4.0) * 4
+    channels = quantize(base["H"] / 4.0) * 4
+    word = base["lambda"]
+    loud = subband(coupling, channels, word)
+    quiet = subband(coupling / 4, channels / 4, lambda_word(lambda_value(word) / 16))
+    return [loud, quiet]
+
+
+def zero_coupling(seed=13):
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    return [subband(np.zeros((8, 64)), base["H"], base["lambda"])]
+
+
+def rank1_fullscale(seed=14):
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    direction = np.exp(1j * generator.uniform(0, 2 * np.pi, size=64))
+    magnitude = FULL_SCALE / np.sqrt(2)
+    rows = []
+    for row in range(8):
+        rows.append(direction * magnitude * np.exp(1j * generator.uniform(0, 2 * np.pi)))
+    return [subband(np.array(rows), base["H"], base["lambda"])]
+
+
+def correlated(seed=15):
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    common = complex_gaussian(generator, (1, 64), 9000.0)
+    coupling = common + complex_gaussian(generator, (8, 64), 300.0)
+    return [subband(coupling, base["H"], base["lambda"])]
+
+
+def zero_user(seed=16):
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    channels = base["H"].copy()
+    channels[5] = 0
+    return [subband(base["G"], channels, 0)]
+
+
+def complex_coupling(seed=17):
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    direction = np.array([1j ** index for index in range(64)]) * 20000.0
+    coupling = np.zeros((8, 64), dtype=complex)
+    coupling[0] = direction
+    return [subband(coupling, base["H"], base["lambda"])]
+
+
+CASES = {
+    "workload": workload,
+    "r1_backtoback": back_to_back,
+    "r3_scale": scaled_pair,
+    "r9_zero_coupling": zero_coupling,
+    "r9_rank1_fullscale": rank1_fullscale,
+    "r9_correlated": correlated,
+    "r9_zero_user": zero_user,
+    "r11_complex_coupling": complex_coupling,
+}

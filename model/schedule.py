@@ -1,0 +1,769 @@
+# ----------------------------------------------------------------------------
+# schedule.py  cycle-exact pass schedule and latency
+# ----------------------------------------------------------------------------
+"""Places every pass of doc/spec.rst section 6 on engine cycles and checks it.
+
+Cycle 0 is the first engine cycle, the cycle after ``start``. Each pass is
+placed at the earliest start that keeps the lanes, the memory ports, the
+scalar unit, the scalar bus and every data dependency legal. Scalar commands
+are those of nsp_scalar, with registers allocated by hand below and checked
+for hazards. main() prints the phase table of the specification, and can
+write the pass table and the command list that nsp_sequencer carries.
+
+    python3 model/schedule.py [--lanes 3 4 5 6] [--passes] [--events FILE]
+                              [--commands FILE]
+"""
+
+import argparse
+import math
+import sys
+
+READ_LATENCY = 3          # request to word at the wrapper output
+RESULT_LATENCY = 4        # operand cycle to result usable as operand
+ACC_LATENCY = 3           # operand cycle to accumulator readable by the scalar unit
+START_OFFSET = 2          # acceptance edge to engine cycle 0
+PORT_OFFSET = 1           # beat presented to the output streamer to the port
+MEMORIES = ("cbuf", "hbuf", "vbuf", "pbuf", "ubuf")
+
+# nsp_scalar command set
+OPERATIONS = {"convert": 0, "add": 1, "sub": 2, "mul": 3, "rsqrt": 4, "recip": 5, "pick": 6, "scale": 7,
+              "max": 8, "fixed": 9, "exponent": 10, "iadd": 11, "ilimit": 12}
+LATENCY = {"convert": 1, "add": 1, "sub": 2, "mul": 2, "rsqrt": 3, "recip": 3, "pick": 1, "scale": 1,
+           "max": 1, "fixed": 1, "exponent": 1, "iadd": 1, "ilimit": 1}
+FLAG_NEGATE = 1
+FLAG_ALIGNED = 2
+FLAG_ZERO = 2
+FLAG_MINIMUM = 1
+FLAG_INTEGER = 4
+FLAG_TEST = 8
+SHIFT_TWICE = 1 << 2
+SHIFT_FOUR = 2 << 2
+SHIFT_HALF = 3 << 2
+CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
+
+
+class Infeasible(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Engine state and placement
+# ----------------------------------------------------------------------------
+
+class Engine:
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.slots = math.ceil(8 / lanes)
+        self.last_op = -1
+        self.last_lane_read = -1
+        self.port = {memory: {} for memory in MEMORIES}
+        self.last_write = {}
+        self.last_read = {}
+        self.gram_ready = {}
+        self.values = {}
+        self.passes = []
+        self.events = []
+        self.beats = []
+        self.commands = []
+        self.command_busy = {}
+        self.registers = {}
+        self.bus_needs = []
+
+    # ------------------------------------------------------------------
+    # Lane geometry
+    # ------------------------------------------------------------------
+
+    def place_of(self, element):
+        return element % self.lanes, element // self.lanes
+
+    def active_slots(self, elements):
+        return sorted({element // self.lanes for element in elements})
+
+    def source_acc(self, element, accumulator=None):
+        lane, slot = self.place_of(element)
+        return lane * (self.slots + 1) + (slot if accumulator is None else accumulator)
+
+    def source_v(self, lane):
+        return lane * (self.slots + 1) + self.slots
+
+    # ------------------------------------------------------------------
+    # Scalar unit
+    # ------------------------------------------------------------------
+
+    def command(self, name, operation, destination=None, first=None, second=None, third=None,
+                source=0, immediate=0, flags=0, earliest=0, exact=False, reads_lanes=False, after=()):
+        """Issue one nsp_scalar command at the first free cycle after its inputs.
+
+        first, second and third name values (or constants); destination is a
+        register such as "F7" or "I3". exact marks a capture of a stage-2
+        register, valid in one cycle only; reads_lanes marks a read of an
+        accumulator, which the next pass must not overwrite before.
+        """
+        operands = [first, second, third]
+        ready = earliest
+        for operand in list(operands) + list(after):
+            if operand is not None and operand not in CONSTANTS:
+                ready = max(ready, self.values[operand])
+        cycle = ready
+        while cycle in self.command_busy:
+            if exact:
+                raise RuntimeError(f"capture {name} missed its cycle {cycle}")
+            cycle += 1
+        self.command_busy[cycle] = name
+        if reads_lanes:
+            self.last_lane_read = max(self.last_lane_read, cycle)
+        fields = {"operation": operation, "destination": destination, "source": source,
+                  "immediate": immediate, "flags": flags, "operands": operands}
+        self.commands.append((cycle, name, fields))
+        if operation == "fixed":
+            self.values[name] = cycle
+        else:
+            self.values[name] = cycle + LATENCY[operation]
+            self.registers[name] = destination
+        return cycle
+
+    def register_of(self, operand):
+        if operand is None:
+            return None
+        if operand in CONSTANTS:
+            return CONSTANTS[operand]
+        return self.registers[operand]
+
+    def check_commands(self):
+        """Every operand is the value it names in the register at issue time."""
+        writes = {}
+        for cycle, name, fields in self.commands:
+            if fields["operation"] != "fixed":
+                visible = cycle + LATENCY[fields["operation"]]
+                writes.setdefault(fields["destination"], []).append((visible, cycle, name))
+        for register in writes:
+            writes[register].sort()
+        for cycle, name, fields in self.commands:
+            for operand in fields["operands"]:
+                if operand is None or operand in CONSTANTS:
+                    continue
+                register = self.registers[operand]
+                current = None
+                for visible, issued, value in writes[register]:
+                    if visible <= cycle:
+                        current = value
+                assert current == operand, f"{name} at {cycle} reads {register}: {current}, not {operand}"
+        for register, entries in writes.items():
+            for (visible_a, issued_a, name_a), (visible_b, issued_b, name_b) in zip(entries, entries[1:]):
+                assert issued_a < issued_b or visible_a < visible_b, f"{register}: {name_a} and {name_b} cross"
+
+    def check_bus(self):
+        """Every op that takes the scalar bus sees the value it names."""
+        loads = sorted((cycle, name) for cycle, name, fields in self.commands if fields["operation"] == "fixed")
+        for first, last, value in self.bus_needs:
+            for cycle in range(first, last + 1):
+                current = None
+                for issued, name in loads:
+                    if issued <= cycle:
+                        current = name
+                assert current == value, f"bus at {cycle} is {current}, not {value}"
+
+    def encoded(self):
+        rows = []
+        for cycle, name, fields in sorted(self.commands, key=lambda item: item[0]):
+            def index(operand):
+                register = self.register_of(operand)
+                return 0 if register is None else int(register[1:])
+            destination = fields["destination"]
+            rows.append((cycle, OPERATIONS[fields["operation"]], 0 if destination is None else int(destination[1:]),
+                         index(fields["operands"][0]), index(fields["operands"][1]),
+                         index(fields["operands"][2]), fields["source"], fields["immediate"] & 0x3FF,
+                         fields["flags"], name))
+        return rows
+
+    # ------------------------------------------------------------------
+    # Placement of a pass
+    # ------------------------------------------------------------------
+
+    def check(self, plan):
+        if plan["ops"] and min(plan["ops"]) <= self.last_op:
+            raise Infeasible("lanes")
+        if plan["ops"] and min(plan["ops"]) + 2 < self.last_lane_read:
+            raise Infeasible("accumulator still to be read")
+        if plan["ops"] and len(set(plan["ops"])) != len(plan["ops"]):
+            raise Infeasible("two ops of one pass in a cycle")
+        seen = set()
+        for cycle, memory, address, kind in plan["access"]:
+            if cycle in self.port[memory] or (memory, cycle) in seen:
+                raise Infeasible(f"port {memory}")
+            seen.add((memory, cycle))
+            if kind == "read" and cycle <= self.last_write.get((memory, address), -10):
+                raise Infeasible(f"read before write {memory}[{address}]")
+            if kind == "write" and cycle <= self.last_read.get((memory, address), -10):
+                raise Infeasible(f"write before read {memory}[{address}]")
+        for cycle, entry in plan["gram_reads"]:
+            if cycle < self.gram_ready.get(entry, -10):
+                raise Infeasible(f"gram {entry}")
+        for cycle, name in plan["needs"]:
+            if name not in self.values or cycle < self.values[name]:
+                raise Infeasible(f"value {name}")
+
+    def commit(self, name, plan):
+        for cycle, memory, address, kind in plan["access"]:
+            self.port[memory][cycle] = name
+            if kind == "write":
+                self.last_write[(memory, address)] = max(self.last_write.get((memory, address), -10), cycle)
+            else:
+                self.last_read[(memory, address)] = max(self.last_read.get((memory, address), -10), cycle)
+            self.events.append((cycle, kind, memory, address, name))
+        for cycle, entry in plan["gram_writes"]:
+            self.gram_ready[entry] = cycle
+        for value, cycle in plan["provides"].items():
+            self.values[value] = cycle
+        first = min(plan["ops"])
+        self.last_op = max(plan["ops"])
+        self.beats.extend(plan["beats"])
+        self.passes.append((name, first, self.last_op, len(plan["ops"]), plan.get("start", first)))
+        for cycle in plan["ops"]:
+            self.events.append((cycle, "op", name))
+        if plan.get("bus"):
+            self.bus_needs.append((first, self.last_op, plan["bus"]))
+
+    def place(self, name, generator, earliest=0):
+        start = max(earliest, self.last_op - 2)
+        for _ in range(4000):
+            try:
+                plan = generator(start)
+                self.check(plan)
+            except Infeasible:
+                start += 1
+                continue
+            self.commit(name, plan)
+            return plan
+        raise RuntimeError(f"no placement for {name}")
+
+
+def new_plan():
+    return {"ops": [], "access": [], "gram_reads": [], "gram_writes": [], "needs": [], "provides": {},
+            "beats": []}
+
+
+# ----------------------------------------------------------------------------
+# Row passes
+# ----------------------------------------------------------------------------
+
+def capture_request(write_ops, stride, read_residues):
+    """Write request one cycle after a capture inside every O window, off the reads."""
+    low = max(op + RESULT_LATENCY for op in write_ops)
+    high = min(op + stride + RESULT_LATENCY - 1 for op in write_ops)
+    for capture in range(low, high + 1):
+        if (capture + 1) % stride not in read_residues:
+            return capture + 1
+    raise Infeasible("no write slot")
+
+
+def row_pass(engine, start, rows, stride, reads, op_positions, write=None, feedback=None, needs=None,
+             provides_last=None, beats=False, bus=None):
+    """A pass over rows, stride cycles a row, reads and ops at fixed offsets.
+
+    reads: (memory, address function, offset) issued in every row.
+    op_positions: positions (0 .. stride-1) of the ops of the row itself.
+    write: (memory, address function, positions whose O registers form the word).
+    feedback: (positions, delay) of ops on the O registers of row j, issued
+    in row j + delay.
+    """
+    plan = new_plan()
+    plan["start"] = start
+    plan["bus"] = bus
+    residues = {memory: set() for memory in MEMORIES}
+    for memory, address, offset in reads:
+        residues[memory].add((start + offset) % stride)
+    for index, row in enumerate(rows):
+        base = start + index * stride
+        for memory, address, offset in reads:
+            plan["access"].append((base + offset, memory, address(row), "read"))
+        operand = base + READ_LATENCY
+        plan["ops"].extend(operand + position for position in op_positions)
+        if write is not None:
+            memory, address, positions = write
+            request = capture_request([operand + position for position in positions], stride, residues[memory])
+            plan["access"].append((request, memory, address(row), "write"))
+        if beats:
+            plan["beats"].extend(operand + position + RESULT_LATENCY for position in op_positions)
+    if feedback is not None:
+        positions, delay = feedback
+        for index in range(len(rows)):
+            operand = start + (index + delay) * stride + READ_LATENCY
+            plan["ops"].extend(operand + position for position in positions)
+    if needs:
+        for offset, name in needs:
+            plan["needs"].append((start + offset, name))
+    plan["last"] = max(plan["ops"])
+    if provides_last:
+        for name, latency in provides_last.items():
+            plan["provides"][name] = plan["last"] + latency
+    return plan
+
+
+def step_pass(engine, name, step_slots, step_reads, needs=None, gram_writes=None, provides=None, bus=None,
+              earliest=None):
+    """Consecutive SIMD steps with no memory traffic; step s uses step_slots[s] slots.
+
+    step_reads[s] lists the Gram entries that step s reads, gram_writes[s]
+    those it writes (readable RESULT_LATENCY after its last op).
+    """
+    def generate(start):
+        plan = new_plan()
+        plan["start"] = start - READ_LATENCY
+        plan["bus"] = bus
+        cycle = start
+        for index, slots in enumerate(step_slots):
+            ops = [cycle + position for position in range(len(slots))]
+            plan["ops"].extend(ops)
+            for entry in step_reads[index]:
+                plan["gram_reads"].append((ops[0], entry))
+            if gram_writes and gram_writes[index]:
+                for entry in gram_writes[index]:
+                    plan["gram_writes"].append((ops[-1] + RESULT_LATENCY, entry))
+            cycle += len(slots)
+        if needs:
+            for value in needs:
+                plan["needs"].append((start, value))
+        plan["last"] = max(plan["ops"])
+        if provides:
+            for value, latency in provides.items():
+                plan["provides"][value] = plan["last"] + latency
+        return plan
+    return engine.place(name, generate, earliest=engine.last_op + 1 if earliest is None else earliest)
+
+
+# ----------------------------------------------------------------------------
+# Scalar programs
+# ----------------------------------------------------------------------------
+
+def pivot_capture(engine, k, cycle, lane):
+    engine.command(f"R2.{k}", "convert", "F5", source=engine.source_v(lane), immediate=1, earliest=cycle,
+                   exact=True)
+    engine.command(f"RR2.{k}", "recip", "F6", f"R2.{k}")
+
+
+def reflector_chain(engine, k, source):
+    """Section 7.2: d on the bus, then g kept in F9 for the pivot row."""
+    if k:
+        engine.command(f"F.{k}", "convert", "F4", source=source, immediate=1, reads_lanes=True,
+                       earliest=engine.values[f"norm.{k}"])
+    engine.command(f"P.{k}", "mul", "F7", f"F.{k}", f"R2.{k}")
+    engine.command(f"Q.{k}", "rsqrt", "F8", f"P.{k}")
+    engine.command(f"q.{k}", "mul", "F9", f"P.{k}", f"Q.{k}")
+    engine.command(f"V.{k}", "add", "F10", f"F.{k}", f"q.{k}")
+    engine.command(f"D.{k}", "rsqrt", "F11", f"V.{k}")
+    engine.command(f"d.{k}", "fixed", None, f"D.{k}")
+    engine.command(f"W.{k}", "add", "F14", f"R2.{k}", f"q.{k}")
+    engine.command(f"Z.{k}", "mul", "F15", f"W.{k}", f"RR2.{k}")
+    engine.command(f"G.{k}", "mul", "F7", f"D.{k}", f"Z.{k}")
+    engine.command(f"K.{k}", "pick", "F8", "root2", "zero", f"D.{k}")
+    engine.command(f"g.{k}", "pick", "F9", f"G.{k}", f"K.{k}", f"R2.{k}")
+
+
+# ----------------------------------------------------------------------------
+# The subband schedule
+# ----------------------------------------------------------------------------
+
+def schedule(lanes=4):
+    engine = Engine(lanes)
+    slots = engine.slots
+    full = list(range(slots))
+
+    def word(row):
+        return row
+
+    # phase N
+    plan = engine.place("N1", lambda start: row_pass(engine, start, list(range(64)), slots,
+                                                      [("cbuf", word, 0)], full))
+    pivot_capture(engine, 0, min(plan["ops"]) + ACC_LATENCY, 0)
+    engine.values["norm.0"] = plan["last"] + ACC_LATENCY
+    engine.command("F.0", "convert", "F4", source=engine.source_acc(0), immediate=1, reads_lanes=True,
+                   earliest=engine.values["norm.0"])
+    block_exponent(engine, "sA", "I1", "norm.0", ["F7", "F8", "F10", "F11", "F12", "F13", "F14", "F15"], "F9")
+    reflector_chain(engine, 0, engine.source_acc(0))
+
+    plan = engine.place("N2", lambda start: row_pass(engine, start, list(range(64)), slots,
+                                                      [("hbuf", word, 0)], full))
+    engine.values["N2.acc"] = plan["last"] + ACC_LATENCY
+    block_exponent(engine, "sC", "I2", "N2.acc", ["F7", "F8", "F10", "F11", "F12", "F13", "F14", "F15"], "F6")
+
+    # phase Q
+    for k in range(8):
+        order = list(range(8, 64)) + [row for row in range(8) if row != k] + [k]
+
+        def build(start, k=k, order=order):
+            plan = row_pass(engine, start, order, 1, [("cbuf", word, 0)], [0],
+                            needs=[(READ_LATENCY, f"d.{k}")])
+            ops = plan["ops"]
+            for word_index in range(8):
+                last = max(ops[index] for index, row in enumerate(order) if row // 8 == word_index)
+                plan["access"].append((last + RESULT_LATENCY + 1, "vbuf", 8 * k + word_index, "write"))
+            plan["needs"].append((ops[-1], f"g.{k}"))
+            return plan
+
+        plan = engine.place(f"Q{k}.REF", build)
+        pivot_cycle = max(plan["ops"])
+        engine.bus_needs.append((plan["ops"][0], pivot_cycle - 1, f"d.{k}"))
+        engine.command(f"g.{k}.fixed", "fixed", None, f"g.{k}", third=f"R2.{k}", flags=FLAG_TEST,
+                       earliest=pivot_cycle, exact=True)
+        engine.bus_needs.append((pivot_cycle, pivot_cycle, f"g.{k}.fixed"))
+        if k == 7:
+            break
+
+        columns = list(range(k + 1, 8))
+        dot_slots = engine.active_slots(columns)
+        order = list(range(8, 64)) + list(range(k, 8))
+        if k == 0:
+            engine.command("sA.fixed", "fixed", None, second="sA.neg", flags=FLAG_INTEGER,
+                           earliest=pivot_cycle + 1)
+        plan = engine.place(f"Q{k}.DOT", lambda start, k=k, order=order, dot_slots=dot_slots: row_pass(
+            engine, start, order, len(dot_slots),
+            [("cbuf", word, 0), ("vbuf", lambda row, k=k: 8 * k + row // 8, 0)],
+            list(range(len(dot_slots))), provides_last={f"t.Q{k}": RESULT_LATENCY},
+            needs=[(READ_LATENCY, "sA.fixed")] if k == 0 else None,
+            bus="sA.fixed" if k == 0 else None))
+
+        update_slots = engine.active_slots(columns)
+        stride = max(2, len(update_slots) + 1)
+        column_position = update_slots.index((k + 1) // lanes)
+        square = len(update_slots)
+        delay = feedback_delay(stride, column_position, square)
+        rows = list(range(k + 1, 64))
+        plan = engine.place(f"Q{k}.UPD", lambda start, k=k, rows=rows, stride=stride, delay=delay,
+                            update_slots=update_slots, square=square: row_pass(
+            engine, start, rows, stride,
+            [("cbuf", word, 0), ("vbuf", lambda row, k=k: 8 * k + row // 8, 0)],
+            list(range(len(update_slots))),
+            write=("cbuf", word, list(range(len(update_slots)))),
+            feedback=([square], delay),
+            needs=[(READ_LATENCY, f"t.Q{k}")],
+            bus="sA.fixed" if k == 0 else None))
+        if k == 0:
+            engine.bus_needs[-1] = (plan["ops"][0], plan["start"] + READ_LATENCY + (len(rows) - 1) * stride + 1,
+                                    "sA.fixed")
+        first_square = plan["start"] + delay * stride + READ_LATENCY + square
+        pivot_capture(engine, k + 1, first_square + ACC_LATENCY, (k + 1) % lanes)
+        engine.values[f"norm.{k + 1}"] = plan["last"] + ACC_LATENCY
+        reflector_chain(engine, k + 1, engine.source_acc(k + 1, 0))
+
+    # phase P
+    engine.command("sC.fixed", "fixed", None, second="sC.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
+    engine.place("P.DOT", lambda start: row_pass(
+        engine, start, list(range(64)), slots, [("hbuf", word, 0), ("vbuf", lambda row: row // 8, 0)], full,
+        needs=[(READ_LATENCY, "sC.fixed")], provides_last={"t.P0": RESULT_LATENCY}, bus="sC.fixed"))
+    for k in range(8):
+        rows = list(range(k, 64))
+        source = "hbuf" if k == 0 else "pbuf"
+        if k < 7:
+            engine.place(f"P{k}", lambda start, k=k, rows=rows, source=source: row_pass(
+                engine, start, rows, 2 * slots,
+                [(source, word, 0), ("vbuf", lambda row, k=k: 8 * k + row // 8, 0),
+                 ("vbuf", lambda row, k=k: 8 * (k + 1) + max(row - 1, 0) // 8, slots)],
+                full, write=("pbuf", word, full), feedback=(list(range(slots, 2 * slots)), 1),
+                needs=[(READ_LATENCY, f"t.P{k}")], provides_last={f"t.P{k + 1}": RESULT_LATENCY},
+                bus="sC.fixed" if k == 0 else None))
+        else:
+            engine.place("P7", lambda start, rows=rows: row_pass(
+                engine, start, rows, max(2, slots), [("pbuf", word, 0), ("vbuf", lambda row: 56 + row // 8, 0)],
+                full, write=("pbuf", word, full), needs=[(READ_LATENCY, "t.P7")]))
+
+    # phase G
+    plan = engine.place("G.D", lambda start: row_pass(engine, start, list(range(8, 64)), slots,
+                                                       [("pbuf", word, 0)], full))
+    engine.values["G.D.acc"] = plan["last"] + ACC_LATENCY
+    largest = largest_of_accumulators_after(engine, "G", "G.D.acc")
+    engine.command("G.m2sC", "iadd", "I7", "izero", "sC.neg", flags=SHIFT_TWICE, after=[largest])
+    engine.command("G.lambda_s", "scale", "F4", "lambda", "G.m2sC")
+    engine.command("G.total", "add", "F12", largest, "G.lambda_s")
+    engine.command("G.E", "exponent", "I7", "G.total", immediate=-126, flags=FLAG_ZERO)
+    engine.command("G.E14", "iadd", "I7", "G.E", "izero", immediate=-14)
+    engine.command("G.g", "ilimit", "I7", "G.E14", immediate=0)
+    engine.command("G.neg", "iadd", "I3", "izero", "G.g", flags=FLAG_NEGATE)
+    engine.command("lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
+    engine.command("g.fixed", "fixed", None, second="G.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
+    step_pass(engine, "G.F", [full], [[]], needs=["g.fixed"], gram_writes=[[(v, v) for v in range(8)]],
+              bus="g.fixed")
+    for u in range(7):
+        active = engine.active_slots(list(range(u + 1, 8)))
+        plan = engine.place(f"G.{u}", lambda start, active=active: row_pass(
+            engine, start, list(range(8, 64)), len(active), [("pbuf", word, 0)], list(range(len(active))),
+            bus="g.fixed"))
+        for v in range(u + 1, 8):
+            engine.gram_ready[(v, u)] = plan["last"] + RESULT_LATENCY
+
+    # phase C
+    cholesky(engine)
+
+    # phase W
+    engine.command("W.neg", "iadd", "I7", "izero", "w.limit", flags=FLAG_NEGATE)
+    engine.command("w.fixed", "fixed", None, second="W.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
+    engine.place("W", lambda start: row_pass(
+        engine, start, list(range(8, 64)), 8 * slots, [("pbuf", word, 0)], list(range(8 * slots)),
+        write=("ubuf", word, list(range(7 * slots, 8 * slots))),
+        needs=[(READ_LATENCY, "w.fixed"), (READ_LATENCY, "Bprime")], bus="w.fixed"))
+
+    # phase M
+    engine.place("M.DOT", lambda start: row_pass(
+        engine, start, list(range(8, 64)), slots, [("ubuf", word, 0), ("vbuf", lambda row: 56 + row // 8, 0)],
+        full, provides_last={"t.M7": RESULT_LATENCY}))
+    for k in range(7, 0, -1):
+        rows = list(range(k, 64))
+        engine.place(f"M{k}", lambda start, k=k, rows=rows: row_pass(
+            engine, start, rows, 2 * slots,
+            [("ubuf", word, 0), ("vbuf", lambda row, k=k: 8 * k + row // 8, 0),
+             ("vbuf", lambda row, k=k: 8 * (k - 1) + max(row - 1, k - 1) // 8, slots)],
+            full, write=("ubuf", word, full), feedback=(list(range(slots, 2 * slots)), 1),
+            needs=[(READ_LATENCY, f"t.M{k}")], provides_last={f"t.M{k - 1}": RESULT_LATENCY}))
+    engine.place("M0", lambda start: row_pass(
+        engine, start, list(range(64)), max(2, slots), [("ubuf", word, 0), ("vbuf", lambda row: row // 8, 0)],
+        full, needs=[(READ_LATENCY, "t.M0")], beats=True))
+    engine.check_commands()
+    engine.check_bus()
+    return engine
+
+
+def block_exponent(engine, prefix, target, ready, registers, largest_register):
+    """sA or sC from the eight column norms of phase N; target holds the negated value.
+
+    The accumulators are converted first, so that the next pass can start,
+    and compared afterwards.
+    """
+    engine.values[f"{prefix}.ready"] = engine.values[ready]
+    names = []
+    for element in range(8):
+        engine.command(f"{prefix}.x{element}", "convert", registers[element], source=engine.source_acc(element),
+                       reads_lanes=True, after=[names[-1]] if names else [f"{prefix}.ready"])
+        names.append(f"{prefix}.x{element}")
+    largest = max_chain(engine, f"{prefix}.max", names, largest_register)
+    engine.command(f"{prefix}.E", "exponent", "I7", largest, immediate=-126, flags=FLAG_ZERO)
+    engine.command(f"{prefix}.E27", "iadd", "I7", f"{prefix}.E", "izero", immediate=-27)
+    engine.command(f"{prefix}.half", "iadd", "I7", "izero", f"{prefix}.E27", flags=SHIFT_HALF)
+    engine.command(f"{prefix}.low", "ilimit", "I7", f"{prefix}.half", immediate=-13)
+    engine.command(f"{prefix}.high", "ilimit", "I7", f"{prefix}.low", immediate=5, flags=FLAG_MINIMUM)
+    engine.command(f"{prefix}.neg", "iadd", target, "izero", f"{prefix}.high", flags=FLAG_NEGATE)
+
+
+def largest_of_accumulators_after(engine, prefix, ready):
+    engine.values[f"{prefix}.ready"] = engine.values[ready]
+    previous = None
+    for element in range(8):
+        destination = "F12" if previous is None else "F13"
+        engine.command(f"{prefix}.x{element}", "convert", destination, source=engine.source_acc(element),
+                       reads_lanes=True, after=[previous] if previous else [f"{prefix}.ready"])
+        if previous is None:
+            previous = f"{prefix}.x{element}"
+        else:
+            engine.command(f"{prefix}.m{element}", "max", "F12", previous, f"{prefix}.x{element}")
+            previous = f"{prefix}.m{element}"
+    return previous
+
+
+def feedback_delay(stride, column_position, square_position):
+    """Rows between an update and the square of its result."""
+    for delay in range(1, 8):
+        issue = delay * stride + square_position
+        if column_position + RESULT_LATENCY <= issue <= column_position + stride + RESULT_LATENCY - 1:
+            return delay
+    raise RuntimeError("no square slot")
+
+
+# ----------------------------------------------------------------------------
+# Phase C
+# ----------------------------------------------------------------------------
+
+def slots_of(engine, indices):
+    return engine.active_slots(indices) or [0]
+
+
+def accumulators_into(engine, prefix, ready, first_register=8):
+    """Converts the accumulator of every index v into F8..F15."""
+    engine.values[f"{prefix}.ready"] = engine.values[ready]
+    names = []
+    for v in range(8):
+        engine.command(f"{prefix}.x{v}", "convert", f"F{first_register + v}", source=engine.source_acc(v),
+                       reads_lanes=True, after=[names[-1]] if names else [f"{prefix}.ready"])
+        names.append(f"{prefix}.x{v}")
+    return names
+
+
+def add_chain(engine, prefix, names, destination):
+    previous = names[0]
+    for index, name in enumerate(names[1:], start=1):
+        engine.command(f"{prefix}.a{index}", "add", destination, previous, name)
+        previous = f"{prefix}.a{index}"
+    return previous
+
+
+def max_chain(engine, prefix, names, destination):
+    previous = names[0]
+    for index, name in enumerate(names[1:], start=1):
+        engine.command(f"{prefix}.m{index}", "max", destination, previous, name)
+        previous = f"{prefix}.m{index}"
+    return previous
+
+
+def cholesky(engine):
+    users = list(range(8))
+    lanes = engine.lanes
+    for j in users:
+        rows = list(range(j, 8))
+        active = slots_of(engine, rows)
+        reads = [[(row, j) for row in rows]] + [[(j, k)] + [(row, k) for row in rows] for k in range(j)]
+        plan = step_pass(engine, f"C.{j}", [active] * (j + 1), reads)
+        engine.values[f"pivot.{j}"] = plan["last"] + ACC_LATENCY
+        engine.command(f"p.{j}", "convert", "F5", source=engine.source_acc(j), immediate=-16, reads_lanes=True,
+                       earliest=engine.values[f"pivot.{j}"])
+        engine.command(f"pl.{j}", "add", "F5", f"p.{j}", "lambda_g")
+        engine.command(f"r.{j}", "rsqrt", f"F{8 + j}", f"pl.{j}")
+        engine.command(f"r.{j}.fixed", "fixed", None, f"r.{j}")
+        below = list(range(j + 1, 8))
+        if below:
+            step_pass(engine, f"C.{j}.L", [slots_of(engine, below)], [[]], needs=[f"r.{j}.fixed"],
+                      gram_writes=[[(row, j) for row in below]], bus=f"r.{j}.fixed")
+
+    largest = max_chain(engine, "rmax", [f"r.{j}" for j in users], "F6")
+    engine.command("eT", "exponent", "I4", largest, immediate=139, flags=FLAG_NEGATE | FLAG_ZERO)
+    engine.command("eT.neg", "iadd", "I7", "izero", "eT", flags=FLAG_NEGATE)
+    for i in users:
+        engine.command(f"t.{i}.fixed", "fixed", None, f"r.{i}", "eT.neg", flags=FLAG_ALIGNED,
+                       earliest=engine.last_op + 1)
+        step_pass(engine, f"C.T{i}", [[engine.place_of(i)[1]]], [[]], needs=[f"t.{i}.fixed"],
+                  gram_writes=[[(i, i)]], bus=f"t.{i}.fixed")
+
+    for i in range(1, 8):
+        columns = list(range(i))
+        active = slots_of(engine, columns)
+        engine.command(f"ri.{i}.fixed", "fixed", None, f"r.{i}", earliest=engine.last_op + 1)
+        reads = [[(i, k)] + [(k, j) for j in columns if j <= k] for k in range(i)]
+        step_pass(engine, f"C.R{i}", [active] * i, reads, needs=[f"ri.{i}.fixed"],
+                  provides={f"num.{i}": RESULT_LATENCY}, bus=f"ri.{i}.fixed")
+        step_pass(engine, f"C.R{i}.T", [active], [[]], needs=[f"num.{i}"],
+                  gram_writes=[[(i, j) for j in columns]], bus=f"ri.{i}.fixed")
+
+    plan = step_pass(engine, "C.BD", [slots_of(engine, users)] * 8,
+                     [[(k, v) for v in users if v <= k] for k in users])
+    engine.values["BD.acc"] = plan["last"] + ACC_LATENCY
+    names = accumulators_into(engine, "BD", "BD.acc")
+    largest = max_chain(engine, "BD.max", names, "F5")
+    trace = add_chain(engine, "trace", names, "F6")
+    engine.command("sB.E", "exponent", "I7", largest, immediate=-126, flags=FLAG_ZERO)
+    engine.command("sB.E14", "iadd", "I7", "sB.E", "izero", immediate=-14)
+    engine.command("sB", "ilimit", "I5", "sB.E14", immediate=0)
+    engine.command("sB.neg", "iadd", "I6", "izero", "sB", flags=FLAG_NEGATE)
+    engine.command("sB.fixed", "fixed", None, second="sB.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
+    for u in users:
+        rows = list(range(u, 8))
+        active = slots_of(engine, rows)
+        reads = [[(k, u)] + [(k, v) for v in rows if v <= k] for k in range(u, 8)]
+        step_pass(engine, f"C.B{u}", [active] * (8 - u), reads, needs=["sB.fixed"],
+                  gram_writes=[[]] * (7 - u) + [[(v, u) for v in rows]], bus="sB.fixed")
+
+    plan = step_pass(engine, "C.SL", [slots_of(engine, users)] * 8,
+                     [[(v, u) for v in users if v >= u] for u in users])
+    engine.values["SL.acc"] = plan["last"] + ACC_LATENCY
+    names = accumulators_into(engine, "SL", "SL.acc")
+    lower = add_chain(engine, "lower", names, "F7")
+    plan = step_pass(engine, "C.SD", [slots_of(engine, users)], [[(v, v) for v in users]])
+    engine.values["SD.acc"] = plan["last"] + ACC_LATENCY
+    engine.values["SD.after"] = max(engine.values[lower], engine.values["SD.acc"])
+    names = accumulators_into(engine, "SD", "SD.after")
+    diagonal = add_chain(engine, "diag", names, "F5")
+
+    engine.command("twice", "scale", "F7", lower, "izero", immediate=1)
+    engine.command("sq", "sub", "F7", "twice", diagonal)
+    engine.command("m2eT", "iadd", "I7", "izero", "eT", flags=FLAG_NEGATE | SHIFT_TWICE, after=["sq"])
+    engine.command("trb", "scale", "F6", trace, "m2eT")
+    engine.command("m4eT", "iadd", "I7", "izero", "eT", flags=FLAG_NEGATE | SHIFT_FOUR, after=["trb"])
+    engine.command("sqexp", "iadd", "I7", "m4eT", "sB", flags=SHIFT_TWICE)
+    engine.command("sqb", "scale", "F7", "sq", "sqexp")
+    engine.command("lsq", "mul", "F7", "lambda_g", "sqb")
+    engine.command("nu", "sub", "F6", "trb", "lsq")
+    engine.command("gpos", "iadd", "I6", "izero", "G.neg", flags=FLAG_NEGATE, after=["sB.fixed"])
+    engine.command("yexp", "iadd", "I6", "gpos", "sqexp", flags=FLAG_NEGATE)
+    engine.command("y", "scale", "F6", "nu", "yexp")
+    engine.command("ry", "rsqrt", "F8", "y")
+    engine.command("k0", "scale", "F8", "ry", "izero", immediate=15)
+    engine.command("w.E", "exponent", "I6", "k0", immediate=126, flags=FLAG_NEGATE | FLAG_ZERO)
+    engine.command("w.limit", "ilimit", "I6", "w.E", immediate=0)
+    engine.command("kappa", "scale", "F9", "k0", "w.limit")
+    engine.command("kappa.fixed", "fixed", None, "kappa", earliest=engine.last_op + 1)
+    steps, reads, writes = [], [], []
+    for u in users:
+        rows = list(range(u, 8))
+        steps.append(slots_of(engine, rows))
+        reads.append([(v, u) for v in rows])
+        writes.append([(v, u) for v in rows])
+    step_pass(engine, "C.K", steps, reads, needs=["kappa.fixed"], gram_writes=writes,
+              provides={"Bprime": RESULT_LATENCY}, bus="kappa.fixed")
+    first = engine.last_op - 16
+    for row in range(8):
+        cycle = first + row
+        assert cycle not in engine.port["ubuf"]
+        engine.port["ubuf"][cycle] = "C.Z"
+        engine.last_write[("ubuf", row)] = cycle
+        engine.events.append((cycle, "write", "ubuf", row, "C.Z"))
+
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+PHASES = (("N", "column norms"), ("Q", "QR of A"), ("P", "projection"), ("G", "Gram matrix"),
+          ("C", "Cholesky, inverse, scale"), ("W", "weights"), ("M", "map-back"))
+
+
+def summary(engine):
+    first_beat = min(engine.beats)
+    last_beat = max(engine.beats)
+    phases = {}
+    for name, first, last, count, _ in engine.passes:
+        key = name[0]
+        low, high, ops = phases.get(key, (first, last, 0))
+        phases[key] = (min(low, first), max(high, last), ops + count)
+    return {"latency": first_beat + START_OFFSET + PORT_OFFSET, "first_beat": first_beat,
+            "last_beat": last_beat, "busy": last_beat + 1, "phases": phases}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, nargs="*", default=[3, 4, 5, 6])
+    parser.add_argument("--events", help="write the event list of the first lane count")
+    parser.add_argument("--commands", help="write the scalar command list of the first lane count")
+    parser.add_argument("--passes", action="store_true", help="print every pass of the first lane count")
+    arguments = parser.parse_args()
+    results = {}
+    for lanes in arguments.lanes:
+        engine = schedule(lanes)
+        results[lanes] = (engine, summary(engine))
+    print("phase cycles (last op of the previous phase to last op of this one)")
+    print("phase                        " + "".join(f"{'L=' + str(lanes):>9s}" for lanes in results))
+    previous_end = {lanes: -1 for lanes in results}
+    for key, title in PHASES:
+        line = f"{key}  {title:25s}"
+        for lanes, (engine, info) in results.items():
+            line += f"{info['phases'][key][1] - previous_end[lanes]:9d}"
+            previous_end[lanes] = info["phases"][key][1]
+        print(line)
+    for label, field in (("first weight beat (engine)", "first_beat"), ("engine busy cycles", "busy"),
+                         ("latency L", "latency")):
+        print(f"   {label:26s}" + "".join(f"{info[field]:9d}" for _, info in results.values()))
+    engine = results[arguments.lanes[0]][0]
+    if arguments.passes:
+        for name, first, last, count, start in engine.passes:
+            print(f"{name:10s} start {start:6d} first {first:6d} last {last:6d} ops {count:5d}")
+    if arguments.events:
+        with open(arguments.events, "w") as handle:
+            handle.write(f"# generated by model/schedule.py --lanes {arguments.lanes[0]}\n")
+            for event in sorted(engine.events, key=lambda item: item[0]):
+                handle.write(" ".join(str(part) for part in event) + "\n")
+    if arguments.commands:
+        with open(arguments.commands, "w") as handle:
+            handle.write(f"# generated by model/schedule.py --lanes {arguments.lanes[0]}: "
+                         "cycle operation destination first second third source immediate flags name\n")
+            for row in engine.encoded():
+                handle.write(" ".join(str(part) for part in row) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// nsp_clock_gate.sv  integrated clock gate wrapper
+// ----------------------------------------------------------------------------
+
+module nsp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
