@@ -219,31 +219,37 @@ v = l + L s and the op's common index j, as G(v, j) or G(j, v).
 5. Scalar unit
 ==============
 
-The scalar unit follows the bit-exact model model/scalar.py. The operations
-and latencies used by the schedule are listed below. A command is issued in a
-cycle and its result can be the operand of a command issued that many cycles
-later. One command issues per cycle.
+The scalar unit (``nsp_scalar``) follows the bit-exact model model/scalar.py.
+It holds 16 float registers, of which 0 to 3 read as zero, one, 1/sqrt(2)
+(truncated) and the captured LAMBDA, and 8 integer registers for exponents and
+shifts, of which 0 reads as zero. One command issues per cycle. The operations
+that the schedule uses and their latencies are listed below. A result can be
+the operand of a command issued that many cycles later.
 
-===========  =======  ==========================================================
-operation    cycles   function
-===========  =======  ==========================================================
-to_float     1        a lane register (acc or v, I part) times 2^offset
-mul          2        product, truncated
-add          1        sum, truncated
-sub          1        difference, truncated, zero when negative
-rsqrt        3        reciprocal square root, rsqrt(0) = 0
-recip        3        reciprocal, recip(0) = 0
-to_fixed     1        writes the scalar bus: mantissa and exponent
-pick         1        the first operand, or the second when a third is zero
-exponent     1        integer register from a float or lane register
-===========  =======  ==========================================================
+=========  =======  ==========================================================
+operation  cycles   function
+=========  =======  ==========================================================
+convert    1        to_float of a lane register times 2^immediate
+add        1        sum, truncated
+sub        2        difference, truncated, zero when negative
+mul        2        product, truncated
+rsqrt      3        reciprocal square root, rsqrt(0) = 0
+recip      3        reciprocal, recip(0) = 0
+pick       1        the second operand when the third is zero, else the first
+scale      1        exponent plus an integer register plus the immediate
+max        1        larger of two
+fixed      1        to_fixed onto the scalar bus, normalized, aligned or integer
+exponent   1        integer: immediate plus or minus a float's exponent field
+iadd       1        integer sum, the second term negated or shifted
+ilimit     1        integer clamp against the immediate
+=========  =======  ==========================================================
 
-sub and pick are not yet in model/scalar.py. The model defines them in
-model/nsp_model.py with the semantics above: sub(a, b) is the exact a - b
-truncated to 18 bits, or zero when a <= b; pick(a, b, z) is b when the scalar
-z is zero and a otherwise. The integer block-exponent arithmetic of section 7
-is part of the scalar unit. Its results reach the lanes through the bus
-exponent E, loaded with mantissa 0 by a to_fixed of an integer.
+A convert reads one lane register, numbered l (S + 1) + s for acc[s] of lane
+l and l (S + 1) + S for v of lane l (0 to 11 at four lanes). The commands,
+their registers and their cycles are fixed by the schedule generator
+(model/schedule.py), which checks that every operand is the value it names
+when it is read. The integer results reach the lanes through the bus exponent
+E, loaded by a fixed command with the integer flag (mantissa 0).
 
 6. Schedule
 ===========
@@ -442,8 +448,9 @@ c13    G  = mul(D, Z)             g
 The first SCL op using d issues in c12, so its stage 1 is c13 and the
 turnaround from the last accumulate (stage 2) is 14 cycles. For k = 0, N is
 the column-0 sum of N1 and the pivot square the value captured from row 0.
-When rho = 0 the bus value for row k is 1 / sqrt(2) times (N > 0) with the
-flag `one` set, chosen by pick.
+Two picks then form g: K = pick(1/sqrt(2), 0, D) and g = pick(G, K, R2), so
+that with rho = 0 the pivot row gets 1/sqrt(2) (or 0 for a zero column). The
+fixed command of g carries the test flag on R2, which sets `one` when rho = 0.
 
 7.3 Gram exponent and regularization
 ------------------------------------
@@ -504,29 +511,29 @@ phase before it to its own last op.
 ==============================  ======  ======  ======  ======
 phase                           L = 3   L = 4   L = 5   L = 6
 ==============================  ======  ======  ======  ======
-N  column norms                    388     260     260     260
-Q  QR of A                       2,806   2,330   2,442   2,552
+N  column norms                    395     267     267     267
+Q  QR of A                       2,813   2,337   2,449   2,559
 P  projection                    2,991   2,002   2,002   2,002
-G  Gram matrix                     961     680     736     792
-C  Cholesky, inverse, scale        450     368     373     377
+G  Gram matrix                     980     699     755     811
+C  Cholesky, inverse, scale        473     391     396     400
 W  weights                       1,347     899     899     899
 M  map-back                      2,946   1,972   1,972   1,972
-first weight beat (engine)      11,701   8,387   8,560   8,730
-engine busy cycles              11,893   8,515   8,688   8,858
-latency L                       11,704   8,390   8,563   8,733
+first weight beat (engine)      11,757   8,443   8,616   8,786
+engine busy cycles              11,949   8,571   8,744   8,914
+latency L                       11,760   8,446   8,619   8,789
 ==============================  ======  ======  ======  ======
 
 The block is built with four lanes, and its latency is frozen at
-**L = 8,390** ``clk`` cycles: the first weight beat of a subband is on the
+**L = 8,446** ``clk`` cycles: the first weight beat of a subband is on the
 output port in the cycle that begins L edges after the edge that accepted the
 subband's last input beat, for every subband and every data value. The other
 127 beats follow on consecutive cycles.
 
-The engine is busy for 8,515 cycles (engine cycles 0 to 8,514, the last being
+The engine is busy for 8,571 cycles (engine cycles 0 to 8,570, the last being
 the cycle in which the last beat is handed to the output streamer) and asserts
 ``start_ready`` from the next cycle. With input offered back to back, the
 next last beat is accepted two cycles later and its engine cycle 0 follows two
-cycles after that, so consecutive first weight beats are **8,519** cycles
+cycles after that, so consecutive first weight beats are **8,575** cycles
 apart. That is the expected value of ``FIGURE subband_cycles``, below the
 limit of 10,000.
 
@@ -571,7 +578,7 @@ signal        dir  function
 ============  ===  ============================================================
 start         in   pulse, a subband is complete; engine cycle 0 is the next cycle
 start_ready   out  the engine is idle and accepts ``start``
-busy          out  engine cycles 0 to 8,514 of a subband
+busy          out  engine cycles 0 to 8,570 of a subband
 ============  ===  ============================================================
 
 11.2 Memory requests

@@ -1,0 +1,626 @@
+// ----------------------------------------------------------------------------
+// nsp_lane.sv  complex multiply-accumulate lane
+// ----------------------------------------------------------------------------
+
+module nsp_lane #(
+  parameter int LANES     = 4,
+  parameter int SLOTS     = (8 + LANES - 1) / LANES,
+  parameter int SLOT_BITS = SLOTS > 1 ? $clog2(SLOTS) : 1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_enable,
+
+  input  logic                     op_enable,
+  input  logic [SLOT_BITS-1:0]     op_slot,
+  input  logic [SLOT_BITS-1:0]     op_accumulator,
+  input  logic [1:0]               op_a_source,
+  input  logic                     op_a_conjugate,
+  input  logic [2:0]               op_b_source,
+  input  logic                     op_b_conjugate,
+  input  logic [1:0]               op_base,
+  input  logic                     op_addend_source,
+  input  logic                     op_addend_conjugate,
+  input  logic [4:0]               op_addend_shift,
+  input  logic                     op_addend_from_bus,
+  input  logic                     op_negate,
+  input  logic                     op_accumulate,
+  input  logic                     op_writeback,
+  input  logic [6:0]               op_shift,
+  input  logic                     op_shift_from_bus,
+  input  logic [1:0]               op_destination,
+
+  input  logic [SLOTS*32-1:0]      word_elements,
+  input  logic [SLOTS*32-1:0]      gram_elements,
+
+  input  logic [31:0]              element_bus,
+  input  logic [15:0]              scalar_mantissa,
+  input  logic [9:0]               scalar_exponent,
+  input  logic                     scalar_one,
+
+  output logic [SLOTS*32-1:0]      write_elements,
+  output logic [31:0]              gram_data,
+  output logic [SLOTS-1:0]         gram_write,
+  output logic [(SLOTS+1)*44-1:0]  scalar_sources
+);
+
+  // --------------------------------------------------------------------------
+  // Op fields
+  // --------------------------------------------------------------------------
+
+  localparam logic [1:0] A_ZERO    = 2'd0;
+  localparam logic [1:0] A_ELEMENT = 2'd1;
+  localparam logic [1:0] A_SCALAR  = 2'd2;
+  localparam logic [1:0] A_SQUARE  = 2'd3;
+
+  localparam logic [2:0] B_ZERO        = 3'd0;
+  localparam logic [2:0] B_WORD        = 3'd1;
+  localparam logic [2:0] B_KEPT        = 3'd2;
+  localparam logic [2:0] B_OUTPUT      = 3'd3;
+  localparam logic [2:0] B_GRAM        = 3'd4;
+  localparam logic [2:0] B_ONE         = 3'd5;
+  localparam logic [2:0] B_WORD_OR_ONE = 3'd6;
+
+  localparam logic [1:0] BASE_ZERO        = 2'd0;
+  localparam logic [1:0] BASE_ACCUMULATOR = 2'd1;
+  localparam logic [1:0] BASE_ADDEND      = 2'd2;
+
+  localparam logic [1:0] DESTINATION_OUTPUT = 2'd0;
+  localparam logic [1:0] DESTINATION_KEPT   = 2'd1;
+  localparam logic [1:0] DESTINATION_GRAM   = 2'd2;
+
+  logic [SLOTS-1:0][31:0] output_register;
+  logic [SLOTS-1:0][31:0] kept_register;
+  logic [SLOTS-1:0][31:0] word_slot;
+  logic [SLOTS-1:0][31:0] gram_slot;
+
+  assign word_slot = word_elements;
+  assign gram_slot = gram_elements;
+
+  // --------------------------------------------------------------------------
+  // Operand cycle: operand B, pre-add and addend
+  // --------------------------------------------------------------------------
+
+  logic [31:0] b_selected;
+  logic [15:0] b_real;
+  logic [15:0] b_imaginary;
+  logic [16:0] b_combined;
+  logic [31:0] addend_selected;
+  logic [16:0] addend_imaginary;
+  logic        square;
+
+  always_comb begin
+    case (op_b_source)
+      B_WORD, B_WORD_OR_ONE: b_selected = word_slot[op_slot];
+      B_KEPT:                b_selected = kept_register[op_slot];
+      B_OUTPUT:              b_selected = output_register[op_slot];
+      B_GRAM:                b_selected = gram_slot[op_slot];
+      B_ONE:                 b_selected = 32'h0000_0001;
+      default:               b_selected = '0;
+    endcase
+  end
+
+  assign b_real = b_selected[15:0];
+  assign b_imaginary = b_selected[31:16];
+  assign square = op_a_source == A_SQUARE;
+
+  // Third multiplier: d (a - b) for B, d (a + b) for conj(B), and b b in
+  // square mode, where the other two give a a and -b b.
+  always_comb begin
+    if (square) begin
+      b_combined = {b_imaginary[15], b_imaginary};
+    end else if (op_b_conjugate) begin
+      b_combined = {b_real[15], b_real} + {b_imaginary[15], b_imaginary};
+    end else begin
+      b_combined = {b_real[15], b_real} - {b_imaginary[15], b_imaginary};
+    end
+  end
+
+  assign addend_selected = op_addend_source ? gram_slot[op_slot] : word_slot[op_slot];
+  assign addend_imaginary = op_addend_conjugate ? -{addend_selected[31], addend_selected[31:16]}
+                                                : {addend_selected[31], addend_selected[31:16]};
+
+  logic                 operand_valid;
+  logic [SLOT_BITS-1:0] operand_slot;
+  logic [SLOT_BITS-1:0] operand_accumulator;
+  logic [1:0]           operand_a_source;
+  logic                 operand_a_conjugate;
+  logic                 operand_b_conjugate;
+  logic                 operand_or_one;
+  logic [1:0]           operand_base;
+  logic [4:0]           operand_addend_shift;
+  logic                 operand_addend_from_bus;
+  logic                 operand_negate;
+  logic                 operand_accumulate;
+  logic                 operand_writeback;
+  logic [6:0]           operand_shift;
+  logic                 operand_shift_from_bus;
+  logic [1:0]           operand_destination;
+  logic [15:0]          operand_real;
+  logic [15:0]          operand_imaginary;
+  logic [16:0]          operand_combined;
+  logic [15:0]          operand_addend_real;
+  logic [16:0]          operand_addend_imaginary;
+  logic                 operand_clock;
+
+  nsp_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (op_enable | rst),
+    .test_enable (scan_enable),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= op_enable;
+    end
+  end
+
+  always_ff @(posedge operand_clock) begin
+    if (rst) begin
+      operand_slot <= '0;
+      operand_accumulator <= '0;
+      operand_a_source <= '0;
+      operand_a_conjugate <= 1'b0;
+      operand_b_conjugate <= 1'b0;
+      operand_or_one <= 1'b0;
+      operand_base <= '0;
+      operand_addend_shift <= '0;
+      operand_addend_from_bus <= 1'b0;
+      operand_negate <= 1'b0;
+      operand_accumulate <= 1'b0;
+      operand_writeback <= 1'b0;
+      operand_shift <= '0;
+      operand_shift_from_bus <= 1'b0;
+      operand_destination <= '0;
+      operand_real <= '0;
+      operand_imaginary <= '0;
+      operand_combined <= '0;
+      operand_addend_real <= '0;
+      operand_addend_imaginary <= '0;
+    end else begin
+      operand_slot <= op_slot;
+      operand_accumulator <= op_accumulator;
+      operand_a_source <= op_a_source;
+      operand_a_conjugate <= op_a_conjugate;
+      operand_b_conjugate <= op_b_conjugate;
+      operand_or_one <= op_b_source == B_WORD_OR_ONE;
+      operand_base <= op_base;
+      operand_addend_shift <= op_addend_shift;
+      operand_addend_from_bus <= op_addend_from_bus;
+      operand_negate <= op_negate;
+      operand_accumulate <= op_accumulate;
+      operand_writeback <= op_writeback;
+      operand_shift <= op_shift;
+      operand_shift_from_bus <= op_shift_from_bus;
+      operand_destination <= op_destination;
+      operand_real <= b_real;
+      operand_imaginary <= b_imaginary;
+      operand_combined <= b_combined;
+      operand_addend_real <= addend_selected[15:0];
+      operand_addend_imaginary <= addend_imaginary;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: Booth rows of the three products, compressed to carry-save
+  // --------------------------------------------------------------------------
+  // Operand A = c + dj and operand B = a + bj give
+  //   I = a (c - d) + d (a - b)   and   Q = b (c + d) + d (a - b),
+  // the three-multiplier product of the reference on complex multiplication
+  // (section 2.1). Conjugates swap the pre-adds or negate Booth digits, so
+  // every operand stays at 17 bits.
+
+  logic        one_substitute;
+  logic [16:0] multiplier_first;
+  logic [16:0] multiplier_second;
+  logic [16:0] multiplier_third;
+  logic [15:0] a_real;
+  logic [15:0] a_imaginary;
+  logic [16:0] a_difference;
+  logic [16:0] a_sum;
+  logic [16:0] multiplicand_first;
+  logic [16:0] multiplicand_second;
+  logic [16:0] multiplicand_third;
+  logic        square_stage1;
+  logic        negate_first;
+  logic        negate_second;
+  logic        negate_third;
+
+  // REF takes 1 in place of the element when the bus flag is set
+  assign one_substitute = operand_or_one & scalar_one;
+  assign multiplier_first = one_substitute ? 17'd1 : {operand_real[15], operand_real};
+  assign multiplier_second = one_substitute ? 17'd0 : {operand_imaginary[15], operand_imaginary};
+  assign multiplier_third = one_substitute ? 17'd1 : operand_combined;
+
+  always_comb begin
+    case (operand_a_source)
+      A_ELEMENT: begin
+        a_real = element_bus[15:0];
+        a_imaginary = element_bus[31:16];
+      end
+      A_SCALAR: begin
+        a_real = scalar_mantissa;
+        a_imaginary = '0;
+      end
+      default: begin
+        a_real = '0;
+        a_imaginary = '0;
+      end
+    endcase
+  end
+
+  assign a_difference = {a_real[15], a_real} - {a_imaginary[15], a_imaginary};
+  assign a_sum = {a_real[15], a_real} + {a_imaginary[15], a_imaginary};
+  assign square_stage1 = operand_a_source == A_SQUARE;
+
+  always_comb begin
+    if (square_stage1) begin
+      multiplicand_first = {operand_real[15], operand_real};
+      multiplicand_second = {operand_imaginary[15], operand_imaginary};
+      multiplicand_third = {operand_imaginary[15], operand_imaginary};
+    end else if (operand_a_conjugate) begin
+      multiplicand_first = a_sum;
+      multiplicand_second = a_difference;
+      multiplicand_third = {a_imaginary[15], a_imaginary};
+    end else begin
+      multiplicand_first = a_difference;
+      multiplicand_second = a_sum;
+      multiplicand_third = {a_imaginary[15], a_imaginary};
+    end
+  end
+
+  assign negate_first = operand_negate;
+  assign negate_second = operand_negate ^ (square_stage1 | operand_b_conjugate);
+  assign negate_third = operand_negate ^ (~square_stage1 & operand_a_conjugate);
+
+  logic [2:0][8:0][2:0]   digits;
+  logic [2:0][8:0][2:0]   signed_digits;
+  logic [2:0][16:0]       multiplicands;
+  logic [2:0]             negates;
+  logic [2:0][9:0][43:0]  product_rows;
+  logic [2:0][43:0]       product_offsets;
+  logic [2:0][1:0][43:0]  product_carry_save;
+
+  assign multiplicands = {multiplicand_third, multiplicand_second, multiplicand_first};
+  assign negates = {negate_third, negate_second, negate_first};
+
+  nsp_booth_encoder #(
+    .WIDTH (18)
+  ) u_first_encoder (
+    .multiplier ({multiplier_first[16], multiplier_first}),
+    .digits     (digits[0])
+  );
+
+  nsp_booth_encoder #(
+    .WIDTH (18)
+  ) u_second_encoder (
+    .multiplier ({multiplier_second[16], multiplier_second}),
+    .digits     (digits[1])
+  );
+
+  nsp_booth_encoder #(
+    .WIDTH (18)
+  ) u_third_encoder (
+    .multiplier ({multiplier_third[16], multiplier_third}),
+    .digits     (digits[2])
+  );
+
+  for (genvar product = 0; product < 3; product++) begin : multiplier
+    for (genvar digit = 0; digit < 9; digit++) begin : sign
+      assign signed_digits[product][digit] = {digits[product][digit][2] ^ negates[product],
+                                              digits[product][digit][1:0]};
+    end
+
+    nsp_booth_rows #(
+      .MULTIPLICAND_WIDTH (17),
+      .DIGITS             (9),
+      .WIDTH              (44)
+    ) u_rows (
+      .multiplicand (operand_a_source == A_ZERO ? 17'd0 : multiplicands[product]),
+      .digits       (signed_digits[product]),
+      .rows         (product_rows[product]),
+      .offset       (product_offsets[product])
+    );
+
+    nsp_compressor #(
+      .ROWS  (10),
+      .WIDTH (44)
+    ) u_tree (
+      .rows   (product_rows[product]),
+      .result (product_carry_save[product])
+    );
+  end
+
+  // addend D 2**a and the write-back shift, both from the bus exponent
+  logic [4:0]  addend_distance;
+  logic [43:0] addend_real_shifted;
+  logic [43:0] addend_imaginary_shifted;
+  logic [10:0] shift_difference;
+  logic [5:0]  shift_amount;
+
+  assign addend_distance = operand_addend_from_bus ? operand_addend_shift + scalar_exponent[4:0]
+                                                   : operand_addend_shift;
+  assign addend_real_shifted = 44'(signed'(operand_addend_real)) << addend_distance;
+  assign addend_imaginary_shifted = 44'(signed'(operand_addend_imaginary)) << addend_distance;
+
+  assign shift_difference = operand_shift_from_bus
+                          ? 11'(signed'(operand_shift)) - 11'(signed'(scalar_exponent))
+                          : 11'(signed'(operand_shift));
+  assign shift_amount = shift_difference[10] ? 6'd0
+                      : shift_difference[9:6] != 4'd0 ? 6'd63
+                      : shift_difference[5:0];
+
+  logic                  stage1_valid;
+  logic [SLOT_BITS-1:0]  stage1_slot;
+  logic [SLOT_BITS-1:0]  stage1_accumulator;
+  logic [1:0]            stage1_base;
+  logic                  stage1_accumulate;
+  logic                  stage1_writeback;
+  logic [1:0]            stage1_destination;
+  logic [5:0]            stage1_shift;
+  logic [2:0][1:0][43:0] stage1_products;
+  logic [1:0][43:0]      stage1_addend;
+  logic                  stage1_clock;
+
+  nsp_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (operand_valid | rst),
+    .test_enable (scan_enable),
+    .gated_clk   (stage1_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= operand_valid;
+    end
+  end
+
+  always_ff @(posedge stage1_clock) begin
+    if (rst) begin
+      stage1_slot <= '0;
+      stage1_accumulator <= '0;
+      stage1_base <= '0;
+      stage1_accumulate <= 1'b0;
+      stage1_writeback <= 1'b0;
+      stage1_destination <= '0;
+      stage1_shift <= '0;
+      stage1_products <= '0;
+      stage1_addend <= '0;
+    end else begin
+      stage1_slot <= operand_slot;
+      stage1_accumulator <= operand_accumulator;
+      stage1_base <= operand_base;
+      stage1_accumulate <= operand_accumulate;
+      stage1_writeback <= operand_writeback;
+      stage1_destination <= operand_destination;
+      stage1_shift <= shift_amount;
+      stage1_products <= product_carry_save;
+      stage1_addend <= {addend_imaginary_shifted, addend_real_shifted};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: last compression, post-add and 44-bit accumulate
+  // --------------------------------------------------------------------------
+
+  logic [SLOTS-1:0][1:0][43:0] accumulator_register;
+  logic [1:0][43:0]            base;
+  logic [1:0][43:0]            sum;
+  logic [1:0][1:0][43:0]       sum_carry_save;
+
+  always_comb begin
+    case (stage1_base)
+      BASE_ACCUMULATOR: base = accumulator_register[stage1_accumulator];
+      BASE_ADDEND:      base = stage1_addend;
+      default:          base = '0;
+    endcase
+  end
+
+  // Booth offsets of the two products in each part, a constant
+  logic [43:0] real_offset;
+  logic [43:0] imaginary_offset;
+
+  assign real_offset = product_offsets[0] + product_offsets[2];
+  assign imaginary_offset = product_offsets[1] + product_offsets[2];
+
+  nsp_compressor #(
+    .ROWS  (6),
+    .WIDTH (44)
+  ) u_real_tree (
+    .rows   ({real_offset, stage1_products[2], stage1_products[0], base[0]}),
+    .result (sum_carry_save[0])
+  );
+
+  nsp_compressor #(
+    .ROWS  (6),
+    .WIDTH (44)
+  ) u_imaginary_tree (
+    .rows   ({imaginary_offset, stage1_products[2], stage1_products[1], base[1]}),
+    .result (sum_carry_save[1])
+  );
+
+  for (genvar part = 0; part < 2; part++) begin : accumulate
+    nsp_adder #(
+      .WIDTH (44)
+    ) u_sum (
+      .first     (sum_carry_save[part][0]),
+      .second    (sum_carry_save[part][1]),
+      .carry_in  (1'b0),
+      .sum       (sum[part]),
+      .carry_out ()
+    );
+  end
+
+  logic                 stage2_valid;
+  logic [SLOT_BITS-1:0] stage2_slot;
+  logic                 stage2_writeback;
+  logic [1:0]           stage2_destination;
+  logic [5:0]           stage2_shift;
+  logic [1:0][43:0]     stage2_sum;
+  logic                 stage2_clock;
+
+  nsp_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid | rst),
+    .test_enable (scan_enable),
+    .gated_clk   (stage2_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge stage2_clock) begin
+    if (rst) begin
+      stage2_slot <= '0;
+      stage2_writeback <= 1'b0;
+      stage2_destination <= '0;
+      stage2_shift <= '0;
+      stage2_sum <= '0;
+    end else begin
+      stage2_slot <= stage1_slot;
+      stage2_writeback <= stage1_writeback;
+      stage2_destination <= stage1_destination;
+      stage2_shift <= stage1_shift;
+      stage2_sum <= sum;
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : accumulator
+    logic write;
+    logic accumulator_clock;
+
+    assign write = stage1_valid && stage1_accumulate && stage1_accumulator == SLOT_BITS'(slot);
+
+    nsp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write | rst),
+      .test_enable (scan_enable),
+      .gated_clk   (accumulator_clock)
+    );
+
+    always_ff @(posedge accumulator_clock) begin
+      if (rst) begin
+        accumulator_register[slot] <= '0;
+      end else begin
+        accumulator_register[slot] <= sum;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: write-back rounding and saturation
+  // --------------------------------------------------------------------------
+
+  logic [1:0][15:0] rounded;
+
+  for (genvar part = 0; part < 2; part++) begin : writeback
+    logic [43:0] value;
+    logic [43:0] shifted;
+    logic [43:0] below_mask;
+    logic        guard;
+    logic        sticky;
+    logic        round_up;
+    logic        fits;
+    logic [15:0] incremented;
+
+    assign value = stage2_sum[part];
+    assign shifted = signed'(value) >>> stage2_shift;
+
+    // guard is bit b-1 of the value and sticky the bits below it
+    assign guard = stage2_shift == 6'd0 ? 1'b0
+                 : stage2_shift > 6'd44 ? value[43]
+                 : value[stage2_shift - 6'd1];
+    assign below_mask = stage2_shift < 6'd2 ? '0 : ~(44'hfff_ffff_ffff << (stage2_shift - 6'd1));
+    assign sticky = (value & below_mask) != '0;
+    assign round_up = guard & (sticky | shifted[0]);
+    assign fits = shifted[43:15] == '0 || shifted[43:15] == '1;
+
+    nsp_adder #(
+      .WIDTH (16)
+    ) u_round (
+      .first     (shifted[15:0]),
+      .second    (16'd0),
+      .carry_in  (round_up),
+      .sum       (incremented),
+      .carry_out ()
+    );
+
+    always_comb begin
+      if (!fits) begin
+        rounded[part] = value[43] ? 16'h8000 : 16'h7fff;
+      end else if (shifted[15:0] == 16'h7fff && round_up) begin
+        rounded[part] = 16'h7fff;
+      end else begin
+        rounded[part] = incremented;
+      end
+    end
+  end
+
+  assign gram_data = {rounded[1], rounded[0]};
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : result
+    logic selected;
+    logic output_write;
+    logic kept_write;
+    logic output_clock;
+    logic kept_clock;
+
+    assign selected = stage2_valid && stage2_writeback && stage2_slot == SLOT_BITS'(slot);
+    assign output_write = selected && stage2_destination == DESTINATION_OUTPUT;
+    assign kept_write = selected && stage2_destination == DESTINATION_KEPT;
+    assign gram_write[slot] = selected && stage2_destination == DESTINATION_GRAM;
+
+    nsp_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_write | rst),
+      .test_enable (scan_enable),
+      .gated_clk   (output_clock)
+    );
+
+    nsp_clock_gate u_kept_gate (
+      .clk         (clk),
+      .enable      (kept_write | rst),
+      .test_enable (scan_enable),
+      .gated_clk   (kept_clock)
+    );
+
+    always_ff @(posedge output_clock) begin
+      if (rst) begin
+        output_register[slot] <= '0;
+      end else begin
+        output_register[slot] <= {rounded[1], rounded[0]};
+      end
+    end
+
+    always_ff @(posedge kept_clock) begin
+      if (rst) begin
+        kept_register[slot] <= '0;
+      end else begin
+        kept_register[slot] <= {rounded[1], rounded[0]};
+      end
+    end
+  end
+
+  assign write_elements = output_register;
+
+  // --------------------------------------------------------------------------
+  // Lane registers read by the scalar unit
+  // --------------------------------------------------------------------------
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : source
+    assign scalar_sources[slot*44 +: 44] = accumulator_register[slot][0];
+  end
+
+  assign scalar_sources[SLOTS*44 +: 44] = stage2_sum[0];
+
+endmodule
