@@ -142,10 +142,9 @@ an updated element back into a dot product. An op names its element slot
 ------------
 
 An op is issued in its operand cycle t, in which the element bus and the
-lane's own operand B and addend registers capture their sources, and in which
-the scalar bus value (mantissa, exponent, flag) is taken for the op. A to_fixed
-command issued in cycle t serves ops issued from cycle t on.
-Stage 1 (partial products) is cycle t+1, stage 2 (compression, post-add,
+lane's own operand B and addend registers capture their sources. The op uses
+the scalar bus (mantissa, exponent, flag) as it is in cycle t+1, so a fixed
+command issued in cycle t serves the ops issued from cycle t on. Stage 1 (partial products) is cycle t+1, stage 2 (compression, post-add,
 accumulate, writes acc and v) is cycle t+2 and stage 3 (rounding, writes the
 destination) is cycle t+3. A result is usable as an operand from cycle t+4. An
 accumulator written by the op issued in cycle t is read as base by an op
@@ -168,7 +167,7 @@ DOT    conj(E)      element          0 / acc   no   write  last, b      R
 FDOT   conj(E)      O                0 / acc   no   write  last, b      R
 UPD    E            R (t)            D 2^a     yes  no     b = 14       O
 SCL    S            element, R, G    0         no   no     b            O, R, G
-ONE    S            1                0         no   no     b = 0        G
+ONE    S            1                0         no   no     b - E        G
 REF    S            element or 1     0         no   no     b - E        O
 GRM    E            conj(element)    0 / acc   no   write  last, b - E  G
 CHL    conj(E)      G                D 2^16    yes  write  last, 16     R
@@ -229,16 +228,16 @@ the operand of a command issued that many cycles later.
 =========  =======  ==========================================================
 operation  cycles   function
 =========  =======  ==========================================================
-convert    1        to_float of a lane register times 2^immediate
-add        1        sum, truncated
-sub        2        difference, truncated, zero when negative
-mul        2        product, truncated
-rsqrt      3        reciprocal square root, rsqrt(0) = 0
-recip      3        reciprocal, recip(0) = 0
+convert    2        to_float of a lane register times 2^immediate
+add        2        sum, truncated
+sub        3        difference, truncated, zero when negative
+mul        3        product, truncated
+rsqrt      4        reciprocal square root, rsqrt(0) = 0
+recip      4        reciprocal, recip(0) = 0
 pick       1        the second operand when the third is zero, else the first
 scale      1        exponent plus an integer register plus the immediate
 max        1        larger of two
-fixed      1        to_fixed onto the scalar bus, normalized, aligned or integer
+fixed      1        to_fixed onto the scalar bus, normalized or integer
 exponent   1        integer: immediate plus or minus a float's exponent field
 iadd       1        integer sum, the second term negated or shifted
 ilimit     1        integer clamp against the immediate
@@ -286,7 +285,7 @@ pass      function               rows, in order        slots  ops per row
 ========  =====================  ====================  =====  =================
 Qk.REF    write u_k to vbuf      8..63, then 0..7      1      one REF or ZRO
 Qk.DOT    s_c = u_k^H a_c        8..63, then k..7      2/1    DOT, c = k+1..7
-Qk.UPD    a_c -= u_k t_c, norm   k+1..63               2      UPD, c > k; FNRM
+Qk.UPD    a_c -= u_k t_c, norm   k+1..63               3/2    UPD, c > k; FNRM
 ========  =====================  ====================  =====  =================
 
 Qk.REF reads cbuf row i (i >= k) and writes u_k[i] as element i mod 8 of vbuf
@@ -326,8 +325,9 @@ P7         update by u_7                 7..63          2      UPD x8
 
 P0 reads hbuf and writes pbuf (conjugated addend, bus exponent -sC for the
 addend and for the t of P.DOT). Pk for k >= 1 reads and writes pbuf in place.
-In Pk the two UPD slots of row i come first and the two FDOT slots of the same
-row follow after the UPD results are in O. Row k has no FDOT because
+A row takes four cycles: two UPD slots of row i, then the two FDOT slots of
+row i-1, whose updated elements are then in O. One more row time at the end
+carries the FDOT slots of the last row. The FDOT of row k adds zero, because
 u_{k+1}[k] = 0. The last FDOT of a pass writes back t for the next pass.
 
 6.4 Gram matrix (phase G)
@@ -337,26 +337,27 @@ u_{k+1}[k] = 0. The last FDOT of a pass writes back t for the next pass.
 pass     function                           rows    slots  ops per row
 =======  =================================  ======  =====  ===================
 G.D      diagonal M_vv                      8..63   2      NRM x8
-G.u      M_vu = sum conj(P_iu) P_iv, v > u  8..63   2/1    GRM, v = u+1..7
+G.u      M_vu = sum P_iu conj(P_iv), v > u  8..63   2/1    GRM, v = u+1..7
 =======  =================================  ======  =====  ===================
 
 G.u runs for u = 0..6, with 2 slots for u <= 2 and 1 slot for u >= 3. After
 G.D the scalar unit sets g (section 7.3) and the diagonal is written as
-M16_vv = round(M_vv / 2^g). Every G.u writes M16_vu = round(M_vu / 2^g) into
-G(v, u).
+M16_vv = round(M_vv / 2^g), one entry a cycle (pass G.F). Every G.u writes
+M16_vu = round(M_vu / 2^g) into G(v, u).
 
 6.5 Cholesky, inverse and output scale (phase C)
 ------------------------------------------------
 
 The Gram scratch is overwritten in place, in the order below.
 
-1. Cholesky, for j = 0..7: PIV forms the pivot j with addend M16_jj and the
-   squares abs(L16_jk)^2, k < j. CHL forms the numerator of every row i > j with
-   addend M16_ij and the products L16_ik conj(L16_jk), k < j, and writes
-   num16_ij = round(num / 2^16) into R. The scalar unit computes
+1. Cholesky, for j = 0..7: CHL forms, for every row i >= j, the addend
+   M16_ij 2^16 less the products L16_ik conj(L16_jk), k < j, and writes
+   num16_ij = round(num / 2^16) into R. Row j gives the pivot, which the
+   scalar unit reads from the accumulator. The scalar unit computes
    r_j = rsqrt(pivot + lambda_g). SCL writes L16_ij = round(num16_ij r_j 2^8)
    into G(i, j).
-2. Diagonal of T: ONE writes T16_ii = round(r_i 2^eT) into G(i, i).
+2. Diagonal of T: the scalar unit scales r_i by 2^eT and puts it on the bus
+   (normalized), and ONE writes T16_ii = round(M 2^E) into G(i, i).
 3. Rows of T, for i = 1..7: TRI accumulates sum over k of L16_ik T16_kj
    (k = j..i-1) for every j < i, writes num16 = round(sum / 2^(sh_i - 6)) into
    R, where r_i = M 2^-sh_i on the bus, and SCL writes
@@ -368,12 +369,15 @@ The Gram scratch is overwritten in place, in the order below.
 5. B columns, for u = 0..7: BIN forms B_vu = sum over k >= u of
    T16_ku conj(T16_kv) for v >= u (T16_kv = 0 for k < v) and writes
    B16_vu = round(B_vu / 2^sB) into G(v, u).
-6. Squares: square ops sum abs(B16_vu)^2 over u <= v into the accumulator of v,
-   and a second set forms abs(B16_vv)^2. The scalar unit sums to_float of each set
-   for v = 0..7 in order (lower sum and diagonal sum).
+6. Squares: square ops sum abs(B16_vu)^2 over u <= v into the accumulator of v
+   (pass C.SL), and a second set forms abs(B16_vv)^2, one entry a cycle
+   (C.SD). The scalar unit sums to_float of each set for v = 0..7 in order
+   (lower sum and diagonal sum).
 7. The scalar unit forms the weight norm and sets w and kappa (section 8).
    SCL writes B'16_vu = round(B16_vu kappa) into G(v, u) for v >= u.
-8. ubuf words 0..7 are written as zero while the ubuf port is idle.
+8. ubuf words 0..7 are written as zero while the ubuf port is idle: the
+   write register is captured with an all-zero mask in the first cycle of the
+   C.K pass and the eight writes follow in the next eight cycles.
 
 6.6 Weights in null space (phase W)
 -----------------------------------
@@ -433,20 +437,20 @@ pivot square.
 =====  =========================  =======================================
 cycle  command                    result
 =====  =========================  =======================================
-c0     F  = to_float(N, +1)       2 N
-c1     P  = mul(F, R2)            4 rho^2 N
-c3     Q  = rsqrt(P)
-c6     q  = mul(P, Q)             2 rho sigma
-c8     V  = add(F, q)             ||v||^2
-c9     D  = rsqrt(V)              d = 1 / ||v||
-c10    W  = add(R2, q)
-c11    Z  = mul(W, recip(R2))     1 + sigma / rho
-c12    to_fixed(D)                d on the bus from c13
-c13    G  = mul(D, Z)             g
+c0     F  = convert(N, +1)        2 N
+c2     P  = mul(F, R2)            4 rho^2 N
+c5     Q  = rsqrt(P)
+c9     q  = mul(P, Q)             2 rho sigma
+c12    V  = add(F, q)             ||v||^2
+c13    W  = add(R2, q)
+c14    D  = rsqrt(V)              d = 1 / ||v||
+c15    Z  = mul(W, recip(R2))     1 + sigma / rho
+c18    fixed(D)                   d on the bus
+c19    G  = mul(D, Z)             g before the zero test
 =====  =========================  =======================================
 
-The first SCL op using d issues in c12, so its stage 1 is c13 and the
-turnaround from the last accumulate (stage 2) is 14 cycles. For k = 0, N is
+The first SCL op using d issues in c18, so its stage 1 is c19 and the
+turnaround from the last accumulate (stage 2) is 20 cycles. For k = 0, N is
 the column-0 sum of N1 and the pivot square the value captured from row 0.
 Two picks then form g: K = pick(1/sqrt(2), 0, D) and g = pick(G, K, R2), so
 that with rho = 0 the pivot row gets 1/sqrt(2) (or 0 for a zero column). The
@@ -463,9 +467,9 @@ lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
 7.4 Cholesky turnaround
 -----------------------
 
-The pivot j is read in c0 as to_float(acc, -16), lambda_g is added in c1,
-r_j = rsqrt in c2, and to_fixed(r_j) in c5 puts r_j on the bus from c6 for the
-SCL ops of column j. The turnaround is 7 cycles. A zero or negative pivot with
+The pivot j is read in c0 as convert(acc, -16), lambda_g is added in c2,
+r_j = rsqrt is issued in c4, and fixed(r_j) in c8 serves the SCL ops of column
+j issued from c8. The turnaround is 10 cycles. A zero or negative pivot with
 lambda = 0 gives r_j = 0, so column j of L, row and column j of T and of B, and
 the weights of user j are zero.
 
@@ -495,7 +499,7 @@ where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
 B'16 = round(B16 kappa) stays below 2^14. The weights pass shifts by w, so
 ||W'16||_F = 2^15 up to rounding. With zero weights (every pivot zero) nu is
 zero, kappa is zero and the output is zero. The subtraction loses accuracy
-when lambda is far above the eigenvalues of M. Section 10 gives the measured
+when lambda is far above the eigenvalues of M. Section 12 gives the measured
 norm error.
 
 9. Cycle counts and latency
@@ -511,33 +515,34 @@ phase before it to its own last op.
 ==============================  ======  ======  ======  ======
 phase                           L = 3   L = 4   L = 5   L = 6
 ==============================  ======  ======  ======  ======
-N  column norms                    395     267     267     267
-Q  QR of A                       2,813   2,337   2,449   2,559
+N  column norms                    402     274     274     274
+Q  QR of A                       2,862   2,386   2,498   2,608
 P  projection                    2,991   2,002   2,002   2,002
-G  Gram matrix                     980     699     755     811
-C  Cholesky, inverse, scale        473     391     396     400
+G  Gram matrix                     994     714     770     826
+C  Cholesky, inverse, scale        518     436     441     445
 W  weights                       1,347     899     899     899
 M  map-back                      2,946   1,972   1,972   1,972
-first weight beat (engine)      11,757   8,443   8,616   8,786
-engine busy cycles              11,949   8,571   8,744   8,914
-latency L                       11,760   8,446   8,619   8,789
+first weight beat (engine)      11,872   8,559   8,732   8,902
+engine busy cycles              12,064   8,687   8,860   9,030
+latency L                       11,875   8,562   8,735   8,905
 ==============================  ======  ======  ======  ======
 
 The block is built with four lanes, and its latency is frozen at
-**L = 8,446** ``clk`` cycles: the first weight beat of a subband is on the
+**L = 8,562** ``clk`` cycles: the first weight beat of a subband is on the
 output port in the cycle that begins L edges after the edge that accepted the
 subband's last input beat, for every subband and every data value. The other
 127 beats follow on consecutive cycles.
 
-The engine is busy for 8,571 cycles (engine cycles 0 to 8,570, the last being
+The engine is busy for 8,687 cycles (engine cycles 0 to 8,686, the last being
 the cycle in which the last beat is handed to the output streamer) and asserts
 ``start_ready`` from the next cycle. With input offered back to back, the
 next last beat is accepted two cycles later and its engine cycle 0 follows two
-cycles after that, so consecutive first weight beats are **8,575** cycles
+cycles after that, so consecutive first weight beats are **8,691** cycles
 apart. That is the expected value of ``FIGURE subband_cycles``, below the
 limit of 10,000.
 
-Three lanes miss the limit. Five and six lanes are slower than four in this
+Three lanes miss the limit, and with S = 3 slots a lane would also need three
+accumulators and three O and R registers. Five and six lanes are slower than four in this
 schedule, because a word's eight elements still take two slots and the squares
 of section 6.2 cost a cycle of their own. More lanes would only pay with a
 schedule that spreads the products of several rows over the lanes, which this
@@ -578,7 +583,7 @@ signal        dir  function
 ============  ===  ============================================================
 start         in   pulse, a subband is complete; engine cycle 0 is the next cycle
 start_ready   out  the engine is idle and accepts ``start``
-busy          out  engine cycles 0 to 8,570 of a subband
+busy          out  engine cycles 0 to 8,686 of a subband
 ============  ===  ============================================================
 
 11.2 Memory requests
@@ -641,10 +646,20 @@ op_writeback                 out  round v and write the destination
 op_shift [6:0]               out  b0, two's complement
 op_shift_from_bus            out  b = clamp(b0 - E, 0, 63)
 op_destination [1:0]         out  0 O, 1 R, 2 Gram
-op_gram_index [2:0]          out  common Gram index j
-op_gram_orientation          out  0 G(v, j), 1 G(j, v), v = l + L s
+op_word_broadcast            out  B and addend of every lane are one element
+op_word_element [2:0]        out  that element, when broadcast is set
+op_gram_index [2:0]          out  common Gram index j of the per-lane read
+op_gram_orientation          out  0 G(v, j), 1 G(j, v); v = l + L s
 op_gram_hermitian            out  0 zero above the diagonal, 1 conj of mirror
+gram_write_index [2:0]       out  common index j of the write-back to Gram
+gram_write_orientation       out  as op_gram_orientation, for the write-back
 ===========================  ===  ==============================================
+
+The Gram read fields are valid in the operand cycle. The two Gram write fields
+are valid in the cycle of stage 3 of the op that writes (operand cycle + 3),
+because the read and write indices of one op differ (step 5 of section 6.5).
+The build pass Qk.REF is the only user of op_word_broadcast: the lane that
+holds element i mod 8 of the vbuf word takes element k of cbuf row i.
 
 11.5 Scalar commands and beats
 ------------------------------
@@ -664,3 +679,79 @@ beat_slot                    out  the beat is O[beat_slot] of lanes 0..L-1
 At four lanes a beat is exactly one slot (elements 4 s..4 s+3), and M0 issues
 its two slots on consecutive cycles, so the beats of a word are the O
 registers of slot 0 and then slot 1, each in the cycle in which it is written.
+
+12. Accuracy
+============
+
+The model tests (model/tests) compare the bit-exact model with a
+double-precision reference (model/reference.py) that computes the same
+regularized zero-forcing precoder on an exact null-space basis and scales it to
+the same norm. The figures below were measured on the cases of the test
+vectors. Leakage is ||G W||_F / (||G||_F ||W||_F), and the RZF error is
+||W - W_ref||_F / ||W_ref||_F.
+
+=====================  ============  ==========  ================
+case                   leakage (dB)  error (dB)  norm error
+=====================  ============  ==========  ================
+workload (24, worst)   -77.3         -53.2       1.4e-4
+r1_backtoback          -78.0         -53.9       4.8e-5
+r3_scale               -79.4         -55.4       2.7e-5
+r9_zero_coupling       (G = 0)       -58.6       4.8e-5
+r9_rank1_fullscale     -86.4         see below   2.0e-5
+r9_correlated          -81.3         -38.4       4.5e-5
+r9_zero_user           -78.2         -54.7 (1)   3.9e-5
+r11_complex_coupling   -69.4         -62.1       4.1e-5
+=====================  ============  ==========  ================
+
+(1) Over the seven other users. The weights of the zero user are exactly zero.
+
+The testbench limits follow from these figures. Every output must equal the
+expected beats of tests/cases bit for bit. The model tests hold the leakage
+below -70 dB (-65 dB for the single complex direction of r11), the RZF error
+below -45 dB and the norm error below 1e-3.
+
+For a rank-deficient G the null space of G is larger than 56 dimensions, and
+the reflectors built from rounding residue pick one 56-dimensional part of it.
+The weights then differ from the reference, which picks another part, while
+the leakage stays as low and the residual interference between users stays
+within 3 dB of the reference. Correlated coupling columns lose accuracy in the
+same way, in proportion to how close the columns are to dependent.
+Scaling the inputs by a power of two shifts sA and sC and gives bit-identical
+weights. Other scales agree within rounding (below -45 dB).
+
+13. Test vectors
+================
+
+The generator model/gen_vectors.py writes three files per case into
+tests/cases from the bit-exact model. Every file starts with one comment line
+(``//``) naming the generator, which ``$readmemh`` skips. The files are listed
+below.
+
+=================  ============================================================
+file               contents
+=================  ============================================================
+<case>_in.hex      256 input beats per subband, 32 hex digits a line, in order
+<case>_out.hex     128 expected output beats per subband (m_axis_tdata)
+<case>_cfg.hex     one LAMBDA register value per subband, 8 hex digits
+=================  ============================================================
+
+The cases are listed in the table below. Subbands of one case are meant to be
+offered back to back, with each LAMBDA value written before the last beat of
+its subband.
+
+======================  ========  =============================================
+case                    subbands  purpose
+======================  ========  =============================================
+workload                24        realistic coupling and channels, throughput
+r1_backtoback           2         consecutive subbands with different data
+r3_scale                2         one subband at full scale and 12 dB lower
+r9_zero_coupling        1         G = 0
+r9_rank1_fullscale      1         eight copies of one full-scale direction
+r9_correlated           1         strongly correlated coupling rows
+r9_zero_user            1         one user with zero channel, LAMBDA = 0
+r11_complex_coupling    1         one direction g = (1, j, -1, -j, ...) 20,000
+======================  ========  =============================================
+
+The two subbands of r3_scale give identical output beats. Every output beat
+of every case is checked for equality, and the first weight beat of each
+subband must leave exactly L cycles after its last input beat is accepted.

@@ -1,15 +1,7 @@
 # ----------------------------------------------------------------------------
 # gen_vectors.py  test vectors for the testbench
 # ----------------------------------------------------------------------------
-"""Writes tests/cases/<case>_in.hex, _out.hex and _cfg.hex for every case.
-
-    python3 model/gen_vectors.py [--out tests/cases] [--dump build/model]
-
-Each file starts with a comment line naming this generator. The input file
-holds 256 beats per subband, the output file the 128 expected beats, and the
-configuration file one LAMBDA register value per subband. --dump also writes
-every memory write and scalar result of the workload's first subband.
-"""
+"""Test vectors in tests/cases and the intermediate dumps of one subband."""
 
 import argparse
 import os

@@ -430,8 +430,9 @@ class Subband:
         self.exponent_t = 0 if largest[0] == 0 else 12 - floor_log2(largest)
         self.note("eT", self.exponent_t)
         for i in range(USERS):
-            mantissa, _ = scalar.to_fixed(inverse_roots[i], exponent=-self.exponent_t)
-            g_real[i, i] = mantissa
+            mantissa, exponent = scalar.to_fixed(scalar.scale(inverse_roots[i], self.exponent_t))
+            real, _ = writeback(np.array([mantissa]), np.array([0]), bus_shift(0, exponent))
+            g_real[i, i] = real[0]
             g_imaginary[i, i] = 0
         for i in range(1, USERS):
             columns = np.arange(i)

@@ -38,12 +38,12 @@ FIXED_MAX = (1 << (FIXED_BITS - 1)) - 1
 
 # cycles from issue to the first command that can use the result
 LATENCY = {
-    "to_float": 1,
-    "add": 1,
-    "sub": 2,
-    "mul": 2,
-    "rsqrt": 3,
-    "recip": 3,
+    "to_float": 2,
+    "add": 2,
+    "sub": 3,
+    "mul": 3,
+    "rsqrt": 4,
+    "recip": 4,
     "pick": 1,
     "scale": 1,
     "maximum": 1,

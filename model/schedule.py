@@ -1,22 +1,21 @@
 # ----------------------------------------------------------------------------
 # schedule.py  cycle-exact pass schedule and latency
 # ----------------------------------------------------------------------------
-"""Places every pass of doc/spec.rst section 6 on engine cycles and checks it.
+"""Cycle-exact placement of the passes of doc/spec.rst section 6.
 
-Cycle 0 is the first engine cycle, the cycle after ``start``. Each pass is
-placed at the earliest start that keeps the lanes, the memory ports, the
-scalar unit, the scalar bus and every data dependency legal. Scalar commands
-are those of nsp_scalar, with registers allocated by hand below and checked
-for hazards. main() prints the phase table of the specification, and can
-write the pass table and the command list that nsp_sequencer carries.
-
-    python3 model/schedule.py [--lanes 3 4 5 6] [--passes] [--events FILE]
-                              [--commands FILE]
+Cycle 0 is the cycle after ``start``. Each pass takes the earliest start that
+keeps the lanes, the memory ports, the scalar unit, the scalar bus and every
+data dependency legal. Scalar registers are allocated by hand below and
+checked for hazards.
 """
 
 import argparse
 import math
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scalar  # noqa: E402
 
 READ_LATENCY = 3          # request to word at the wrapper output
 RESULT_LATENCY = 4        # operand cycle to result usable as operand
@@ -28,8 +27,10 @@ MEMORIES = ("cbuf", "hbuf", "vbuf", "pbuf", "ubuf")
 # nsp_scalar command set
 OPERATIONS = {"convert": 0, "add": 1, "sub": 2, "mul": 3, "rsqrt": 4, "recip": 5, "pick": 6, "scale": 7,
               "max": 8, "fixed": 9, "exponent": 10, "iadd": 11, "ilimit": 12}
-LATENCY = {"convert": 1, "add": 1, "sub": 2, "mul": 2, "rsqrt": 3, "recip": 3, "pick": 1, "scale": 1,
-           "max": 1, "fixed": 1, "exponent": 1, "iadd": 1, "ilimit": 1}
+SCALAR_NAMES = {"convert": "to_float", "add": "add", "sub": "sub", "mul": "mul", "rsqrt": "rsqrt", "recip": "recip",
+                "pick": "pick", "scale": "scale", "max": "maximum", "fixed": "to_fixed", "exponent": "exponent",
+                "iadd": "integer_add", "ilimit": "integer_limit"}
+LATENCY = {name: scalar.LATENCY[model_name] for name, model_name in SCALAR_NAMES.items()}
 FLAG_NEGATE = 1
 FLAG_ALIGNED = 2
 FLAG_ZERO = 2
@@ -342,12 +343,12 @@ def pivot_capture(engine, k, cycle, lane):
     engine.command(f"RR2.{k}", "recip", "F6", f"R2.{k}")
 
 
-def reflector_chain(engine, k, source):
+def reflector_chain(engine, k, source, after=()):
     """Section 7.2: d on the bus, then g kept in F9 for the pivot row."""
     if k:
         engine.command(f"F.{k}", "convert", "F4", source=source, immediate=1, reads_lanes=True,
                        earliest=engine.values[f"norm.{k}"])
-    engine.command(f"P.{k}", "mul", "F7", f"F.{k}", f"R2.{k}")
+    engine.command(f"P.{k}", "mul", "F7", f"F.{k}", f"R2.{k}", after=after)
     engine.command(f"Q.{k}", "rsqrt", "F8", f"P.{k}")
     engine.command(f"q.{k}", "mul", "F9", f"P.{k}", f"Q.{k}")
     engine.command(f"V.{k}", "add", "F10", f"F.{k}", f"q.{k}")
@@ -380,7 +381,7 @@ def schedule(lanes=4):
     engine.command("F.0", "convert", "F4", source=engine.source_acc(0), immediate=1, reads_lanes=True,
                    earliest=engine.values["norm.0"])
     block_exponent(engine, "sA", "I1", "norm.0", ["F7", "F8", "F10", "F11", "F12", "F13", "F14", "F15"], "F9")
-    reflector_chain(engine, 0, engine.source_acc(0))
+    reflector_chain(engine, 0, engine.source_acc(0), after=["sA.neg"])
 
     plan = engine.place("N2", lambda start: row_pass(engine, start, list(range(64)), slots,
                                                       [("hbuf", word, 0)], full))
@@ -481,8 +482,8 @@ def schedule(lanes=4):
     engine.command("G.neg", "iadd", "I3", "izero", "G.g", flags=FLAG_NEGATE)
     engine.command("lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
     engine.command("g.fixed", "fixed", None, second="G.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
-    step_pass(engine, "G.F", [full], [[]], needs=["g.fixed"], gram_writes=[[(v, v) for v in range(8)]],
-              bus="g.fixed")
+    step_pass(engine, "G.F", [[engine.place_of(v)[1]] for v in range(8)], [[]] * 8, needs=["g.fixed"],
+              gram_writes=[[(v, v)] for v in range(8)], bus="g.fixed")
     for u in range(7):
         active = engine.active_slots(list(range(u + 1, 8)))
         plan = engine.place(f"G.{u}", lambda start, active=active: row_pass(
@@ -623,10 +624,9 @@ def cholesky(engine):
 
     largest = max_chain(engine, "rmax", [f"r.{j}" for j in users], "F6")
     engine.command("eT", "exponent", "I4", largest, immediate=139, flags=FLAG_NEGATE | FLAG_ZERO)
-    engine.command("eT.neg", "iadd", "I7", "izero", "eT", flags=FLAG_NEGATE)
     for i in users:
-        engine.command(f"t.{i}.fixed", "fixed", None, f"r.{i}", "eT.neg", flags=FLAG_ALIGNED,
-                       earliest=engine.last_op + 1)
+        engine.command(f"t.{i}", "scale", "F7", f"r.{i}", "eT", earliest=engine.last_op)
+        engine.command(f"t.{i}.fixed", "fixed", None, f"t.{i}", earliest=engine.last_op + 1)
         step_pass(engine, f"C.T{i}", [[engine.place_of(i)[1]]], [[]], needs=[f"t.{i}.fixed"],
                   gram_writes=[[(i, i)]], bus=f"t.{i}.fixed")
 
@@ -663,7 +663,7 @@ def cholesky(engine):
     engine.values["SL.acc"] = plan["last"] + ACC_LATENCY
     names = accumulators_into(engine, "SL", "SL.acc")
     lower = add_chain(engine, "lower", names, "F7")
-    plan = step_pass(engine, "C.SD", [slots_of(engine, users)], [[(v, v) for v in users]])
+    plan = step_pass(engine, "C.SD", [[engine.place_of(v)[1]] for v in users], [[(v, v)] for v in users])
     engine.values["SD.acc"] = plan["last"] + ACC_LATENCY
     engine.values["SD.after"] = max(engine.values[lower], engine.values["SD.acc"])
     names = accumulators_into(engine, "SD", "SD.after")
@@ -693,11 +693,10 @@ def cholesky(engine):
         steps.append(slots_of(engine, rows))
         reads.append([(v, u) for v in rows])
         writes.append([(v, u) for v in rows])
-    step_pass(engine, "C.K", steps, reads, needs=["kappa.fixed"], gram_writes=writes,
-              provides={"Bprime": RESULT_LATENCY}, bus="kappa.fixed")
-    first = engine.last_op - 16
+    plan = step_pass(engine, "C.K", steps, reads, needs=["kappa.fixed"], gram_writes=writes,
+                     provides={"Bprime": RESULT_LATENCY}, bus="kappa.fixed")
     for row in range(8):
-        cycle = first + row
+        cycle = plan["start"] + 1 + row
         assert cycle not in engine.port["ubuf"]
         engine.port["ubuf"][cycle] = "C.Z"
         engine.last_write[("ubuf", row)] = cycle
@@ -724,12 +723,103 @@ def summary(engine):
             "last_beat": last_beat, "busy": last_beat + 1, "phases": phases}
 
 
+# ----------------------------------------------------------------------------
+# Tables of nsp_sequencer
+# ----------------------------------------------------------------------------
+
+PASS_KINDS = {"NORM": 0, "REF": 1, "QDOT": 2, "QUPD": 3, "VDOT": 4, "FUSED": 5, "LAST": 6, "GRAM": 7,
+              "FLUSH": 8, "CHOL": 9, "CHOLL": 10, "TDIAG": 11, "TROW": 12, "TSCALE": 13, "BDIAG": 14,
+              "BCOL": 15, "SQL": 16, "SQD": 17, "KAPPA": 18, "WEIGHTS": 19}
+
+
+def pass_code(name):
+    """(kind, parameter, variant) of a pass name; variant 1 marks map-back or hbuf."""
+    if name in ("N1", "N2", "G.D"):
+        return "NORM", 0, {"N1": 0, "N2": 1, "G.D": 2}[name]
+    if name[0] == "Q":
+        k = int(name[1])
+        return {"REF": "REF", "DOT": "QDOT", "UPD": "QUPD"}[name.split(".")[1]], k, 0
+    if name in ("P.DOT", "M.DOT"):
+        return "VDOT", 0, int(name[0] == "M")
+    if name[0] in "PM" and name[1:].isdigit():
+        k = int(name[1:])
+        if (name[0] == "P" and k == 7) or (name[0] == "M" and k == 0):
+            return "LAST", k, int(name[0] == "M")
+        return "FUSED", k, int(name[0] == "M")
+    if name == "G.F":
+        return "FLUSH", 0, 0
+    if name.startswith("G."):
+        return "GRAM", int(name[2]), 0
+    if name == "W":
+        return "WEIGHTS", 0, 0
+    table = {"C.BD": ("BDIAG", 0), "C.SL": ("SQL", 0), "C.SD": ("SQD", 0), "C.K": ("KAPPA", 0)}
+    if name in table:
+        return table[name][0], table[name][1], 0
+    if name.endswith(".L"):
+        return "CHOLL", int(name[2]), 0
+    if name.startswith("C.T"):
+        return "TDIAG", int(name[3]), 0
+    if name.startswith("C.R") and name.endswith(".T"):
+        return "TSCALE", int(name[3]), 0
+    if name.startswith("C.R"):
+        return "TROW", int(name[3]), 0
+    if name.startswith("C.B"):
+        return "BCOL", int(name[3]), 0
+    return "CHOL", int(name[2]), 0
+
+
+def rtl_tables(engine):
+    lines = ["  // pass table: start cycle, kind, parameter, variant (model/schedule.py --rtl)"]
+    lines.append("  function automatic logic [23:0] pass_entry(input logic [6:0] index);")
+    lines.append("    case (index)")
+    for index, (name, first, last, count, start) in enumerate(engine.passes):
+        kind, parameter, variant = pass_code(name)
+        lines.append(f"      7'd{index:<3d}: pass_entry = {{14'd{start}, 5'd{PASS_KINDS[kind]}, "
+                     f"3'd{parameter}, 2'd{variant}}};  // {name}")
+    lines.append("      default: pass_entry = {14'h3fff, 10'd0};")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // scalar command table: cycle, operation, destination, first, second, third,")
+    lines.append("  // source, immediate, flags (model/schedule.py --rtl)")
+    lines.append("  function automatic logic [52:0] command_entry(input logic [8:0] index);")
+    lines.append("    case (index)")
+    for index, row in enumerate(engine.encoded()):
+        cycle, operation, destination, first, second, third, source, immediate, flags, name = row
+        lines.append(f"      9'd{index:<3d}: command_entry = {{14'd{cycle}, 4'd{operation}, 4'd{destination}, "
+                     f"4'd{first}, 4'd{second}, 4'd{third}, 5'd{source}, 10'd{immediate}, 4'd{flags}}};"
+                     f"  // {name}")
+    lines.append("      default: command_entry = {14'h3fff, 39'd0};")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    return "\n".join(lines) + "\n"
+
+
+BEGIN_MARK = "  // schedule tables begin\n"
+END_MARK = "  // schedule tables end\n"
+
+
+def replace_tables(text, tables):
+    head, rest = text.split(BEGIN_MARK)
+    _, tail = rest.split(END_MARK)
+    return head + BEGIN_MARK + tables + END_MARK + tail
+
+
+def update_rtl(path, tables):
+    with open(path) as handle:
+        text = handle.read()
+    with open(path, "w") as handle:
+        handle.write(replace_tables(text, tables))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, nargs="*", default=[3, 4, 5, 6])
     parser.add_argument("--events", help="write the event list of the first lane count")
     parser.add_argument("--commands", help="write the scalar command list of the first lane count")
     parser.add_argument("--passes", action="store_true", help="print every pass of the first lane count")
+    parser.add_argument("--rtl", help="write the sequencer tables of the first lane count to this file")
+    parser.add_argument("--update-rtl", help="replace the tables in this sequencer source")
     arguments = parser.parse_args()
     results = {}
     for lanes in arguments.lanes:
@@ -756,6 +846,11 @@ def main():
             handle.write(f"# generated by model/schedule.py --lanes {arguments.lanes[0]}\n")
             for event in sorted(engine.events, key=lambda item: item[0]):
                 handle.write(" ".join(str(part) for part in event) + "\n")
+    if arguments.rtl:
+        with open(arguments.rtl, "w") as handle:
+            handle.write(rtl_tables(engine))
+    if arguments.update_rtl:
+        update_rtl(arguments.update_rtl, rtl_tables(engine))
     if arguments.commands:
         with open(arguments.commands, "w") as handle:
             handle.write(f"# generated by model/schedule.py --lanes {arguments.lanes[0]}: "

@@ -32,8 +32,10 @@ module nsp_lane #(
 
   input  logic [SLOTS*32-1:0]      word_elements,
   input  logic [SLOTS*32-1:0]      gram_elements,
+  input  logic [SLOTS-1:0]         gram_conjugate,
 
   input  logic [31:0]              element_bus,
+  input  logic                     element_conjugate,
   input  logic [15:0]              scalar_mantissa,
   input  logic [9:0]               scalar_exponent,
   input  logic                     scalar_one,
@@ -96,20 +98,28 @@ module nsp_lane #(
       B_OUTPUT:              b_selected = output_register[op_slot];
       B_GRAM:                b_selected = gram_slot[op_slot];
       B_ONE:                 b_selected = 32'h0000_0001;
+      B_ZERO:                b_selected = '0;
       default:               b_selected = '0;
     endcase
   end
 
+  // A mirrored Gram read arrives unconjugated with a flag, which keeps an
+  // imaginary part of -32768 exact.
+  logic b_conjugate;
+  logic addend_conjugate;
+
   assign b_real = b_selected[15:0];
   assign b_imaginary = b_selected[31:16];
   assign square = op_a_source == A_SQUARE;
+  assign b_conjugate = op_b_conjugate ^ (op_b_source == B_GRAM && gram_conjugate[op_slot]);
+  assign addend_conjugate = op_addend_conjugate ^ (op_addend_source && gram_conjugate[op_slot]);
 
   // Third multiplier: d (a - b) for B, d (a + b) for conj(B), and b b in
   // square mode, where the other two give a a and -b b.
   always_comb begin
     if (square) begin
       b_combined = {b_imaginary[15], b_imaginary};
-    end else if (op_b_conjugate) begin
+    end else if (b_conjugate) begin
       b_combined = {b_real[15], b_real} + {b_imaginary[15], b_imaginary};
     end else begin
       b_combined = {b_real[15], b_real} - {b_imaginary[15], b_imaginary};
@@ -117,7 +127,7 @@ module nsp_lane #(
   end
 
   assign addend_selected = op_addend_source ? gram_slot[op_slot] : word_slot[op_slot];
-  assign addend_imaginary = op_addend_conjugate ? -{addend_selected[31], addend_selected[31:16]}
+  assign addend_imaginary = addend_conjugate ? -{addend_selected[31], addend_selected[31:16]}
                                                 : {addend_selected[31], addend_selected[31:16]};
 
   logic                 operand_valid;
@@ -185,7 +195,7 @@ module nsp_lane #(
       operand_accumulator <= op_accumulator;
       operand_a_source <= op_a_source;
       operand_a_conjugate <= op_a_conjugate;
-      operand_b_conjugate <= op_b_conjugate;
+      operand_b_conjugate <= b_conjugate;
       operand_or_one <= op_b_source == B_WORD_OR_ONE;
       operand_base <= op_base;
       operand_addend_shift <= op_addend_shift;
@@ -225,15 +235,21 @@ module nsp_lane #(
   logic [16:0] multiplicand_second;
   logic [16:0] multiplicand_third;
   logic        square_stage1;
+  logic        a_conjugate;
   logic        negate_first;
   logic        negate_second;
   logic        negate_third;
 
+  logic [15:0] b_first;
+  logic [15:0] b_second;
+
   // REF takes 1 in place of the element when the bus flag is set
   assign one_substitute = operand_or_one & scalar_one;
-  assign multiplier_first = one_substitute ? 17'd1 : {operand_real[15], operand_real};
-  assign multiplier_second = one_substitute ? 17'd0 : {operand_imaginary[15], operand_imaginary};
-  assign multiplier_third = one_substitute ? 17'd1 : operand_combined;
+  assign b_first = one_substitute ? 16'd1 : operand_real;
+  assign b_second = one_substitute ? 16'd0 : operand_imaginary;
+  assign multiplier_first = {b_first[15], b_first};
+  assign multiplier_second = {b_second[15], b_second};
+  assign multiplier_third = one_substitute ? {16'd0, operand_a_source != A_SQUARE} : operand_combined;
 
   always_comb begin
     case (operand_a_source)
@@ -255,13 +271,14 @@ module nsp_lane #(
   assign a_difference = {a_real[15], a_real} - {a_imaginary[15], a_imaginary};
   assign a_sum = {a_real[15], a_real} + {a_imaginary[15], a_imaginary};
   assign square_stage1 = operand_a_source == A_SQUARE;
+  assign a_conjugate = operand_a_conjugate ^ (operand_a_source == A_ELEMENT && element_conjugate);
 
   always_comb begin
     if (square_stage1) begin
-      multiplicand_first = {operand_real[15], operand_real};
-      multiplicand_second = {operand_imaginary[15], operand_imaginary};
-      multiplicand_third = {operand_imaginary[15], operand_imaginary};
-    end else if (operand_a_conjugate) begin
+      multiplicand_first = multiplier_first;
+      multiplicand_second = multiplier_second;
+      multiplicand_third = multiplier_second;
+    end else if (a_conjugate) begin
       multiplicand_first = a_sum;
       multiplicand_second = a_difference;
       multiplicand_third = {a_imaginary[15], a_imaginary};
@@ -274,7 +291,7 @@ module nsp_lane #(
 
   assign negate_first = operand_negate;
   assign negate_second = operand_negate ^ (square_stage1 | operand_b_conjugate);
-  assign negate_third = operand_negate ^ (~square_stage1 & operand_a_conjugate);
+  assign negate_third = operand_negate ^ (~square_stage1 & a_conjugate);
 
   logic [2:0][8:0][2:0]   digits;
   logic [2:0][8:0][2:0]   signed_digits;
@@ -417,6 +434,7 @@ module nsp_lane #(
     case (stage1_base)
       BASE_ACCUMULATOR: base = accumulator_register[stage1_accumulator];
       BASE_ADDEND:      base = stage1_addend;
+      BASE_ZERO:        base = '0;
       default:          base = '0;
     endcase
   end
@@ -508,13 +526,17 @@ module nsp_lane #(
       .gated_clk   (accumulator_clock)
     );
 
+    logic [1:0][43:0] value;
+
     always_ff @(posedge accumulator_clock) begin
       if (rst) begin
-        accumulator_register[slot] <= '0;
+        value <= '0;
       end else begin
-        accumulator_register[slot] <= sum;
+        value <= sum;
       end
     end
+
+    assign accumulator_register[slot] = value;
   end
 
   // --------------------------------------------------------------------------
@@ -594,21 +616,27 @@ module nsp_lane #(
       .gated_clk   (kept_clock)
     );
 
+    logic [31:0] output_value;
+    logic [31:0] kept_value;
+
     always_ff @(posedge output_clock) begin
       if (rst) begin
-        output_register[slot] <= '0;
+        output_value <= '0;
       end else begin
-        output_register[slot] <= {rounded[1], rounded[0]};
+        output_value <= {rounded[1], rounded[0]};
       end
     end
 
     always_ff @(posedge kept_clock) begin
       if (rst) begin
-        kept_register[slot] <= '0;
+        kept_value <= '0;
       end else begin
-        kept_register[slot] <= {rounded[1], rounded[0]};
+        kept_value <= {rounded[1], rounded[0]};
       end
     end
+
+    assign output_register[slot] = output_value;
+    assign kept_register[slot] = kept_value;
   end
 
   assign write_elements = output_register;

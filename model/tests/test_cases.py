@@ -89,3 +89,14 @@ def test_r11_complex_coupling():
     assert reference.leakage_db(case["G"], weights) < -65.0
     conjugate_wrong = np.abs(case["G"].conj() @ weights).max()
     assert conjugate_wrong > 100 * np.abs(case["G"] @ weights).max()
+
+
+def test_zero_pivot_element_takes_the_unit_phase():
+    base = cases.workload(count=1, seed=77)[0]
+    coupling = base["G"].copy()
+    coupling[0, 0] = 0
+    case = cases.subband(coupling, base["H"], base["lambda"])
+    weights, _, subband = run(case)
+    assert subband.info["Q0.rho2"] == 0
+    assert reference.leakage_db(case["G"], weights) < -70.0
+    assert reference.error_db(weights, reference_of(case)) < -45.0

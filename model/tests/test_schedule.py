@@ -4,7 +4,7 @@
 
 import schedule
 
-FROZEN_LATENCY = 8390
+FROZEN_LATENCY = 8562
 SUBBAND_LIMIT = 10000
 
 
@@ -37,3 +37,12 @@ def test_every_read_follows_the_write_of_its_word():
             last_write[(event[2], event[3])] = event[0]
         elif event[1] == "read" and (event[2], event[3]) in last_write:
             assert event[0] > last_write[(event[2], event[3])], event
+
+
+def test_sequencer_tables_match_the_schedule():
+    import os
+    path = os.path.join(os.path.dirname(__file__), "..", "..", "rtl", "nsp_sequencer.sv")
+    with open(path) as handle:
+        text = handle.read()
+    expected = schedule.replace_tables(text, schedule.rtl_tables(schedule.schedule(4)))
+    assert text == expected

@@ -9,7 +9,7 @@ mkdir -p $out
 python3 tests/unit/scalar_vectors.py $out/vectors.hex "$@"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $out/obj \
   --top-module scalar_tb -o scalar_tb \
-  ${CLOCK_GATE:-rtl/nsp_clock_gate.sv} rtl/nsp_compressor.sv rtl/nsp_booth_encoder.sv \
+  ${CLOCK_GATE:-rtl/nsp_clock_gate.sv rtl/model/ICGx1_ASAP7_75t_L.sv} rtl/nsp_compressor.sv rtl/nsp_booth_encoder.sv \
   rtl/nsp_booth_rows.sv rtl/nsp_adder.sv rtl/nsp_scalar.sv tests/unit/scalar_tb.sv > $out/build.log
 $out/obj/scalar_tb +vectors=$out/vectors.hex | tee $out/run.log
 grep "^BENCH " $out/run.log | tail -1 | grep -q "^BENCH PASS$"

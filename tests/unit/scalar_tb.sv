@@ -82,7 +82,7 @@ module scalar_tb;
     issue(EXPONENT, destination, 4'd0, 4'd0, 4'd0, value, 4'd0);
   endtask
 
-  int latency [13] = '{1, 1, 2, 2, 3, 3, 1, 1, 1, 1, 1, 1, 1};
+  int latency [13] = '{2, 2, 3, 3, 4, 4, 1, 1, 1, 1, 1, 1, 1};
   int errors = 0;
   int checked = 0;
 

@@ -1,0 +1,42 @@
+// fanout_wide.v  one flip-flop driving 30 gates through a buffer
+// Bad input for scripts/fanout_report.tcl: it must fail.
+module fanout_wide (clk, d, a, y);
+  input clk;
+  input d;
+  input [29:0] a;
+  output [29:0] y;
+  wire q;
+  wire q_buffered;
+  DFFHQNx1_ASAP7_75t_L broadcast (.CLK(clk), .D(d), .QN(q));
+  BUFx4_ASAP7_75t_L fan_buffer (.A(q), .Y(q_buffered));
+  NAND2xp5_ASAP7_75t_L gate_0 (.A(q_buffered), .B(a[0]), .Y(y[0]));
+  NAND2xp5_ASAP7_75t_L gate_1 (.A(q_buffered), .B(a[1]), .Y(y[1]));
+  NAND2xp5_ASAP7_75t_L gate_2 (.A(q_buffered), .B(a[2]), .Y(y[2]));
+  NAND2xp5_ASAP7_75t_L gate_3 (.A(q_buffered), .B(a[3]), .Y(y[3]));
+  NAND2xp5_ASAP7_75t_L gate_4 (.A(q_buffered), .B(a[4]), .Y(y[4]));
+  NAND2xp5_ASAP7_75t_L gate_5 (.A(q_buffered), .B(a[5]), .Y(y[5]));
+  NAND2xp5_ASAP7_75t_L gate_6 (.A(q_buffered), .B(a[6]), .Y(y[6]));
+  NAND2xp5_ASAP7_75t_L gate_7 (.A(q_buffered), .B(a[7]), .Y(y[7]));
+  NAND2xp5_ASAP7_75t_L gate_8 (.A(q_buffered), .B(a[8]), .Y(y[8]));
+  NAND2xp5_ASAP7_75t_L gate_9 (.A(q_buffered), .B(a[9]), .Y(y[9]));
+  NAND2xp5_ASAP7_75t_L gate_10 (.A(q_buffered), .B(a[10]), .Y(y[10]));
+  NAND2xp5_ASAP7_75t_L gate_11 (.A(q_buffered), .B(a[11]), .Y(y[11]));
+  NAND2xp5_ASAP7_75t_L gate_12 (.A(q_buffered), .B(a[12]), .Y(y[12]));
+  NAND2xp5_ASAP7_75t_L gate_13 (.A(q_buffered), .B(a[13]), .Y(y[13]));
+  NAND2xp5_ASAP7_75t_L gate_14 (.A(q_buffered), .B(a[14]), .Y(y[14]));
+  NAND2xp5_ASAP7_75t_L gate_15 (.A(q_buffered), .B(a[15]), .Y(y[15]));
+  NAND2xp5_ASAP7_75t_L gate_16 (.A(q_buffered), .B(a[16]), .Y(y[16]));
+  NAND2xp5_ASAP7_75t_L gate_17 (.A(q_buffered), .B(a[17]), .Y(y[17]));
+  NAND2xp5_ASAP7_75t_L gate_18 (.A(q_buffered), .B(a[18]), .Y(y[18]));
+  NAND2xp5_ASAP7_75t_L gate_19 (.A(q_buffered), .B(a[19]), .Y(y[19]));
+  NAND2xp5_ASAP7_75t_L gate_20 (.A(q_buffered), .B(a[20]), .Y(y[20]));
+  NAND2xp5_ASAP7_75t_L gate_21 (.A(q_buffered), .B(a[21]), .Y(y[21]));
+  NAND2xp5_ASAP7_75t_L gate_22 (.A(q_buffered), .B(a[22]), .Y(y[22]));
+  NAND2xp5_ASAP7_75t_L gate_23 (.A(q_buffered), .B(a[23]), .Y(y[23]));
+  NAND2xp5_ASAP7_75t_L gate_24 (.A(q_buffered), .B(a[24]), .Y(y[24]));
+  NAND2xp5_ASAP7_75t_L gate_25 (.A(q_buffered), .B(a[25]), .Y(y[25]));
+  NAND2xp5_ASAP7_75t_L gate_26 (.A(q_buffered), .B(a[26]), .Y(y[26]));
+  NAND2xp5_ASAP7_75t_L gate_27 (.A(q_buffered), .B(a[27]), .Y(y[27]));
+  NAND2xp5_ASAP7_75t_L gate_28 (.A(q_buffered), .B(a[28]), .Y(y[28]));
+  NAND2xp5_ASAP7_75t_L gate_29 (.A(q_buffered), .B(a[29]), .Y(y[29]));
+endmodule
