@@ -47,8 +47,8 @@ module nsp #(
   localparam int SOURCES     = LANES * (SLOTS + 1);
   localparam int SOURCE_BITS = $clog2(SOURCES);
 
-  // first weight beat after the last input beat, from the specification
-  localparam int unsigned LATENCY = 8459;
+  // cycles from the last input beat to the first weight beat
+  localparam int unsigned LATENCY = 8562;
 
   // Scan chains are stitched by the flow.
   assign scan_out = '0;

@@ -219,9 +219,10 @@ module nsp_lane #(
   // --------------------------------------------------------------------------
   // Operand A = c + dj and operand B = a + bj give
   //   I = a (c - d) + d (a - b)   and   Q = b (c + d) + d (a - b),
-  // the three-multiplier product of the reference on complex multiplication
-  // (section 2.1). Conjugates swap the pre-adds or negate Booth digits, so
-  // every operand stays at 17 bits.
+  // the three-multiplier product of "Research and Implementation of
+  // Optimization Methods for Complex Multiplication", section 2.1. Conjugates
+  // swap the pre-adds or negate Booth digits, so every operand stays at 17
+  // bits.
 
   logic        one_substitute;
   logic [16:0] multiplier_first;

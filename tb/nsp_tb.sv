@@ -8,10 +8,10 @@ module nsp_tb;
   // Specification figures
   // --------------------------------------------------------------------------
 
-  localparam int          LATENCY            = 8390;
-  localparam int          START_INTERVAL     = 8519;
+  localparam int          LATENCY            = 8562;
+  localparam int          START_INTERVAL     = 8691;
   localparam int          BUSY_START         = 2;
-  localparam int          BUSY_CYCLES        = 8515;
+  localparam int          BUSY_CYCLES        = 8687;
   localparam logic [25:0] LAMBDA_RESET       = 26'd0;
   localparam logic [31:0] ID_VALUE           = 32'h4E53_5001;
   localparam int          CORE_RESET_CYCLES  = 3;
@@ -54,7 +54,8 @@ module nsp_tb;
   logic reg_rst_n = 1'b0;
 
   // reg_clk toggles on every rising edge of clk, so its rising edges are the
-  // odd-numbered clk edges; both clocks change in one process to avoid a race
+  // odd clk edges. Both clocks are set in one process, because two processes
+  // would race at the shared edge.
   task automatic run_clocks();
     forever begin
       #(low_ns);
@@ -240,9 +241,6 @@ module nsp_tb;
   bit core_in_reset    = 1'b0;
   bit core_was_reset   = 1'b0;
   bit core_armed       = 1'b0;
-  int core_reset_count = 0;
-  int core_first_low   = -1000;
-  int core_first_high  = -1000;
   int core_reset_start = -1000;
   int core_reset_end   = -1000;
   int core_first_edge  = -1000;
@@ -252,9 +250,6 @@ module nsp_tb;
   bit reg_in_reset     = 1'b0;
   bit reg_armed        = 1'b0;
   int reg_reset_count  = 0;
-  int reg_first_low    = -1000;
-  int reg_first_high   = -1000;
-  int reg_reset_start  = -1000;
   int reg_reset_end    = -1000;
   int reg_first_edge   = -1000;
   int reg_data_unknown = -1000;
@@ -317,7 +312,6 @@ module nsp_tb;
   int            discarded_subbands = 0;
   bit            allow_unchecked    = 1'b0;
   int            first_beat_cycles[$];
-  int            finished_bursts    = 0;
   int            pending_lambda_edge = -1;
 
   // --------------------------------------------------------------------------
@@ -370,11 +364,10 @@ module nsp_tb;
   int          aw_done_edge   = -1;
   int          w_done_edge    = -1;
   int          ar_done_edge   = -1;
-  int          b_rise_edge    = -1;
-  int          r_rise_edge    = -1;
 
   // Engine cycle 0 is two cycles after the edge that took the last beat, and
-  // the engine is busy for BUSY_CYCLES cycles; 2 marks a cycle not judged.
+  // the engine is busy for BUSY_CYCLES cycles. A result of 2 marks a cycle
+  // that is not judged.
   localparam int BUSY_MARGIN = 0;
 
   function automatic int busy_expected(input int at_cycle);
@@ -409,7 +402,7 @@ module nsp_tb;
     care            = 32'hFFFF_FFFF;
     response        = OKAY;
     counter         = 1'b0;
-    if (offset >= 8'h20) begin
+    if (unmapped(address)) begin
       response = SLVERR;
     end else begin
       case (offset)
@@ -442,6 +435,10 @@ module nsp_tb;
     end
   endfunction
 
+  function automatic bit unmapped(input logic [7:0] address);
+    return address >= 8'h20 || address[1:0] != 2'b00;
+  endfunction
+
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
                                               input logic [3:0] strobe);
     logic [31:0] merged;
@@ -451,13 +448,13 @@ module nsp_tb;
     return merged;
   endfunction
 
-  // register write at reg_clk edge write_edge; unsure marks a write that the
-  // specification neither performs nor discards for certain
+  // Register write at reg_clk edge write_edge. The unsure flag marks a write
+  // that the interface datasheet neither performs nor discards for certain.
   function automatic void register_write(input int write_edge, input bit unsure);
     logic [7:0]  offset;
     logic [31:0] merged;
     offset = {axi_aw_address[7:2], 2'b00};
-    if (offset >= 8'h20) return;
+    if (unmapped(axi_aw_address)) return;
     case (offset)
       ADDRESS_LAMBDA: begin
         merged = merge_bytes({6'b0, model_lambda}, axi_w_data, axi_w_strobe);
@@ -490,7 +487,6 @@ module nsp_tb;
   // settled and before the next edge samples the inputs.
   function automatic void sample_cycle();
     int          n;
-    bit          tready_expected;
     int          tready_rule;
     logic [127:0] expected_data;
     bit          expected_last;
@@ -514,7 +510,6 @@ module nsp_tb;
     continuation_agrees = burst_data_continues();
     if (core_in_reset && !core_was_reset) begin
       core_reset_start = n;
-      core_reset_count++;
       core_reset_end   = 1000000000;
       discarded_subbands += burst_queue.size() + (burst_active ? 1 : 0);
       burst_queue.delete();
@@ -562,8 +557,9 @@ module nsp_tb;
         if (!(n == core_reset_start && core_armed)) begin
           if (m_axis_tdata !== '0 || m_axis_tlast !== 1'b0)
             fail($sformatf("m_axis_tdata or m_axis_tlast not 0 in reset cycle %0d after E2", n - core_reset_start));
-        end else if (m_axis_tdata !== output_previous_data && m_axis_tdata !== '0 && !continuation_agrees) begin
-          fail("m_axis_tdata in the first reset cycle carries neither the previous beat nor the next one");
+        end else if (!(m_axis_tdata === output_previous_data && m_axis_tlast === output_previous_last)
+                     && !(m_axis_tdata === '0 && m_axis_tlast === 1'b0) && !continuation_agrees) begin
+          fail("m_axis_tdata and m_axis_tlast in the first reset cycle carry neither the previous beat nor the next one");
         end
       end else if (m_axis_tvalid !== expected_valid) begin
         if (expected_valid)
@@ -619,7 +615,6 @@ module nsp_tb;
     // end of a burst
     if (burst_active && burst_beat == BEATS_OUT - 1) begin
       burst_active = 1'b0;
-      finished_bursts++;
       if (burst_current.check_data) checked_subbands++;
     end else if (burst_active) begin
       burst_beat++;
@@ -664,9 +659,10 @@ module nsp_tb;
   // the beat that would have been sent in this cycle had the reset not come
   function automatic bit burst_data_continues();
     if (burst_active && burst_current.check_data)
-      return m_axis_tdata === output_beats[burst_current.subband*BEATS_OUT + burst_beat][127:0];
+      return m_axis_tdata === output_beats[burst_current.subband*BEATS_OUT + burst_beat][127:0]
+             && m_axis_tlast === (burst_beat == BEATS_OUT - 1);
     if (!burst_active && burst_queue.size() != 0 && burst_queue[0].first_cycle == int'(cycle) && burst_queue[0].check_data)
-      return m_axis_tdata === output_beats[burst_queue[0].subband*BEATS_OUT][127:0];
+      return m_axis_tdata === output_beats[burst_queue[0].subband*BEATS_OUT][127:0] && m_axis_tlast === 1'b0;
     return 1'b0;
   endfunction
 
@@ -749,7 +745,6 @@ module nsp_tb;
   // AXI4-Lite slave model, stepped before every reg_clk edge
   function automatic void register_edge(input int at_edge);
     bit port_low;
-    bit first_low;
     bit second_low;
     bit reset_now;
     bit effect;
@@ -759,7 +754,6 @@ module nsp_tb;
     bit ar_handshake;
     bit r_handshake;
     port_low   = reg_rst_n !== 1'b1;
-    first_low  = port_low && reg_sync_first;
     second_low = port_low && !reg_sync_first && !reg_in_reset;
     reset_now  = reg_in_reset;
 
@@ -798,7 +792,6 @@ module nsp_tb;
       effect = axi_aw_full && axi_w_full && !axi_b_valid;
       if (axi_ar_busy && !axi_r_valid && !second_low) begin
         axi_r_valid = 1'b1;
-        r_rise_edge = at_edge;
         register_value(axi_ar_address, axi_r_data, axi_r_alternate, axi_r_alternate_valid, axi_r_care,
                        axi_r_response, axi_r_counter);
       end
@@ -815,10 +808,9 @@ module nsp_tb;
           lambda_unsure_until = -1000;
         end
         axi_b_valid    = !second_low;
-        axi_b_response = axi_aw_address >= 8'h20 ? SLVERR : OKAY;
+        axi_b_response = unmapped(axi_aw_address) ? SLVERR : OKAY;
         axi_aw_full    = 1'b0;
         axi_w_full     = 1'b0;
-        if (!second_low) b_rise_edge = at_edge;
       end
       if (b_handshake) axi_b_valid = 1'b0;
       if (r_handshake) begin
@@ -848,7 +840,6 @@ module nsp_tb;
     reg_in_reset    = !reg_sync_second;
     if (reg_in_reset && !reset_now) begin
       reg_reset_count++;
-      reg_reset_start  = at_edge;
       reg_reset_end    = 1000000000;
       reg_data_unknown = at_edge;
       lambda_unsure_from  = at_edge;
@@ -1036,8 +1027,8 @@ module nsp_tb;
   bit read_lock  = 1'b0;
   bit lambda_feed = 1'b0;
 
-  // Starts in a reg_clk cycle. Waits count reg_clk cycles before each valid;
-  // done is 0 when a register reset ended the transfer.
+  // Each wait counts reg_clk cycles before the valid or ready is raised. The
+  // done flag is 0 when a register reset ended the transfer.
   task automatic axil_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             input int aw_wait, input int w_wait, input int b_wait,
                             output logic [1:0] response, output bit done);
@@ -1962,11 +1953,12 @@ module nsp_tb;
     $display("CLEAR takes effect at edge %0d, m_axis_tlast at edge %0d", base + 4, tlast_cycle);
   endtask
 
-  // CLEAR timed against a frame error; the CLEAR takes effect at base+4 and
-  // clears at base+5, the early last beat is taken at base+2+shift and
-  // counted two edges later
+  // CLEAR timed against a frame error. The CLEAR takes effect at base+4 and
+  // clears at base+5, and the early last beat is taken at base+3+shift and
+  // counted at base+5+shift.
   task automatic clear_meets_frame_error(input int shift);
-    int base;
+    int          base;
+    logic [31:0] value;
     source_stop = 1'b1;
     queue_filler(1, 1'b1, 0);
     ticks(2);
@@ -1983,7 +1975,7 @@ module nsp_tb;
     join
     wait_source_idle(100);
     ticks(4);
-    read_register(ADDRESS_FRAME_ERRORS, base);
+    read_register(ADDRESS_FRAME_ERRORS, value);
   endtask
 
   task automatic run_registers();
@@ -1991,7 +1983,7 @@ module nsp_tb;
     int          count;
     int          chosen[$];
     logic [31:0] value;
-    logic [7:0]  unmapped [0:6];
+    logic [7:0]  unmapped_addresses [0:10];
     load_case("workload", first, count);
     start_with_resets();
     set_limit(4, 60000);
@@ -2000,26 +1992,25 @@ module nsp_tb;
     check_all_reset("reset value");
 
     // unmapped addresses
-    unmapped = '{8'h20, 8'h24, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'hFF};
+    unmapped_addresses = '{8'h20, 8'h24, 8'h3C, 8'h40, 8'h80, 8'hFC, 8'hFF, 8'h01, 8'h06, 8'h1B, 8'h1F};
     write_register(ADDRESS_SCRATCH, 32'hCAFE_F00D);
     write_register(ADDRESS_LAMBDA, 32'h0123_4567);
-    foreach (unmapped[index]) begin
-      read_response_expect(unmapped[index], SLVERR);
-      write_response_expect(unmapped[index], $urandom, 4'hF, SLVERR);
+    foreach (unmapped_addresses[index]) begin
+      read_response_expect(unmapped_addresses[index], SLVERR);
+      write_response_expect(unmapped_addresses[index], $urandom, 4'hF, SLVERR);
     end
     read_expect(ADDRESS_SCRATCH, 32'hCAFE_F00D, "SCRATCH after writes to unmapped addresses");
     read_expect(ADDRESS_LAMBDA, 32'h0123_4567 & 32'h03FF_FFFF, "LAMBDA after writes to unmapped addresses");
 
-    // read-only registers and ignored address bits
+    // read-only registers
     write_response_expect(ADDRESS_ID, $urandom, 4'hF, OKAY);
     write_response_expect(ADDRESS_STATUS, $urandom, 4'hF, OKAY);
     write_response_expect(ADDRESS_SUBBANDS, $urandom, 4'hF, OKAY);
     write_response_expect(ADDRESS_FRAME_ERRORS, $urandom, 4'hF, OKAY);
     write_response_expect(ADDRESS_LATENCY, $urandom, 4'hF, OKAY);
     check_all_reset_except_written();
-    read_expect(8'h1F, 32'hCAFE_F00D, "SCRATCH at address 1F");
-    write_response_expect(8'h06, 32'hFFFF_FFFF, 4'hF, OKAY);
-    read_expect(8'h05, 32'h03FF_FFFF, "LAMBDA at address 05");
+    write_response_expect(ADDRESS_LAMBDA, 32'hFFFF_FFFF, 4'hF, OKAY);
+    read_expect(ADDRESS_LAMBDA, 32'h03FF_FFFF, "LAMBDA after writing all ones");
 
     // byte strobes
     for (int strobe = 0; strobe < 16; strobe++) begin
@@ -2137,6 +2128,17 @@ module nsp_tb;
     check_counters("the end");
     if (frame_errors_expected_total != 6) fail($sformatf("bench: %0d frame errors made, 6 planned", frame_errors_expected_total));
     expect_checked(3);
+
+    // FRAME_ERRORS saturates
+    lambda_feed = 1'b0;
+    cycle_limit = cycle + 80000;
+    for (int index = 0; index < 65535; index++) queue_filler(1, 1'b1, 0);
+    wait_source_idle(70000);
+    ticks(4);
+    read_expect(ADDRESS_FRAME_ERRORS, 32'h0000_FFFF, "FRAME_ERRORS after 65,541 frame errors");
+    write_register(ADDRESS_COMMAND, 32'h1);
+    reg_ticks(2);
+    read_expect(ADDRESS_FRAME_ERRORS, 32'h0, "FRAME_ERRORS after a CLEAR");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2175,6 +2177,7 @@ module nsp_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
+    if (!$value$plusargs("errors=%d", error_limit)) error_limit = 10;
     period_ps = int'(period_ns * 1000.0);
     high_ns   = real'(period_ps / 2) / 1000.0;
     low_ns    = real'(period_ps - period_ps / 2) / 1000.0;

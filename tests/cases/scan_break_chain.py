@@ -2,13 +2,7 @@
 # ----------------------------------------------------------------------------
 # scan_break_chain.py  break one scan chain in a netlist copy
 # ----------------------------------------------------------------------------
-"""Write a copy of a gate netlist with one scan chain broken.
-
-swap      exchanges the scan inputs of two neighbouring flip-flops, so the first
-          one feeds itself and drops out of its chain.
-hold      ties the scan enable of one chain flip-flop to 0, so it captures its
-          data input while the others shift.
-"""
+"""Write a copy of a gate netlist with one scan chain broken."""
 
 import argparse
 import re
@@ -20,7 +14,9 @@ PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("edit", choices=["swap", "hold"])
+    parser.add_argument("edit", choices=["swap", "hold"],
+                        help="swap: exchange the scan inputs of two neighbouring flip-flops; "
+                             "hold: tie the scan enable of one chain flip-flop to 0")
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
