@@ -467,7 +467,8 @@ module nsp_tb;
             alternate_subbands     = model_subbands;
             alternate_frame_errors = model_frame_errors;
             clear_events[write_edge + 1] = 2;
-          end else if (command_unsure(write_edge - 1) || !(write_edge - 1 >= command_edge && write_edge - 1 <= command_edge + 1)) begin
+          end else if (command_unsure(write_edge - 1)
+                       || !(write_edge - 1 >= command_edge && write_edge - 1 <= command_edge + 1)) begin
             command_edge = write_edge;
             clear_events[write_edge + 1] = 1;
             if (core_in_reset || write_edge <= core_reset_end + 2) command_unsure_from = write_edge;
@@ -558,7 +559,7 @@ module nsp_tb;
           if (m_axis_tdata !== '0 || m_axis_tlast !== 1'b0)
             fail($sformatf("m_axis_tdata or m_axis_tlast not 0 in reset cycle %0d after E2", n - core_reset_start));
         end else if (!(m_axis_tdata === output_previous_data && m_axis_tlast === output_previous_last)
-                     && !(m_axis_tdata === '0 && m_axis_tlast === 1'b0) && !continuation_agrees) begin
+                     && !continuation_agrees) begin
           fail("m_axis_tdata and m_axis_tlast in the first reset cycle carry neither the previous beat nor the next one");
         end
       end else if (m_axis_tvalid !== expected_valid) begin
@@ -630,7 +631,8 @@ module nsp_tb;
     if (core_armed && s_axis_tready !== tready_rule[0]) begin
       if (core_in_reset) fail("s_axis_tready is 1 during the core reset");
       else if (tready_rule == 1 && frame_count == BEATS_IN - 1)
-        fail($sformatf("s_axis_tready is 0 for beat 256 although the engine can start (last start at edge %0d)", last_start_edge));
+        fail($sformatf("s_axis_tready is 0 for beat 256 although the engine can start (last start at edge %0d)",
+                       last_start_edge));
       else if (tready_rule == 1)
         fail($sformatf("s_axis_tready is 0 before beat %0d, which is never held back", frame_count + 1));
       else
@@ -658,12 +660,14 @@ module nsp_tb;
 
   // the beat that would have been sent in this cycle had the reset not come
   function automatic bit burst_data_continues();
-    if (burst_active && burst_current.check_data)
-      return m_axis_tdata === output_beats[burst_current.subband*BEATS_OUT + burst_beat][127:0]
+    if (burst_active)
+      return (!burst_current.check_data
+              || m_axis_tdata === output_beats[burst_current.subband*BEATS_OUT + burst_beat][127:0])
              && m_axis_tlast === (burst_beat == BEATS_OUT - 1);
-    if (!burst_active && burst_queue.size() != 0 && burst_queue[0].first_cycle == int'(cycle) && burst_queue[0].check_data)
-      return m_axis_tdata === output_beats[burst_queue[0].subband*BEATS_OUT][127:0] && m_axis_tlast === 1'b0;
-    return 1'b0;
+    if (burst_queue.size() != 0 && burst_queue[0].first_cycle == int'(cycle))
+      return (!burst_queue[0].check_data || m_axis_tdata === output_beats[burst_queue[0].subband*BEATS_OUT][127:0])
+             && m_axis_tlast === 1'b0;
+    return m_axis_tdata === '0 && m_axis_tlast === 1'b0;
   endfunction
 
   function automatic void accept_beat(input int at_edge);
@@ -1651,17 +1655,20 @@ module nsp_tb;
       if (aw_done_flag) begin
         aw_seen = 1'b1;
         s_axil_awvalid = 1'b0;
-        if (aw_done_edge != reg_first_edge) fail($sformatf("write address after the register reset taken at edge %0d, R3 is %0d", aw_done_edge, reg_first_edge));
+        if (aw_done_edge != reg_first_edge)
+          fail($sformatf("write address after the register reset taken at edge %0d, R3 is %0d", aw_done_edge, reg_first_edge));
       end
       if (w_done_flag) begin
         w_seen = 1'b1;
         s_axil_wvalid = 1'b0;
-        if (w_done_edge != reg_first_edge) fail($sformatf("write data after the register reset taken at edge %0d, R3 is %0d", w_done_edge, reg_first_edge));
+        if (w_done_edge != reg_first_edge)
+          fail($sformatf("write data after the register reset taken at edge %0d, R3 is %0d", w_done_edge, reg_first_edge));
       end
       if (ar_done_flag) begin
         ar_seen = 1'b1;
         s_axil_arvalid = 1'b0;
-        if (ar_done_edge != reg_first_edge) fail($sformatf("read address after the register reset taken at edge %0d, R3 is %0d", ar_done_edge, reg_first_edge));
+        if (ar_done_edge != reg_first_edge)
+          fail($sformatf("read address after the register reset taken at edge %0d, R3 is %0d", ar_done_edge, reg_first_edge));
       end
       if (b_done_flag) b_seen = 1'b1;
       if (r_done_flag) begin
@@ -1750,14 +1757,18 @@ module nsp_tb;
   task automatic run_axil_writes();
     logic [1:0] response;
     bit         done;
-    while (axil_traffic) axil_write(ADDRESS_SCRATCH, $urandom, $urandom, $urandom_range(0, 2), $urandom_range(0, 2), $urandom_range(0, 2), response, done);
+    while (axil_traffic)
+      axil_write(ADDRESS_SCRATCH, $urandom, $urandom, $urandom_range(0, 2), $urandom_range(0, 2), $urandom_range(0, 2),
+                 response, done);
   endtask
 
   task automatic run_axil_reads();
     logic [31:0] value;
     logic [1:0]  response;
     bit          done;
-    while (axil_traffic) axil_read($urandom_range(0, 1) ? ADDRESS_SCRATCH : ADDRESS_LAMBDA, $urandom_range(0, 2), $urandom_range(0, 2), value, response, done);
+    while (axil_traffic)
+      axil_read($urandom_range(0, 1) ? ADDRESS_SCRATCH : ADDRESS_LAMBDA, $urandom_range(0, 2), $urandom_range(0, 2), value,
+                response, done);
   endtask
 
   task automatic run_reset_edge();
