@@ -194,8 +194,9 @@ completed.
 
 ``m_axis_tdata`` and ``m_axis_tlast`` are 0 in every cycle in which
 ``m_axis_tvalid`` is 0, with one exception. In the first cycle of a core reset
-(cycle E2 in section 6.1) they still carry the beat of the previous cycle,
-although ``m_axis_tvalid`` is already 0.
+(cycle E2 in section 6.1) they carry the beat that the engine handed to the
+output registers in the previous cycle, which is the beat that would have
+followed, although ``m_axis_tvalid`` is already 0.
 
 5. Register interface
 =====================

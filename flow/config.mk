@@ -24,6 +24,11 @@ export ASAP7_USE_VT           = LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_HIERARCHICAL    ?= 0
 
+# The sequencer's pass and command tables are case functions that Yosys
+# turns into ROMs of up to 26,624 bits. They map to logic, so the stock
+# 4,096-bit guard against inferred RAMs is raised above them.
+export SYNTH_MEMORY_MAX_BITS = 32768
+
 # The stock full- and half-adder map gives slow carry chains at this period.
 export ADDER_MAP_FILE =
 
@@ -33,12 +38,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ---- Floorplan -------------------------------------------------------------
-# Core 225.18 x 150.12 um, 3:2, from the plan's estimate until the first
-# synthesis of the full RTL sets it. Height is 556 rows, a row count of
-# 4 modulo 8, so that macros flush with the north edge keep their M4 pins
-# on track. The die adds 1.08 um on every side for the pins.
-export CORE_AREA ?= 1.08 1.08 226.26 151.2
-export DIE_AREA  ?= 0 0 227.34 152.28
+# Outline from the first synthesis of the full RTL (make outline): 80,932
+# cells, 11,013.0 um2 with every flip-flop at the size of its scan twin,
+# and 10,892.7 um2 of SRAMs, at 54% need 40,566 um2. At 3:2 that is 164.4
+# um high. The height is rounded to 612 rows (165.24 um), a row count of 4
+# modulo 8, so that macros flush with the north edge keep their M4 pins on
+# track, and the width to 4,590 sites (247.86 um), for 53.5%. The die adds
+# 1.08 um on every side for the pins.
+export CORE_AREA ?= 1.08 1.08 248.94 166.32
+export DIE_AREA  ?= 0 0 250.02 167.40
 
 export FOOTPRINT_TCL      = $(NSP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(NSP_FLOW_DIR)/scan_replace.tcl
@@ -50,9 +58,14 @@ export MACRO_ROWS_HALO_Y = 2
 
 export PDN_TCL = $(NSP_FLOW_DIR)/pdn.tcl
 
+# The stock floorplan step repairs setup without any placement, which costs
+# minutes and is undone by global placement. It only strips ABC's buffers.
+export REMOVE_ABC_BUFFERS = 1
+
 # ---- Placement -------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(NSP_FLOW_DIR)/place_scan.tcl
+export POST_DETAIL_PLACE_TCL = $(NSP_FLOW_DIR)/supply_connect.tcl
 
 # ---- Clock tree ------------------------------------------------------------
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

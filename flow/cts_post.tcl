@@ -1,0 +1,193 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl  SRAM branch, reg_clk balance, timing repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set ::clock_tree_built 1
+source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
+estimate_parasitics -placement
+
+# Mean of early and late arrival of a rising clock at a pin, slow corner, ps.
+proc clock_arrival {pin_name clock} {
+  report_checks -path_delay max -group_path_count 1 > /dev/null
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found $clock slow]} {
+    return ""
+  }
+  return [expr {[dict get $found $clock slow] * 1e12}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ============================================================================
+# SRAM branch
+# ============================================================================
+# Each SRAM clock pin gets its own buffer, fed from the ungated clk tree net
+# that makes it arrive 40 to 80 ps before the mean register arrival. An
+# early macro clock removes most of the hold buffering at its inputs.
+set register_mean [expr {[mean_clock_arrival clk slow]}]
+set sram_target   [expr {$register_mean - 60}]
+utl::info FLW 951 [format "clk mean register arrival %.1f ps, SRAM target %.1f ps" $register_mean $sram_target]
+
+set tree_nets {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  lappend tree_nets $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[$output getNet] ne "NULL"} {
+      lappend frontier [$output getNet]
+    }
+  }
+}
+
+set candidates {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set arrival [clock_arrival [pin_name $iterm] clk]
+      if {$arrival ne ""} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend candidates [list $net $arrival $x $y]
+      }
+    }
+  }
+}
+
+# One buffer for each SRAM, beside its clock pin just inside the core
+set core [$block getCoreArea]
+set srams {}
+foreach {sram_name original_net} $::nsp_sram_clocks {
+  set pin [[$block findInst $sram_name] findITerm clk]
+  lassign [$pin getAvgXY] ok pin_x pin_y
+  set branch [odb::dbNet_create $block "${sram_name}_clock"]
+  set gate [odb::dbInst_create $block $clock_buffer "${sram_name}_clock_buffer"]
+  [$gate findITerm Y] connect $branch
+  $pin connect $branch
+  $gate setLocation [expr {int(max([$core xMin], min([$core xMax] - 2000, $pin_x)))}] \
+                    [expr {int(max([$core yMin], min([$core yMax] - 2000, $pin_y)))}]
+  $gate setPlacementStatus PLACED
+  dict set srams $sram_name [dict create gate $gate x $pin_x y $pin_y offset 25.0 tried {} best {}]
+}
+
+# Each pass feeds every SRAM still outside the window from the net whose
+# arrival, plus the offset that the buffer and wire added last time, comes
+# nearest the target, and then times all of them once.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set open 0
+  dict for {sram_name state} $srams {
+    set best [dict get $state best]
+    if {$best ne "" && [lindex $best 1] >= 40 && [lindex $best 1] <= 80} {
+      continue
+    }
+    set choice ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      if {[$net getName] in [dict get $state tried]} {
+        continue
+      }
+      set distance [expr {(abs($x - [dict get $state x]) + abs($y - [dict get $state y])) / $dbu}]
+      set cost [expr {abs($arrival + [dict get $state offset] - $sram_target) + 0.2 * $distance}]
+      if {$choice eq "" || $cost < [lindex $choice 0]} {
+        set choice [list $cost $net $arrival]
+      }
+    }
+    if {$choice eq ""} {
+      continue
+    }
+    lassign $choice cost net net_arrival
+    [[dict get $state gate] findITerm A] connect $net
+    dict set srams $sram_name tried [concat [dict get $state tried] [list [$net getName]]]
+    dict set srams $sram_name trial [list $net $net_arrival]
+    incr open
+  }
+  if {!$open} {
+    break
+  }
+
+  estimate_parasitics -placement
+  dict for {sram_name state} $srams {
+    if {![dict exists $state trial]} {
+      continue
+    }
+    lassign [dict get $state trial] net net_arrival
+    set arrival [clock_arrival "$sram_name/clk" clk]
+    set lead [expr {$register_mean - $arrival}]
+    dict set srams $sram_name offset [expr {$arrival - $net_arrival}]
+    set best [dict get $state best]
+    if {$best eq "" || abs($lead - 60) < abs([lindex $best 1] - 60)} {
+      dict set srams $sram_name best [list $net $lead]
+    }
+    dict unset srams $sram_name trial
+  }
+}
+
+dict for {sram_name state} $srams {
+  lassign [dict get $state best] net lead
+  [[dict get $state gate] findITerm A] connect $net
+  utl::info FLW 952 [format "%s clock from %s, %.1f ps before the register mean" $sram_name [$net getName] $lead]
+}
+
+# ============================================================================
+# reg_clk balance
+# ============================================================================
+# reg_clk has far fewer registers and a shorter tree. Buffers at its root
+# bring its mean arrival to within 15 ps of clk.
+lassign [[$block findBTerm reg_clk] getFirstPinLocation] ok root_x root_y
+set root_x [expr {max([[$block getCoreArea] xMin], $root_x) / $dbu}]
+set root_y [expr {max([[$block getCoreArea] yMin], $root_y) / $dbu + 1.0}]
+
+# Each round adds the buffers that the last round's delay per buffer asks
+# for, starting from a guess of 20 ps.
+set per_buffer 20.0
+set inserted 0
+set previous_gap ""
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set clk_mean [mean_clock_arrival clk slow]
+  set reg_clk_mean [mean_clock_arrival reg_clk slow]
+  set gap [expr {$clk_mean - $reg_clk_mean}]
+  if {$previous_gap ne "" && $added > 0 && $previous_gap > $gap} {
+    set per_buffer [expr {($previous_gap - $gap) / $added}]
+  }
+  if {$gap <= 15} {
+    break
+  }
+  set added [expr {max(1, int(($gap - 5) / $per_buffer))}]
+  for {set index 0} {$index < $added} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm reg_clk] getNet] getName] \
+      -location [list $root_x $root_y] -buffer_name "reg_clk_delay_$inserted"
+    incr inserted
+  }
+  set previous_gap $gap
+}
+utl::info FLW 953 [format "reg_clk mean %.1f ps, clk mean %.1f ps, after %d root buffers" \
+  $reg_clk_mean $clk_mean $inserted]
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_tns
+report_wns

@@ -9,8 +9,7 @@ FLOW_RTL   ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_CORES := 8
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/nsp/base
-FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/nsp/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/nsp/base
+FLOW_CHECKS  = $(FLOW_WORK)/checks
 
 # The platform sets its own list, so ours goes on the command line. DFFHQx4
 # has no scan twin, and synthesis keeps to LVT so that repair decides where
@@ -22,12 +21,18 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) \
-  VERILOG_FILES="$(FLOW_RTL)" \
-  $(FLOW_OVERRIDES)
+  VERILOG_FILES="$(FLOW_RTL)"
 
 FLOW_SDC = flow/nsp_flow.sdc flow/nsp_func.sdc
 
-# ---- Stages ----------------------------------------------------------------
+FLOW_OPENROAD = openroad -no_init -threads $(FLOW_CORES) -exit
+
+# ============================================================================
+# Stages
+# ============================================================================
+# Each stage's database stays under build/flow/results, and a stage reruns
+# when its input database or its own scripts change. A change to config.mk
+# needs the affected stages removed by hand (make clean-flow-STAGE).
 .PHONY: synth floorplan place cts route final place-ci
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -37,15 +42,18 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC)
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" clean_synth
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
-	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-place
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/supply_connect.tcl
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
@@ -55,3 +63,101 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
+
+.PHONY: clean-flow-synth clean-flow-floorplan clean-flow-place clean-flow-cts
+clean-flow-synth:
+	rm -f $(FLOW_RESULTS)/1_*
+clean-flow-floorplan:
+	rm -f $(FLOW_RESULTS)/2_*
+clean-flow-place:
+	rm -f $(FLOW_RESULTS)/3_*
+clean-flow-cts:
+	rm -f $(FLOW_RESULTS)/4_*
+
+# ============================================================================
+# Checks
+# ============================================================================
+# Each report writes its log under build/flow/checks and fails on a miss.
+FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+define flow_report
+	@mkdir -p $(FLOW_CHECKS)
+	DESIGN=$(2) $(3) $(FLOW_OPENROAD) scripts/$(1).tcl > $(FLOW_CHECKS)/$(4).log 2>&1; \
+	  status=$$?; grep -v '^\[INFO\|^read_\|^OpenROAD\|^Features\|^This program\|^Components' $(FLOW_CHECKS)/$(4).log; exit $$status
+endef
+
+.PHONY: outline check-constraints check-floorplan check-fanout check-vt check-stages flow-checks
+
+outline: $(FLOW_RESULTS)/1_synth.odb
+	$(call flow_report,outline,$<,,outline)
+
+# Scan chains are stitched after global placement, which place-ci reaches.
+place-ci: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(call flow_report,check_constraints,$<,SDC=flow/nsp_func.sdc MODE=func,constraints_func)
+	$(call flow_report,check_constraints,$<,SDC=flow/nsp_shift.sdc MODE=shift,constraints_shift)
+	$(call flow_report,check_constraints,$<,SDC=flow/nsp_flow.sdc MODE=flow,constraints_flow)
+	$(call flow_report,check_floorplan,$<,SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb GLOBAL_PLACEMENT=1,floorplan_global)
+
+check-floorplan: $(FLOW_CHECK_DB)
+	$(call flow_report,check_floorplan,$<,SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb,floorplan)
+
+check-fanout: $(FLOW_CHECK_DB)
+	$(call flow_report,fanout_report,$<,,fanout)
+
+check-vt: $(FLOW_CHECK_DB)
+	$(call flow_report,vt_report,$<,,vt)
+
+check-stages: $(FLOW_CHECK_DB)
+	$(call flow_report,stage_report,$<,,stages)
+
+flow-checks: check-floorplan check-fanout check-vt check-stages
+
+# ============================================================================
+# Report scripts on bad inputs
+# ============================================================================
+# Each must fail on its input from tests/cases/flow and say why.
+FLOW_CASES = tests/cases/flow
+
+define flow_selftest
+	@mkdir -p $(FLOW_CHECKS)
+	@if DESIGN=$(2) $(3) $(FLOW_OPENROAD) scripts/$(1).tcl > $(FLOW_CHECKS)/selftest_$(1).log 2>&1; then \
+	  echo "selftest $(1): passed a bad input"; exit 1; fi
+	@grep -q '$(4)' $(FLOW_CHECKS)/selftest_$(1).log || { echo "selftest $(1): no '$(4)'"; exit 1; }
+	@grep 'FAIL' $(FLOW_CHECKS)/selftest_$(1).log | head -5
+endef
+
+.PHONY: flow-selftest
+flow-selftest:
+	$(call flow_selftest,fanout_report,$(FLOW_CASES)/fanout_wide.v,TOP=fanout_wide,drive more than 24 loads)
+	$(call flow_selftest,vt_report,$(FLOW_CASES)/vt_heavy.v,TOP=vt_heavy,SLVT is 66.7% of cells)
+	$(call flow_selftest,stage_report,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/stage_thin.sdc UNITS=*u_lane*,1 thin stages)
+	$(call flow_selftest,check_constraints,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/constraints_unmatched.sdc,matches nothing)
+	$(call flow_selftest,check_floorplan,$(FLOW_CASES)/floorplan_bad.def,,u_vbuf.u_ram is R0)
+	@echo "selftest: every report failed on its bad input"
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: flow-picture
+flow-picture: $(FLOW_PICTURE_DB)
+	@mkdir -p $(FLOW_CHECKS)
+	DESIGN=$< DEF=$(FLOW_CHECKS)/picture.def $(FLOW_OPENROAD) scripts/write_def.tcl > $(FLOW_CHECKS)/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(FLOW_CHECKS)/picture.def \
+	  -rd png=$(FLOW_WORK)/layout.png -rd platform=$(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Cell count by unit
+# ============================================================================
+# A separate synthesis that keeps every module, for counting only. Flat
+# synthesis, which the flow uses, names its gates without their unit.
+FLOW_COUNT = $(FLOW_ROOT)/build/flow/count
+
+.PHONY: count
+count: $(FLOW_RTL) $(FLOW_SDC)
+	$(FLOW_ORFS) WORK_HOME=$(FLOW_COUNT) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 clean_synth
+	$(FLOW_ORFS) WORK_HOME=$(FLOW_COUNT) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" \
+	  SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys
+	grep -E "^=== |Number of cells|cells$$|Chip area" $(FLOW_COUNT)/reports/asap7/nsp/base/synth_stat.txt

@@ -1,15 +1,15 @@
 # ----------------------------------------------------------------------------
-# nsp_flow.sdc  functional constraints with test inputs free
+# nsp_flow.sdc  functional constraints with scan enable free
 # ----------------------------------------------------------------------------
 # Times in ps, capacitance in fF.
 
 source $::env(NSP_FLOW_DIR)/nsp_func.sdc
 
-# Placement and repair see the scan and reset bypass paths too, so that
-# shift paths get hold repair. Sign-off holds these inputs by case analysis.
-unset_case_analysis [get_ports test_mode]
+# Placement and repair see the scan paths too, so that shift paths get hold
+# repair. Sign-off holds scan_en at 0 in func and at 1 in shift.
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$clk_reference -max 470 [get_ports scan_en]
+set_input_delay {*}$clk_reference -min 0   [get_ports scan_en]
 
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$clk_reference -max 470 $test_inputs
-set_input_delay {*}$clk_reference -min 0   $test_inputs
+# test_mode keeps its functional value. It is static, and its only paths,
+# through the reset bypass, are timed by the shift mode at 200 MHz.

@@ -86,9 +86,12 @@ set_output_delay {*}$reg_clk_reference -max 941 [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_clk_reference -min 0   [get_ports {scan_out[15]}]
 
 # ---- Asynchronous resets ---------------------------------------------------
-# Each reset port enters a two-flop synchronizer. Its wire is bounded to one
-# period of its domain, and hold is not checked because the second stage
-# resolves a capture at any time.
+# Each reset port enters a two-flop synchronizer. The zero input delay only
+# gives the path a start. The wire is bounded to one period of its domain,
+# and hold is not checked because the second stage resolves a capture at
+# any time.
+set_input_delay {*}$clk_reference     0 [get_ports rst_n]
+set_input_delay {*}$reg_clk_reference 0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency 941  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1882 -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -47,5 +47,3 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
-
-pdngen

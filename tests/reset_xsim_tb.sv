@@ -7,7 +7,9 @@ module reset_xsim_tb;
 
   localparam real PERIOD = 941.0;
 
-  // release point of each check after the port is first sampled low
+  // Handshake outputs must be known from cycle E2 of their reset and the
+  // other outputs from cycle E3, where E1 is the first edge that samples the
+  // reset port low.
   localparam int HANDSHAKE_EDGE = 2;
   localparam int DATA_EDGE      = 3;
 

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# stage_report.tcl  register-to-register stage use in lanes and scalar unit
+# ----------------------------------------------------------------------------
+# A stage is every bit of one register, by name, and its time is the longest
+# path from a launching clock pin, clock-to-output included, to one of its
+# data pins at the slow corner.
+# Every stage must use at least 612 ps (65% of 941 ps) and close. A register
+# narrower than 8 bits is taken as pipeline control (valid, slot, select),
+# whose short path is expected, and must only close.
+
+source [file dirname [info script]]/load_design.tcl
+
+set minimum 612.0
+set data_width 8
+set units [expr {[info exists ::env(UNITS)] ? $::env(UNITS) : {*u_lane* *u_scalar*}}]
+set sdc   [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/nsp_func.sdc"}]
+
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
+set ::env(NSP_FLOW_DIR) [file normalize [file dirname [info script]]/../flow]
+read_sdc $sdc
+source $::env(NSP_FLOW_DIR)/parasitics.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} elseif {[file extension $::env(DESIGN)] eq ".odb"} {
+  estimate_parasitics -placement
+}
+
+# ---- Data pins of the unit registers -------------------------------------------
+set endpoints {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  if {![string match */D $name]} {
+    continue
+  }
+  foreach pattern $units {
+    if {[string match $pattern $name]} {
+      lappend endpoints $pin
+      break
+    }
+  }
+}
+if {![llength $endpoints]} {
+  puts "STAGE FAIL: no registers match $units in $::env(DESIGN)"
+  exit 1
+}
+
+# ---- Longest path into each register -------------------------------------------
+set paths [find_timing_paths -to $endpoints -path_delay max \
+  -group_path_count [llength $endpoints] -endpoint_path_count 1 -sort_by_slack]
+
+# The stage time is the data arrival less the launch clock's latency. Path
+# objects go stale once other timing queries run, so each is read out in
+# one go.
+set records {}
+foreach path $paths {
+  set points [get_property $path points]
+  set start [get_property [lindex $points 0] pin]
+  set end_name [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
+  set time [expr {([$path data_arrival_time] - [$path source_clk_latency]) * 1e12}]
+  lappend records [list $start $time [get_property $path slack] $end_name]
+}
+
+set stages [dict create]
+foreach record $records {
+  lassign $record start time slack end_name
+  set start_iterm [sta::sta_to_db_pin $start]
+  if {$start_iterm eq "NULL" || ![[[$start_iterm getInst] getMaster] isSequential]} {
+    continue
+  }
+  regsub {/D$} $end_name {} register
+  regsub {\$.*$} $register {} register
+  regsub {_clone[0-9]+$} $register {} register
+  regsub {\[[0-9]+\]$} $register {} register
+  if {![dict exists $stages $register]} {
+    dict set stages $register [list 0.0 1e9 0]
+  }
+  lassign [dict get $stages $register] longest worst bits
+  dict set stages $register [list [expr {max($longest, $time)}] [expr {min($worst, $slack)}] [expr {$bits + 1}]]
+}
+
+set rows {}
+dict for {register values} $stages {
+  lappend rows [list $register {*}$values]
+}
+set rows [lsort -real -index 1 $rows]
+
+set thin 0
+set open 0
+puts [format "%-60s %5s %9s %9s" register bits "time ps" "slack ps"]
+foreach row $rows {
+  lassign $row register longest worst bits
+  set mark ""
+  if {$bits < $data_width} {
+    set mark " control"
+  } elseif {$longest < $minimum} {
+    set mark " thin"
+    incr thin
+  }
+  if {$worst < 0} {
+    append mark " open"
+    incr open
+  }
+  puts [format "%-60s %5d %9.1f %9.1f%s" $register $bits $longest $worst $mark]
+}
+puts ""
+puts "stages [llength $rows], below $minimum ps: $thin, failing setup: $open"
+
+if {![llength $rows]} {
+  puts "STAGE FAIL: no register-to-register path found"
+  exit 1
+}
+if {$thin || $open} {
+  puts "STAGE FAIL: $thin thin stages, $open stages that do not close"
+  exit 1
+}
+puts "STAGE PASS"
+exit 0
