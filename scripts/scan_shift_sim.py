@@ -534,7 +534,6 @@ def main():
     print("chain  length  domain    inversions")
     for index, chain in enumerate(chains):
         domains = sorted({clock_domain(design, flop) for flop in chain["flops"]})
-        chain["domains"] = domains
         print(f"{index:5d}  {len(chain['flops']):6d}  {','.join(domains):8s}  {'odd' if chain['parity'] else 'even'}")
         expected = "reg_clk" if index == arguments.chains - 1 else "clk"
         if not chain["flops"]:
