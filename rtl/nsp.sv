@@ -45,7 +45,6 @@ module nsp #(
   localparam int SLOTS       = (8 + LANES - 1) / LANES;
   localparam int SLOT_BITS   = SLOTS > 1 ? $clog2(SLOTS) : 1;
   localparam int SOURCES     = LANES * (SLOTS + 1);
-  localparam int SOURCE_BITS = $clog2(SOURCES);
 
   // cycles from the last input beat to the first weight beat
   localparam int unsigned LATENCY = 8562;
@@ -210,10 +209,10 @@ module nsp #(
   logic                   command_valid;
   logic [3:0]             command_operation;
   logic [3:0]             command_destination;
-  logic [3:0]             command_first;
-  logic [3:0]             command_second;
-  logic [3:0]             command_third;
-  logic [SOURCE_BITS-1:0] command_source;
+  logic [15:0]            command_first;
+  logic [15:0]            command_second;
+  logic [15:0]            command_third;
+  logic [SOURCES-1:0]     command_source;
   logic [9:0]             command_immediate;
   logic [3:0]             command_flags;
 
@@ -457,7 +456,6 @@ module nsp #(
   logic [9:0]            scalar_exponent;
   logic                  scalar_one;
 
-  // The sequencer still gives operand selects in binary.
   nsp_scalar #(
     .LANES (LANES)
   ) u_scalar (
@@ -467,10 +465,10 @@ module nsp #(
     .command_valid       (command_valid),
     .command_operation   (command_operation),
     .command_destination (command_destination),
-    .command_first       (16'd1 << command_first),
-    .command_second      (16'd1 << command_second),
-    .command_third       (16'd1 << command_third),
-    .command_source      (SOURCES'(1) << command_source),
+    .command_first       (command_first),
+    .command_second      (command_second),
+    .command_third       (command_third),
+    .command_source      (command_source),
     .command_immediate   (command_immediate),
     .command_flags       (command_flags),
     .lane_registers      (lane_registers),
@@ -514,6 +512,8 @@ module nsp #(
   // --------------------------------------------------------------------------
 
   logic [LANES-1:0][SLOTS-1:0][31:0] lane_outputs;
+  logic [LANES*SLOTS*32-1:0] lane_flat;
+  assign lane_flat = lane_outputs;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic [SLOTS*32-1:0]     word_elements;
@@ -594,7 +594,7 @@ module nsp #(
 
   always_comb begin
     for (int element = 0; element < 8; element++) begin
-      write_next[element*32 +: 32] = write_mask[element] ? lane_outputs[element % LANES][element / LANES] : '0;
+      write_next[element*32 +: 32] = write_mask[element] ? lane_flat[((element % LANES)*SLOTS + element / LANES)*32 +: 32] : '0;
     end
   end
 
@@ -615,7 +615,7 @@ module nsp #(
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      beat_data[part*32 +: 32] = lane_outputs[(4 * beat_slot + part) % LANES][(4 * beat_slot + part) / LANES];
+      beat_data[part*32 +: 32] = lane_flat[(((4 * beat_slot + part) % LANES)*SLOTS + (4 * beat_slot + part) / LANES)*32 +: 32];
     end
   end
 

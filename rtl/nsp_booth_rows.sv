@@ -5,7 +5,8 @@
 module nsp_booth_rows #(
   parameter int MULTIPLICAND_WIDTH = 17,
   parameter int DIGITS             = 9,
-  parameter int WIDTH              = 34
+  parameter int WIDTH              = 34,
+  parameter bit FOLD_OFFSET        = 1'b0
 ) (
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic [DIGITS-1:0][2:0]        digits,
@@ -17,7 +18,9 @@ module nsp_booth_rows #(
 
   // Each row carries its sign inverted, so the sum of the rows is the
   // product plus the sum of 2**(M + 2i). offset is minus that sum and must
-  // be added once, here or in a later tree.
+  // be added once in a later tree. With FOLD_OFFSET the constant is placed
+  // instead in the free upper bits of the last row, which saves a tree row,
+  // and offset is zero.
   function automatic logic [WIDTH-1:0] sign_offset();
     logic [WIDTH-1:0] total;
     total = '0;
@@ -28,8 +31,6 @@ module nsp_booth_rows #(
     end
     return -total;
   endfunction
-
-  assign offset = sign_offset();
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : row
     logic [M:0] magnitude;
@@ -51,6 +52,15 @@ module nsp_booth_rows #(
     end
   end
 
-  assign rows[DIGITS] = WIDTH'(digits[DIGITS-1][2]) << (2 * DIGITS - 2);
+  if (FOLD_OFFSET) begin : folded
+    if (2 * DIGITS - 2 >= M) begin : overlap
+      $error("FOLD_OFFSET needs the last row's sign bit below bit %0d", M);
+    end
+    assign rows[DIGITS] = sign_offset() | (WIDTH'(digits[DIGITS-1][2]) << (2 * DIGITS - 2));
+    assign offset = '0;
+  end else begin : separate
+    assign rows[DIGITS] = WIDTH'(digits[DIGITS-1][2]) << (2 * DIGITS - 2);
+    assign offset = sign_offset();
+  end
 
 endmodule

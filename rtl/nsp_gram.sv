@@ -104,7 +104,9 @@ module nsp_gram (
   logic element_mirrored;
 
   assign element_mirrored = element_row < element_column;
-  assign element_data = element_mirrored ? entry[element_column][element_row] : entry[element_row][element_column];
+  logic [2047:0] entry_flat;
+  assign entry_flat = entry;
+  assign element_data = element_mirrored ? entry_flat[{element_column, element_row}*32 +: 32] : entry_flat[{element_row, element_column}*32 +: 32];
   assign element_conjugate = element_mirrored;
 
 endmodule

@@ -50,7 +50,6 @@ module nsp_lane #(
   // Op fields
   // --------------------------------------------------------------------------
 
-  localparam logic [1:0] A_ZERO    = 2'd0;
   localparam logic [1:0] A_ELEMENT = 2'd1;
   localparam logic [1:0] A_SCALAR  = 2'd2;
   localparam logic [1:0] A_SQUARE  = 2'd3;
@@ -63,7 +62,6 @@ module nsp_lane #(
   localparam logic [2:0] B_ONE         = 3'd5;
   localparam logic [2:0] B_WORD_OR_ONE = 3'd6;
 
-  localparam logic [1:0] BASE_ZERO        = 2'd0;
   localparam logic [1:0] BASE_ACCUMULATOR = 2'd1;
   localparam logic [1:0] BASE_ADDEND      = 2'd2;
 
@@ -80,16 +78,14 @@ module nsp_lane #(
   assign gram_slot = gram_elements;
 
   // --------------------------------------------------------------------------
-  // Operand cycle: operand B, pre-add and addend
+  // Operand cycle: operand B, operand A select and addend
   // --------------------------------------------------------------------------
 
   logic [31:0] b_selected;
   logic [15:0] b_real;
   logic [15:0] b_imaginary;
-  logic [16:0] b_combined;
-  logic [31:0] addend_selected;
+  logic [15:0] addend_selected;
   logic [16:0] addend_imaginary;
-  logic        square;
 
   always_comb begin
     case (op_b_source)
@@ -110,30 +106,45 @@ module nsp_lane #(
 
   assign b_real = b_selected[15:0];
   assign b_imaginary = b_selected[31:16];
-  assign square = op_a_source == A_SQUARE;
   assign b_conjugate = op_b_conjugate ^ (op_b_source == B_GRAM && gram_conjugate[op_slot]);
   assign addend_conjugate = op_addend_conjugate ^ (op_addend_source && gram_conjugate[op_slot]);
 
-  // Third multiplier: d (a - b) for B, d (a + b) for conj(B), and b b in
-  // square mode, where the other two give a a and -b b.
-  always_comb begin
-    if (square) begin
-      b_combined = {b_imaginary[15], b_imaginary};
-    end else if (b_conjugate) begin
-      b_combined = {b_real[15], b_real} + {b_imaginary[15], b_imaginary};
-    end else begin
-      b_combined = {b_real[15], b_real} - {b_imaginary[15], b_imaginary};
-    end
+  // Both signs of every candidate imaginary part are formed ahead of the
+  // select, so the late op fields pass only the multiplexer.
+  logic [SLOTS-1:0][16:0] word_imaginary;
+  logic [SLOTS-1:0][16:0] word_negated;
+  logic [SLOTS-1:0][16:0] gram_imaginary;
+  logic [SLOTS-1:0][16:0] gram_negated;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : addend_candidate
+    assign word_imaginary[slot] = {word_slot[slot][31], word_slot[slot][31:16]};
+    assign word_negated[slot] = -word_imaginary[slot];
+    assign gram_imaginary[slot] = {gram_slot[slot][31], gram_slot[slot][31:16]};
+    assign gram_negated[slot] = -gram_imaginary[slot];
   end
 
-  assign addend_selected = op_addend_source ? gram_slot[op_slot] : word_slot[op_slot];
-  assign addend_imaginary = addend_conjugate ? -{addend_selected[31], addend_selected[31:16]}
-                                                : {addend_selected[31], addend_selected[31:16]};
+  always_comb begin
+    case ({op_addend_source, addend_conjugate})
+      2'b00:   addend_imaginary = word_imaginary[op_slot];
+      2'b01:   addend_imaginary = word_negated[op_slot];
+      2'b10:   addend_imaginary = gram_imaginary[op_slot];
+      default: addend_imaginary = gram_negated[op_slot];
+    endcase
+  end
+
+  logic [31:0] word_addend;
+  logic [31:0] gram_addend;
+
+  assign word_addend = word_slot[op_slot];
+  assign gram_addend = gram_slot[op_slot];
+  assign addend_selected = op_addend_source ? gram_addend[15:0] : word_addend[15:0];
 
   logic                 operand_valid;
   logic [SLOT_BITS-1:0] operand_slot;
   logic [SLOT_BITS-1:0] operand_accumulator;
-  logic [1:0]           operand_a_source;
+  logic                 operand_a_element;
+  logic                 operand_a_scalar;
+  logic                 operand_square;
   logic                 operand_a_conjugate;
   logic                 operand_b_conjugate;
   logic                 operand_or_one;
@@ -148,7 +159,6 @@ module nsp_lane #(
   logic [1:0]           operand_destination;
   logic [15:0]          operand_real;
   logic [15:0]          operand_imaginary;
-  logic [16:0]          operand_combined;
   logic [15:0]          operand_addend_real;
   logic [16:0]          operand_addend_imaginary;
   logic                 operand_clock;
@@ -172,7 +182,9 @@ module nsp_lane #(
     if (rst) begin
       operand_slot <= '0;
       operand_accumulator <= '0;
-      operand_a_source <= '0;
+      operand_a_element <= 1'b0;
+      operand_a_scalar <= 1'b0;
+      operand_square <= 1'b0;
       operand_a_conjugate <= 1'b0;
       operand_b_conjugate <= 1'b0;
       operand_or_one <= 1'b0;
@@ -187,13 +199,14 @@ module nsp_lane #(
       operand_destination <= '0;
       operand_real <= '0;
       operand_imaginary <= '0;
-      operand_combined <= '0;
       operand_addend_real <= '0;
       operand_addend_imaginary <= '0;
     end else begin
       operand_slot <= op_slot;
       operand_accumulator <= op_accumulator;
-      operand_a_source <= op_a_source;
+      operand_a_element <= op_a_source == A_ELEMENT;
+      operand_a_scalar <= op_a_source == A_SCALAR;
+      operand_square <= op_a_source == A_SQUARE;
       operand_a_conjugate <= op_a_conjugate;
       operand_b_conjugate <= b_conjugate;
       operand_or_one <= op_b_source == B_WORD_OR_ONE;
@@ -208,143 +221,104 @@ module nsp_lane #(
       operand_destination <= op_destination;
       operand_real <= b_real;
       operand_imaginary <= b_imaginary;
-      operand_combined <= b_combined;
-      operand_addend_real <= addend_selected[15:0];
+      operand_addend_real <= addend_selected;
       operand_addend_imaginary <= addend_imaginary;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: Booth rows of the three products, compressed to carry-save
+  // Stage 1: Booth rows of the four products, compressed to carry-save
   // --------------------------------------------------------------------------
-  // Operand A = c + dj and operand B = a + bj give
-  //   I = a (c - d) + d (a - b)   and   Q = b (c + d) + d (a - b),
-  // the three-multiplier product of "Research and Implementation of
-  // Optimization Methods for Complex Multiplication", section 2.1. Conjugates
-  // swap the pre-adds or negate Booth digits, so every operand stays at 17
-  // bits.
+  // Operand A = c + dj and operand B = a + bj give I = a c - b d and
+  // Q = a d + b c. Operand A is the multiplicand and enters the rows through
+  // one AND-OR level, with no pre-add, because its registers load one cycle
+  // after those of operand B. Conjugates and the op's negation flip the signs
+  // of Booth digits, so an imaginary part of -32768 stays exact.
 
   logic        one_substitute;
-  logic [16:0] multiplier_first;
-  logic [16:0] multiplier_second;
-  logic [16:0] multiplier_third;
-  logic [15:0] a_real;
-  logic [15:0] a_imaginary;
-  logic [16:0] a_difference;
-  logic [16:0] a_sum;
-  logic [16:0] multiplicand_first;
-  logic [16:0] multiplicand_second;
-  logic [16:0] multiplicand_third;
-  logic        square_stage1;
-  logic        a_conjugate;
-  logic        negate_first;
-  logic        negate_second;
-  logic        negate_third;
-
   logic [15:0] b_first;
   logic [15:0] b_second;
+  logic        a_conjugate;
 
   // REF takes 1 in place of the element when the bus flag is set
   assign one_substitute = operand_or_one & scalar_one;
   assign b_first = one_substitute ? 16'd1 : operand_real;
   assign b_second = one_substitute ? 16'd0 : operand_imaginary;
-  assign multiplier_first = {b_first[15], b_first};
-  assign multiplier_second = {b_second[15], b_second};
-  assign multiplier_third = one_substitute ? {16'd0, operand_a_source != A_SQUARE} : operand_combined;
 
-  always_comb begin
-    case (operand_a_source)
-      A_ELEMENT: begin
-        a_real = element_bus[15:0];
-        a_imaginary = element_bus[31:16];
-      end
-      A_SCALAR: begin
-        a_real = scalar_mantissa;
-        a_imaginary = '0;
-      end
-      default: begin
-        a_real = '0;
-        a_imaginary = '0;
-      end
-    endcase
-  end
+  // square mode takes A = conj(B)
+  assign a_conjugate = operand_square ? ~operand_b_conjugate
+                     : operand_a_conjugate ^ (operand_a_element & element_conjugate);
 
-  assign a_difference = {a_real[15], a_real} - {a_imaginary[15], a_imaginary};
-  assign a_sum = {a_real[15], a_real} + {a_imaginary[15], a_imaginary};
-  assign square_stage1 = operand_a_source == A_SQUARE;
-  assign a_conjugate = operand_a_conjugate ^ (operand_a_source == A_ELEMENT && element_conjugate);
+  logic [1:0][7:0][2:0]   digits;
+  logic [3:0][7:0][2:0]   signed_digits;
+  logic [3:0][16:0]       multiplicands;
+  logic [3:0]             negates;
+  logic [3:0][8:0][43:0]  product_rows;
+  logic [3:0][1:0][43:0]  product_carry_save;
 
-  always_comb begin
-    if (square_stage1) begin
-      multiplicand_first = multiplier_first;
-      multiplicand_second = multiplier_second;
-      multiplicand_third = multiplier_second;
-    end else if (a_conjugate) begin
-      multiplicand_first = a_sum;
-      multiplicand_second = a_difference;
-      multiplicand_third = {a_imaginary[15], a_imaginary};
-    end else begin
-      multiplicand_first = a_difference;
-      multiplicand_second = a_sum;
-      multiplicand_third = {a_imaginary[15], a_imaginary};
-    end
-  end
-
-  assign negate_first = operand_negate;
-  assign negate_second = operand_negate ^ (square_stage1 | operand_b_conjugate);
-  assign negate_third = operand_negate ^ (~square_stage1 & a_conjugate);
-
-  logic [2:0][8:0][2:0]   digits;
-  logic [2:0][8:0][2:0]   signed_digits;
-  logic [2:0][16:0]       multiplicands;
-  logic [2:0]             negates;
-  logic [2:0][9:0][43:0]  product_rows;
-  logic [2:0][43:0]       product_offsets;
-  logic [2:0][1:0][43:0]  product_carry_save;
-
-  assign multiplicands = {multiplicand_third, multiplicand_second, multiplicand_first};
-  assign negates = {negate_third, negate_second, negate_first};
+  // products a c, b d, a d and b c
+  assign negates[0] = operand_negate;
+  assign negates[1] = ~operand_negate ^ operand_b_conjugate ^ a_conjugate;
+  assign negates[2] = operand_negate ^ a_conjugate;
+  assign negates[3] = operand_negate ^ operand_b_conjugate;
 
   nsp_booth_encoder #(
-    .WIDTH (18)
-  ) u_first_encoder (
-    .multiplier ({multiplier_first[16], multiplier_first}),
+    .WIDTH (16)
+  ) u_real_encoder (
+    .multiplier (b_first),
     .digits     (digits[0])
   );
 
   nsp_booth_encoder #(
-    .WIDTH (18)
-  ) u_second_encoder (
-    .multiplier ({multiplier_second[16], multiplier_second}),
+    .WIDTH (16)
+  ) u_imaginary_encoder (
+    .multiplier (b_second),
     .digits     (digits[1])
   );
 
-  nsp_booth_encoder #(
-    .WIDTH (18)
-  ) u_third_encoder (
-    .multiplier ({multiplier_third[16], multiplier_third}),
-    .digits     (digits[2])
-  );
+  for (genvar product = 0; product < 4; product++) begin : multiplier
+    localparam int  MULTIPLIER = product == 1 || product == 3 ? 1 : 0;
+    localparam bit  IMAGINARY  = product == 1 || product == 2;
 
-  for (genvar product = 0; product < 3; product++) begin : multiplier
-    for (genvar digit = 0; digit < 9; digit++) begin : sign
-      assign signed_digits[product][digit] = {digits[product][digit][2] ^ negates[product],
-                                              digits[product][digit][1:0]};
+    logic [15:0] element_part;
+    logic [15:0] scalar_part;
+    logic [15:0] square_part;
+    logic [15:0] selected;
+
+    if (IMAGINARY) begin : imaginary
+      assign element_part = element_bus[31:16];
+      assign scalar_part = '0;
+      assign square_part = b_second;
+    end else begin : real_part
+      assign element_part = element_bus[15:0];
+      assign scalar_part = scalar_mantissa;
+      assign square_part = b_first;
+    end
+
+    assign selected = ({16{operand_a_element}} & element_part)
+                    | ({16{operand_a_scalar}} & scalar_part)
+                    | ({16{operand_square}} & square_part);
+    assign multiplicands[product] = {selected[15], selected};
+
+    for (genvar digit = 0; digit < 8; digit++) begin : sign
+      assign signed_digits[product][digit] = {digits[MULTIPLIER][digit][2] ^ negates[product],
+                                              digits[MULTIPLIER][digit][1:0]};
     end
 
     nsp_booth_rows #(
       .MULTIPLICAND_WIDTH (17),
-      .DIGITS             (9),
-      .WIDTH              (44)
+      .DIGITS             (8),
+      .WIDTH              (44),
+      .FOLD_OFFSET        (1'b1)
     ) u_rows (
-      .multiplicand (operand_a_source == A_ZERO ? 17'd0 : multiplicands[product]),
+      .multiplicand (multiplicands[product]),
       .digits       (signed_digits[product]),
       .rows         (product_rows[product]),
-      .offset       (product_offsets[product])
+      .offset       ()
     );
 
     nsp_compressor #(
-      .ROWS  (10),
+      .ROWS  (9),
       .WIDTH (44)
     ) u_tree (
       .rows   (product_rows[product]),
@@ -372,14 +346,14 @@ module nsp_lane #(
                       : shift_difference[5:0];
 
   logic                  stage1_valid;
-  logic [SLOT_BITS-1:0]  stage1_slot;
-  logic [SLOT_BITS-1:0]  stage1_accumulator;
-  logic [1:0]            stage1_base;
-  logic                  stage1_accumulate;
-  logic                  stage1_writeback;
-  logic [1:0]            stage1_destination;
+  logic [SLOTS-1:0]      stage1_base_accumulator;
+  logic                  stage1_base_addend;
+  logic [SLOTS-1:0]      stage1_accumulate;
+  logic [SLOTS-1:0]      stage1_output_write;
+  logic [SLOTS-1:0]      stage1_kept_write;
+  logic [SLOTS-1:0]      stage1_gram_write;
   logic [5:0]            stage1_shift;
-  logic [2:0][1:0][43:0] stage1_products;
+  logic [3:0][1:0][43:0] stage1_products;
   logic [1:0][43:0]      stage1_addend;
   logic                  stage1_clock;
 
@@ -400,22 +374,28 @@ module nsp_lane #(
 
   always_ff @(posedge stage1_clock) begin
     if (rst) begin
-      stage1_slot <= '0;
-      stage1_accumulator <= '0;
-      stage1_base <= '0;
-      stage1_accumulate <= 1'b0;
-      stage1_writeback <= 1'b0;
-      stage1_destination <= '0;
+      stage1_base_accumulator <= '0;
+      stage1_base_addend <= 1'b0;
+      stage1_accumulate <= '0;
+      stage1_output_write <= '0;
+      stage1_kept_write <= '0;
+      stage1_gram_write <= '0;
       stage1_shift <= '0;
       stage1_products <= '0;
       stage1_addend <= '0;
     end else begin
-      stage1_slot <= operand_slot;
-      stage1_accumulator <= operand_accumulator;
-      stage1_base <= operand_base;
-      stage1_accumulate <= operand_accumulate;
-      stage1_writeback <= operand_writeback;
-      stage1_destination <= operand_destination;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        stage1_base_accumulator[slot] <= operand_base == BASE_ACCUMULATOR
+                                      && operand_accumulator == SLOT_BITS'(slot);
+        stage1_accumulate[slot] <= operand_accumulate && operand_accumulator == SLOT_BITS'(slot);
+        stage1_output_write[slot] <= operand_writeback && operand_slot == SLOT_BITS'(slot)
+                                  && operand_destination == DESTINATION_OUTPUT;
+        stage1_kept_write[slot] <= operand_writeback && operand_slot == SLOT_BITS'(slot)
+                                && operand_destination == DESTINATION_KEPT;
+        stage1_gram_write[slot] <= operand_writeback && operand_slot == SLOT_BITS'(slot)
+                                && operand_destination == DESTINATION_GRAM;
+      end
+      stage1_base_addend <= operand_base == BASE_ADDEND;
       stage1_shift <= shift_amount;
       stage1_products <= product_carry_save;
       stage1_addend <= {addend_imaginary_shifted, addend_real_shifted};
@@ -429,37 +409,48 @@ module nsp_lane #(
   logic [SLOTS-1:0][1:0][43:0] accumulator_register;
   logic [1:0][43:0]            base;
   logic [1:0][43:0]            sum;
+  logic [1:0][1:0][43:0]       product_sum;
   logic [1:0][1:0][43:0]       sum_carry_save;
 
+  // base select
   always_comb begin
-    case (stage1_base)
-      BASE_ACCUMULATOR: base = accumulator_register[stage1_accumulator];
-      BASE_ADDEND:      base = stage1_addend;
-      BASE_ZERO:        base = '0;
-      default:          base = '0;
-    endcase
+    base = {2{{44{stage1_base_addend}}}} & stage1_addend;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      base = base | ({2{{44{stage1_base_accumulator[slot]}}}} & accumulator_register[slot]);
+    end
   end
 
-  // Booth offsets of the two products in each part, a constant
-  logic [43:0] real_offset;
-  logic [43:0] imaginary_offset;
-
-  assign real_offset = product_offsets[0] + product_offsets[2];
-  assign imaginary_offset = product_offsets[1] + product_offsets[2];
+  // The products are compressed first, so the later base passes only the
+  // last level.
+  nsp_compressor #(
+    .ROWS  (4),
+    .WIDTH (44)
+  ) u_real_products (
+    .rows   ({stage1_products[1], stage1_products[0]}),
+    .result (product_sum[0])
+  );
 
   nsp_compressor #(
-    .ROWS  (6),
+    .ROWS  (4),
+    .WIDTH (44)
+  ) u_imaginary_products (
+    .rows   ({stage1_products[3], stage1_products[2]}),
+    .result (product_sum[1])
+  );
+
+  nsp_compressor #(
+    .ROWS  (3),
     .WIDTH (44)
   ) u_real_tree (
-    .rows   ({real_offset, stage1_products[2], stage1_products[0], base[0]}),
+    .rows   ({base[0], product_sum[0]}),
     .result (sum_carry_save[0])
   );
 
   nsp_compressor #(
-    .ROWS  (6),
+    .ROWS  (3),
     .WIDTH (44)
   ) u_imaginary_tree (
-    .rows   ({imaginary_offset, stage1_products[2], stage1_products[1], base[1]}),
+    .rows   ({base[1], product_sum[1]}),
     .result (sum_carry_save[1])
   );
 
@@ -476,9 +467,9 @@ module nsp_lane #(
   end
 
   logic                 stage2_valid;
-  logic [SLOT_BITS-1:0] stage2_slot;
-  logic                 stage2_writeback;
-  logic [1:0]           stage2_destination;
+  logic [SLOTS-1:0]     stage2_output_write;
+  logic [SLOTS-1:0]     stage2_kept_write;
+  logic [SLOTS-1:0]     stage2_gram_write;
   logic [5:0]           stage2_shift;
   logic [1:0][43:0]     stage2_sum;
   logic                 stage2_clock;
@@ -500,15 +491,15 @@ module nsp_lane #(
 
   always_ff @(posedge stage2_clock) begin
     if (rst) begin
-      stage2_slot <= '0;
-      stage2_writeback <= 1'b0;
-      stage2_destination <= '0;
+      stage2_output_write <= '0;
+      stage2_kept_write <= '0;
+      stage2_gram_write <= '0;
       stage2_shift <= '0;
       stage2_sum <= '0;
     end else begin
-      stage2_slot <= stage1_slot;
-      stage2_writeback <= stage1_writeback;
-      stage2_destination <= stage1_destination;
+      stage2_output_write <= stage1_output_write;
+      stage2_kept_write <= stage1_kept_write;
+      stage2_gram_write <= stage1_gram_write;
       stage2_shift <= stage1_shift;
       stage2_sum <= sum;
     end
@@ -518,7 +509,7 @@ module nsp_lane #(
     logic write;
     logic accumulator_clock;
 
-    assign write = stage1_valid && stage1_accumulate && stage1_accumulator == SLOT_BITS'(slot);
+    assign write = stage1_valid && stage1_accumulate[slot];
 
     nsp_clock_gate u_gate (
       .clk         (clk),
@@ -548,32 +539,36 @@ module nsp_lane #(
 
   for (genvar part = 0; part < 2; part++) begin : writeback
     logic [43:0] value;
+    logic [44:0] extended;
     logic [43:0] shifted;
     logic [43:0] below_mask;
     logic        guard;
     logic        sticky;
     logic        round_up;
     logic        fits;
+    logic        maximum;
     logic [15:0] incremented;
 
+    // guard is bit b-1 of the value, shifted out last, and sticky the bits
+    // below it
     assign value = stage2_sum[part];
-    assign shifted = signed'(value) >>> stage2_shift;
-
-    // guard is bit b-1 of the value and sticky the bits below it
-    assign guard = stage2_shift == 6'd0 ? 1'b0
-                 : stage2_shift > 6'd44 ? value[43]
-                 : value[stage2_shift - 6'd1];
+    assign extended = signed'({value, 1'b0}) >>> stage2_shift;
+    assign shifted = extended[44:1];
+    assign guard = extended[0];
     assign below_mask = stage2_shift < 6'd2 ? '0 : ~(44'hfff_ffff_ffff << (stage2_shift - 6'd1));
     assign sticky = (value & below_mask) != '0;
     assign round_up = guard & (sticky | shifted[0]);
     assign fits = shifted[43:15] == '0 || shifted[43:15] == '1;
+    assign maximum = shifted[15:0] == 16'h7fff;
 
+    // The increment is formed for every value, so the late round_up only
+    // selects.
     nsp_adder #(
       .WIDTH (16)
     ) u_round (
       .first     (shifted[15:0]),
       .second    (16'd0),
-      .carry_in  (round_up),
+      .carry_in  (1'b1),
       .sum       (incremented),
       .carry_out ()
     );
@@ -581,7 +576,9 @@ module nsp_lane #(
     always_comb begin
       if (!fits) begin
         rounded[part] = value[43] ? 16'h8000 : 16'h7fff;
-      end else if (shifted[15:0] == 16'h7fff && round_up) begin
+      end else if (!round_up) begin
+        rounded[part] = shifted[15:0];
+      end else if (maximum) begin
         rounded[part] = 16'h7fff;
       end else begin
         rounded[part] = incremented;
@@ -592,16 +589,14 @@ module nsp_lane #(
   assign gram_data = {rounded[1], rounded[0]};
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : result
-    logic selected;
     logic output_write;
     logic kept_write;
     logic output_clock;
     logic kept_clock;
 
-    assign selected = stage2_valid && stage2_writeback && stage2_slot == SLOT_BITS'(slot);
-    assign output_write = selected && stage2_destination == DESTINATION_OUTPUT;
-    assign kept_write = selected && stage2_destination == DESTINATION_KEPT;
-    assign gram_write[slot] = selected && stage2_destination == DESTINATION_GRAM;
+    assign output_write = stage2_valid && stage2_output_write[slot];
+    assign kept_write = stage2_valid && stage2_kept_write[slot];
+    assign gram_write[slot] = stage2_valid && stage2_gram_write[slot];
 
     nsp_clock_gate u_output_gate (
       .clk         (clk),

@@ -762,8 +762,8 @@ module nsp_scalar #(
     return (square_root((4 * numerator) / denominator) + 1) >> 1;
   endfunction
 
-  function automatic logic [3*64-1:0][50:0] build_table();
-    logic [3*64-1:0][50:0] entries;
+  function automatic logic [3*64*51-1:0] build_table();
+    logic [3*64*51-1:0] entries;
     logic [63:0] point;
     logic [63:0] c0;
     logic [63:0] c1;
@@ -784,13 +784,13 @@ module nsp_scalar #(
           c1 = round_root(64'd1 << 52, point * point * point);
           c2 = round_root(64'd9 << 48, point * point * point * point * point);
         end
-        entries[function_index*64+segment] = {c0[23:0], c1[16:0], c2[9:0]};
+        entries[(function_index*64+segment)*51 +: 51] = {c0[23:0], c1[16:0], c2[9:0]};
       end
     end
     return entries;
   endfunction
 
-  localparam logic [3*64-1:0][50:0] TABLE = build_table();
+  localparam logic [3*64*51-1:0] TABLE = build_table();
 
   logic [1:0] table_select;
   logic [8:0] table_exponent;
@@ -843,7 +843,7 @@ module nsp_scalar #(
       stage1_table_exponent <= '0;
       stage1_table_zero <= 1'b1;
     end else begin
-      stage1_table_entry <= TABLE[{table_select, first_mantissa[16:11]}];
+      stage1_table_entry <= TABLE[{table_select, first_mantissa[16:11]}*51 +: 51];
       stage1_table_delta <= {~first_mantissa[10], first_mantissa[9:0]};
       stage1_table_exponent <= table_exponent;
       stage1_table_zero <= first_mantissa == '0;

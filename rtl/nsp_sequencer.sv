@@ -6,7 +6,7 @@ module nsp_sequencer #(
   parameter int LANES       = 4,
   parameter int SLOTS       = (8 + LANES - 1) / LANES,
   parameter int SLOT_BITS   = SLOTS > 1 ? $clog2(SLOTS) : 1,
-  parameter int SOURCE_BITS = $clog2(LANES * (SLOTS + 1))
+  parameter int SOURCES     = LANES * (SLOTS + 1)
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -69,10 +69,10 @@ module nsp_sequencer #(
   output logic                   command_valid,
   output logic [3:0]             command_operation,
   output logic [3:0]             command_destination,
-  output logic [3:0]             command_first,
-  output logic [3:0]             command_second,
-  output logic [3:0]             command_third,
-  output logic [SOURCE_BITS-1:0] command_source,
+  output logic [15:0]            command_first,
+  output logic [15:0]            command_second,
+  output logic [15:0]            command_third,
+  output logic [SOURCES-1:0]     command_source,
   output logic [9:0]             command_immediate,
   output logic [3:0]             command_flags,
 
@@ -714,29 +714,55 @@ module nsp_sequencer #(
   // Pass and command pointers
   // --------------------------------------------------------------------------
 
+  // Each table is read one entry ahead, at an index held in a register, so
+  // that neither an increment nor the issue decision lies before the table.
+  // The due cycle (entry cycle minus one) is kept beside the pending entry
+  // and compared with the current cycle, which takes the increment of the
+  // cycle counter off the issue decision.
+
   logic [6:0]  pass_index;
   logic [23:0] pass_pending;
+  logic [23:0] pass_following;
+  logic [23:0] pass_fetched;
+  logic [13:0] pass_due;
+  logic        pass_now;
   logic        pass_begins;
   logic [8:0]  command_index;
   logic [52:0] command_pending;
+  logic [52:0] command_following;
+  logic [52:0] command_fetched;
+  logic [13:0] command_due;
   logic        command_issue;
 
-  assign command_issue = prepare && prepare_cycle == command_pending[52:39];
+  assign pass_fetched = pass_entry(pass_index);
+  assign command_fetched = command_entry(command_index);
+  assign pass_now = running && !finishing && cycle == pass_due
+                  || start_accept && pass_pending[23:10] == 14'd0;
+  assign command_issue = running && !finishing && cycle == command_due
+                       || start_accept && command_pending[52:39] == 14'd0;
 
   always_ff @(posedge clk) begin
     if (rst || !prepare) begin
-      pass_index <= '0;
+      pass_index <= 7'd2;
       pass_pending <= pass_entry(7'd0);
-      command_index <= '0;
+      pass_following <= pass_entry(7'd1);
+      pass_due <= 14'(pass_entry(7'd0) >> 10) - 14'd1;
+      command_index <= 9'd2;
       command_pending <= command_entry(9'd0);
+      command_following <= command_entry(9'd1);
+      command_due <= 14'(command_entry(9'd0) >> 39) - 14'd1;
     end else begin
       if (pass_begins) begin
         pass_index <= pass_index + 7'd1;
-        pass_pending <= pass_entry(pass_index + 7'd1);
+        pass_pending <= pass_following;
+        pass_following <= pass_fetched;
+        pass_due <= pass_following[23:10] - 14'd1;
       end
       if (command_issue) begin
         command_index <= command_index + 9'd1;
-        command_pending <= command_entry(command_index + 9'd1);
+        command_pending <= command_following;
+        command_following <= command_fetched;
+        command_due <= command_following[52:39] - 14'd1;
       end
     end
   end
@@ -744,6 +770,9 @@ module nsp_sequencer #(
   // --------------------------------------------------------------------------
   // Front stage: the row and position of the next cycle
   // --------------------------------------------------------------------------
+  // The row and the end flags of the next cycle are chosen from candidates
+  // formed in parallel from registers (new pass, next row, next position,
+  // hold), so that no pass-geometry decode follows the pass-start compare.
 
   logic       front_valid;
   logic [4:0] front_kind;
@@ -751,6 +780,10 @@ module nsp_sequencer #(
   logic [1:0] front_variant;
   logic [6:0] front_step;
   logic [4:0] front_position;
+  logic       front_row_end;
+  logic       front_pass_end;
+  logic [6:0] front_row;
+  logic [6:0] front_data_rows;
 
   logic       next_valid;
   logic [4:0] next_kind;
@@ -758,36 +791,98 @@ module nsp_sequencer #(
   logic [1:0] next_variant;
   logic [6:0] next_step;
   logic [4:0] next_position;
-  logic       front_row_end;
-  logic       front_pass_end;
+  logic       next_row_end;
+  logic       next_pass_end;
+  logic [6:0] next_row;
+  logic [6:0] next_data_rows;
+  logic       next_data;
+  logic       next_first_position;
+  logic       advance;
+  logic       advance_row;
+  logic       advance_position;
 
-  assign front_row_end = front_position == stride(front_kind, front_parameter, front_step) - 5'd1;
-  assign front_pass_end = front_row_end
-                        && front_step == row_count(front_kind, front_parameter, front_variant) - 7'd1;
-  assign pass_begins = prepare && (!front_valid || front_pass_end) && prepare_cycle == pass_pending[23:10];
+  // candidates
+  logic [4:0] pending_kind;
+  logic [2:0] pending_parameter;
+  logic [1:0] pending_variant;
+  logic [6:0] pending_row;
+  logic [6:0] pending_data_rows;
+  logic       pending_row_end;
+  logic       pending_pass_end;
+  logic [6:0] front_following_step;
+  logic [6:0] front_following_row;
+  logic       front_following_row_end;
+  logic       front_following_pass_end;
+  logic [4:0] front_following_position;
+  logic       front_following_position_end;
+  logic       front_last_step;
+  logic       front_data;
+  logic       front_following_data;
+
+  assign pending_kind = pass_pending[9:5];
+  assign pending_parameter = pass_pending[4:2];
+  assign pending_variant = pass_pending[1:0];
+  assign pending_row = row_of(pending_kind, pending_parameter, pending_variant, 7'd0);
+  assign pending_data_rows = data_rows(pending_kind, pending_parameter, pending_variant);
+  assign pending_row_end = stride(pending_kind, pending_parameter, 7'd0) == 5'd1;
+  assign pending_pass_end = pending_row_end && row_count(pending_kind, pending_parameter, pending_variant) == 7'd1;
+
+  assign front_following_step = front_step + 7'd1;
+  assign front_following_row = row_of(front_kind, front_parameter, front_variant, front_following_step);
+  assign front_last_step = front_step == row_count(front_kind, front_parameter, front_variant) - 7'd1;
+  assign front_following_row_end = stride(front_kind, front_parameter, front_following_step) == 5'd1;
+  assign front_following_pass_end = front_following_row_end
+                                  && front_following_step == row_count(front_kind, front_parameter, front_variant) - 7'd1;
+  assign front_following_position = front_position + 5'd1;
+  assign front_following_position_end = front_following_position
+                                      == stride(front_kind, front_parameter, front_step) - 5'd1;
+  assign front_data = front_step < front_data_rows;
+  assign front_following_data = front_following_step < front_data_rows;
+
+  assign pass_begins = (!front_valid || front_pass_end) && pass_now;
+  assign advance = !pass_begins && prepare && front_valid && !front_pass_end;
+  assign advance_row = advance && front_row_end;
+  assign advance_position = advance && !front_row_end;
 
   always_comb begin
-    next_valid = 1'b0;
+    next_valid = advance;
     next_kind = front_kind;
     next_parameter = front_parameter;
     next_variant = front_variant;
     next_step = front_step;
     next_position = front_position;
+    next_row_end = front_row_end;
+    next_pass_end = front_pass_end;
+    next_row = front_row;
+    next_data_rows = front_data_rows;
+    next_data = advance && front_data;
+    next_first_position = front_position == 5'd0;
     if (pass_begins) begin
       next_valid = 1'b1;
-      next_kind = pass_pending[9:5];
-      next_parameter = pass_pending[4:2];
-      next_variant = pass_pending[1:0];
+      next_kind = pending_kind;
+      next_parameter = pending_parameter;
+      next_variant = pending_variant;
       next_step = '0;
       next_position = '0;
-    end else if (prepare && front_valid && !front_pass_end) begin
-      next_valid = 1'b1;
-      if (front_row_end) begin
-        next_step = front_step + 7'd1;
-        next_position = '0;
-      end else begin
-        next_position = front_position + 5'd1;
-      end
+      next_row_end = pending_row_end;
+      next_pass_end = pending_pass_end;
+      next_row = pending_row;
+      next_data_rows = pending_data_rows;
+      next_data = pending_data_rows != 7'd0;
+      next_first_position = 1'b1;
+    end else if (advance_row) begin
+      next_step = front_following_step;
+      next_position = '0;
+      next_row_end = front_following_row_end;
+      next_pass_end = front_following_pass_end;
+      next_row = front_following_row;
+      next_data = front_following_data;
+      next_first_position = 1'b1;
+    end else if (advance_position) begin
+      next_position = front_following_position;
+      next_row_end = front_following_position_end;
+      next_pass_end = front_following_position_end && front_last_step;
+      next_first_position = 1'b0;
     end
   end
 
@@ -799,6 +894,10 @@ module nsp_sequencer #(
       front_variant <= '0;
       front_step <= '0;
       front_position <= '0;
+      front_row_end <= 1'b0;
+      front_pass_end <= 1'b0;
+      front_row <= '0;
+      front_data_rows <= '0;
     end else begin
       front_valid <= next_valid;
       front_kind <= next_kind;
@@ -806,6 +905,10 @@ module nsp_sequencer #(
       front_variant <= next_variant;
       front_step <= next_step;
       front_position <= next_position;
+      front_row_end <= next_row_end;
+      front_pass_end <= next_pass_end;
+      front_row <= next_row;
+      front_data_rows <= next_data_rows;
     end
   end
 
@@ -817,16 +920,6 @@ module nsp_sequencer #(
   // write register one cycle earlier.
 
   localparam int WRITE_DEPTH = 10;
-
-  logic [6:0] next_row;
-  logic [6:0] next_data_rows;
-  logic       next_data;
-  logic       next_first_position;
-
-  assign next_row = row_of(next_kind, next_parameter, next_variant, next_step);
-  assign next_data_rows = data_rows(next_kind, next_parameter, next_variant);
-  assign next_data = next_valid && next_step < next_data_rows;
-  assign next_first_position = next_position == 5'd0;
 
   logic [4:0] read_request;
   logic [4:0][5:0] read_address;
@@ -840,13 +933,13 @@ module nsp_sequencer #(
   logic [5:0] row_word;
   logic [2:0] previous_word;
   logic [2:0] k;
-  logic [2:0] reflector_next;
-  logic [2:0] reflector_previous;
+  logic [2:0] front_reflector_next;
+  logic [2:0] front_reflector_previous;
 
   assign row_word = 6'(next_row[5:3]);
   assign k = next_parameter;
-  assign reflector_next = next_parameter + 3'd1;
-  assign reflector_previous = next_parameter - 3'd1;
+  assign front_reflector_next = front_parameter + 3'd1;
+  assign front_reflector_previous = front_parameter - 3'd1;
 
   always_comb begin
     read_request = '0;
@@ -922,20 +1015,23 @@ module nsp_sequencer #(
     end
 
     // second reflector word of a fused pass, for the dots of the row before
-    if (next_data && next_kind == KIND_FUSED && next_position == 5'd2) begin
-      if (next_variant[0]) begin
-        previous_word = 3'((next_row - 7'd1 < 7'(reflector_previous) ? 7'(reflector_previous) : next_row - 7'd1) >> 3);
-        read_address[MEMORY_VBUF] = {reflector_previous, previous_word};
+    // position 2 follows position 1 of the same row, so the front registers
+    // give the row directly
+    if (advance_position && front_data && front_kind == KIND_FUSED && front_position == 5'd1) begin
+      if (front_variant[0]) begin
+        previous_word = 3'((front_row - 7'd1 < 7'(front_reflector_previous) ? 7'(front_reflector_previous)
+                           : front_row - 7'd1) >> 3);
+        read_address[MEMORY_VBUF] = {front_reflector_previous, previous_word};
       end else begin
-        previous_word = next_row == 7'd0 ? 3'd0 : 3'((next_row - 7'd1) >> 3);
-        read_address[MEMORY_VBUF] = {reflector_next, previous_word};
+        previous_word = front_row == 7'd0 ? 3'd0 : 3'((front_row - 7'd1) >> 3);
+        read_address[MEMORY_VBUF] = {front_reflector_next, previous_word};
       end
       read_request[MEMORY_VBUF] = 1'b1;
     end
 
     // a weights row is written 23 cycles after its read, queued late in the
     // row to keep the write pipe short
-    if (next_data && next_kind == KIND_WEIGHTS && next_position == 5'd13) begin
+    if (advance_position && front_data && front_kind == KIND_WEIGHTS && front_position == 5'd12) begin
       write_queue = 1'b1;
       write_memory = MEMORY_UBUF;
       write_delay = 5'd10;
@@ -1159,7 +1255,7 @@ module nsp_sequencer #(
         // Householder vector: one element a row, element k of the row broadcast
         KIND_REF: begin
           op.slot = SLOT_BITS'(t_element / 3'(LANES));
-          op.enable[2'(t_element % 3'(LANES))] = 1'b1;
+          op.enable = op.enable | (LANES'(1) << (2'(t_element % 3'(LANES))));
           op.word_source = MEMORY_CBUF;
           op.word_broadcast = 1'b1;
           op.word_element = t_k;
@@ -1223,7 +1319,7 @@ module nsp_sequencer #(
             end
           end else if (t_step >= t_delay) begin
             t_square_lane = 2'(t_column % 3'(LANES));
-            op.enable[t_square_lane] = 1'b1;
+            op.enable = op.enable | (LANES'(1) << (t_square_lane));
             op.slot = SLOT_BITS'(t_column / 3'(LANES));
             op.accumulator = '0;
             op.a_source = A_SQUARE;
@@ -1322,7 +1418,7 @@ module nsp_sequencer #(
         // Gram diagonal from the accumulators, one entry a cycle
         KIND_FLUSH: begin
           t_slot = SLOT_BITS'(t_step[2:0] / 3'(LANES));
-          op.enable[2'(t_step[2:0] % 3'(LANES))] = 1'b1;
+          op.enable = op.enable | (LANES'(1) << (2'(t_step[2:0] % 3'(LANES))));
           op.slot = t_slot;
           op.accumulator = t_slot;
           op.base = BASE_ACCUMULATOR;
@@ -1375,7 +1471,7 @@ module nsp_sequencer #(
 
         // diagonal of T
         KIND_TDIAG: begin
-          op.enable[2'(t_k % 3'(LANES))] = 1'b1;
+          op.enable = op.enable | (LANES'(1) << (2'(t_k % 3'(LANES))));
           op.slot = SLOT_BITS'(t_k / 3'(LANES));
           op.a_source = A_SCALAR;
           op.b_source = B_ONE;
@@ -1434,7 +1530,7 @@ module nsp_sequencer #(
         // squares of the diagonal of B, one entry a cycle
         KIND_SQD: begin
           t_slot = SLOT_BITS'(t_step[2:0] / 3'(LANES));
-          op.enable[2'(t_step[2:0] % 3'(LANES))] = 1'b1;
+          op.enable = op.enable | (LANES'(1) << (2'(t_step[2:0] % 3'(LANES))));
           op.slot = t_slot;
           op.accumulator = t_slot;
           op.a_source = A_SQUARE;
@@ -1589,26 +1685,28 @@ module nsp_sequencer #(
   // --------------------------------------------------------------------------
   // Scalar commands
   // --------------------------------------------------------------------------
+  // Operand and source selects leave one-hot, decoded from the pending entry,
+  // and reset to register 0.
 
   always_ff @(posedge clk) begin
     if (rst) begin
       command_valid <= 1'b0;
       command_operation <= '0;
       command_destination <= '0;
-      command_first <= '0;
-      command_second <= '0;
-      command_third <= '0;
-      command_source <= '0;
+      command_first <= 16'd1;
+      command_second <= 16'd1;
+      command_third <= 16'd1;
+      command_source <= SOURCES'(1);
       command_immediate <= '0;
       command_flags <= '0;
     end else begin
       command_valid <= command_issue;
       command_operation <= command_pending[38:35];
       command_destination <= command_pending[34:31];
-      command_first <= command_pending[30:27];
-      command_second <= command_pending[26:23];
-      command_third <= command_pending[22:19];
-      command_source <= SOURCE_BITS'(command_pending[18:14]);
+      command_first <= 16'd1 << command_pending[30:27];
+      command_second <= 16'd1 << command_pending[26:23];
+      command_third <= 16'd1 << command_pending[22:19];
+      command_source <= SOURCES'(1) << command_pending[14 +: $clog2(SOURCES)];
       command_immediate <= command_pending[13:4];
       command_flags <= command_pending[3:0];
     end
