@@ -139,6 +139,56 @@ def complex_coupling(seed=17):
     return [subband(coupling, base["H"], base["lambda"])]
 
 
+def pivot_reciprocal(seed=18):
+    """The last bit of the pivot's reciprocal rests on the curve term.
+
+    A[0][0] is set so that recip(to_float(rho^2, +1)) of reflector 0 has a
+    mantissa whose table sum lies within one curve step (c2 times 2) of a
+    result boundary, so the square of delta must be exact.
+    """
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    coupling = base["G"].copy()
+    coupling[0, 0] = -8839 - 3267j
+    return [subband(coupling, base["H"], base["lambda"])]
+
+
+def single_path():
+    """One user on one antenna carries the whole output norm in one part.
+
+    With no coupling and the other seven users silent, the weights are one
+    element of magnitude near 2^15. Its write-back saturates: -2994 rounds
+    below -32768, and 9973 rounds up from 32767.
+    """
+    subbands = []
+    for value in (-2994, 9973):
+        channels = np.zeros((8, 64), dtype=complex)
+        channels[0, 20] = value
+        subbands.append(subband(np.zeros((8, 64)), channels, 0))
+    return subbands
+
+
+def lambda_limits(seed=19):
+    """LAMBDA near both ends of its range.
+
+    A[0][0] is set so that the pivot gain g of reflector 0 rounds up to 2^15
+    in to_fixed. Exponent 4 makes lambda_g = LAMBDA 2^(-2 sC - g) underflow
+    to zero. Exponent 16 makes lambda_g times the square sum of B underflow,
+    with a mantissa product above 2^35 for the largest mantissa and below it
+    for the smallest. The largest word saturates the scaled output norm at
+    the largest scalar, so every weight rounds to zero.
+    """
+    generator = np.random.default_rng(seed)
+    base = realistic(generator)
+    coupling = base["G"].copy()
+    coupling[0, 0] = -11991 + 4382j
+    largest = (1 << 18) - 1
+    return [subband(coupling, base["H"], scalar.pack((largest, 4))),
+            subband(coupling, base["H"], scalar.pack((largest, 16))),
+            subband(coupling, base["H"], scalar.pack((1 << 17, 16))),
+            subband(base["G"], base["H"], scalar.pack(scalar.LARGEST))]
+
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -148,4 +198,7 @@ CASES = {
     "r9_correlated": correlated,
     "r9_zero_user": zero_user,
     "r11_complex_coupling": complex_coupling,
+    "pivot_reciprocal": pivot_reciprocal,
+    "single_path": single_path,
+    "lambda_limits": lambda_limits,
 }

@@ -59,6 +59,31 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.420]        # returns to the west neighbour, which gets the input budget
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]         # held by scan_en = 0; constrained so that no path is left open
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]         # no functional budget in shift; the tightest functional one
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"    # a neighbour's output buffer
+load_ff = 4                     # a neighbour's input through a short wire
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
