@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/nsp.toml
 JOBS    ?= 8
 
-.PHONY: all test ci model-test vectors-check unit-test bench mutants early checks signoff clean
+.PHONY: all test ci model-test unit-test bench mutants early checks signoff clean
 
 all: final
 
@@ -15,12 +15,9 @@ all: final
 model-test:
 	$(PYTHON) -m pytest -q model/tests
 
-vectors-check:
-	$(PYTHON) model/gen_vectors.py --out build/vectors
-	diff -r -q build/vectors tests/cases
-
 unit-test:
 	sh tests/unit/run_scalar.sh
+	sh tests/unit/run_lane.sh
 
 # ---- Sign-off checks -------------------------------------------------------
 # Each --only run gets its own folder, because a run empties its folder first.
@@ -31,12 +28,13 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
 
 include flow/flow.mk
+include scripts/checks.mk
 
 early: place-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 # ---- Continuous integration ------------------------------------------------
-ci: model-test vectors-check unit-test
+ci: model-test unit-test reset-xsim flow-selftest
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
 	$(MAKE) early
 

@@ -4,6 +4,13 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# CI places in a folder of its own and without the routability loop, which
+# takes two thirds of global placement's time. A full build never reuses it.
+ifneq ($(filter place-ci early ci test,$(MAKECMDGOALS)),)
+FLOW_WORK  ?= $(FLOW_ROOT)/build/flow/ci
+FLOW_PLACE  = GPL_ROUTABILITY_DRIVEN=0
+endif
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
 FLOW_RTL   ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_CORES := 8
@@ -21,7 +28,8 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) \
-  VERILOG_FILES="$(FLOW_RTL)"
+  VERILOG_FILES="$(FLOW_RTL)" \
+  $(FLOW_PLACE)
 
 FLOW_SDC = flow/nsp_flow.sdc flow/nsp_func.sdc
 
@@ -31,8 +39,32 @@ FLOW_OPENROAD = openroad -no_init -threads $(FLOW_CORES) -exit
 # Stages
 # ============================================================================
 # Each stage's database stays under build/flow/results, and a stage reruns
-# when its input database or its own scripts change. A change to config.mk
-# needs the affected stages removed by hand (make clean-flow-STAGE).
+# when its input database or the content of its own inputs changes. A stamp
+# holds the checksum of those inputs and is rewritten only when it differs,
+# so a fresh checkout with unchanged files reuses a kept build folder.
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@cat $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/flow.mk
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl
+FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
+FLOW_DETAIL_INPUTS    = flow/supply_connect.tcl
+FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl
+
+$(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
+$(eval $(call flow_stamp,global,$(FLOW_GLOBAL_INPUTS)))
+$(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS)))
+$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
 .PHONY: synth floorplan place cts route final place-ci
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -42,20 +74,20 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC)
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" clean_synth
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/global.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/supply_connect.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/detail.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb

@@ -1,0 +1,48 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  table of flow runs
+.. ----------------------------------------------------------------------------
+
+================
+Seamount-NSP runs
+================
+
+Each row below is one flow run of the full design at 941 ps. Timing is at the
+slow corner with 5% derates and 28 ps setup uncertainty, with ideal clocks
+before the clock tree. Hold is the total of negative hold slack at the slow
+corner before any hold repair. Overflow and DRC count stay empty until a run
+reaches global and detailed routing. Area is the standard-cell and SRAM area
+reported by the flow at the last stage reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold TNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - ``c9dc5de``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20,865
+     - ``001_first_synthesis.rst``
+   * - 002
+     - ``c9dc5de``
+     - detailed placement
+     - -319.0
+     - -352.8
+     - -10.4
+     - 
+     - 
+     - 23,273
+     - ``002_first_placement.rst``
