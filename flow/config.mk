@@ -76,7 +76,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ---- Repair ----------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT    = 100
+# Repair works on the worst tenth of the failing endpoints. Most of the
+# rest fail by the depth of their RTL stage, which sizing cannot mend, and
+# a pass over all of them ran for hours.
+export TNS_END_PERCENT    = 10
 
 # ---- Routing ---------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2

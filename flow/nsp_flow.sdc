@@ -11,5 +11,10 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$clk_reference -max 470 [get_ports scan_en]
 set_input_delay {*}$clk_reference -min 0   [get_ports scan_en]
 
+# scan_en changes only between shift and capture, with the tester's 200 MHz
+# clock, so its tree to every scan flip-flop gets two clk periods here.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold  1 -from [get_ports scan_en]
+
 # test_mode keeps its functional value. It is static, and its only paths,
 # through the reset bypass, are timed by the shift mode at 200 MHz.
