@@ -755,3 +755,81 @@ r11_complex_coupling    1         one direction g = (1, j, -1, -j, ...) 20,000
 The two subbands of r3_scale give identical output beats. Every output beat
 of every case is checked for equality, and the first weight beat of each
 subband must leave exactly L cycles after its last input beat is accepted.
+
+14. Implementation
+==================
+
+14.1 Lanes and size
+-------------------
+
+``LANES`` is 4. Section 9 gives 11,875 cycles a subband at three lanes, over
+the limit of 10,000, and more cycles at five and six lanes than at four,
+because a word's eight elements take two slots of a lane at every count above
+three. Each lane forms its complex product with four 16 by 16 radix-4 Booth
+multipliers. Stage 1 ends in the compression trees with the partial products
+in carry-save form, stage 2 holds the last compression, the base select and
+the 44-bit sum, and stage 3 rounds and saturates. The four-multiplier form
+takes the 17-bit operand pre-add of the three-multiplier product off the
+path into the Booth encoders. The three-multiplier form remains allowed and
+would save a quarter of the multipliers at the cost of that pre-add.
+
+The first synthesis of the full RTL gave 80,939 cells (20,865 um2 with the
+SRAMs), and the RTL after the first timing fixes 79,914. The planned size of
+about 50,000 placed cells is corrected to this count. No logic was added or
+removed to move it.
+
+14.2 Floorplan
+--------------
+
+The outline is 3:2, west-east by north-south. The standard-cell area of the
+first synthesis with every flip-flop at the size of its scan twin is
+11,013 um2. With 10,893 um2 of SRAMs, 54% starting utilization needs
+40,566 um2. The core is rounded to 612 rows and 4,590 sites, 247.86 by
+165.24 um (53.5%), and the die adds 1.08 um on every side for the pins.
+The outline is fixed at RTL freeze.
+
+The SRAMs stand flush with the core edge in the places and orientations of
+the table below, so that every read-data edge faces the centre band.
+
+=========  ===================================  ===========
+memory     place                                orientation
+=========  ===================================  ===========
+u_cbuf0    north-west corner                    MY
+u_cbuf1    south-west corner                    R180
+u_hbuf0    south edge, west of centre           MX
+u_hbuf1    south edge, east of centre           R180
+u_vbuf     north edge, centre                   MY
+u_pbuf     north-east corner                    R0
+u_ubuf     south-east corner                    MX
+=========  ===================================  ===========
+
+The input stream's pins are on the west edge, the output stream's on the east
+edge, the register interface's on the north edge, and clocks, resets and scan
+on the south edge with ``clk`` at the centre. Signals route on M2 to M7, and
+M8 and M9 carry the supply mesh, whose M9 straps are the block's supply pins.
+
+14.3 Clocks and budgets
+-----------------------
+
+``clk`` has a period of 941 ps and ``reg_clk`` of 1,882 ps, with coincident
+rising edges, timed as related clocks. The ports of the two clocks may arrive
+up to 40 ps apart in either direction, which the constraints add to the setup
+and hold uncertainty of every path between them (28 + 40 ps setup and
+8 + 40 ps hold). Each port lands in or leaves from a register at the port, so
+its inside budget is the period less the outside budget, as listed below
+before setup and derates.
+
+==================  ============  ==============
+path                outside (ps)  inside (ps)
+==================  ============  ==============
+s_axis\_ in         420           493
+m_axis\_ out        470           443
+s_axil\_ in, out    1,030         824
+memory read         240 x 1.1     673
+memory write        50 setup      863 less lead
+==================  ============  ==============
+
+Every register-to-register stage in the lanes and the scalar unit must use at
+least 65% of the period (612 ps) at the slow corner and close within it. No
+flip-flop may drive more than 24 loads after cloning, and SLVT cells may make
+up at most 32% of the cells.

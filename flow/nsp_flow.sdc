@@ -12,9 +12,13 @@ set_input_delay {*}$clk_reference -max 470 [get_ports scan_en]
 set_input_delay {*}$clk_reference -min 0   [get_ports scan_en]
 
 # scan_en changes only between shift and capture, with the tester's 200 MHz
-# clock, so its tree to every scan flip-flop gets two clk periods here.
+# clock, so its tree to every scan flip-flop gets two clk periods here. It has
+# no hold check, because it never changes within a clocked shift or capture
+# cycle; sign-off holds it by case analysis in both modes. A hold check here
+# made repair pad the scan enable of every reg_clk flip-flop (782 ps in run
+# 003).
 set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold  1 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # test_mode keeps its functional value. It is static, and its only paths,
 # through the reset bypass, are timed by the shift mode at 200 MHz.

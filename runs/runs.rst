@@ -46,3 +46,13 @@ reported by the flow at the last stage reached.
      - 
      - 23,273
      - ``002_first_placement.rst``
+   * - 003
+     - ``b4d9f4e``
+     - detailed placement
+     - -77.3
+     - -22.9
+     - -123.3
+     - 
+     - 
+     - 22,691
+     - ``003_placement.rst``
