@@ -497,8 +497,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Cells of a global placement are not on their rows yet, so there only the
+# grid itself is traced.
+set grid_scope {}
+if {[info exists ::env(GLOBAL_PLACEMENT)] && $::env(GLOBAL_PLACEMENT)} {
+  set grid_scope -floorplanning
+  puts "  note: cell connections to the rails are not judged on a global placement"
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
     fail "$net grid: $message"
   }
 }
