@@ -73,6 +73,9 @@ the unit tests, runs `signoff run signoff/nsp.toml --only lock,design,bench,muta
 synthesizes and places the design through global placement with the flow's
 own checks, and runs `signoff run --early` on the placed database.
 
+A clean run of `make test` takes about 45 minutes on 8 threads, most of it
+synthesis and global placement; the aim of 20 minutes is not met yet.
+
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (flow stages, each saved under `build/flow`), `make flow-checks` (stage,
 fanout, SLVT and floorplan reports), `make -f scripts/checks.mk reset-xsim
