@@ -11,8 +11,14 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 estimate_parasitics -placement
 
 # Mean of early and late arrival of a rising clock at a pin, slow corner, ps.
-proc clock_arrival {pin_name clock} {
-  report_checks -path_delay max -group_path_count 1 > /dev/null
+# It uses the measure of /opt/signoff/sdc.tcl, which the SDC has sourced, so
+# that the SRAM lead is counted as the mean register arrival is. Timing must
+# be up to date (update_arrivals) before the first call after a change.
+proc update_arrivals {} {
+  report_worst_slack -max > /dev/null
+}
+
+proc rising_clock_arrival {pin_name clock} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set found [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $found $clock slow]} {
@@ -21,7 +27,7 @@ proc clock_arrival {pin_name clock} {
   return [expr {[dict get $found $clock slow] * 1e12}]
 }
 
-proc pin_name {iterm} {
+proc iterm_path {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
@@ -57,10 +63,11 @@ while {[llength $frontier]} {
 }
 
 set candidates {}
+update_arrivals
 foreach net $tree_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set arrival [clock_arrival [pin_name $iterm] clk]
+      set arrival [rising_clock_arrival [iterm_path $iterm] clk]
       if {$arrival ne ""} {
         lassign [$iterm getAvgXY] ok x y
         lappend candidates [list $net $arrival $x $y]
@@ -121,12 +128,13 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 
   estimate_parasitics -placement
+  update_arrivals
   dict for {sram_name state} $srams {
     if {![dict exists $state trial]} {
       continue
     }
     lassign [dict get $state trial] net net_arrival
-    set arrival [clock_arrival "$sram_name/clk" clk]
+    set arrival [rising_clock_arrival "$sram_name/clk" clk]
     set lead [expr {$register_mean - $arrival}]
     dict set srams $sram_name offset [expr {$arrival - $net_arrival}]
     set best [dict get $state best]
@@ -152,32 +160,48 @@ lassign [[$block findBTerm reg_clk] getFirstPinLocation] ok root_x root_y
 set root_x [expr {max([[$block getCoreArea] xMin], $root_x) / $dbu}]
 set root_y [expr {max([[$block getCoreArea] yMin], $root_y) / $dbu + 1.0}]
 
-# Each round adds the buffers that the last round's delay per buffer asks
-# for, starting from a guess of 20 ps.
+# The first round adds half of the buffers that a guess of 20 ps each asks
+# for, and later rounds use the delay per buffer measured so far. A round
+# that overshoots takes out again the buffer furthest from the port.
 set per_buffer 20.0
-set inserted 0
-set previous_gap ""
-for {set round 0} {$round < 8} {incr round} {
+set inserted {}
+set serial 0
+set measured_from ""
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   set clk_mean [mean_clock_arrival clk slow]
   set reg_clk_mean [mean_clock_arrival reg_clk slow]
   set gap [expr {$clk_mean - $reg_clk_mean}]
-  if {$previous_gap ne "" && $added > 0 && $previous_gap > $gap} {
-    set per_buffer [expr {($previous_gap - $gap) / $added}]
+  if {$measured_from ne "" && [llength $inserted] > [lindex $measured_from 1]} {
+    set per_buffer [expr {max(5.0, ([lindex $measured_from 0] - $gap) / ([llength $inserted] - [lindex $measured_from 1]))}]
   }
-  if {$gap <= 15} {
+  if {abs($gap) <= 15} {
     break
   }
-  set added [expr {max(1, int(($gap - 5) / $per_buffer))}]
-  for {set index 0} {$index < $added} {incr index} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm reg_clk] getNet] getName] \
-      -location [list $root_x $root_y] -buffer_name "reg_clk_delay_$inserted"
-    incr inserted
+  if {$gap < 0} {
+    if {![llength $inserted]} {
+      break
+    }
+    remove_buffers [get_cells [lindex $inserted 0]]
+    set inserted [lrange $inserted 1 end]
+    continue
   }
-  set previous_gap $gap
+  if {$measured_from eq ""} {
+    set measured_from [list $gap [llength $inserted]]
+    set added [expr {max(1, int($gap / $per_buffer / 2))}]
+  } else {
+    set added [expr {max(1, int(round($gap / $per_buffer)))}]
+  }
+  for {set index 0} {$index < $added} {incr index} {
+    set name "reg_clk_delay_$serial"
+    incr serial
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$block findBTerm reg_clk] getNet] getName] \
+      -location [list $root_x $root_y] -buffer_name $name
+    lappend inserted $name
+  }
 }
 utl::info FLW 953 [format "reg_clk mean %.1f ps, clk mean %.1f ps, after %d root buffers" \
-  $reg_clk_mean $clk_mean $inserted]
+  $reg_clk_mean $clk_mean [llength $inserted]]
 
 # ============================================================================
 # Timing repair

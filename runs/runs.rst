@@ -56,3 +56,13 @@ reported by the flow at the last stage reached.
      - 
      - 22,691
      - ``003_placement.rst``
+   * - 004
+     - ``b4d9f4e``
+     - clock tree, repair
+     - -0.5
+     - -0.0
+     - 0 (fast, +8.7 WNS)
+     - 
+     - 
+     - 
+     - ``004_clock_tree.rst``

@@ -31,7 +31,8 @@ and coverage figures come from `signoff --only` runs on the same RTL.
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | met |
 | line / branch coverage | 90% / 90% | 99.3% / 98.9% | met |
 | setup at SS, clk 941 ps, placed, ideal clock | WNS about -47 ps or better | WNS -77.3 ps, TNS -22.9 ns, 536 endpoints, before `repair_timing` | open |
-| hold at FF | no violation | not measured after the tree | open |
+| setup at SS after the clock tree and repair | no violation | WNS -0.5 ps, one endpoint, estimated wires (run 004) | open |
+| hold at FF | no violation | +8.7 ps after the tree on estimated wires (run 004); not routed | open |
 | reg_clk 1,882 ps, synchronous | timed | in constraints, not yet closed | open |
 | port budgets (420 / 470 / 1,030 ps) | per limits | `signoff --early`: sdc, constrained and exceptions pass | met in constraints |
 | scan shift at 200 MHz, full scan | 16 chains in one domain each | 16 chains (15 clk of 787-788, one reg_clk of 157) in run 003; shift simulation passed on the run 002 layout | met |
