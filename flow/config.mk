@@ -64,6 +64,7 @@ export REMOVE_ABC_BUFFERS = 1
 
 # ---- Placement -------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
+export POST_RESIZE_TCL       = $(NSP_FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(NSP_FLOW_DIR)/place_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(NSP_FLOW_DIR)/supply_connect.tcl
 
@@ -87,3 +88,4 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
+export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl

@@ -5,11 +5,13 @@
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-# CI places in a folder of its own and without the routability loop, which
-# takes two thirds of global placement's time. A full build never reuses it.
+# CI places in a folder of its own, with neither the routability nor the
+# timing loop of global placement and without the stage metrics. With both
+# loops the step took 15 minutes, 13 with the timing loop alone. A full
+# build never reuses this folder.
 ifneq ($(filter place-ci early ci test,$(MAKECMDGOALS)),)
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow/ci
-FLOW_PLACE  = GPL_ROUTABILITY_DRIVEN=0
+FLOW_PLACE  = GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 endif
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow
 FLOW_RTL   ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -41,27 +43,33 @@ FLOW_OPENROAD = openroad -no_init -threads $(FLOW_CORES) -exit
 # Each stage's database stays under build/flow/results, and a stage reruns
 # when its input database or the content of its own inputs changes. A stamp
 # holds the checksum of those inputs and is rewritten only when it differs,
-# so a fresh checkout with unchanged files reuses a kept build folder.
+# so a fresh checkout with unchanged files reuses a kept build folder. A
+# stage reads only its own sections of config.mk, so that a routing setting
+# does not start the flow again from synthesis.
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+flow_section = awk '/^\# ---- /{on = /---- ($(1)) -/} on' flow/config.mk
 
 define flow_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@cat $(2) | sha1sum > $$@.new
+	@{ cat $(2); $(call flow_section,$(3)); grep '$(4)' flow/flow.mk; } | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC) flow/config.mk flow/flow.mk
+FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl
 FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
-FLOW_DETAIL_INPUTS    = flow/supply_connect.tcl
-FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl
+FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
+FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl
+FLOW_ROUTE_INPUTS     = flow/route_pre.tcl
 
-$(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS)))
-$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS)))
-$(eval $(call flow_stamp,global,$(FLOW_GLOBAL_INPUTS)))
-$(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS)))
-$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS)))
+$(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
+$(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),Corners|Floorplan,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,global,$(FLOW_GLOBAL_INPUTS),Placement,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS),Placement|Repair,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),Clock tree|Repair,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),Routing|Repair,^FLOW_DONT_USE))
 
 .PHONY: FORCE
 FORCE:
@@ -90,7 +98,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_STAMPS)/det
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-route
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb

@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
 # stage_report.tcl  register-to-register stage use in lanes and scalar unit
 # ----------------------------------------------------------------------------
-# A stage is every bit of one register, by name, and its time is the longest
-# path from a launching clock pin, clock-to-output included, to one of its
-# data pins at the slow corner.
-# Every stage must use at least 612 ps (65% of 941 ps) and close. A register
+# A stage is one rank of pipeline registers of a unit, named by its prefix
+# (operand_, stage1_, stage2_ ...), and its time is the longest path from a
+# launching clock pin, clock-to-output included, into any bit of the rank at
+# the slow corner. Exponent and control registers of a rank run beside its
+# mantissa or product path and share its stage. A register outside a rank
+# (accumulator, register file) is a stage of its own.
+# Every stage must use at least 612 ps (65% of 941 ps) and close. A stage
 # narrower than 8 bits is taken as pipeline control (valid, slot, select),
 # whose short path is expected, and must only close.
 
@@ -19,6 +22,7 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 }
 set ::env(NSP_FLOW_DIR) [file normalize [file dirname [info script]]/../flow]
+source /opt/signoff/sdc.tcl
 read_sdc $sdc
 source $::env(NSP_FLOW_DIR)/parasitics.tcl
 if {[info exists ::env(SPEF)]} {
@@ -50,39 +54,55 @@ if {![llength $endpoints]} {
 set paths [find_timing_paths -to $endpoints -path_delay max \
   -group_path_count [llength $endpoints] -endpoint_path_count 1 -sort_by_slack]
 
-# The stage time is the data arrival less the launch clock's latency. Path
-# objects go stale once other timing queries run, so each is read out in
-# one go.
+# The stage time is the data arrival less the late clock arrival at the
+# launching register, as /opt/signoff/sdc.tcl measures it. Path objects go stale once other timing queries run,
+# so each is read out in one go first.
+proc launch_latency {start} {
+  foreach pin [get_pins -of_objects [$start instance]] {
+    if {[get_property $pin lib_pin_name] in {CLK clk}} {
+      set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+      if {[dict size $late]} {
+        return [tcl::mathfunc::max {*}[dict values $late]]
+      }
+    }
+  }
+  return 0.0
+}
+
 set records {}
 foreach path $paths {
   set points [get_property $path points]
   set start [get_property [lindex $points 0] pin]
   set end_name [string map {\\ {}} [get_full_name [get_property $path endpoint]]]
-  set time [expr {([$path data_arrival_time] - [$path source_clk_latency]) * 1e12}]
-  lappend records [list $start $time [get_property $path slack] $end_name]
+  lappend records [list $start [$path data_arrival_time] [get_property $path slack] $end_name]
 }
 
 set stages [dict create]
 foreach record $records {
-  lassign $record start time slack end_name
+  lassign $record start arrival slack end_name
   set start_iterm [sta::sta_to_db_pin $start]
   if {$start_iterm eq "NULL" || ![[[$start_iterm getInst] getMaster] isSequential]} {
     continue
   }
-  regsub {/D$} $end_name {} register
-  regsub {\$.*$} $register {} register
-  regsub {_clone[0-9]+$} $register {} register
-  regsub {\[[0-9]+\]$} $register {} register
+  set time [expr {($arrival - [launch_latency $start]) * 1e12}]
+  regsub {/D$} $end_name {} bit
+  regsub {\$.*$} $bit {} bit
+  regsub {\[[0-9]+\]$} $bit {} register
+  regsub {^(.*\.)?(operand|stage[0-9]+)_[^.]*$} $register {\1\2} register
   if {![dict exists $stages $register]} {
-    dict set stages $register [list 0.0 1e9 0]
+    dict set stages $register [list 0.0 1e9 {}]
   }
   lassign [dict get $stages $register] longest worst bits
-  dict set stages $register [list [expr {max($longest, $time)}] [expr {min($worst, $slack)}] [expr {$bits + 1}]]
+  if {$bit ni $bits} {
+    lappend bits $bit
+  }
+  dict set stages $register [list [expr {max($longest, $time)}] [expr {min($worst, $slack)}] $bits]
 }
 
 set rows {}
 dict for {register values} $stages {
-  lappend rows [list $register {*}$values]
+  lassign $values longest worst bits
+  lappend rows [list $register $longest $worst [llength $bits]]
 }
 set rows [lsort -real -index 1 $rows]
 
