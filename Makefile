@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/nsp.toml
 JOBS    ?= 8
 
-.PHONY: all test ci model-test unit-test bench mutants early checks signoff clean
+.PHONY: all test ci ci-rtl ci-flow model-test unit-test bench mutants early checks signoff clean
 
 all: final
 
@@ -34,14 +34,45 @@ early: place-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
 # ---- Continuous integration ------------------------------------------------
-ci: model-test unit-test reset-xsim flow-selftest
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci
+# The sign-off checks on the RTL run beside synthesis and placement, which
+# use one thread for most of their time. Coverage joined at RTL freeze.
+ci-rtl: model-test unit-test reset-xsim
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
+
+ci-flow: flow-selftest
 	$(MAKE) early
+
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-rtl ci-flow
 
 test: ci
 
-signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: final views
+	status=0; \
+	$(MAKE) final-checks || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) reset-xsim || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/nsp || status=1; \
+	exit $$status
+
+# ---- Hand-off views --------------------------------------------------------
+# GDS, abstract LEF, SS and FF timing models, netlist, SPEF and constraints
+# of the routed block, under build/views.
+VIEWS = build/views
+
+.PHONY: views
+views: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/nsp.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/nsp.spef
+	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=slow VIEWS=$(VIEWS) \
+	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_slow.log 2>&1
+	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=fast VIEWS=$(VIEWS) \
+	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_fast.log 2>&1
+	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=slow MODE=shift VIEWS=$(VIEWS) \
+	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_shift.log 2>&1
+	@ls -l $(VIEWS)
 
 clean:
 	rm -rf build/*

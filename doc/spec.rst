@@ -833,3 +833,14 @@ Every register-to-register stage in the lanes and the scalar unit must use at
 least 65% of the period (612 ps) at the slow corner and close within it. No
 flip-flop may drive more than 24 loads after cloning, and SLVT cells may make
 up at most 32% of the cells.
+
+14.4 RTL freeze
+---------------
+
+The RTL is frozen at commit ``b4d9f4e``. Its synthesis at the slow corner
+gives 79,914 cells and 20,938 um2, of which 10,893 um2 are the seven SRAMs.
+The outline of section 14.2 (core 247.86 by 165.24 um, die 250.02 by
+167.40 um) was derived from the first synthesis at 54% starting utilization
+and stays fixed. After the freeze an RTL change needs a reason from a report,
+a review finding or a failing test, and the coverage bars are checked on
+every landing.

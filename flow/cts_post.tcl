@@ -92,14 +92,17 @@ foreach {sram_name original_net} $::nsp_sram_clocks {
   dict set srams $sram_name [dict create gate $gate x $pin_x y $pin_y offset 25.0 tried {} best {}]
 }
 
+# The window is 50 to 70 ps, inside the 40 to 80 ps asked for, because
+# repair moved the register mean by 6.5 ps in run 004, which took two SRAMs
+# past 80 ps.
 # Each pass feeds every SRAM still outside the window from the net whose
 # arrival, plus the offset that the buffer and wire added last time, comes
 # nearest the target, and then times all of them once.
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 10} {incr pass} {
   set open 0
   dict for {sram_name state} $srams {
     set best [dict get $state best]
-    if {$best ne "" && [lindex $best 1] >= 40 && [lindex $best 1] <= 80} {
+    if {$best ne "" && [lindex $best 1] >= 50 && [lindex $best 1] <= 70} {
       continue
     }
     set choice ""

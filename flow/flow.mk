@@ -9,7 +9,7 @@ FLOW_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # timing loop of global placement and without the stage metrics. With both
 # loops the step took 15 minutes, 13 with the timing loop alone. A full
 # build never reuses this folder.
-ifneq ($(filter place-ci early ci test,$(MAKECMDGOALS)),)
+ifneq ($(filter place-ci early ci ci-flow test,$(MAKECMDGOALS)),)
 FLOW_WORK  ?= $(FLOW_ROOT)/build/flow/ci
 FLOW_PLACE  = GPL_ROUTABILITY_DRIVEN=0 GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1
 endif
@@ -126,7 +126,7 @@ define flow_report
 	  status=$$?; grep -v '^\[INFO\|^read_\|^OpenROAD\|^Features\|^This program\|^Components' $(FLOW_CHECKS)/$(4).log; exit $$status
 endef
 
-.PHONY: outline check-constraints check-floorplan check-fanout check-vt check-stages flow-checks
+.PHONY: outline check-constraints check-floorplan check-fanout check-vt check-stages check-clocks flow-checks
 
 outline: $(FLOW_RESULTS)/1_synth.odb
 	$(call flow_report,outline,$<,,outline)
@@ -148,9 +148,20 @@ check-vt: $(FLOW_CHECK_DB)
 	$(call flow_report,vt_report,$<,,vt)
 
 check-stages: $(FLOW_CHECK_DB)
-	$(call flow_report,stage_report,$<,,stages)
+	$(call flow_report,stage_report,$<,$(FLOW_CHECK_TREE),stages)
 
-flow-checks: check-floorplan check-fanout check-vt check-stages
+check-clocks: $(FLOW_CHECK_DB)
+	$(call flow_report,clock_report,$<,$(FLOW_CHECK_TREE),clocks)
+
+flow-checks: check-floorplan check-fanout check-vt check-stages check-clocks
+
+# The routed block, with the flow's extraction and the propagated tree
+FLOW_FINAL_CHECKS = FLOW_CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
+  FLOW_CHECK_TREE="CLOCK_TREE_BUILT=1 SPEF=$(FLOW_RESULTS)/6_final.spef"
+
+.PHONY: final-checks
+final-checks: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) $(FLOW_FINAL_CHECKS) flow-checks
 
 # ============================================================================
 # Report scripts on bad inputs
@@ -173,6 +184,7 @@ flow-selftest:
 	$(call flow_selftest,stage_report,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/stage_thin.sdc UNITS=*u_lane*,1 thin stages)
 	$(call flow_selftest,check_constraints,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/constraints_unmatched.sdc,matches nothing)
 	$(call flow_selftest,check_floorplan,$(FLOW_CASES)/floorplan_bad.def,,u_vbuf.u_ram is R0)
+	$(call flow_selftest,clock_report,$(FLOW_CASES)/clock_skewed.v,TOP=clock_skewed SDC=$(FLOW_CASES)/clock_skewed.sdc,reg_clk and clk means -66.3 ps apart)
 	@echo "selftest: every report failed on its bad input"
 
 # ============================================================================

@@ -77,6 +77,14 @@ foreach path $paths {
   lappend records [list $start [$path data_arrival_time] [get_property $path slack] $end_name]
 }
 
+# Synthesis names some flip-flops after a wire that they drive. In the
+# lane, writeback[n].value is stage2_sum and scalar_sources holds stage2_sum
+# beside the accumulator.
+set aliases {
+  {^(.*u_lane\.)writeback\[[0-9]+\]\.value$} {\1stage2}
+  {^(.*u_lane\.)scalar_sources$}               {\1stage2}
+}
+
 set stages [dict create]
 foreach record $records {
   lassign $record start arrival slack end_name
@@ -89,6 +97,9 @@ foreach record $records {
   regsub {\$.*$} $bit {} bit
   regsub {\[[0-9]+\]$} $bit {} register
   regsub {^(.*\.)?(operand|stage[0-9]+)_[^.]*$} $register {\1\2} register
+  foreach {pattern rank} $aliases {
+    regsub $pattern $register $rank register
+  }
   if {![dict exists $stages $register]} {
     dict set stages $register [list 0.0 1e9 {}]
   }

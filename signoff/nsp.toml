@@ -6,10 +6,14 @@ design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 patience = 4
 
+# The flow's folder, which a trial run may change with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/nsp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nsp/base/6_final.odb"
-gds = "build/flow/results/asap7/nsp/base/6_final.gds"
+synth = "$flow/results/asap7/nsp/base/1_2_yosys.v"
+odb = "$flow/results/asap7/nsp/base/6_final.odb"
+gds = "$flow/results/asap7/nsp/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
