@@ -207,6 +207,11 @@ utl::info FLW 953 [format "reg_clk mean %.1f ps, clk mean %.1f ps, after %d root
   $reg_clk_mean $clk_mean [llength $inserted]]
 
 # ============================================================================
+# Port registers
+# ============================================================================
+source $::env(NSP_FLOW_DIR)/port_clock.tcl
+
+# ============================================================================
 # Scan chains by leaf
 # ============================================================================
 source $::env(NSP_FLOW_DIR)/scan_reorder.tcl
