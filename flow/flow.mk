@@ -103,6 +103,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
 
 .PHONY: clean-flow-synth clean-flow-floorplan clean-flow-place clean-flow-cts
 clean-flow-synth:
