@@ -26,7 +26,9 @@ FLOW_CHECKS  = $(FLOW_WORK)/checks
 FLOW_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* ICG*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) SDF* *_SL
 
-FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The ORFS steps of one stage depend on each other but are not declared so,
+# so they run one at a time even under make -j.
+FLOW_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) \

@@ -55,9 +55,14 @@ set paths [find_timing_paths -to $endpoints -path_delay max \
   -group_path_count [llength $endpoints] -endpoint_path_count 1 -sort_by_slack]
 
 # The stage time is the data arrival less the late clock arrival at the
-# launching register, as /opt/signoff/sdc.tcl measures it. Path objects go stale once other timing queries run,
-# so each is read out in one go first.
+# launching register, as /opt/signoff/sdc.tcl measures it once the tree is
+# built. With ideal clocks that measure also takes in paths of other clock
+# tags, so the latency is zero there. Path objects go stale once other
+# timing queries run, so each is read out in one go first.
 proc launch_latency {start} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
   foreach pin [get_pins -of_objects [$start instance]] {
     if {[get_property $pin lib_pin_name] in {CLK clk}} {
       set late [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
