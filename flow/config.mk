@@ -85,7 +85,8 @@ export TNS_END_PERCENT    = 10
 # ---- Routing ---------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 and above, which the tree's wire estimate assumes.
+export MIN_CLK_ROUTING_LAYER = M5
 
 export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
