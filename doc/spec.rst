@@ -834,6 +834,9 @@ least 65% of the period (612 ps) at the slow corner and close within it. No
 flip-flop may drive more than 24 loads after cloning, and SLVT cells may make
 up at most 32% of the cells.
 
+The block is signed off as one flat level, so its own timing is the whole
+timing and no flat timing across levels is run.
+
 14.4 RTL freeze
 ---------------
 
