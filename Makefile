@@ -47,14 +47,16 @@ ci:
 
 test: ci
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, side by side, and the target fails if any of them failed.
 signoff: final views
-	status=0; \
-	$(MAKE) final-checks || status=1; \
-	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) reset-xsim || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/nsp || status=1; \
-	exit $$status
+	$(MAKE) -k -j 4 signoff-run final-checks scan-shift-final reset-xsim
+
+.PHONY: signoff-run scan-shift-final
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/nsp
+
+scan-shift-final:
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 
 # ---- Hand-off views --------------------------------------------------------
 # GDS, abstract LEF, SS and FF timing models, netlist, SPEF and constraints

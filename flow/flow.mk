@@ -65,6 +65,7 @@ FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_s
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
 FLOW_ROUTE_INPUTS     = flow/route_pre.tcl
+FLOW_ECO_INPUTS       = flow/eco.tcl
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),Corners|Floorplan,^FLOW_DONT_USE))
@@ -72,16 +73,18 @@ $(eval $(call flow_stamp,global,$(FLOW_GLOBAL_INPUTS),Placement,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS),Placement|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),Clock tree|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),Routing|Repair,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),ECO,^FLOW_DONT_USE))
 
 .PHONY: FORCE
 FORCE:
-.PHONY: synth floorplan place cts grt route final place-ci
+.PHONY: synth floorplan place cts grt droute route final place-ci
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
+droute: $(FLOW_RESULTS)/5_2_route.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
@@ -104,8 +107,16 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing is most of the run and scales with threads, so it takes
+# all but one core of the machine, at a fixed count.
+FLOW_ROUTE_CORES := 14
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
+
+# The closing ECO (flow/eco.tcl) runs on the detailed route ahead of fill.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish

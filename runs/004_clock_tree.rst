@@ -51,3 +51,36 @@ and not in the order of the tree's leaves. The scalar unit keeps its thin
 exponent and table-coefficient registers, which the stage rule counts. The
 next steps are global route to read congestion, a chain order that follows the
 tree, and the scalar unit's thin stages.
+
+4. Global and detailed routing
+==============================
+
+The database of this run then went through global routing with the flow's
+repair, and into detailed routing, with the scripts of commit ``5277353``.
+
+=========================================  =====================
+figure                                     value
+=========================================  =====================
+global route overflow                      0 on every layer
+usage M2 / M3 / M4 / M5 / M6 / M7          46 / 40 / 41 / 23 / 24 / 5%
+wire length (global)                       1,052,831 um
+setup WNS on global-route parasitics       -121.2 ps before repair, +0.05 ps after
+hold endpoints repaired after routing      692, with 823 more buffers
+repair at global route                     25 min
+=========================================  =====================
+
+The tool's lines::
+
+    [INFO GRT-0018] Total wirelength: 1052831 um
+    [INFO RSZ-0046] Found 692 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 823 hold buffers.
+
+Detailed routing was stopped in its first iteration, after 85 minutes at
+90% of the design (27,932 open violations, normal for that pass, and
+22 GB of memory), so that run 005 could route alone. No GDS was written.
+
+The routing resources are ample, so the floorplan and placement density
+stay as they are. Setup on global-route parasitics was 120 ps worse than on
+the placement estimate. Those paths were not analysed. Run 005 routes the
+clock nets on M5 to M7, as the tree's wire estimate assumes, and read
+-52 ps at the same point.
