@@ -42,10 +42,13 @@ proc iterm_pin {iterm} {
 # ============================================================================
 # Late port registers
 # ============================================================================
-# The tree builder balances a gated subtree coarsely. The stream input
-# registers sit behind their own clock gate, whose subtree came out 65 ps
-# after the clk mean in run 005, beyond sign-off's port window. The gate's
-# clock input moves to the tree net that brings them back to the mean.
+# The stream input registers sit behind their own clock gate. In run 005
+# the clock-tree stage took that gate for an early port register and put
+# three delay buffers in front of it, so that its 128 registers came out
+# 65 ps after the clk mean, beyond sign-off's port window. The gate's clock
+# input moves to the tree net that brings them back to the mean, and the
+# delay buffers left without loads are taken out. Clock gates are not port
+# registers here.
 proc port_register_pins {ports direction} {
   if {$direction eq "in"} {
     set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
@@ -55,7 +58,11 @@ proc port_register_pins {ports direction} {
   set clock_pins {}
   foreach path $paths {
     set end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]
-    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path $end]]] {
+    set cell [get_cells -of_objects [get_property $path $end]]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         lappend clock_pins $pin
       }
@@ -168,9 +175,24 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     lassign $choice cost net arrival
-    lappend touched_nets [$clock_input getNet] $net
+    set old_net [$clock_input getNet]
     $clock_input disconnect
     $clock_input connect $net
+    lappend touched_nets $net
+
+    # Buffers that fed only the gate
+    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input_net [[$driver findITerm A] getNet]
+      utl::info FLW 974 "[$driver getName] left without loads, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+      set old_net $input_net
+    }
+    lappend touched_nets $old_net
     utl::info FLW 971 [format "%s: registers %.1f ps late, clock input moved to %s at %.1f ps (target %.1f)" \
       $gate_name $late [$net getName] $arrival $target]
   }

@@ -122,7 +122,11 @@ foreach {label ports clock direction} {
   set clock_pins {}
   foreach path $paths {
     set end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]
-    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path $end]]] {
+    set cell [get_cells -of_objects [get_property $path $end]]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin lib_pin_name] in {CLK clk}} {
         lappend clock_pins $pin
       }
