@@ -281,6 +281,14 @@ foreach net [lsort -unique $touched_nets] {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Rerouted nets can break antenna rules again: one round of diodes, as the
+# detailed-route stage does.
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+}
 update_parasitics
 report_tns
 report_wns

@@ -4,7 +4,8 @@
 # Sign-off holds the registers on port paths near the mean register arrival.
 # The builder leaves some stream input registers up to 80 ps early (run 004),
 # so each early leaf group gets a buffer on its own clock net, one a round,
-# until it lies within 25 ps of the mean.
+# until it lies within 25 ps of the mean. Clock gates on those paths are
+# left out, since their registers are the ones that count.
 proc port_clock_pins {ports direction} {
   if {$direction eq "in"} {
     set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
@@ -14,7 +15,14 @@ proc port_clock_pins {ports direction} {
   set clock_pins {}
   foreach path $paths {
     set end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]
-    foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path $end]]] {
+    set cell [get_cells -of_objects [get_property $path $end]]
+    # A clock gate on a port path (the stream input's enable) is no port
+    # register: its clock pin lies ahead of its own registers, and a buffer
+    # there delays all of them (run 005).
+    if {[string match "ICG*" [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         lappend clock_pins $pin
       }

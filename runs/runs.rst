@@ -66,3 +66,13 @@ reported by the flow at the last stage reached.
      - 
      - 
      - ``004_clock_tree.rst``
+   * - 005
+     - ``b4d9f4e``
+     - global route, repair (build lost in detailed route)
+     - +0.14
+     - 0.0
+     - 
+     - 0
+     - 
+     - 23,539
+     - ``005_full_flow.rst``
