@@ -209,13 +209,15 @@ flow-selftest:
 # Layout picture
 # ============================================================================
 FLOW_PICTURE_DB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_PICTURE_WIRES ?= 0
 
 .PHONY: flow-picture
 flow-picture: $(FLOW_PICTURE_DB)
 	@mkdir -p $(FLOW_CHECKS)
 	DESIGN=$< DEF=$(FLOW_CHECKS)/picture.def $(FLOW_OPENROAD) scripts/write_def.tcl > $(FLOW_CHECKS)/picture.log 2>&1
 	klayout -zz -r scripts/layout_picture.py -rd layout_file=$(FLOW_CHECKS)/picture.def \
-	  -rd png=$(FLOW_WORK)/layout.png -rd platform=$(FLOW_HOME)/platforms/asap7
+	  -rd png=$(FLOW_WORK)/layout.png -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd wires=$(FLOW_PICTURE_WIRES)
 
 # ============================================================================
 # Cell count by unit

@@ -23,17 +23,25 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 
-# Only cell and macro outlines and the pins are drawn, so that the picture
-# shows where the logic sits.
+# Cell and macro outlines and the pins, so that the picture shows where the
+# logic sits. A routed DEF adds its signal wires by layer (wires=1).
+colors = {
+    "OUTLINE": 0x3060c0, "M4.PIN": 0xd02020, "M5.PIN": 0xd02020,
+}
+if globals().get("wires", "0") == "1":
+    colors.update({
+        "M2": 0x60a060, "M3": 0xc0a030, "M4": 0x30a0c0,
+        "M5": 0xc05090, "M6": 0x8060c0, "M7": 0xe07020,
+    })
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.name not in ("OUTLINE", "M4.PIN", "M5.PIN"):
+    if info.name not in colors:
         continue
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/%d" % (info.layer, info.datatype)
-    properties.fill_color = 0x3060c0 if info.name == "OUTLINE" else 0xd02020
-    properties.frame_color = 0x3060c0 if info.name == "OUTLINE" else 0xd02020
+    properties.fill_color = colors[info.name]
+    properties.frame_color = colors[info.name]
     properties.dither_pattern = 1 if info.name == "OUTLINE" else 0
     view.insert_layer(view.end_layers(), properties)
 
