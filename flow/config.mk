@@ -90,5 +90,6 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 # ---- ECO -------------------------------------------------------------------
 export PRE_FILLCELL_TCL = $(NSP_FLOW_DIR)/eco.tcl

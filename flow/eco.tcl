@@ -257,7 +257,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-detailed_placement
+# A reach of 100 um, as at global route (flow/grt_pre.tcl)
+detailed_placement -max_displacement {100 100}
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
