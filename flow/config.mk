@@ -92,4 +92,10 @@ export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 # ---- ECO -------------------------------------------------------------------
+# The closing ECO (eco.tcl) is for the last few misses on the routed block.
+# It stays off while global route leaves hundreds of setup misses (run 006:
+# 472 endpoints, -128 ps), since its repair would then run for hours; set
+# NSP_ECO = 1 to run it.
+ifeq ($(NSP_ECO),1)
 export PRE_FILLCELL_TCL = $(NSP_FLOW_DIR)/eco.tcl
+endif
