@@ -76,3 +76,13 @@ reported by the flow at the last stage reached.
      - 
      - 23,539
      - ``005_full_flow.rst``
+   * - 006
+     - ``b4d9f4e``
+     - global route, repair; detailed route running at the time of writing
+     - -80.7
+     - -7.19
+     - -0.11 (after repair)
+     - 0
+     - 
+     - 23,866
+     - ``006_full_flow.rst``

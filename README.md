@@ -14,42 +14,51 @@ to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and matches the
-bit-exact model; the bench, mutant and coverage checks pass. The layout has
-been carried through placement only, and placed timing misses the clock.
-No routed layout, GDS or full `signoff run` exists yet.
+The design is **not signed off**. The RTL is frozen at commit `b4d9f4e`,
+matches the bit-exact model and passes its bench, mutant and coverage bars.
+Run 006 took it from synthesis through the clock tree and global route in an
+empty build folder; timing at global route misses the clock by 128 ps, and
+detailed routing, GDS and the first full `signoff run` had not ended when
+these figures were written.
 
-The table below compares the targets with the latest measured figures. Unless a
-row says otherwise, figures come from run 003 (`runs/003_placement.rst`), which placed
-the RTL of commit `b4d9f4e` with the flow of commit `a416a55`; bench, mutant
-and coverage figures come from `signoff --only` runs on the same RTL.
+The table below compares the targets with the measured figures. Layout and
+timing figures come from run 006 (`runs/006_full_flow.rst`), which took the
+RTL of commit `b4d9f4e` (RTL freeze) from synthesis to GDS with the flow of
+commits `f1b68aa` (synthesis to the clock tree) and `871c91e` (global
+route). Bench, mutant and coverage figures come from the CI run at commit
+`f1b68aa`.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | met |
-| bench runs on RTL (`signoff --only bench`) | all pass | 10 of 10 | met |
+| bench runs on RTL (`signoff --only bench`) | all pass | 14 of 14 items | met |
+| bench on the synthesized netlist (`gatesim`) | all pass, four starts | 10 of 10 synthesized-netlist items; final netlist not yet built | open |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | met |
 | line / branch coverage | 90% / 90% | 99.3% / 98.9% | met |
-| setup at SS, clk 941 ps, placed, ideal clock | WNS about -47 ps or better | WNS -77.3 ps, TNS -22.9 ns, 536 endpoints, before `repair_timing` | open |
-| setup at SS after the clock tree and repair | no violation | WNS -0.5 ps, one endpoint, estimated wires (run 004) | open |
-| hold at FF | no violation | +8.7 ps after the tree on estimated wires (run 004); not routed | open |
-| reg_clk 1,882 ps, synchronous | timed | in constraints, not yet closed | open |
+| setup at SS, clk 941 ps, placed, ideal clock | WNS about -47 ps or better | WNS -3.8 ps, TNS -33 ps | met |
+| setup at SS after the clock tree, estimated wires | no violation | WNS -1.5 ps, TNS -4.7 ps | open |
+| setup at SS after global route and repair | no violation | WNS -128 ps, TNS -8.9 ns, 472 endpoints | open |
+| hold at SS and FF | no violation | after global route and repair: WNS -30.2 ps, TNS -0.11 ns (scan input of a cloned register) | open |
+| reg_clk 1,882 ps, synchronous, balanced to clk | timed | reg_clk mean +10.9 ps on the clk mean after the tree | met in the tree |
+| port registers near the clk mean | per `signoff` clocks | stream input 450 to 472 ps, output 463 to 475 ps, clk mean 459 ps (own clock report, `CLOCK PASS`) | met in the tree |
 | port budgets (420 / 470 / 1,030 ps) | per limits | `signoff --early`: sdc, constrained and exceptions pass | met in constraints |
-| scan shift at 200 MHz, full scan | 16 chains in one domain each | 16 chains (15 clk of 787-788, one reg_clk of 157) in run 003; shift simulation passed on the run 002 layout | met |
-| SLVT share | at most 32% | 0.0% (LVT only before `repair_timing`) | met so far |
-| outline | 3:2 at 54% | 247.86 x 165.24 um core, 53.5% at first synthesis | met |
-| routing layers | M1-M7 signal, M8-M9 power | set in the flow; not routed | open |
+| scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157 flip-flops | met in the tree |
+| SLVT share | at most 32% | 1.1% after the tree | met so far |
+| outline | 3:2 at 54% | core 247.86 x 165.24 um, 53.5% at first synthesis | met |
+| routing layers | M1-M7 signal, M8-M9 power | global route on M2 to M7, clock on M5 to M7, no overflow | met at global route |
 | static IR drop | at most 2% per rail | not run | open |
-| stage rule, lanes and scalar unit | at least 612 ps | 19 register groups below 612 ps, 44 not closing | open |
-| fanout after cloning | at most 24 loads | 24 at most in run 003 | met at placement |
-| size | about 50,000 placed cells (estimate) | 79,914 synthesized | planned size corrected |
+| stage rule, lanes and scalar unit | at least 612 ps | no group below 612 ps after the tree; 3 groups miss setup by up to 1.5 ps | met for length |
+| fanout after cloning | at most 24 loads | 24 at most after the tree | met |
+| size | at most 100,000 cells (locked), about 50,000 estimated | 79,914 synthesized, 87,370 after the tree | see open items |
 
 What is closed: function (RTL against the model on every case), throughput,
-bench, mutants, coverage, the four-state reset simulation and the scan shift
-simulation. What is open: timing closure at placement, clock tree, routing,
-GDS, IR drop, DRC and LVS, the hand-off views and a full sign-off run. The
-open items and their figures are listed in `signoff/pending` and in
-`runs/runs.rst`.
+bench, mutants, coverage, the four-state reset simulation, the scan shift
+simulation on an earlier layout, placement timing and the clock tree. What is
+open: setup and hold after global route, detailed routing, GDS, power and IR
+drop, DRC and LVS, the hand-off views and a full sign-off run. Each open item
+stands with its figure and cause in `signoff/pending`, and each run in
+`runs/runs.rst`. Known weaknesses of the flow are listed in
+`runs/006_full_flow.rst`.
 
 ## Tools
 
@@ -65,23 +74,36 @@ The project needs the installed tools below; nothing else is downloaded.
 
 ## Use
 
-The test command, which CI runs, is
+The test command, which CI (`.ci/run`) runs, is
 
     make test
 
 It runs the model tests, checks that the committed vectors are current, runs
-the unit tests, runs `signoff run signoff/nsp.toml --only lock,design,bench,mutants`,
-synthesizes and places the design through global placement with the flow's
-own checks, and runs `signoff run --early` on the placed database.
+the unit tests and the four-state reset simulation, runs
+`signoff run signoff/nsp.toml --only lock,design,bench,mutants,coverage`, runs
+the own report scripts on their bad inputs, places the design through global
+placement with the constraint and floorplan checks, and runs
+`signoff run --early` on the placed database. A clean run of `.ci/run` took
+1,115 s (18.6 minutes) with an empty HOME at commit `f1b68aa`, on 15 cores
+that were also running the flow.
 
-A clean run of `make test` takes about 45 minutes on 8 threads, most of it
-synthesis and global placement; the aim of 20 minutes is not met yet.
+`make signoff` builds every stage from synthesis to GDS under `build/flow`
+(about six hours on 15 cores), writes the hand-off views under `build/views`
+(GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and resolved SDC of both
+modes), and runs the full `signoff run` together with the own scripts on the
+routed block: the stage, fanout, SLVT, floorplan and clock reports, the scan
+shift simulation through every chain and the four-state reset simulation.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
-(flow stages, each saved under `build/flow`), `make flow-checks` (stage,
-fanout, SLVT and floorplan reports), `make -f scripts/checks.mk reset-xsim
-scan-shift`, and `make signoff` (every stage and the full sign-off run).
-`build/` may be a link to a cache folder.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`,
+`route` (closing ECO and fill), `final` (flow stages, each saved under
+`build/flow` and rebuilt only when the content of its inputs changes),
+`make flow-checks` (reports on the placed block), `make final-checks` (the
+same on the routed block), `make views`, and
+`make flow-picture FLOW_PICTURE_DB=... FLOW_PICTURE_WIRES=1`. `build/` may
+be a link to a cache folder.
+
+The block is one flat level, so timing is signed off on it alone and no flat
+timing script across levels is needed.
 
 ## Layout of the repository
 
@@ -92,7 +114,7 @@ scan-shift`, and `make signoff` (every stage and the full sign-off run).
 | `model/` | bit-exact Python model, floating-point reference, schedule and vector generator |
 | `tests/` | unit benches, vector cases (`tests/cases/`, generated by `model/gen_vectors.py`) and bad inputs of the own checks |
 | `flow/` | constraints by mode and the flow's configuration and hooks |
-| `scripts/` | own reports and simulations |
+| `scripts/` | own reports, simulations and the hand-off view writer |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface datasheet, review table |
+| `doc/` | specification, interface datasheet, review table, verification plan |
 | `runs/` | run table and run records |
