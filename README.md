@@ -88,14 +88,14 @@ placement with the constraint and floorplan checks, and runs
 that were also running the flow.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
-(about six hours on 15 cores), writes the hand-off views under `build/views`
+(run 006 took five hours from an empty folder to the start of detailed routing), writes the hand-off views under `build/views`
 (GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and resolved SDC of both
 modes), and runs the full `signoff run` together with the own scripts on the
 routed block: the stage, fanout, SLVT, floorplan and clock reports, the scan
 shift simulation through every chain and the four-state reset simulation.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`,
-`route` (closing ECO and fill), `final` (flow stages, each saved under
+`route` (fill, with the closing ECO when `NSP_ECO=1`), `final` (flow stages, each saved under
 `build/flow` and rebuilt only when the content of its inputs changes),
 `make flow-checks` (reports on the placed block), `make final-checks` (the
 same on the routed block), `make views`, and
