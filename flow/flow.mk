@@ -64,7 +64,7 @@ FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl fl
 FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
-FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl
+FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl flow/grt_layers.tcl
 FLOW_ECO_INPUTS       = flow/eco.tcl
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))

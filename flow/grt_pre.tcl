@@ -1,6 +1,9 @@
 # ----------------------------------------------------------------------------
-# grt_pre.tcl  legalization reach and repair bound at global route
+# grt_pre.tcl  layer capacity, legalization reach and repair bound at
+#              global route
 # ----------------------------------------------------------------------------
+source [file join [file dirname [file normalize [info script]]] grt_layers.tcl]
+
 # Repair at global route puts long-wire buffers where the route runs, over an
 # SRAM too, and the stock reach of legalization (500 sites and 100 rows) left
 # one of them unplaced in run 006 (DPL-0036). The stage's legalization calls

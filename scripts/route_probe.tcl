@@ -34,6 +34,7 @@ if {$timing} {
   read_db $::env(DESIGN)
 }
 source [file join $here .. flow route_pre.tcl]
+source [file join $here .. flow grt_layers.tcl]
 
 if {[info exists ::env(NDR)] && $::env(NDR) eq "drop"} {
   set dropped 0
@@ -94,6 +95,52 @@ foreach net [$block getNets] {
   }
 }
 puts "PROBE clock nets [llength $clock_nets]"
+
+# Routed length against the half perimeter of the pins' box, for the clock
+# nets whose route runs furthest beyond it (layer lengths from the router)
+set detours {}
+foreach net $clock_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / $dbu}]
+  # one entry for each layer of the technology, in its order; cut layers
+  # hold via counts, which are left out of the length
+  set lengths {}
+  set routed 0.0
+  foreach length [grt::route_layer_lengths $net] layer [[ord::get_db_tech] getLayers] {
+    if {$layer ne "" && [$layer getType] eq "ROUTING" && $length ne ""} {
+      lappend lengths "[$layer getName]:[format %.0f [expr {$length / $dbu}]]"
+      set routed [expr {$routed + $length / $dbu}]
+    }
+  }
+  lappend detours [list [$net getName] [llength $xs] $hpwl $routed [expr {$routed - $hpwl}] $lengths]
+}
+set detours [lsort -real -decreasing -index 4 $detours]
+set excess 0.0
+set total 0.0
+foreach entry $detours {
+  set excess [expr {$excess + [lindex $entry 4]}]
+  set total [expr {$total + [lindex $entry 3]}]
+}
+puts [format "PROBE clock nets routed %.0f um, %.0f um beyond their pins' half perimeters" $total $excess]
+puts "PROBE clock nets furthest beyond their half perimeter (pins, hpwl um, routed um, excess um, um by layer):"
+foreach entry [lrange $detours 0 24] {
+  lassign $entry name pins hpwl routed extra lengths
+  puts [format "PROBE   %-52s %5d %8.1f %8.1f %8.1f  %s" $name $pins $hpwl $routed $extra $lengths]
+}
 
 # ============================================================================
 # Congestion report
