@@ -97,6 +97,15 @@ export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
+# ---- Detailed routing ------------------------------------------------------
+# Detailed routing stops after its second iteration. In run 007 the first
+# iteration took 53 minutes on 14 threads and left 42,578 violations, and
+# the second ran at the same pace; with the stages before it (about three
+# hours from an empty build folder) a route to convergence does not fit in
+# one working session, so the run reaches fill, GDS and the sign-off run
+# with the violations that remain, each counted there.
+export DETAILED_ROUTE_END_ITERATION = 2
+
 # ---- ECO -------------------------------------------------------------------
 # The closing ECO (eco.tcl) is for the last few misses on the routed block.
 # It stays off while global route leaves hundreds of setup misses (run 006:

@@ -74,6 +74,7 @@ $(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS),Placement|Repair,^FLOW_DON
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),Clock tree|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),Routing|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),ECO,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,droute,/dev/null,Detailed routing,^FLOW_DONT_USE))
 
 .PHONY: FORCE
 FORCE:
@@ -111,7 +112,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route.sha
 # all but one core of the machine, at a fixed count.
 FLOW_ROUTE_CORES := 14
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
 
 # The closing ECO (flow/eco.tcl) runs on the detailed route ahead of fill.
