@@ -98,13 +98,13 @@ export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 # ---- Detailed routing ------------------------------------------------------
-# Detailed routing stops after its second iteration. In run 007 the first
+# Detailed routing stops after its sixth iteration. In run 007 the first
 # iteration took 53 minutes on 14 threads and left 42,578 violations, and
-# the second ran at the same pace; with the stages before it (about three
-# hours from an empty build folder) a route to convergence does not fit in
-# one working session, so the run reaches fill, GDS and the sign-off run
-# with the violations that remain, each counted there.
-export DETAILED_ROUTE_END_ITERATION = 2
+# the second ran at the same pace. Run 008's machine took the stages up to
+# global route in about half of run 007's time; six iterations fit with
+# fill, GDS and the full sign-off run in one working session, and the
+# violations that remain are counted there.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # ---- ECO -------------------------------------------------------------------
 # The closing ECO (eco.tcl) is for the last few misses on the routed block.
