@@ -96,3 +96,13 @@ reported by the flow at the last stage reached.
      - 
      - 23,855
      - ``007_full_flow.rst``
+   * - 008
+     - ``b4d9f4e``
+     - GDS and full sign-off run (detailed route: 1 violation left after 7 iterations)
+     - -109.5
+     - -15.1
+     - hold worst -90.8 ps (shift, SS), -7.2 ps (func, FF), signoff on the final layout
+     - 0
+     - 1
+     - 23,855
+     - ``008_full_flow.rst``

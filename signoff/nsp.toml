@@ -63,6 +63,16 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Structure of the final netlist
+# ----------------------------------------------------------------------------
+# The register interface answers OKAY (00) or SLVERR (10) and never EXOKAY
+# or DECERR, so bit 0 of each response is 0 by design.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only; bit 0 of BRESP and RRESP is always 0"
+
+# ----------------------------------------------------------------------------
 # Ports beyond the locked budgets
 # ----------------------------------------------------------------------------
 [[timing.port]]

@@ -8,61 +8,76 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Placement of run 003](doc/images/layout_place.png)
+![Routed layout of run 008](doc/images/layout_route.png)
 
-*Placement of the full design (cells blue, SRAMs red), run 003 at RTL commit `b4d9f4e`.*
+*The routed block of run 008 (RTL commit `b4d9f4e`, flow commit `d7c332a`): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `b4d9f4e`,
 matches the bit-exact model and passes its bench, mutant and coverage bars.
-Run 007 took it from synthesis through the clock tree and global route in an
-empty build folder. Timing at global route misses the clock by 131 ps,
-mostly through the routed clock tree: on the global route's parasitics the
-clk registers spread over 240 ps (381 to 621 ps) where the tree's own wire
-estimate gave 97 ps. Detailed routing was in its second iteration (42,578
-open violations after the first) when these figures were written, so no
-GDS, final netlist or full `signoff run` exists yet.
+Run 008 took it from an empty build folder through synthesis, placement,
+the clock tree, global and detailed routing, fill and GDS, and then through
+the first full `signoff run` in both modes and at the slow, typical and
+fast corners, beside the project's own checks. Every sign-off check reached
+a verdict. Function on the final netlist (gate-level bench, equivalence
+with the RTL), DRC on the deck's sampled windows, the layout-against-netlist
+trace, power, IR drop, the grid, macros, placement, crossings and the
+constraints pass. Open are setup (-109.5 ps at SS), a few hold misses,
+port-register skew, 94 slew misses at SS, one routing violation and the
+own clock report: the clock tree is balanced on estimated wires, and on the
+routed wires the clk registers spread over 214 ps where the estimate gave
+97 ps.
 
-The table below compares the targets with the measured figures. Layout and
-timing figures come from run 007 (`runs/007_full_flow.rst`), which took the
-RTL of commit `b4d9f4e` (RTL freeze) from synthesis to the clock tree with
-the flow of commit `b9d4ba9` and from global route on with that of commit
-`60ed57b`. Bench, mutant and coverage figures come from the CI run at commit
-`f1b68aa`.
+The table below compares the targets with the measured figures. Layout,
+timing and sign-off figures come from run 008 (`runs/008_full_flow.rst`):
+the RTL of commit `b4d9f4e` (RTL freeze) with the flow of commit `4a72272`
+to the clock tree and of commit `d7c332a` from global route on, and the
+`signoff run` of that layout. The recorded run on it (`signoff run
+signoff/nsp.toml --record`, section 7 of the record) gave `SIGNOFF OPEN nsp:
+24 passed; open: routing, slack, clocks, electrical` and wrote
+`runs/signoff.csv`; the first run in `make signoff` had failed only on
+pending rows of checks that then passed, and those rows were removed. Bench,
+mutant and coverage figures are those of the same sign-off run.
 
-| target | limit | measured | state |
+| target | limit | measured (run 008) | state |
 |---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | met |
-| bench runs on RTL (`signoff --only bench`) | all pass | 14 of 14 items | met |
-| bench on the synthesized netlist (`gatesim`) | all pass, four starts | 10 of 10 synthesized-netlist items; final netlist not yet built | open |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90.0% | met |
-| line / branch coverage | 90% / 90% | 99.3% / 98.9% | met |
-| setup at SS, clk 941 ps, placed, ideal clock | WNS about -47 ps or better | WNS -3.8 ps, TNS -33 ps | met |
-| setup at SS after the clock tree, estimated wires | no violation | WNS -1.5 ps, TNS -4.7 ps (run 007, as run 006) | open |
-| setup at SS after global route and repair | no violation | WNS -131.4 ps, TNS -33.6 ns | open |
-| hold at SS and FF | no violation | after global route and repair: worst -33.5 ps (scan input of a cloned register) | open |
-| reg_clk 1,882 ps, synchronous, balanced to clk | timed | reg_clk mean +10.9 ps on the clk mean after the tree | met in the tree |
-| port registers near the clk mean | per `signoff` clocks | estimated wires: stream input 450 to 472 ps, output 463 to 475 ps, clk mean 459 ps (`CLOCK PASS`); global route: input 434 to 514 ps, output 467 to 595 ps, SRAM lead up to 110 ps (`CLOCK FAIL`) | open |
-| port budgets (420 / 470 / 1,030 ps) | per limits | `signoff --early`: sdc, constrained and exceptions pass | met in constraints |
-| scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157 flip-flops | met in the tree |
-| SLVT share | at most 32% | 1.1% after the tree | met so far |
-| outline | 3:2 at 54% | core 247.86 x 165.24 um, 53.5% at first synthesis | met |
-| routing layers | M1-M7 signal, M8-M9 power | global route on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks, no overflow | met at global route |
-| static IR drop | at most 2% per rail | not run | open |
-| stage rule, lanes and scalar unit | at least 612 ps | no group below 612 ps after the tree; 3 groups miss setup by up to 1.5 ps | met for length |
-| fanout after cloning | at most 24 loads | 24 at most after the tree | met |
-| size | at most 100,000 cells (locked), about 50,000 estimated | 79,914 synthesized, 87,370 after the tree | see open items |
+| bench runs on RTL (`signoff` bench) | all pass | 14 of 14 items | met |
+| bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 21 items, the 21st its pending row, now removed | met |
+| final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass, with `scan_en` and `test_mode` at 0 | met |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90.0%, 3 survivors listed in the run | met |
+| line / branch coverage | 90% / 90% | 99.3% / 98.9% (1,813 of 1,826 lines, 982 of 993 branches) | met |
+| setup at SS, final layout | no violation | WNS -109.5 ps, TNS -15.07 ns, 682 of 25,901 endpoints; one output -8.2 ps | open |
+| hold at SS, TT and FF, both modes | no violation | func FF -7.2 ps (6 SRAM write-data pins); shift -90.8 ps at SS (`rst_n` to the core reset synchronizer) | open |
+| port registers near the clk mean | 47.05 ps (5% of the period) | 113.9 ps at SS, 13 of 292 over | open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 50.5 to 109.0 ps | open |
+| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 35.0 ps after the clk mean | open |
+| slew and capacitance (`signoff` electrical) | Liberty and SDC limits | 94 pins over 320 ps at SS, one pin 23.05 fF against 23.04 fF | open |
+| detailed routing | no violation | 1 M3 spacing violation (42,578 after the first iteration) | open |
+| DRC (`signoff` drc) | clean | pass on the 89 of 442 windows that the deck ran on; 46,778 markers in 18 rules that the command does not judge (stock blocks break them too); SRAMs taken as their LEF pins | met, as judged by the command |
+| layout against netlist (`signoff` lvs) | matched | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | met |
+| power and static IR drop | at most 2% per rail, 3 mW in each SRAM | 74.8 mW at TT on the workload; drop VDD 0.90% (6.27 mV), VSS 0.78% | met |
+| scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157; `SCAN SHIFT PASS` on the final layout | met |
+| four-state reset simulation | no unknown control output | `RESET XSIM PASS` | met |
+| SLVT share | at most 32% | 3.5% of cells | met |
+| stage rule, lanes and scalar unit | at least 612 ps | no group below 612 ps; 44 groups miss setup on the routed block | open |
+| fanout after cloning | at most 24 loads | 24 at most | met |
+| outline | 3:2 at 54% | core 247.86 x 165.24 um, 53.7% starting utilization, 58.2% final | met |
+| routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks | met |
+| size | at most 100,000 cells (locked), about 50,000 estimated | 79,914 synthesized, 94,553 in the final layout | see open items |
 
-What is closed: function (RTL against the model on every case), throughput,
-bench, mutants, coverage, the four-state reset simulation, the scan shift
-simulation on an earlier layout and placement timing. What is open: the
-clock tree on routed wires, setup and hold after global route, detailed
-routing, GDS, power and IR drop, DRC and LVS, the hand-off views and a full
-sign-off run. Each open item
-stands with its figure and cause in `signoff/pending`, and each run in
-`runs/runs.rst`. Known weaknesses of the flow are listed in
-`runs/006_full_flow.rst` and `runs/007_full_flow.rst`.
+What is closed: function (RTL against the model on every case, and the
+final netlist against the RTL and on the bench), throughput, bench,
+mutants, coverage, DRC, the layout-against-netlist trace, power and IR
+drop, the four-state reset simulation and the scan shift simulation on the
+final layout. What is open: timing (setup, hold, port skew, slew) through
+the clock tree on routed wires, one routing violation, the stage rule on
+the routed block, the own floorplan check, which stops on a routed database
+(`runs/008_full_flow.rst`, section 6), and the closing ECO, which has not
+run yet. Each open item stands with its figure and cause in
+`signoff/pending`, and each run in `runs/runs.rst`. Known weaknesses of the
+flow are listed in `runs/007_full_flow.rst` and `runs/008_full_flow.rst`.
 
 ## Tools
 
@@ -92,7 +107,7 @@ placement with the constraint and floorplan checks, and runs
 that were also running the flow.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
-(run 007 took 3 hours 10 minutes from an empty folder to the end of global route, and its first detailed-routing iteration 53 minutes), writes the hand-off views under `build/views`
+(run 008 took 4 hours from an empty folder to GDS, 100 minutes of it in detailed routing, and the sign-off run 30 minutes more), writes the hand-off views under `build/views`
 (GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and resolved SDC of both
 modes), and runs the full `signoff run` together with the own scripts on the
 routed block: the stage, fanout, SLVT, floorplan and clock reports, the scan
