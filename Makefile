@@ -52,8 +52,10 @@ signoff: final views
 	$(MAKE) -k -j 4 signoff-run final-checks scan-shift-final reset-xsim
 
 .PHONY: signoff-run scan-shift-final
+# --record writes the run's figures to runs/signoff.csv, which is committed
+# as the command wrote it.
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/nsp
+	$(SIGNOFF) run $(CONFIG) --record -j $(JOBS) --out build/signoff/nsp
 
 scan-shift-final:
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb

@@ -203,6 +203,7 @@ flow-selftest:
 	$(call flow_selftest,stage_report,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/stage_thin.sdc UNITS=*u_lane*,1 thin stages)
 	$(call flow_selftest,check_constraints,$(FLOW_CASES)/stage_thin.v,TOP=stage_thin SDC=$(FLOW_CASES)/constraints_unmatched.sdc,matches nothing)
 	$(call flow_selftest,check_floorplan,$(FLOW_CASES)/floorplan_bad.def,,u_vbuf.u_ram is R0)
+	$(call flow_selftest,check_floorplan,$(FLOW_CASES)/floorplan_bad.def,,signal wire points on M8 or M9)
 	$(call flow_selftest,clock_report,$(FLOW_CASES)/clock_skewed.v,TOP=clock_skewed SDC=$(FLOW_CASES)/clock_skewed.sdc,reg_clk and clk means -66.3 ps apart)
 	@echo "selftest: every report failed on its bad input"
 

@@ -452,14 +452,20 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} {
-      incr high_wires
+  # The wire's points, each on the layer that its path or via left it on
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {[[$decoder getLayer] getName] in {M8 M9}} {
+        incr high_wires
+      }
     }
   }
 }
+puts "  $high_wires signal wire points on M8 or M9"
 if {$high_wires} {
-  fail "$high_wires signal wire segments on M8 or M9"
+  fail "$high_wires signal wire points on M8 or M9"
 }
 foreach layer {M8 M9} {
   set found 0

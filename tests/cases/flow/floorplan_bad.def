@@ -1,4 +1,5 @@
-# floorplan_bad.def  outline with one macro turned and one pin on the wrong edge
+# floorplan_bad.def  outline with one macro turned, one pin on the wrong edge
+# and one signal wire on M8
 # Bad input for scripts/check_floorplan.tcl: it must fail.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -25,6 +26,7 @@ PINS 2 ;
 END PINS
 NETS 2 ;
 - clk ( PIN clk ) ;
-- s_axis_tdata[0] ( PIN s_axis_tdata[0] ) ;
+- s_axis_tdata[0] ( PIN s_axis_tdata[0] )
+  + ROUTED M8 ( 200000 76140 ) ( 227340 * ) ;
 END NETS
 END DESIGN
