@@ -107,10 +107,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # ---- ECO -------------------------------------------------------------------
-# The closing ECO (eco.tcl) is for the last few misses on the routed block.
-# It stays off while global route leaves hundreds of setup misses (run 006:
-# 472 endpoints, -128 ps), since its repair would then run for hours; set
-# NSP_ECO = 1 to run it.
-ifeq ($(NSP_ECO),1)
+# The closing ECO (eco.tcl) runs on the detailed route ahead of fill: the
+# nets that detailed routing left with a violation, slew and capacitance,
+# setup repair bounded to 300 moves on the worst tenth of the failing
+# endpoints, hold, the reset ports' shift-mode hold and unbuffered input
+# ports, each on the routed block's extraction; then the changed nets are
+# routed again.
 export PRE_FILLCELL_TCL = $(NSP_FLOW_DIR)/eco.tcl
-endif

@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 source $::env(NSP_FLOW_DIR)/parasitics.tcl
+# The fill stage does not set the flow's barred cells; repair here keeps
+# to the same cells as the stages before it.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 
@@ -16,13 +19,21 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 # trial of this script, is estimated.
 define_process_corner -ext_model_index 0 X
 
-proc update_parasitics {} {
+# The routed wires are extracted at the start and again after the changed
+# nets are routed. In between, a changed net has no wires, so extracting
+# again would only repeat the same figures: the timing is brought up to
+# date, and new nets count as unrouted.
+proc update_parasitics {{extract 0}} {
   if {[info exists ::env(ECO_TRIAL)]} {
     estimate_parasitics -placement
-  } else {
+  } elseif {$extract} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/eco.spef
-    read_spef $::env(RESULTS_DIR)/eco.spef
+    # One read for each corner: a single read left the fast corner's hold
+    # off sign-off's on other blocks.
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    }
   }
   report_worst_slack -max > /dev/null
 }
@@ -124,20 +135,83 @@ proc clk_tree_candidates {block} {
   return $candidates
 }
 
-# Cells as routed, so that only new and resized ones move later
+# Cells as routed: footprint and connections. A cell whose master changed
+# only in its threshold voltage (the suffix _L, _SL or _R) keeps its pins
+# where they were, so only new cells, cells of another size and cells whose
+# pins changed nets move later and have their nets routed again.
+proc cell_state {inst} {
+  set state [list [regsub {_(L|SL|R)$} [[$inst getMaster] getName] {}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
-update_parasitics
+update_parasitics 1
 source $::env(NSP_FLOW_DIR)/route_pre.tcl
 global_route -start_incremental
-set port_pins [port_register_pins [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*]}] in]
-set touched_nets {}
+# Every register on a path from or to a port of the clk domain. Run 008's
+# routed block had 13 of them beyond sign-off's 47.05 ps at SS, on the
+# output side as well as the input side.
+set port_pins [lsort -unique [concat \
+  [port_register_pins [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*]}] in] \
+  [port_register_pins [get_ports {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata[*]}] out]]]
+utl::info FLW 982 "ECO: [llength $port_pins] port registers of clk"
+# Nets to route again, by name: a repair may remove a net that was listed.
+set ::touched_nets {}
+proc touch {args} {
+  foreach net $args {
+    if {$net ne "NULL"} {
+      lappend ::touched_nets [$net getName]
+    }
+  }
+}
+
+# The tree net whose driver arrival comes nearest the target, counting
+# 0.2 ps for each um from the pin; the net the pin is on is left out.
+proc nearest_tree_net {candidates current target iterm dbu} {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set choice ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    if {$net eq $current} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$choice eq "" || $cost < [lindex $choice 0]} {
+      set choice [list $cost $net $arrival]
+    }
+  }
+  return $choice
+}
+
+# Buffers left without loads by a move, up the tree
+proc remove_unloaded_buffers {net} {
+  set removed {}
+  while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    utl::info FLW 974 "[$driver getName] left without loads, removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+  return $net
+}
+
 for {set round 0} {$round < 4} {incr round} {
   set register_mean [mean_clock_arrival clk slow]
   set gates [dict create]
+  set ungated [dict create]
   foreach pin $port_pins {
     set arrival [clock_arrival_ps $pin]
     if {$arrival eq "" || $arrival <= $register_mean + 25.0} {
@@ -146,31 +220,49 @@ for {set round 0} {$round < 4} {incr round} {
     set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
     if {$gate ne ""} {
       dict lappend gates [$gate getName] $arrival
+    } else {
+      dict set ungated [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
     }
   }
-  if {![dict size $gates]} {
+  if {![dict size $gates] && ![dict size $ungated]} {
     break
   }
   set candidates [clk_tree_candidates $block]
+
+  # A late register outside any clock gate moves to the ungated tree net
+  # whose driver arrives as much earlier as the register is late.
+  dict for {inst_name arrival} $ungated {
+    set clock_input [[$block findInst $inst_name] findITerm CLK]
+    set old_net [$clock_input getNet]
+    set driver_arrival ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_arrival [clock_arrival_ps [iterm_pin $iterm]]
+      }
+    }
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    set late [expr {$arrival - $register_mean}]
+    set target [expr {$driver_arrival - $late}]
+    set choice [nearest_tree_net $candidates $old_net $target $clock_input $dbu]
+    if {$choice eq ""} {
+      continue
+    }
+    lassign $choice cost net net_arrival
+    $clock_input disconnect
+    $clock_input connect $net
+    touch $net [remove_unloaded_buffers $old_net]
+    utl::info FLW 983 [format "%s: %.1f ps late, clock moved to %s at %.1f ps (target %.1f)" \
+      $inst_name $late [$net getName] $net_arrival $target]
+  }
   dict for {gate_name arrivals} $gates {
     set gate [$block findInst $gate_name]
     set clock_input [$gate findITerm CLK]
     set late [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $register_mean}]
     set input_arrival [clock_arrival_ps [iterm_pin $clock_input]]
     set target [expr {$input_arrival - $late}]
-    lassign [$clock_input getAvgXY] ok gate_x gate_y
-    set choice ""
-    foreach candidate $candidates {
-      lassign $candidate net arrival x y
-      if {$net eq [$clock_input getNet]} {
-        continue
-      }
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
-      if {$choice eq "" || $cost < [lindex $choice 0]} {
-        set choice [list $cost $net $arrival]
-      }
-    }
+    set choice [nearest_tree_net $candidates [$clock_input getNet] $target $clock_input $dbu]
     if {$choice eq ""} {
       continue
     }
@@ -178,21 +270,7 @@ for {set round 0} {$round < 4} {incr round} {
     set old_net [$clock_input getNet]
     $clock_input disconnect
     $clock_input connect $net
-    lappend touched_nets $net
-
-    # Buffers that fed only the gate
-    while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-      set driver [[lindex [$old_net getITerms] 0] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set input_net [[$driver findITerm A] getNet]
-      utl::info FLW 974 "[$driver getName] left without loads, removed"
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      set old_net $input_net
-    }
-    lappend touched_nets $old_net
+    touch $net [remove_unloaded_buffers $old_net]
     utl::info FLW 971 [format "%s: registers %.1f ps late, clock input moved to %s at %.1f ps (target %.1f)" \
       $gate_name $late [$net getName] $arrival $target]
   }
@@ -227,7 +305,7 @@ for {set round 0} {$round < 6} {incr round} {
       -buffer_name "eco_clock_delay_$serial" -net_name "eco_clock_delay_net_$serial"
     set old_net [$block findNet [string map {\\ {}} $net_name]]
     if {$old_net ne "NULL"} {
-      lappend touched_nets $old_net
+      touch $old_net
     }
     incr serial
   }
@@ -236,15 +314,147 @@ for {set round 0} {$round < 6} {incr round} {
 utl::info FLW 973 "ECO: $serial clock delay buffers for early port registers"
 
 # ============================================================================
-# Setup and hold on the extraction
+# Nets that detailed routing left with a violation
 # ============================================================================
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 4 -verbose
+# Their wires are taken out and routed again with the changed nets.
+set drc_nets {}
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 976 "no detailed-route report $drc_report"
+}
+set stream [open $drc_report]
+foreach line [split [read $stream] "\n"] {
+  foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend drc_nets $net
+    }
+  }
+}
+close $stream
+set drc_nets [lsort -unique $drc_nets]
+touch {*}$drc_nets
+utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to route again"
+
+# ============================================================================
+# Slew, capacitance, setup and hold on the extraction
+# ============================================================================
+# Slew and capacitance first: run 008 left 94 pins over the 320 ps limit at
+# SS on its routed wires. Setup repair is bounded as at global route
+# (flow/grt_pre.tcl), on the worst tenth of the failing endpoints; hold
+# keeps the flow's margin of 10 ps.
+repair_design -slew_margin 10 -cap_margin 5 -verbose
+update_parasitics
+# No buffer removal: merging the routes of two nets fails (GRT-0703, seen in
+# a trial) where one of them is new and has no route yet.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -verbose
+update_parasitics
+repair_timing -hold -hold_margin 10 -verbose
+update_parasitics
+
+# ============================================================================
+# Reset ports in shift mode
+# ============================================================================
+# In shift mode the reset ports act as tester inputs with a minimum input
+# delay of 0 at the mean register arrival (flow/nsp_shift.sdc), and hold is
+# timed at the reset synchronizers' reset pins; the flow repairs only the
+# functional constraints, which do not time it (the second stage resolves
+# any capture). Run 008 missed it by 90.8 ps at SS. Delay buffers go in
+# front of each reset pin that misses, one a round at every such pin,
+# until both corners hold 10 ps. The functional wire bound from the reset
+# ports is 941 ps.
+proc reset_hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -path_delay min \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$slack < $margin} {
+      set pin [get_property $path endpoint]
+      utl::info FLW 987 [format "ECO: shift-mode reset hold %.1f ps at %s" $slack [get_full_name $pin]]
+      lappend misses $pin
+    }
+  }
+  return [lsort -unique $misses]
+}
+# The functional constraints, loaded here, take hold from the reset ports
+# off; the shift constraints go on top and that exception comes off.
+source $::env(NSP_FLOW_DIR)/nsp_shift.sdc
+unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
+report_worst_slack -min > /dev/null
+set reset_delays 0
+for {set round 0} {$round < 20} {incr round} {
+  set misses [reset_hold_misses 10]
+  utl::info FLW 981 "ECO: shift-mode reset hold round $round, [llength $misses] pins under 10 ps"
+  if {![llength $misses]} {
+    break
+  }
+  # Run 008 missed at the core synchronizer only; a wide miss is not what
+  # this section is for, and is left to the sign-off run to show.
+  if {[llength $misses] > 20} {
+    utl::warn FLW 984 "ECO: [llength $misses] reset pins miss shift-mode hold; none delayed"
+    break
+  }
+  foreach pin $misses {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name "eco_reset_delay_$reset_delays" -net_name "eco_reset_delay_net_$reset_delays"
+    incr reset_delays
+  }
+  update_parasitics
+}
+set misses [reset_hold_misses 0]
+if {[llength $misses]} {
+  utl::warn FLW 978 "ECO: shift-mode reset hold still missed at [llength $misses] pins"
+}
+utl::info FLW 979 "ECO: $reset_delays delay buffers on the reset ports' shift-mode hold paths"
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
+
+# ============================================================================
+# Input ports without a buffer
+# ============================================================================
+# Scan chains are stitched after the ports were buffered, so some scan
+# inputs reach a scan flip-flop directly (run 008: scan_in[6], [9], [11]
+# and [12]). Each input port whose net feeds anything but buffers and
+# inverters gets a buffer beside its pin. Clock ports are left to the tree,
+# and test_mode and scan_en, which hold one value in each mode, as they are.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk reg_clk test_mode scan_en}} {
+    continue
+  }
+  set buffered 1
+  foreach load [$net getITerms] {
+    if {![string match {BUF*} [[[$load getInst] getMaster] getName]] &&
+        ![string match {INV*} [[[$load getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  utl::info FLW 988 "ECO: input port [$bterm getName] reaches [llength [$net getITerms]] pins, not all on buffers"
+  lassign [$bterm getFirstPinLocation] ok x y
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin] + 500, min([$core xMax] - 1000, $x)) / $dbu}]
+  set y [expr {max([$core yMin] + 500, min([$core yMax] - 1000, $y)) / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+    -buffer_name "eco_port_buffer_$port_buffers" -net_name "eco_port_net_$port_buffers"
+  touch $net
+  incr port_buffers
+}
+utl::info FLW 980 "ECO: $port_buffers input ports buffered"
 
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
@@ -252,7 +462,7 @@ foreach inst [$block getInsts] {
   } else {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend touched_nets [$iterm getNet]
+        touch [$iterm getNet]
       }
     }
   }
@@ -263,7 +473,7 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 global_connect
-utl::info FLW 972 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $touched_nets]] nets to route again"
+utl::info FLW 972 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength [lsort -unique $::touched_nets]] nets to route again"
 
 # ============================================================================
 # Route the changed nets
@@ -275,13 +485,35 @@ if {[info exists ::env(ECO_TRIAL)]} {
   return
 }
 
-foreach net [lsort -unique $touched_nets] {
+foreach net_name [lsort -unique $::touched_nets] {
+  set net [$block findNet $net_name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# detailed_route on a routed block can stop on a pin without an access
+# point (DRT-1231) on a net that was not touched. The nets of the pins that
+# its message names lose their wires too, and it runs once more.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 985 "ECO: detailed route stopped: $message"
+  set again 0
+  foreach {all inst_name pin_name} [regexp -all -inline {([^\s:/]+)/([A-Za-z0-9_]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
+      incr again
+    }
+  }
+  if {!$again} {
+    utl::error FLW 986 "ECO: detailed route stopped and its message names no pin to route again"
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
 # Rerouted nets can break antenna rules again: one round of diodes, as the
 # detailed-route stage does.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
@@ -290,7 +522,7 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
   }
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
-update_parasitics
+update_parasitics 1
 report_tns
 report_wns
 report_worst_slack -min

@@ -123,6 +123,23 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
 
+# A trial of the closing ECO on the global route, in a folder of its own:
+# estimated wires, no detailed routing (ECO_TRIAL in flow/eco.tcl). It runs
+# the script's Tcl and prints the slack it reaches before any real ECO.
+FLOW_ECO_TRIAL = $(FLOW_WORK)/eco_trial
+
+.PHONY: eco-trial
+eco-trial: $(FLOW_RESULTS)/5_1_grt.odb
+	rm -rf $(FLOW_ECO_TRIAL)
+	mkdir -p $(FLOW_ECO_TRIAL)/results/asap7/nsp/base $(FLOW_ECO_TRIAL)/reports/asap7/nsp/base \
+	  $(FLOW_ECO_TRIAL)/logs/asap7/nsp/base
+	cp -r $(FLOW_WORK)/objects $(FLOW_ECO_TRIAL)/
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_ECO_TRIAL)/results/asap7/nsp/base/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ECO_TRIAL)/results/asap7/nsp/base/
+	touch $(FLOW_ECO_TRIAL)/reports/asap7/nsp/base/5_route_drc.rpt
+	ECO_TRIAL=1 $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_TRIAL) NUM_CORES=4 \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell
+
 .PHONY: clean-flow-synth clean-flow-floorplan clean-flow-place clean-flow-cts
 clean-flow-synth:
 	rm -f $(FLOW_RESULTS)/1_*

@@ -114,9 +114,10 @@ routed block: the stage, fanout, SLVT, floorplan and clock reports, the scan
 shift simulation through every chain and the four-state reset simulation.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`,
-`route` (fill, with the closing ECO when `NSP_ECO=1`), `final` (flow stages, each saved under
+`route` (the closing ECO, `flow/eco.tcl`, and fill), `final` (flow stages, each saved under
 `build/flow` and rebuilt only when the content of its inputs changes),
-`make flow-checks` (reports on the placed block), `make final-checks` (the
+`make eco-trial` (the closing ECO on a copy of the global route, with
+estimated wires and no routing), `make flow-checks` (reports on the placed block), `make final-checks` (the
 same on the routed block), `make views`, and
 `make flow-picture FLOW_PICTURE_DB=... FLOW_PICTURE_WIRES=1`. `build/` may
 be a link to a cache folder.
