@@ -107,10 +107,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 6
 
 # ---- ECO -------------------------------------------------------------------
-# The closing ECO (eco.tcl) runs on the detailed route ahead of fill: the
-# nets that detailed routing left with a violation, slew and capacitance,
-# setup repair bounded to 300 moves on the worst tenth of the failing
-# endpoints, hold, the reset ports' shift-mode hold and unbuffered input
-# ports, each on the routed block's extraction; then the changed nets are
-# routed again.
-export PRE_FILLCELL_TCL = $(NSP_FLOW_DIR)/eco.tcl
+# The closing ECO on the detailed route, ahead of fill, swaps the cells of
+# the paths that miss setup on the extraction to their SLVT twins, which
+# keep outline and pins, so that nothing is routed again (eco_swap.tcl).
+# The full ECO (eco.tcl: violation nets, slew, setup, hold, port registers,
+# the reset ports' shift-mode hold and unbuffered inputs, with the changed
+# nets routed again) is run by make eco-trial only: on run 009's routed
+# block its detailed routing of 3,805 changed nets reported 2.4 million
+# violations at 60% of its first pass and was stopped.
+export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_swap.tcl

@@ -65,7 +65,7 @@ FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_s
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
 FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl flow/grt_layers.tcl
-FLOW_ECO_INPUTS       = flow/eco.tcl
+FLOW_ECO_INPUTS       = flow/eco_swap.tcl
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),Corners|Floorplan,^FLOW_DONT_USE))
@@ -115,7 +115,7 @@ FLOW_ROUTE_CORES := 14
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
 
-# The closing ECO (flow/eco.tcl) runs on the detailed route ahead of fill.
+# The closing ECO (flow/eco_swap.tcl) runs on the detailed route ahead of fill.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -123,9 +123,9 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
 
-# A trial of the closing ECO on the global route, in a folder of its own:
-# estimated wires, no detailed routing (ECO_TRIAL in flow/eco.tcl). It runs
-# the script's Tcl and prints the slack it reaches before any real ECO.
+# A trial of the full ECO (flow/eco.tcl) on the global route, in a folder of
+# its own: estimated wires, no detailed routing (ECO_TRIAL). It runs the
+# script's Tcl and prints the slack it reaches.
 FLOW_ECO_TRIAL = $(FLOW_WORK)/eco_trial
 
 .PHONY: eco-trial
@@ -138,6 +138,7 @@ eco-trial: $(FLOW_RESULTS)/5_1_grt.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ECO_TRIAL)/results/asap7/nsp/base/
 	touch $(FLOW_ECO_TRIAL)/reports/asap7/nsp/base/5_route_drc.rpt
 	ECO_TRIAL=1 $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_TRIAL) NUM_CORES=4 \
+	  PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell
 
 .PHONY: clean-flow-synth clean-flow-floorplan clean-flow-place clean-flow-cts
