@@ -17,7 +17,6 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 
 # A database with detailed wires is extracted; a global route alone, as in a
 # trial of this script, is estimated.
-define_process_corner -ext_model_index 0 X
 
 # The routed wires are extracted at the start and again after the changed
 # nets are routed. In between, a changed net has no wires, so extracting
@@ -27,8 +26,20 @@ proc update_parasitics {{extract 0}} {
   if {[info exists ::env(ECO_TRIAL)]} {
     estimate_parasitics -placement
   } elseif {$extract} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco.spef
+    # In a session of its own, on a copy of the database as it stands:
+    # extract_parasitics drops the router's patch wires from the database
+    # it runs in (run 009, flow/eco_swap.tcl).
+    set copy $::env(RESULTS_DIR)/eco_extract.odb
+    write_db $copy
+    set script $::env(RESULTS_DIR)/eco_extract.tcl
+    set stream [open $script w]
+    puts $stream [list read_db $copy]
+    puts $stream [list define_process_corner -ext_model_index 0 X]
+    puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $stream [list write_spef $::env(RESULTS_DIR)/eco.spef]
+    close $stream
+    file delete -force $::env(RESULTS_DIR)/eco.spef
+    exec openroad -no_init -exit $script >@ stdout 2>@ stderr
     # One read for each corner: a single read left the fast corner's hold
     # off sign-off's on other blocks.
     foreach corner $::env(CORNERS) {

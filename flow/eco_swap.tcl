@@ -17,16 +17,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 
-# The routed wires, extracted once: no wire changes after this. A trial
-# (ECO_TRIAL) estimates them instead.
+# The routed wires, extracted once: no wire changes after this. The
+# extraction runs in a session of its own, on the stage's input database:
+# extract_parasitics drops the router's patch wires from the database it
+# runs in, and a first run of this script, which extracted here, wrote a
+# block without them (25,979 M2 minimum-area faults and GDS wires missing
+# at sign-off). A trial (ECO_TRIAL) estimates the wires instead.
 if {[info exists ::env(ECO_TRIAL)]} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/eco.spef
+  set spef $::env(RESULTS_DIR)/eco.spef
+  set script $::env(RESULTS_DIR)/eco_extract.tcl
+  set stream [open $script w]
+  puts $stream [list read_db $::env(RESULTS_DIR)/5_2_route.odb]
+  puts $stream [list define_process_corner -ext_model_index 0 X]
+  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $stream [list write_spef $spef]
+  close $stream
+  file delete -force $spef
+  exec openroad -no_init -exit $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    utl::error FLW 994 "ECO swap: the extraction wrote no $spef"
+  }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+    read_spef -corner $corner $spef
   }
 }
 
