@@ -106,3 +106,13 @@ reported by the flow at the last stage reached.
      - 1
      - 23,855
      - ``008_full_flow.rst``
+   * - 009
+     - ``b4d9f4e``
+     - GDS and full sign-off run after a threshold-voltage ECO (SIGNOFF OPEN; detailed route: 1 violation left)
+     - -92.0
+     - -2.4
+     - hold worst -90.8 ps (shift, SS), -7.2 ps (func, FF), signoff on the final layout
+     - 0
+     - 1
+     - 23,855
+     - ``009_full_flow.rst``

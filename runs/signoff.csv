@@ -8,8 +8,8 @@ nsp,exceptions,7
 nsp,hold_slack_ns,-0.090847
 nsp,max_delays_ns,2.823
 nsp,period_ns,0.941
-nsp,power_mw,74.8065
-nsp,setup_slack_ns,-0.109464
+nsp,power_mw,74.9747
+nsp,setup_slack_ns,-0.091993
 nsp,synth_cells,79907
 nsp,timed_endpoints,52172
 nsp,wire_length_um,946905
