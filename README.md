@@ -99,9 +99,9 @@ the unit tests and the four-state reset simulation, runs
 `signoff run signoff/nsp.toml --only lock,design,bench,mutants,coverage`, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
-`signoff run --early` on the placed database. A clean run of `.ci/run` took
-1,115 s (18.6 minutes) with an empty HOME at commit `f1b68aa`, on 15 cores
-that were also running the flow.
+`signoff run --early` on the placed database. A clean run of `.ci/run` in a fresh clone
+passed in about 10 minutes (05:51 to 06:01 UTC) with an empty HOME at
+commit `bd98436`, on 15 cores with no flow running beside it.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
 (run 009 took about 3 hours 20 minutes from an empty folder to GDS, 88 minutes of it in detailed routing, and the sign-off run 35 minutes more), writes the hand-off views under `build/views`
