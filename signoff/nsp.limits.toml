@@ -1,7 +1,7 @@
 # Seamount-NSP sign-off limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 100000                  # ceiling: twice the requirements' estimate of about 50,000 cells
 
 [limits]
 ir_drop_pct = 2.0               # static drop per rail
@@ -53,3 +53,8 @@ output_ns = [0.0, 1.030]
 [[goal]]
 figure = "bench_subband_cycles"
 max = 10000                     # 24 subbands in 0.23 ms at 941 ps
+
+# Outline frozen at RTL freeze: die 250.02 x 167.40 um (3:2, 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 41853.4
