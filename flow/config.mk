@@ -83,10 +83,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ---- Repair ----------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
-# Repair works on the worst tenth of the failing endpoints. Most of the
-# rest fail by the depth of their RTL stage, which sizing cannot mend, and
-# a pass over all of them ran for hours.
-export TNS_END_PERCENT    = 10
+# Repair takes every failing endpoint. In run 009, with a tenth of them,
+# placement and the tree stage still ended with every endpoint met, and
+# global route left 901 of 1,707 failing.
+export TNS_END_PERCENT    = 100
 
 # ---- Routing ---------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2

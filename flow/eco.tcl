@@ -6,6 +6,20 @@
 # routes the changed nets again.
 
 set block [ord::get_db_block]
+
+# ECO_STEPS names the steps to run, all of them by default: clock (port
+# registers to the clk mean), setup, hold, design (slew and capacitance),
+# reset (shift-mode reset hold) and ports (input port buffers). Nets that
+# detailed routing left with a violation are routed again in every run. A
+# first try on a routed block takes a few steps, so that few nets change.
+set ::eco_steps {clock design setup hold reset ports}
+if {[info exists ::env(ECO_STEPS)]} {
+  set ::eco_steps $::env(ECO_STEPS)
+}
+proc eco_step {name} {
+  return [expr {$name in $::eco_steps}]
+}
+utl::info FLW 970 "ECO steps: $::eco_steps"
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 source $::env(NSP_FLOW_DIR)/parasitics.tcl
@@ -169,9 +183,20 @@ global_route -start_incremental
 # Every register on a path from or to a port of the clk domain. Run 008's
 # routed block had 13 of them beyond sign-off's 47.05 ps at SS, on the
 # output side as well as the input side.
+# Every port with a budget counts, the reset ports among them: the core
+# reset synchronizer came out 87 ps after the mean in run 009, which cost
+# 90.8 ps of shift-mode hold from rst_n. scan_en and test_mode are left
+# out, since the flow's constraints leave them free and they would bring
+# in every scan flip-flop.
+set budget_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend budget_inputs $port
+  }
+}
 set port_pins [lsort -unique [concat \
-  [port_register_pins [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*]}] in] \
-  [port_register_pins [get_ports {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata[*]}] out]]]
+  [port_register_pins $budget_inputs in] \
+  [port_register_pins [all_outputs] out]]]
 utl::info FLW 982 "ECO: [llength $port_pins] port registers of clk"
 # Nets to route again, by name: a repair may remove a net that was listed.
 set ::touched_nets {}
@@ -220,6 +245,9 @@ proc remove_unloaded_buffers {net} {
 }
 
 for {set round 0} {$round < 4} {incr round} {
+  if {![eco_step clock]} {
+    break
+  }
   set register_mean [mean_clock_arrival clk slow]
   set gates [dict create]
   set ungated [dict create]
@@ -292,6 +320,9 @@ for {set round 0} {$round < 4} {incr round} {
 # net, one a round, as in the clock-tree stage.
 set serial 0
 for {set round 0} {$round < 6} {incr round} {
+  if {![eco_step clock]} {
+    break
+  }
   set register_mean [mean_clock_arrival clk slow]
   set early [dict create]
   foreach pin $port_pins {
@@ -354,14 +385,20 @@ utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to rout
 # SS on its routed wires. Setup repair is bounded as at global route
 # (flow/grt_pre.tcl), on the worst tenth of the failing endpoints; hold
 # keeps the flow's margin of 10 ps.
-repair_design -slew_margin 10 -cap_margin 5 -verbose
-update_parasitics
+if {[eco_step design]} {
+  repair_design -slew_margin 10 -cap_margin 5 -verbose
+  update_parasitics
+}
 # No buffer removal: merging the routes of two nets fails (GRT-0703, seen in
 # a trial) where one of them is new and has no route yet.
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -verbose
-update_parasitics
-repair_timing -hold -hold_margin 10 -verbose
-update_parasitics
+if {[eco_step setup]} {
+  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -verbose
+  update_parasitics
+}
+if {[eco_step hold]} {
+  repair_timing -hold -hold_margin 10 -verbose
+  update_parasitics
+}
 
 # ============================================================================
 # Reset ports in shift mode
@@ -394,6 +431,9 @@ unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
 report_worst_slack -min > /dev/null
 set reset_delays 0
 for {set round 0} {$round < 20} {incr round} {
+  if {![eco_step reset]} {
+    break
+  }
   set misses [reset_hold_misses 10]
   utl::info FLW 981 "ECO: shift-mode reset hold round $round, [llength $misses] pins under 10 ps"
   if {![llength $misses]} {
@@ -433,6 +473,9 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 # and test_mode and scan_en, which hold one value in each mode, as they are.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
+  if {![eco_step ports]} {
+    break
+  }
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
   }

@@ -60,7 +60,7 @@ $(FLOW_STAMPS)/$(1).sha: FORCE
 endef
 
 FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
-FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl flow/wire_rc.tcl
 FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
@@ -138,6 +138,26 @@ eco-trial: $(FLOW_RESULTS)/5_1_grt.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ECO_TRIAL)/results/asap7/nsp/base/
 	touch $(FLOW_ECO_TRIAL)/reports/asap7/nsp/base/5_route_drc.rpt
 	ECO_TRIAL=1 $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_TRIAL) NUM_CORES=4 \
+	  PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell
+
+# The full ECO on a copy of the detailed route, in a folder of its own, with
+# the steps that ECO_STEPS names (all by default). It routes its changes and
+# writes 5_3_fillcell.odb there; the flow's own stages are not touched.
+FLOW_ECO_ROUTE  = $(FLOW_WORK)/eco_route
+ECO_STEPS      ?= clock design setup hold reset ports
+ECO_SOURCE     ?= $(FLOW_WORK)
+
+.PHONY: eco-route-trial
+eco-route-trial:
+	rm -rf $(FLOW_ECO_ROUTE)
+	mkdir -p $(FLOW_ECO_ROUTE)/results/asap7/nsp/base $(FLOW_ECO_ROUTE)/reports/asap7/nsp/base \
+	  $(FLOW_ECO_ROUTE)/logs/asap7/nsp/base
+	cp -r $(ECO_SOURCE)/objects $(FLOW_ECO_ROUTE)/
+	cp $(ECO_SOURCE)/results/asap7/nsp/base/5_2_route.odb $(ECO_SOURCE)/results/asap7/nsp/base/5_1_grt.sdc \
+	  $(FLOW_ECO_ROUTE)/results/asap7/nsp/base/
+	cp $(ECO_SOURCE)/reports/asap7/nsp/base/5_route_drc.rpt $(FLOW_ECO_ROUTE)/reports/asap7/nsp/base/
+	ECO_STEPS="$(ECO_STEPS)" $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_ROUTE) NUM_CORES=$(FLOW_CORES) \
 	  PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell
 

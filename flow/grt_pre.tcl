@@ -26,12 +26,11 @@ if {![llength [info commands ::stock_detailed_placement]]} {
 # ----------------------------------------------------------------------------
 # Setup repair bound
 # ----------------------------------------------------------------------------
-# On the global route's parasitics the clocked block of run 007 starts at
-# WNS -240 ps and TNS -48.5 ns (route probe, before repair): 116 ps of the
-# worst path is clock skew of the routed tree and 275 ps one long wire, which
-# sizing cannot mend. In run 006 the setup repair here ran for about 100
-# minutes and ended stuck on one endpoint at -128 ps. Setup repair is bounded
-# to 300 moves; hold repair runs after it without a bound.
+# Every failing endpoint is repaired (TNS_END_PERCENT), with a bound on moves
+# that keeps the stage to about half an hour. In run 006 an unbounded setup
+# repair here ran about 100 minutes and ended stuck on one endpoint at
+# -128 ps; in run 009, 300 moves on a tenth of the endpoints took 3 minutes
+# and left 901 of 1,707 failing.
 if {![llength [info commands ::stock_repair_timing_helper]]} {
   rename ::repair_timing_helper ::stock_repair_timing_helper
 
@@ -39,7 +38,7 @@ if {![llength [info commands ::stock_repair_timing_helper]]} {
     if {[llength $args]} {
       return [::stock_repair_timing_helper {*}$args]
     }
-    ::stock_repair_timing_helper -setup -max_iterations 300
+    ::stock_repair_timing_helper -setup -max_iterations 1500
     ::stock_repair_timing_helper -hold
   }
 }

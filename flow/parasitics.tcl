@@ -4,9 +4,11 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock nets are routed on M5 and above, where the platform's clock estimate
-# of 51 mohm/um is almost three times too high.
-set_wire_rc -clock -layer M5
+# Wire values fitted to the extraction of a routed block. The platform's
+# placement estimate gave signal wires 16% less capacitance and 31% less
+# resistance than run 009's extraction, and the earlier clock estimate (M5)
+# put a third of the resistance on the leaf nets, which route on M2 to M4.
+source $::env(NSP_FLOW_DIR)/wire_rc.tcl
 
 # The platform gives M8 and M9 no resistance, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -31,9 +31,17 @@ proc port_clock_pins {ports direction} {
   return [lsort -unique $clock_pins]
 }
 
-set port_pins [concat \
-  [port_clock_pins [get_ports {s_axis_tvalid s_axis_tlast s_axis_tdata[*]}] in] \
-  [port_clock_pins [get_ports {s_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata[*]}] out]]
+# Every port with a budget, the reset ports too. scan_en and test_mode are
+# free in the flow's constraints and would bring in every scan flip-flop.
+set budget_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode}} {
+    lappend budget_inputs $port
+  }
+}
+set port_pins [lsort -unique [concat \
+  [port_clock_pins $budget_inputs in] \
+  [port_clock_pins [all_outputs] out]]]
 
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
