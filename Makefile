@@ -61,22 +61,102 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 
 # ---- Hand-off views --------------------------------------------------------
-# GDS, abstract LEF, SS and FF timing models, netlist, SPEF and constraints
-# of the routed block, under build/views.
-VIEWS = build/views
+# GDS, abstract LEF, SS and FF timing models, netlists, SPEF, the SDC of each
+# mode and the block's reports, from the routed block, under build/views.
+# Each view is written in an openroad session of its own on two threads.
+VIEWS          = build/views
+VIEWS_DB       = $(FLOW_RESULTS)/6_final.odb
+VIEWS_OPENROAD = openroad -no_init -threads 2 -exit
+VIEWS_LOG      = $(VIEWS)/logs
 
-.PHONY: views
-views: $(FLOW_RESULTS)/6_final.odb
-	@mkdir -p $(VIEWS)
+define views_session
+	VIEW=$(1) $(2) DESIGN=$(VIEWS_DB) SPEF=$(VIEWS)/nsp.spef VIEWS=$(VIEWS) \
+	  $(VIEWS_OPENROAD) scripts/write_views.tcl > $(VIEWS_LOG)/$(3).log 2>&1 || \
+	  { tail -20 $(VIEWS_LOG)/$(3).log; exit 1; }
+endef
+
+# The final stage extracts the routed block with the platform's rules after
+# writing 6_final.odb. Without that SPEF, a copy of the database is
+# extracted in a session of its own.
+
+# A report's verdict on the design does not stop the views, since its misses
+# stand in signoff/pending; a report without a verdict does.
+define views_report
+	-DESIGN=$(VIEWS_DB) $(2) $(VIEWS_OPENROAD) scripts/$(1).tcl > $(VIEWS_LOG)/$(3).log 2>&1
+	grep -v '^\[INFO\|^read_\|^OpenROAD\|^Features\|^This program\|^Components' \
+	  $(VIEWS_LOG)/$(3).log > $(VIEWS)/reports/$(3).rpt
+	@grep -q '^$(4) \(PASS\|FAIL\)' $(VIEWS)/reports/$(3).rpt || \
+	  { tail -20 $(VIEWS_LOG)/$(3).log; echo "$(3): no verdict"; exit 1; }
+endef
+
+.PHONY: views views-check views-selftest
+views: $(VIEWS_DB)
+	@mkdir -p $(VIEWS)/reports $(VIEWS_LOG)
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/nsp.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/nsp.spef
-	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=slow VIEWS=$(VIEWS) \
-	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_slow.log 2>&1
-	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=fast VIEWS=$(VIEWS) \
-	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_fast.log 2>&1
-	DESIGN=$< SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=slow MODE=shift VIEWS=$(VIEWS) \
-	  $(FLOW_OPENROAD) scripts/write_views.tcl > $(VIEWS)/views_shift.log 2>&1
-	@ls -l $(VIEWS)
+
+	if [ $(FLOW_RESULTS)/6_final.spef -nt $(VIEWS_DB) ]; then \
+	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/nsp.spef; \
+	else \
+	  cp $(VIEWS_DB) $(VIEWS)/extract.odb && \
+	  VIEW=extract DESIGN=$(VIEWS)/extract.odb VIEWS=$(VIEWS) \
+	    $(VIEWS_OPENROAD) scripts/write_views.tcl > $(VIEWS_LOG)/extract.log 2>&1 && \
+	  rm $(VIEWS)/extract.odb; \
+	fi
+
+	$(call views_session,abstract,,abstract)
+	$(call views_session,sdc,CORNER=slow MODE=func,sdc_func)
+	$(call views_session,sdc,CORNER=slow MODE=shift,sdc_shift)
+	$(call views_session,liberty,CORNER=slow,liberty_SS)
+	$(call views_session,liberty,CORNER=fast,liberty_FF)
+
+	$(call views_report,vt_report,,vt,VT)
+	awk '$$1 == "LVT" || $$1 == "SLVT" { area[$$1] = $$4; total += $$4 } \
+	  END { printf "area share   LVT %.1f%%, SLVT %.1f%%\n", 100 * area["LVT"] / total, 100 * area["SLVT"] / total }' \
+	  $(VIEWS)/reports/vt.rpt >> $(VIEWS)/reports/vt.rpt
+	$(call views_report,stage_report,CLOCK_TREE_BUILT=1 SPEF=$(VIEWS)/nsp.spef,stages,STAGE)
+	$(call views_report,fanout_report,,fanout,FANOUT)
+	@ls -l $(VIEWS) $(VIEWS)/reports
+
+# ---- View check --------------------------------------------------------------
+# Each Liberty view in a one-instance wrapper against the flat block at its
+# corner, and the views, report sections, outline and pins. Every step runs,
+# and the target fails if any failed.
+VIEWS_CHECK = $(VIEWS)/check
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cell(); box = top.dbbox(); \
+	  print(top.name, box.left, box.bottom, box.right, box.top)' $(VIEWS)/nsp.gds \
+	  > $(VIEWS_CHECK)/gds_outline.txt || status=1; \
+	STEP=files VIEWS=$(VIEWS) GDS_OUTLINE=$(VIEWS_CHECK)/gds_outline.txt \
+	  sta -no_init -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/files.log | grep -v '^Warning'; \
+	grep -q '^VIEWS PASS' $(VIEWS_CHECK)/files.log || status=1; \
+	for corner in SS FF; do \
+	  STEP=block CORNER=$$corner DESIGN=$(VIEWS_DB) SPEF=$(VIEWS)/nsp.spef FIGURES=$(VIEWS_CHECK)/block_$$corner.txt \
+	    $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || \
+	    { tail -5 $(VIEWS_CHECK)/block_$$corner.log; echo "FAIL block figures at $$corner"; status=1; }; \
+	  STEP=view CORNER=$$corner LIBERTY=$(VIEWS)/nsp_$$corner.lib FIGURES=$(VIEWS_CHECK)/block_$$corner.txt \
+	    sta -no_init -exit scripts/check_views.tcl > $(VIEWS_CHECK)/view_$$corner.log 2>&1; \
+	  grep -v '^Warning\|^OpenSTA\|^License\|^This \|^under \|^$$' $(VIEWS_CHECK)/view_$$corner.log; \
+	  grep -q "^VIEW PASS $$corner" $(VIEWS_CHECK)/view_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# A view with a setup constraint 60 ps too small, a missing clock tree path
+# and a port the block does not have must fail against the committed
+# figures of a small block.
+views-selftest:
+	@mkdir -p $(VIEWS_CHECK)
+	cp tests/cases/views/block_SS.txt $(VIEWS_CHECK)/selftest_SS.txt
+	@if STEP=view CORNER=SS LIBERTY=tests/cases/views/nsp_skewed_SS.lib FIGURES=$(VIEWS_CHECK)/selftest_SS.txt \
+	  sta -no_init -exit scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
+	  cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: passed a bad view"; exit 1; fi
+	@grep -q '^FAIL s_axis_tdata\[0\] setup' $(VIEWS_CHECK)/selftest.log || \
+	  { cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: failed, but not on the skewed setup"; exit 1; }
+	@grep '^FAIL\|^VIEW' $(VIEWS_CHECK)/selftest.log
+	@echo "views-selftest: the bad view fails as it should"
 
 clean:
 	rm -rf build/*
