@@ -144,13 +144,15 @@ views-check:
 	done; \
 	exit $$status
 
-# A view with a setup constraint 60 ps too small, a missing clock tree path
-# and a port the block does not have must fail against the committed
-# figures of a small block.
+# A view of a few ports with a setup constraint 60 ps short, a missing clock
+# tree path and a missing port must fail against the committed figures.
+VIEWS_CASES = tests/cases/views
+
 views-selftest:
 	@mkdir -p $(VIEWS_CHECK)
-	cp tests/cases/views/block_SS.txt $(VIEWS_CHECK)/selftest_SS.txt
-	@if STEP=view CORNER=SS LIBERTY=tests/cases/views/nsp_skewed_SS.lib FIGURES=$(VIEWS_CHECK)/selftest_SS.txt \
+	cp $(VIEWS_CASES)/block_SS.txt $(VIEWS_CHECK)/selftest_SS.txt
+	@if STEP=view CORNER=SS SDC=$(VIEWS_CASES)/budgets_small.sdc LIBERTY=$(VIEWS_CASES)/nsp_skewed_SS.lib \
+	  FIGURES=$(VIEWS_CHECK)/selftest_SS.txt \
 	  sta -no_init -exit scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
 	  cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: passed a bad view"; exit 1; fi
 	@grep -q '^FAIL s_axis_tdata\[0\] setup' $(VIEWS_CHECK)/selftest.log || \
