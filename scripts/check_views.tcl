@@ -289,7 +289,8 @@ if {$step eq "block"} {
         set late [expr {max($late, $time)}]
       }
     }
-    puts $stream "latency $clock min [ps $early] max [ps $late]"
+    set mean [mean_clock_arrival $clock]
+    puts $stream "latency $clock min [ps $early] max [ps $late] mean [format %.2f $mean]"
   }
   close $stream
   puts "block figures at $corner written to $::env(FIGURES)"
@@ -310,7 +311,7 @@ foreach line [split [string trim [read_text $::env(FIGURES)]] \n] {
     dict set figures $name [list $direction $setup $hold]
   } elseif {[regexp {^port (\S+) (input|output) constant [01]$} $line -> name]} {
     lappend constants $name
-  } elseif {[regexp {^latency (\S+) min ([-0-9.]+) max ([-0-9.]+)$} $line -> clock early late]} {
+  } elseif {[regexp {^latency (\S+) min ([-0-9.]+) max ([-0-9.]+)( mean [-0-9.]+)?$} $line -> clock early late]} {
     dict set latencies $clock [list $early $late]
   } else {
     fail "cannot parse block figure '$line'"
