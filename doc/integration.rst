@@ -1,0 +1,309 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  integration datasheet of the nsp block
+.. ----------------------------------------------------------------------------
+
+=====================================
+Seamount-NSP integration datasheet
+=====================================
+
+1. Design
+=========
+
+``nsp`` is the null-space projection precoder of the radio unit, closed as
+one flat ASAP7 block at 1.0625 GHz with seven ``fakeram7_64x256`` SRAMs. This
+datasheet gives what the chip top needs to place, supply, clock, reset, test
+and time it. Every figure is from run 009 (RTL commit ``b4d9f4e``, routed
+block of flow commit ``5d6f5ee``) and from the hand-off views that ``make
+views`` wrote of it. Figures marked *measured* were taken from those views
+and their reports, and from the view comparison of the record "Hand-off
+views of run 009 against the flat block". The others were read from
+sign-off's reports of run 009, as its record "Run 009" gives them.
+
+Run 009 ended ``SIGNOFF OPEN``. The block is not signed off (section 12).
+
+The views are listed below. They are built under ``build/views`` and are
+not kept in the repository.
+
+==================  ==========================================================
+view                contents
+==================  ==========================================================
+``nsp.gds``         layout with metal fill, the flow's final GDS
+``nsp.lef``         abstract: outline, pins, obstructions
+``nsp_SS.lib``      timing model at SS (0.63 V, 100 C)
+``nsp_FF.lib``      timing model at FF
+``nsp.v``           netlist without fill, tap and decap cells
+``nsp_physical.v``  netlist with every cell and the supply connections
+``nsp.spef``        extraction of the routed block (one rule corner)
+``nsp_func.sdc``    functional constraints as sign-off reads them at SS
+``nsp_shift.sdc``   scan shift constraints as sign-off reads them at SS
+``reports/``        SLVT share, stage rule and fanout reports
+==================  ==========================================================
+
+2. Outline and origin
+=====================
+
+The die is 250.02 um west to east by 167.40 um south to north (41,853.3
+um2), with its origin at the south-west corner. The LEF ``SIZE`` and the
+GDS top cell ``nsp`` have the same outline, from (0, 0) to (250.02, 167.40)
+um (*measured*). The core is inset by 1.08 um on every side.
+
+3. Pins
+=======
+
+Each interface sits on one edge, in bit order, with pins 0.24 um deep on
+the die edge at a 0.048 um track pitch. The table below gives the pins by
+interface (*measured* on the LEF).
+
+================================================  =====  ======  =====  =======================
+interface                                         pins   edge    layer  span along the edge, um
+================================================  =====  ======  =====  =======================
+``s_axis_`` stream in, with ``s_axis_tready``     131    west    M4     y 52.13 to 115.27
+``m_axis_`` stream out                            130    east    M4     y 52.13 to 115.27
+``s_axil_`` AXI4-Lite                             98     north   M5     x 38.64 to 104.04
+``clk``                                           1      south   M5     x 124.99 to 125.02
+scan inputs, test, resets, ``reg_clk``            21     south   M5     x 39.50 to 86.62
+``scan_out``                                      16     south   M5     x 163.78 to 210.17
+``VDD``, ``VSS``                                  24     top     M9     straps, section 5
+================================================  =====  ======  =====  =======================
+
+4. Blockages and keep-out
+=========================
+
+The abstract obstructs M1 to M7 over the whole outline, because the block
+routes its signals on M2 to M7 everywhere. On M8 it obstructs only the
+block's own 16 supply straps (1.6 um wide, 21.6 um pitch, running west to
+east), and M9 holds only the supply pins. The top must therefore place no
+cell and route no wire on M1 to M7 over the block. It may route on M8
+between the block's straps and must land its supply on the M9 pins.
+
+The block has no halo of its own: its SRAMs stand flush with the core edge
+and its pins on the die edge. Top cells that drive or receive the pins
+should be placed within the distance that the port budgets allow
+(section 8).
+
+5. Power
+========
+
+``VDD`` and ``VSS`` are 12 M9 straps each, 1.6 um wide, from y = 1.071 to
+166.329 um. The table below gives their positions from the block origin,
+for k = 0 to 11 (*measured* on the LEF).
+
+=======  ========================  =========
+net      left edge x, um           width, um
+=======  ========================  =========
+``VSS``  5.28 + 21.6 k             1.6
+``VDD``  8.48 + 21.6 k             1.6
+=======  ========================  =========
+
+The block's grid runs from M1 and M2 rails through M5 and M6 straps and
+sparse M7 landings to an M8 and M9 mesh at 21.6 um pitch. The top's grid
+must join it on the M9 straps, with top M9 straps on the same x positions
+and nets, because ASAP7 has no layer above M9.
+
+The block's static drop, with sign-off's workload currents and 3 mW in each
+SRAM, is 6.27 mV on ``VDD`` (0.90% of 0.70 V) and 5.47 mV on ``VSS``
+(0.78%), with the supply applied at the M9 straps. The drops of the block
+and of the top add, so the block takes 45% of the 2% budget on ``VDD`` and
+39% on ``VSS``, and the top's grid up to the M9 pins may drop at most 1.10%
+on ``VDD`` and 1.22% on ``VSS``.
+
+Power at TT on the workload bench run (``+test=workload``, 196.6 us) is
+74.97 mW: 42.01 mW in the SRAMs, 7.65 mW in the clock network and 1.09 mW
+of leakage. The SRAM share rests on the SRAM's typical-only model and is an
+estimate (section 11).
+
+6. Clocks
+=========
+
+``reg_clk`` must be ``clk`` divided by two, with every rising edge of
+``reg_clk`` on a rising edge of ``clk``. The two are timed as synchronous.
+Their ports may arrive at most 40 ps apart at the block boundary, in either
+direction (``clk`` before ``reg_clk`` or after it). The constraints add
+these 40 ps to the uncertainty of every path between the clocks (68 ps
+setup, 48 ps hold).
+
+The table below gives the insertion delay from each clock port to the
+register clock pins, with the ``BUFx2_ASAP7_75t_L`` driver that the
+constraints assume on the port. Mean is the mean register arrival that the
+port budgets refer to, and the minimum includes the SRAM clock pins, which
+the tree clocks early (*measured*, with the OCV derates of the constraints;
+the means equal sign-off's).
+
+===========  ======  ========  ========  ========
+clock        corner  min, ps   mean, ps  max, ps
+===========  ======  ========  ========  ========
+``clk``      SS      296.1     423.3     586.3
+``clk``      TT      222.4     313.9     447.1
+``clk``      FF      180.7     252.1     367.7
+``reg_clk``  SS      423.5     458.3     495.2
+``reg_clk``  TT      319.7     345.4     372.6
+``reg_clk``  FF      258.6     279.1     300.7
+===========  ======  ========  ========  ========
+
+The top must balance its own tree to the block's mean. The timing views
+give the insertion delay without the port driver and without OCV (SS:
+``clk`` 259.3 to 496.6 ps, ``reg_clk`` 441.4 to 466.6 ps; FF: ``clk``
+168.7 to 326.1 ps, ``reg_clk`` 270.0 to 283.9 ps). The ``reg_clk`` mean
+lies 35.0 ps after the ``clk`` mean at SS, beyond the 30 ps of the clock
+plan (section 12).
+
+7. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+domain. Each is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Both clocks must run while either
+reset is low. The minimum lengths below are those of the Seamount-NSP
+interface datasheet, section 6.2.
+
+=============  =============================  ========
+port           minimum low time               ps
+=============  =============================  ========
+``rst_n``      3 ``clk`` cycles               2,823
+``reg_rst_n``  2 ``reg_clk`` cycles           3,764
+=============  =============================  ========
+
+The reset wire from the top is bounded to one period of its domain (941 ps
+and 1,882 ps from the port to the first synchronizer stage). In scan shift
+``test_mode`` bypasses the synchronizers and the reset ports act on the
+registers directly.
+
+8. Port budgets and boundary conditions
+=======================================
+
+Every port lands in or leaves from a register next to it. The budgets
+below are the time outside the block, counted from the block's mean
+register arrival of the port's clock (section 6), which the SDC names as a
+reference register.
+
+==========================================  ===========  ========  ========
+ports                                       clock        max, ps   min, ps
+==========================================  ===========  ========  ========
+``s_axis_`` inputs                          ``clk``      420       0
+``s_axis_tready``                           ``clk``      420       0
+``m_axis_`` outputs                         ``clk``      470       0
+``s_axil_`` inputs and outputs              ``reg_clk``  1,030     0
+``scan_in[0:14]``, ``scan_out[0:14]``       ``clk``      470       0
+``scan_in[15]``, ``scan_out[15]``           ``reg_clk``  941       0
+==========================================  ===========  ========  ========
+
+Every input is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output
+to drive 4 fF (a neighbour's input through a short wire). The models are
+written without the input drivers, so that the top counts its own drivers
+once.
+
+The slack that the block keeps against these budgets at SS is, for each
+interface, in the record of the view comparison: for example 57.8 ps of
+setup and 11.5 ps of hold on ``s_axis_`` inputs, and -8.3 ps of setup on
+``m_axis_tvalid``.
+
+9. Scan
+=======
+
+The block has 16 scan chains, each within one clock domain. The table
+below gives them as run 009's scan shift simulation traced them on the
+final layout (``SCAN SHIFT PASS``).
+
+=========================  ======  ==============  =========
+chains                     count   flip-flops      clock
+=========================  ======  ==============  =========
+``scan_in/out[0:14]``      15      787 to 788      ``clk``
+``scan_in/out[15]``        1       157             ``reg_clk``
+=========================  ======  ==============  =========
+
+Shift runs at 200 MHz on both clock ports, with ``test_mode`` and
+``scan_en`` at 1. In function both must be 0. ``scan_en`` opens every clock
+gate, and ASAP7's scan flip-flop has only an inverted output, so a chain
+inverts its data at each flip-flop. The tester's budget in shift is 2,000
+ps on either side of the block.
+
+10. Two instances in the front end
+==================================
+
+The front end carries two instances, one per 100 MHz carrier. Both take
+their input from the channel-estimation block and deliver to the weight
+buffer, so both keep their streams west to east. The rules below follow
+from the pins and the supply straps. No top has been built with them.
+
+* Orientation R0 or MX only. MX keeps the streams on their sides and the
+  M9 straps on the same x. MY and R180 would put the input stream east and
+  swap the order of the ``VDD`` and ``VSS`` straps.
+* The instances stand one above the other with their west edges on the
+  same x, and that x places the block's ``VSS`` straps on the top's
+  ``VSS`` straps (a multiple of 21.6 um from the top's grid origin).
+* The lower instance in MX and the upper in R0 puts both ``clk`` pins at
+  x = 125.0 um across one channel, so that one branch of the top's tree
+  feeds both with equal wire. The register interfaces then face outward.
+* The channel between them carries the clocks, resets, test and scan of
+  both (76 pins). It should be at least one grid pitch (21.6 um) high, so
+  that the top's M8 and M9 grid runs through it unbroken. This spacing has
+  not been routed.
+
+11. SRAM model
+==============
+
+The seven SRAMs use the platform's ``fakeram7_64x256`` view, which exists
+at a typical corner only and carries no drawn layout beyond its LEF. The
+constraints derate its delays by 10% either way. Every figure that rests on
+it is an estimate: the memory read and write paths, the SRAM clock lead, the
+hold misses on its write-data pins at FF, its 42.01 mW of power, and the 3
+mW per SRAM of the drop analysis.
+
+12. What is not signed off
+==========================
+
+Run 009 ended ``SIGNOFF OPEN nsp: 24 passed; open: routing, slack, clocks,
+electrical``, and the project's stage rule failed. Each open item stands
+with its figure in the block's pending list of its sign-off configuration.
+The table below summarizes them.
+
+=============  ===============================================================
+item           run 009
+=============  ===============================================================
+routing        one M3 spacing violation left by detailed routing
+slack          setup at SS -92.0 ps on 68 of 25,901 endpoints (TNS -2.37 ns),
+               ``m_axis_tvalid`` -8.3 ps; hold at FF -7.2 ps on 6 SRAM
+               write-data pins; shift-mode hold -90.8 ps at SS from ``rst_n``
+clocks         port registers up to 113.9 ps from the ``clk`` mean at SS,
+               against 47.05 ps; ``reg_clk`` mean 35.0 ps after ``clk``
+electrical     95 pins over the 320 ps slew limit at SS; one pin 23.11 fF
+               against 23.04 fF at FF; four scan inputs without a buffer
+stage rule     6 register groups of the lanes and scalar unit miss setup
+=============  ===============================================================
+
+The timing views do not reproduce the block within the 8 ps of the view
+check: they carry no OCV derate and one delay an arc, so they read 15 to 47
+ps optimistic on input setup and hold and up to 187 ps on output hold, and
+the reset ports' arcs are not comparable. The top must judge the block's
+ports by the budgets of section 8, not by the models' margins. The views
+have not been read by a top-level run.
+
+13. Reports
+===========
+
+The reports in ``build/views/reports`` were rerun on the final block with
+its SPEF (*measured*). The SLVT share by cells and by area::
+
+    flavour     cells   share     area um2
+    LVT         84745   93.4%      12080.2
+    SLVT         5998    6.6%        771.4
+    total       90743
+    VT PASS: SLVT is 6.6% of cells
+    area share   LVT 94.0%, SLVT 6.0%
+
+The stage rule of the lanes and scalar unit at SS, with the two worst
+groups and the longest::
+
+    register                                                      bits   time ps  slack ps
+    lanes[1].u_lane.operand                                         90     857.4     -92.0 open
+    lanes[2].u_lane.operand                                         90     866.1     -86.3 open
+    lanes[0].u_lane.stage2                                         189     873.4      20.6
+    stages 61, below 612.0 ps: 0, failing setup: 6
+    STAGE FAIL: 0 thin stages, 6 stages that do not close
+
+The fanout after cloning::
+
+    flip-flops           11969
+    largest fanout          24   u_sequencer.op_word_element[1]$_SDFF_PP0__clone1
+    above 24                0
+    FANOUT PASS
