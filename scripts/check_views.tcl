@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_views.tcl  hand-off views against the routed block
 # ----------------------------------------------------------------------------
-# STEP=block measures the flat block at one corner and writes its figures,
-# STEP=view times a Liberty view in a one-instance wrapper against them, and
-# STEP=files looks for every view, report section, outline and pin rule.
 
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
