@@ -185,7 +185,33 @@ for {set round 0} {$round < 10} {incr round} {
     if {![llength $inserted]} {
       break
     }
-    remove_buffers [get_cells [lindex $inserted 0]]
+    # The buffer on the port net comes out by hand. insert_buffer may name
+    # its instance otherwise than asked, and remove_buffers with a name
+    # that matches nothing strips every buffer of the block, the clock tree
+    # too (a trial of run 011).
+    set port_net [[$block findBTerm reg_clk] getNet]
+    set root_buffer ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_L"
+          && [string match reg_clk_delay_* [[$iterm getInst] getName]]} {
+        set root_buffer [$iterm getInst]
+      }
+    }
+    if {$root_buffer eq ""} {
+      utl::error FLW 956 "reg_clk balance: no root delay buffer on the port net to take out"
+    }
+    set output_net [[$root_buffer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $root_buffer} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $root_buffer
+    foreach iterm $loads {
+      $iterm connect $port_net
+    }
+    odb::dbNet_destroy $output_net
     set inserted [lrange $inserted 1 end]
     continue
   }
