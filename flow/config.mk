@@ -98,21 +98,19 @@ export LAYER_PARASITICS_FILE = $(NSP_FLOW_DIR)/parasitics.tcl
 export FASTROUTE_TCL         = $(NSP_FLOW_DIR)/route_pre.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 # ---- Detailed routing ------------------------------------------------------
-# Detailed routing stops after its sixth iteration. In run 007 the first
-# iteration took 53 minutes on 14 threads and left 42,578 violations, and
-# the second ran at the same pace. Run 008's machine took the stages up to
-# global route in about half of run 007's time; six iterations fit with
-# fill, GDS and the full sign-off run in one working session, and the
-# violations that remain are counted there.
-export DETAILED_ROUTE_END_ITERATION = 6
+# Detailed routing runs to its own end (64 iterations at most). Runs 008
+# and 009 stopped it after six, with one M3 spacing violation left; the
+# iterations after the sixth work on a few violations and take minutes.
+export DETAILED_ROUTE_END_ITERATION = 64
+# The closing ECO runs after detailed routing in the router's session, so
+# that the router routes only the nets that it changes (route_eco.tcl and
+# eco.tcl: port registers to the clk mean, slew, setup and hold on the
+# extraction, the reset ports' shift-mode hold, unbuffered inputs and the
+# nets left with a violation).
+export POST_DETAIL_ROUTE_TCL = $(NSP_FLOW_DIR)/route_eco.tcl
 
 # ---- ECO -------------------------------------------------------------------
-# The closing ECO on the detailed route, ahead of fill, swaps the cells of
-# the paths that miss setup on the extraction to their SLVT twins, which
-# keep outline and pins, so that nothing is routed again (eco_swap.tcl).
-# The full ECO (eco.tcl: violation nets, slew, setup, hold, port registers,
-# the reset ports' shift-mode hold and unbuffered inputs, with the changed
-# nets routed again) is run by make eco-trial only: on run 009's routed
-# block its detailed routing of 3,805 changed nets reported 2.4 million
-# violations at 60% of its first pass and was stopped.
+# Ahead of fill, the cells of the paths that still miss setup on the
+# extraction of the routed block take their SLVT twins, which keep outline
+# and pins, so that nothing is routed again (eco_swap.tcl).
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_swap.tcl

@@ -539,10 +539,17 @@ if {[info exists ::env(ECO_TRIAL)]} {
   return
 }
 
-foreach net_name [lsort -unique $::touched_nets] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# In the detailed router's own session (flow/route_eco.tcl) the router keeps
+# its wires in memory, follows every cell and connection change, and routes
+# again only what changed. A fresh session on a routed block instead routes
+# every net once more: on run 009 that first pass took 28 minutes and left
+# 1,160 violations for a change of 10 cells, and the next pass took as long.
+if {![info exists ::nsp_eco_in_router]} {
+  foreach net_name [lsort -unique $::touched_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 global_route -end_incremental

@@ -65,6 +65,7 @@ FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_s
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
 FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl flow/grt_layers.tcl
+FLOW_DROUTE_INPUTS    = flow/route_eco.tcl flow/eco.tcl
 FLOW_ECO_INPUTS       = flow/eco_swap.tcl
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
@@ -74,7 +75,7 @@ $(eval $(call flow_stamp,detail,$(FLOW_DETAIL_INPUTS),Placement|Repair,^FLOW_DON
 $(eval $(call flow_stamp,cts,$(FLOW_CTS_INPUTS),Clock tree|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,route,$(FLOW_ROUTE_INPUTS),Routing|Repair,^FLOW_DONT_USE))
 $(eval $(call flow_stamp,eco,$(FLOW_ECO_INPUTS),ECO,^FLOW_DONT_USE))
-$(eval $(call flow_stamp,droute,/dev/null,Detailed routing,^FLOW_DONT_USE))
+$(eval $(call flow_stamp,droute,$(FLOW_DROUTE_INPUTS),Detailed routing,^FLOW_DONT_USE))
 
 .PHONY: FORCE
 FORCE:
@@ -115,7 +116,8 @@ FLOW_ROUTE_CORES := 14
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
 
-# The closing ECO (flow/eco_swap.tcl) runs on the detailed route ahead of fill.
+# The threshold-voltage swaps (flow/eco_swap.tcl) run on the detailed route
+# ahead of fill; the full ECO runs inside the detailed-route stage.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
