@@ -49,7 +49,7 @@ test: ci
 
 # Every check runs, side by side, and the target fails if any of them failed.
 signoff: final views
-	$(MAKE) -k -j 4 signoff-run final-checks scan-shift-final reset-xsim
+	$(MAKE) -k -j 4 signoff-run final-checks check-clock-route scan-shift-final reset-xsim
 
 .PHONY: signoff-run scan-shift-final
 # --record writes the run's figures to runs/signoff.csv, which is committed

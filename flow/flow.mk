@@ -214,6 +214,12 @@ check-clocks: $(FLOW_CHECK_DB)
 
 flow-checks: check-floorplan check-fanout check-vt check-stages check-clocks
 
+# Clock nets of the global route against their Steiner length (run 009: 12
+# nets below clock gates at 2.6 to 4.2 times theirs)
+.PHONY: check-clock-route
+check-clock-route: $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_report,clock_route_check,$<,,clock_route)
+
 # The routed block, with the flow's extraction and the propagated tree
 FLOW_FINAL_CHECKS = FLOW_CHECK_DB=$(FLOW_RESULTS)/6_final.odb \
   FLOW_CHECK_TREE="CLOCK_TREE_BUILT=1 SPEF=$(FLOW_RESULTS)/6_final.spef"
