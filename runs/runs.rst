@@ -116,3 +116,13 @@ reported by the flow at the last stage reached.
      - 1
      - 23,855
      - ``009_full_flow.rst``
+   * - 010
+     - ``b4d9f4e``
+     - wire estimates fitted to run 009's extraction; full ECO tried on run 009's detailed route (stopped in its second routing pass, 1,160 violations after the first); tree stage stopped (every buffer removed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``010_estimates_and_eco.rst``
