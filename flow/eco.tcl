@@ -382,9 +382,9 @@ utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to rout
 # Slew, capacitance, setup and hold on the extraction
 # ============================================================================
 # Slew and capacitance first: run 008 left 94 pins over the 320 ps limit at
-# SS on its routed wires. Setup repair is bounded as at global route
-# (flow/grt_pre.tcl), on the worst tenth of the failing endpoints; hold
-# keeps the flow's margin of 10 ps.
+# SS on its routed wires. Setup repair takes every failing endpoint, with
+# the move bound of global route (flow/grt_pre.tcl); hold keeps the flow's
+# margin of 10 ps.
 if {[eco_step design]} {
   repair_design -slew_margin 10 -cap_margin 5 -verbose
   update_parasitics
@@ -392,7 +392,7 @@ if {[eco_step design]} {
 # No buffer removal: merging the routes of two nets fails (GRT-0703, seen in
 # a trial) where one of them is new and has no route yet.
 if {[eco_step setup]} {
-  repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 300 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1500 -skip_buffer_removal -verbose
   update_parasitics
 }
 if {[eco_step hold]} {
