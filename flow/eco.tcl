@@ -7,12 +7,14 @@
 
 set block [ord::get_db_block]
 
-# ECO_STEPS names the steps to run, all of them by default: clock (port
-# registers to the clk mean), setup, hold, design (slew and capacitance),
-# reset (shift-mode reset hold) and ports (input port buffers). Nets that
+# ECO_STEPS names the steps to run, all of them by default: balance
+# (groups of registers below one clock gate or leaf buffer, and the SRAMs,
+# to the clk mean), clock (port registers to the clk mean), design (slew
+# and capacitance), setup, hold, reset (shift-mode reset hold) and ports
+# (input port buffers). Nets that
 # detailed routing left with a violation are routed again in every run. A
 # first try on a routed block takes a few steps, so that few nets change.
-set ::eco_steps {clock design setup hold reset ports}
+set ::eco_steps {balance clock design setup hold reset ports}
 if {[info exists ::env(ECO_STEPS)]} {
   set ::eco_steps $::env(ECO_STEPS)
 }
@@ -243,6 +245,203 @@ proc remove_unloaded_buffers {net} {
   }
   return $net
 }
+
+# ============================================================================
+# Clock groups to the clk mean
+# ============================================================================
+# The tree builder balances gated branches coarsely. On run 009's routed
+# block every group of registers below one clock gate lay within a few ps,
+# but the groups' means ranged from 75 ps before to 65 ps after the clk
+# mean, the ungated registers at +64.7 ps behind five delay buffers. Each
+# group is brought toward the mean at one pin: a gate's clock input, or for
+# ungated registers the input of the leaf buffer that drives them. A late
+# group's pin moves to the tree net that arrives as much earlier; an early
+# group's pin gets delay buffers. SRAM clock buffers then move to the tree
+# net that gives them 60 ps of lead on the new mean.
+proc leaf_driver {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  return ""
+}
+
+proc register_groups {block} {
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]
+        || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_above $clock]
+    if {$gate ne ""} {
+      dict lappend groups [list gate [$gate getName]] $clock
+      continue
+    }
+    set driver [leaf_driver $clock]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      dict lappend groups [list leaf [$driver getName]] $clock
+    }
+  }
+  return $groups
+}
+
+proc group_arrival {clocks} {
+  set sum 0.0
+  set count 0
+  foreach clock $clocks {
+    set arrival [clock_arrival_ps [iterm_pin $clock]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set balance_window 20.0
+set delay_per_buffer 22.0
+set balance_moves 0
+set balance_delays 0
+set balance_loads [dict create]
+set balance_emptied {}
+if {[eco_step balance]} {
+  set register_mean [mean_clock_arrival clk slow]
+  set candidates [clk_tree_candidates $block]
+  dict for {key clocks} [register_groups $block] {
+    lassign $key kind name
+    set arrival [group_arrival $clocks]
+    if {$arrival eq "" || abs($arrival - $register_mean) <= $balance_window} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set pin [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
+    set offset [expr {$arrival - $register_mean}]
+    if {$offset > 0} {
+      set pin_arrival [clock_arrival_ps [iterm_pin $pin]]
+      if {$pin_arrival eq ""} {
+        continue
+      }
+      # Within 80 um of the pin, and two new loads a net at most, so that
+      # no tree net takes a crowd of far branches that its wire estimate
+      # does not know.
+      lassign [$pin getAvgXY] ok pin_x pin_y
+      set near {}
+      foreach candidate $candidates {
+        lassign $candidate candidate_net candidate_arrival x y
+        if {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu <= 80.0
+            && !([dict exists $balance_loads [$candidate_net getName]]
+                 && [dict get $balance_loads [$candidate_net getName]] >= 2)} {
+          lappend near $candidate
+        }
+      }
+      set choice [nearest_tree_net $near [$pin getNet] [expr {$pin_arrival - $offset}] $pin $dbu]
+      if {$choice eq ""} {
+        continue
+      }
+      lassign $choice cost net net_arrival
+      # A net below the group itself would close a loop.
+      set output [[$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet]
+      if {$net eq $output || [lsearch -exact [lmap clock $clocks {$clock getNet}] $net] >= 0} {
+        continue
+      }
+      set old_net [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      touch $net $old_net
+      lappend balance_emptied [$old_net getName]
+      dict incr balance_loads [$net getName]
+      incr balance_moves
+      utl::info FLW 960 [format "ECO: %s %s, %d registers %+.1f ps, clock moved to %s at %.1f ps" \
+        $kind $name [llength $clocks] $offset [$net getName] $net_arrival]
+    } else {
+      set count [expr {max(1, int(round(-$offset / $delay_per_buffer)))}]
+      lassign [$pin getAvgXY] ok x y
+      touch [$pin getNet]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $pin]] \
+          -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name "eco_group_delay_$balance_delays" -net_name "eco_group_delay_net_$balance_delays"
+        incr balance_delays
+      }
+      utl::info FLW 961 [format "ECO: %s %s, %d registers %+.1f ps, %d delay buffers" \
+        $kind $name [llength $clocks] $offset $count]
+    }
+  }
+  # Buffers left without loads go once every move is made: taking one out
+  # destroys a net that the candidate list still holds, and connecting to
+  # it crashed the session in a trial.
+  foreach net_name [lsort -unique $balance_emptied] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      touch [remove_unloaded_buffers $net]
+    }
+  }
+  update_parasitics
+
+  # SRAM clock buffers (flow/cts_post.tcl) to 60 ps of lead
+  set sram_emptied {}
+  set register_mean [mean_clock_arrival clk slow]
+  set candidates [clk_tree_candidates $block]
+  foreach inst [$block getInsts] {
+    if {![string match *u_ram_clock_buffer [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set sram_clock ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "clk"} {
+        set sram_clock $iterm
+      }
+    }
+    if {$sram_clock eq ""} {
+      continue
+    }
+    set lead [expr {$register_mean - [clock_arrival_ps [iterm_pin $sram_clock]]}]
+    if {abs($lead - 60.0) <= 15.0} {
+      continue
+    }
+    set input_arrival [clock_arrival_ps [iterm_pin $input]]
+    set choice [nearest_tree_net $candidates [$input getNet] [expr {$input_arrival + $lead - 60.0}] $input $dbu]
+    if {$choice eq ""} {
+      continue
+    }
+    lassign $choice cost net net_arrival
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    touch $net $old_net
+    lappend sram_emptied [$old_net getName]
+    incr balance_moves
+    utl::info FLW 962 [format "ECO: %s lead %.1f ps, input moved to %s at %.1f ps" [$inst getName] $lead [$net getName] $net_arrival]
+  }
+  foreach net_name [lsort -unique $sram_emptied] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      touch [remove_unloaded_buffers $net]
+    }
+  }
+  update_parasitics
+}
+if {[eco_step balance]} {
+  set register_mean [mean_clock_arrival clk slow]
+  set means {}
+  dict for {key clocks} [register_groups $block] {
+    set arrival [group_arrival $clocks]
+    if {$arrival ne ""} {
+      lappend means $arrival
+    }
+  }
+  utl::info FLW 964 [format "ECO: clock group means %.1f to %.1f ps on a clk mean of %.1f ps (new wires unrouted)" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $register_mean]
+}
+utl::info FLW 963 "ECO: clock groups, $balance_moves moves and $balance_delays delay buffers"
 
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step clock]} {
@@ -532,7 +731,7 @@ utl::info FLW 972 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]
 # ============================================================================
 # Route the changed nets
 # ============================================================================
-if {[info exists ::env(ECO_TRIAL)]} {
+if {[info exists ::env(ECO_TRIAL)] || [info exists ::env(ECO_NO_ROUTE)]} {
   global_route -end_incremental
   report_tns
   report_wns
