@@ -61,12 +61,15 @@ scan-shift-final:
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 
 # ---- Hand-off views --------------------------------------------------------
-# GDS, abstract LEF, SS and FF timing models, netlists, SPEF, the SDC of each
-# mode and the block's reports, from the routed block, under build/views.
-# Each view is written in an openroad session of its own on two threads.
+# GDS, abstract LEF, setup and hold timing views at SS and FF, netlists,
+# SPEF, the SDC of each mode and the block's reports, from a routed block,
+# under build/views. Each view is written in a session of its own on two
+# threads. VIEWS_SOURCE names another results folder, such as a saved run.
 VIEWS          = build/views
-VIEWS_DB       = $(FLOW_RESULTS)/6_final.odb
+VIEWS_SOURCE  ?= $(FLOW_RESULTS)
+VIEWS_DB       = $(VIEWS_SOURCE)/6_final.odb
 VIEWS_OPENROAD = openroad -no_init -threads 2 -exit
+VIEWS_STA      = sta -no_init -exit
 VIEWS_LOG      = $(VIEWS)/logs
 
 define views_session
@@ -78,6 +81,16 @@ endef
 # The final stage extracts the routed block with the platform's rules after
 # writing 6_final.odb. Without that SPEF, a copy of the database is
 # extracted in a session of its own.
+
+# Each corner's timing views take three steps: the block's delays with OCV
+# as SDF, the SDC's driver alone into each input pin, and the model with its
+# setup and hold views. The SDF and the steps' files stay in build/views/work.
+define views_timing
+	$(call views_session,sdf,CORNER=$(1),sdf_$(2))
+	VIEW=drivers CORNER=$(1) VIEWS=$(VIEWS) $(VIEWS_STA) scripts/write_views.tcl \
+	  > $(VIEWS_LOG)/drivers_$(2).log 2>&1 || { tail -20 $(VIEWS_LOG)/drivers_$(2).log; exit 1; }
+	$(call views_session,liberty,CORNER=$(1),liberty_$(2))
+endef
 
 # A report's verdict on the design does not stop the views, since its misses
 # stand in signoff/pending; a report without a verdict does.
@@ -91,11 +104,11 @@ endef
 
 .PHONY: views views-check views-selftest
 views: $(VIEWS_DB)
-	@mkdir -p $(VIEWS)/reports $(VIEWS_LOG)
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/nsp.gds
+	@mkdir -p $(VIEWS)/reports $(VIEWS)/work $(VIEWS_LOG)
+	cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS)/nsp.gds
 
-	if [ $(FLOW_RESULTS)/6_final.spef -nt $(VIEWS_DB) ]; then \
-	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/nsp.spef; \
+	if [ $(VIEWS_SOURCE)/6_final.spef -nt $(VIEWS_DB) ]; then \
+	  cp $(VIEWS_SOURCE)/6_final.spef $(VIEWS)/nsp.spef; \
 	else \
 	  cp $(VIEWS_DB) $(VIEWS)/extract.odb && \
 	  VIEW=extract DESIGN=$(VIEWS)/extract.odb VIEWS=$(VIEWS) \
@@ -106,8 +119,9 @@ views: $(VIEWS_DB)
 	$(call views_session,abstract,,abstract)
 	$(call views_session,sdc,CORNER=slow MODE=func,sdc_func)
 	$(call views_session,sdc,CORNER=slow MODE=shift,sdc_shift)
-	$(call views_session,liberty,CORNER=slow,liberty_SS)
-	$(call views_session,liberty,CORNER=fast,liberty_FF)
+	$(call views_timing,slow,SS)
+	$(call views_timing,fast,FF)
+	@grep -h '^sdf:\|^drivers:\|^reset \|^views:' $(VIEWS_LOG)/sdf_*.log $(VIEWS_LOG)/drivers_*.log $(VIEWS_LOG)/liberty_*.log
 
 	$(call views_report,vt_report,,vt,VT)
 	awk '$$1 == "LVT" || $$1 == "SLVT" { area[$$1] = $$4; total += $$4 } \
@@ -118,9 +132,9 @@ views: $(VIEWS_DB)
 	@ls -l $(VIEWS) $(VIEWS)/reports
 
 # ---- View check --------------------------------------------------------------
-# Each Liberty view in a one-instance wrapper against the flat block at its
-# corner, and the views, report sections, outline and pins. Every step runs,
-# and the target fails if any failed.
+# Each corner's setup and hold views in a one-instance wrapper against the
+# flat block at that corner, and the views, report sections, outline and
+# pins. Every step runs, and the target fails if any failed.
 VIEWS_CHECK = $(VIEWS)/check
 
 views-check:
@@ -131,34 +145,37 @@ views-check:
 	  print(top.name, box.left, box.bottom, box.right, box.top)' $(VIEWS)/nsp.gds \
 	  > $(VIEWS_CHECK)/gds_outline.txt || status=1; \
 	STEP=files VIEWS=$(VIEWS) GDS_OUTLINE=$(VIEWS_CHECK)/gds_outline.txt \
-	  sta -no_init -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/files.log | grep -v '^Warning'; \
+	  $(VIEWS_STA) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/files.log | grep -v '^Warning'; \
 	grep -q '^VIEWS PASS' $(VIEWS_CHECK)/files.log || status=1; \
 	for corner in SS FF; do \
 	  STEP=block CORNER=$$corner DESIGN=$(VIEWS_DB) SPEF=$(VIEWS)/nsp.spef FIGURES=$(VIEWS_CHECK)/block_$$corner.txt \
 	    $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/block_$$corner.log 2>&1 || \
 	    { tail -5 $(VIEWS_CHECK)/block_$$corner.log; echo "FAIL block figures at $$corner"; status=1; }; \
-	  STEP=view CORNER=$$corner LIBERTY=$(VIEWS)/nsp_$$corner.lib FIGURES=$(VIEWS_CHECK)/block_$$corner.txt \
-	    sta -no_init -exit scripts/check_views.tcl > $(VIEWS_CHECK)/view_$$corner.log 2>&1; \
+	  STEP=view CORNER=$$corner FIGURES=$(VIEWS_CHECK)/block_$$corner.txt \
+	    LIBERTY=$(VIEWS)/nsp_$${corner}_setup.lib HOLD_LIBERTY=$(VIEWS)/nsp_$${corner}_hold.lib \
+	    $(VIEWS_STA) scripts/check_views.tcl > $(VIEWS_CHECK)/view_$$corner.log 2>&1; \
 	  grep -v '^Warning\|^OpenSTA\|^License\|^This \|^under \|^$$' $(VIEWS_CHECK)/view_$$corner.log; \
 	  grep -q "^VIEW PASS $$corner" $(VIEWS_CHECK)/view_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
-# A view of a few ports with a setup constraint 60 ps short, a missing clock
-# tree path and a missing port must fail against the committed figures.
+# Views of a few ports that read s_axis_tdata[0] setup and m_axis_tvalid hold
+# better than the committed figures, with a missing clock tree path and a
+# missing port, must fail.
 VIEWS_CASES = tests/cases/views
 
 views-selftest:
 	@mkdir -p $(VIEWS_CHECK)
 	cp $(VIEWS_CASES)/block_SS.txt $(VIEWS_CHECK)/selftest_SS.txt
-	@if STEP=view CORNER=SS SDC=$(VIEWS_CASES)/budgets_small.sdc LIBERTY=$(VIEWS_CASES)/nsp_skewed_SS.lib \
-	  FIGURES=$(VIEWS_CHECK)/selftest_SS.txt \
-	  sta -no_init -exit scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
+	@if STEP=view CORNER=SS SDC=$(VIEWS_CASES)/budgets_small.sdc FIGURES=$(VIEWS_CHECK)/selftest_SS.txt \
+	  LIBERTY=$(VIEWS_CASES)/nsp_skewed_SS_setup.lib HOLD_LIBERTY=$(VIEWS_CASES)/nsp_skewed_SS_hold.lib \
+	  $(VIEWS_STA) scripts/check_views.tcl > $(VIEWS_CHECK)/selftest.log 2>&1; then \
 	  cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: passed a bad view"; exit 1; fi
-	@grep -q '^FAIL s_axis_tdata\[0\] setup' $(VIEWS_CHECK)/selftest.log || \
-	  { cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: failed, but not on the skewed setup"; exit 1; }
+	@grep -q '^FAIL s_axis_tdata\[0\] setup' $(VIEWS_CHECK)/selftest.log && \
+	  grep -q '^FAIL m_axis_tvalid hold' $(VIEWS_CHECK)/selftest.log || \
+	  { cat $(VIEWS_CHECK)/selftest.log; echo "views-selftest: failed, but not on the skewed setup and hold"; exit 1; }
 	@grep '^FAIL\|^VIEW' $(VIEWS_CHECK)/selftest.log
-	@echo "views-selftest: the bad view fails as it should"
+	@echo "views-selftest: the bad views fail as they should"
 
 clean:
 	rm -rf build/*

@@ -8,10 +8,13 @@ set ::env(NSP_FLOW_DIR) [file normalize [file dirname [info script]]/../flow]
 set step $::env(STEP)
 set sdc  [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$::env(NSP_FLOW_DIR)/nsp_func.sdc"}]
 
-# A view may differ from the block by at most the hold uncertainty, so that
-# a view that passes cannot move a port path at the top by more than the
-# margin that the constraints already keep for it.
-set tolerance 8.0
+# A view may read at most 2 ps better than the block, the residue of the
+# timing checks that the model recomputes at its own slews and that the
+# integration notes leave to the top's hold margin, and at most 8 ps worse,
+# the hold uncertainty, which the constraints already keep. Clock latency
+# must agree within 2 ps either way.
+set optimism  2.0
+set pessimism 8.0
 
 set failures 0
 proc fail {message} {
@@ -46,7 +49,7 @@ proc ps {seconds} {
 # ============================================================================
 if {$step eq "files"} {
   set views $::env(VIEWS)
-  foreach name {nsp.gds nsp.lef nsp_SS.lib nsp_FF.lib nsp.v nsp_physical.v nsp.spef
+  foreach name {nsp.gds nsp.lef nsp_SS_setup.lib nsp_SS_hold.lib nsp_FF_setup.lib nsp_FF_hold.lib nsp.v nsp_physical.v nsp.spef
                 nsp_func.sdc nsp_shift.sdc} {
     if {![file exists $views/$name] || [file size $views/$name] == 0} {
       fail "view $name is missing or empty"
@@ -323,23 +326,32 @@ if {![dict size $figures]} {
   fail "block figures hold no port"
 }
 
-# ---- View and wrapper --------------------------------------------------------
-# The view is read alone, beside the driver cell that the constraints name.
+# ---- Views and wrapper -------------------------------------------------------
+# The setup view serves late delays and the hold view early ones, as a top
+# reads them, beside the driver cell that the constraints name.
 set driver [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
 if {[llength $driver] != 1} {
   error "no single INVBUF LVT $corner library under $platform"
 }
 read_liberty [lindex $driver 0]
-set liberty $::env(LIBERTY)
-if {![file exists $liberty]} {
-  puts "FAIL no view $liberty"
-  puts "VIEW FAIL $corner: the view is missing"
-  exit 1
+set views [dict create setup $::env(LIBERTY) hold $::env(HOLD_LIBERTY)]
+dict for {check liberty} $views {
+  if {![file exists $liberty]} {
+    puts "FAIL no $check view $liberty"
+    puts "VIEW FAIL $corner: the $check view is missing"
+    exit 1
+  }
+  if {![regexp -line {^library \((\S+)\)} [read_text $liberty] -> library]} {
+    puts "FAIL $liberty has no library"
+    puts "VIEW FAIL $corner: no library in the $check view"
+    exit 1
+  }
+  read_liberty [expr {$check eq "setup" ? "-max" : "-min"}] $liberty
+  dict set libraries $check $library
 }
-read_liberty $liberty
-set cell [get_lib_cells -quiet */nsp]
-if {[llength $cell] != 1} {
-  puts "FAIL $liberty has no single cell nsp"
+set cell [get_lib_cells -quiet [dict get $libraries setup]/nsp]
+if {[llength $cell] != 1 || [llength [get_lib_cells -quiet [dict get $libraries hold]/nsp]] != 1} {
+  puts "FAIL the views have no single cell nsp each"
   puts "VIEW FAIL $corner: no cell"
   exit 1
 }
@@ -428,13 +440,17 @@ proc set_output_delay {args} {
 }
 
 read_sdc $sdc
+
+# The views carry the block's OCV, so the top's derates stop at the instance.
+set_timing_derate -early 1.0 -cell_delay [get_cells u_view]
+set_timing_derate -late  1.0 -cell_delay [get_cells u_view]
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
 # ---- Clock latency of the view ---------------------------------------------
 # The arrival at the view's clock pin, which holds the driver that the
 # constraints name, plus the view's own clock tree path.
-set text [read_text $liberty]
+set text [read_text [dict get $views setup]]
 set view_latency [dict create]
 foreach clock {clk reg_clk} {
   set start [string first "pin(\"$clock\")" $text]
@@ -513,14 +529,16 @@ dict for {name values} $figures {
 }
 
 puts ""
-puts "View $liberty against the block at $corner, tolerance $tolerance ps"
+puts "Views [file tail [dict get $views setup]] and [file tail [dict get $views hold]] against the block at $corner,"
+puts "at most $optimism ps better and $pessimism ps worse"
 puts ""
-puts [format "%-16s %-6s %5s %10s %10s %10s %6s" interface check ports "block ps" "view ps" "largest" over]
+puts [format "%-16s %-6s %5s %10s %10s %8s %8s %6s" interface check ports "block ps" "view ps" better worse over]
 foreach group [lsort [dict keys $rows]] {
   foreach check {setup hold} {
     set block_worst ""
     set view_worst  ""
-    set largest 0.0
+    set better 0.0
+    set worse  0.0
     set count 0
     set over 0
     foreach {key entry} [dict get $rows $group] {
@@ -535,18 +553,19 @@ foreach group [lsort [dict keys $rows]] {
       if {$view ne "none" && ($view_worst eq "" || $view < $view_worst)} {
         set view_worst $view
       }
-      if {$difference eq "none" || abs($difference) > $tolerance} {
+      if {$difference eq "none" || $difference > $optimism || $difference < -$pessimism} {
         incr over
         if {[incr listed] <= 20} {
           lappend messages "$name $check: block $block ps, view $view ps"
         }
       }
-      if {$difference ne "none" && abs($difference) > abs($largest)} {
-        set largest $difference
+      if {$difference ne "none"} {
+        set better [expr {max($better, $difference)}]
+        set worse  [expr {min($worse, $difference)}]
       }
     }
     if {$count} {
-      puts [format "%-16s %-6s %5d %10s %10s %+10.1f %6d" $group $check $count $block_worst $view_worst $largest $over]
+      puts [format "%-16s %-6s %5d %10s %10s %+8.1f %+8.1f %6d" $group $check $count $block_worst $view_worst $better $worse $over]
     }
   }
 }
@@ -558,8 +577,8 @@ foreach clock {clk reg_clk} {
     set block [lindex [dict get $latencies $clock] $index]
     set view  [dict get $view_latency $clock $side]
     set difference [expr {$view - $block}]
-    set over [expr {abs($difference) > $tolerance}]
-    puts [format "%-16s %-6s %5s %10.2f %10.2f %+10.1f %6d" "$clock latency" $side "" $block $view $difference $over]
+    set over [expr {abs($difference) > $optimism}]
+    puts [format "%-16s %-6s %5s %10.2f %10.2f %+8.1f %8s %6d" "$clock latency" $side "" $block $view $difference "" $over]
     if {$over} {
       lappend messages [format "%s latency %s: block %.2f ps, view %.2f ps" $clock $side $block $view]
     }

@@ -1,9 +1,9 @@
 /* ------------------------------------------------------------------------- */
-/* nsp_skewed_SS.lib  wrong view of a few ports for the view check          */
+/* nsp_skewed_SS_setup.lib  wrong setup view of a few ports                   */
 /* ------------------------------------------------------------------------- */
-/* The setup of s_axis_tdata[0] is 60 ps short of what block_SS.txt implies,
+/* s_axis_tdata[0] reads 20 ps better in setup than block_SS.txt allows,
    reg_clk has no min_clock_tree_path, and m_axis_tlast is missing. */
-library (nsp_skewed_SS) {
+library (nsp_skewed_SS_setup) {
   delay_model : table_lookup;
   time_unit : "1ps";
   voltage_unit : "1v";
@@ -83,10 +83,10 @@ library (nsp_skewed_SS) {
           related_pin : "clk";
           timing_type : setup_rising;
           rise_constraint(scalar) {
-            values("-240.0");
+            values("-320.0");
           }
           fall_constraint(scalar) {
-            values("-240.0");
+            values("-320.0");
           }
         }
         timing() {
