@@ -19,25 +19,27 @@ and their reports, and from the view comparison of the record "Hand-off
 views of run 009 against the flat block". The others were read from
 sign-off's reports of run 009, as its record "Run 009" gives them.
 
-Run 009 ended ``SIGNOFF OPEN``. The block is not signed off (section 12).
+Run 009 ended ``SIGNOFF OPEN``. The block is not signed off (section 13).
 
 The views are listed below. They are built under ``build/views`` and are
 not kept in the repository.
 
-==================  ==========================================================
-view                contents
-==================  ==========================================================
-``nsp.gds``         layout with metal fill, the flow's final GDS
-``nsp.lef``         abstract: outline, pins, obstructions
-``nsp_SS.lib``      timing model at SS (0.63 V, 100 C)
-``nsp_FF.lib``      timing model at FF
-``nsp.v``           netlist without fill, tap and decap cells
-``nsp_physical.v``  netlist with every cell and the supply connections
-``nsp.spef``        extraction of the routed block (one rule corner)
-``nsp_func.sdc``    functional constraints as sign-off reads them at SS
-``nsp_shift.sdc``   scan shift constraints as sign-off reads them at SS
-``reports/``        SLVT share, stage rule and fanout reports
-==================  ==========================================================
+=====================  =======================================================
+view                   contents
+=====================  =======================================================
+``nsp.gds``            layout with metal fill, the flow's final GDS
+``nsp.lef``            abstract: outline, pins, obstructions
+``nsp_SS_setup.lib``   timing view at SS (0.63 V, 100 C) for setup (section 9)
+``nsp_SS_hold.lib``    timing view at SS for hold
+``nsp_FF_setup.lib``   timing view at FF for setup
+``nsp_FF_hold.lib``    timing view at FF for hold
+``nsp.v``              netlist without fill, tap and decap cells
+``nsp_physical.v``     netlist with every cell and the supply connections
+``nsp.spef``           extraction of the routed block (one rule corner)
+``nsp_func.sdc``       functional constraints as sign-off reads them at SS
+``nsp_shift.sdc``      scan shift constraints as sign-off reads them at SS
+``reports/``           SLVT share, stage rule and fanout reports
+=====================  =======================================================
 
 2. Outline and origin
 =====================
@@ -110,7 +112,7 @@ on ``VDD`` and 1.22% on ``VSS``.
 Power at TT on the workload bench run (``+test=workload``, 196.6 us) is
 74.97 mW: 42.01 mW in the SRAMs, 7.65 mW in the clock network and 1.09 mW
 of leakage. The SRAM share rests on the SRAM's typical-only model and is an
-estimate (section 11).
+estimate (section 12).
 
 6. Clocks
 =========
@@ -141,11 +143,13 @@ clock        corner  min, ps   mean, ps  max, ps
 ===========  ======  ========  ========  ========
 
 The top must balance its own tree to the block's mean. The timing views
-give the insertion delay without the port driver and without OCV (SS:
-``clk`` 259.3 to 496.6 ps, ``reg_clk`` 441.4 to 466.6 ps; FF: ``clk``
-168.7 to 326.1 ps, ``reg_clk`` 270.0 to 283.9 ps). The ``reg_clk`` mean
-lies 35.0 ps after the ``clk`` mean at SS, beyond the 30 ps of the clock
-plan (section 12).
+give the insertion delay from the pin, with the block's OCV and the slew of
+the assumed driver but without the driver's own delay (SS: ``clk`` 255.0 to
+540.5 ps, ``reg_clk`` 421.7 to 492.8 ps; FF: ``clk`` 161.1 to 345.9 ps,
+``reg_clk`` 257.7 to 299.5 ps). With the driver added by the top, they give
+the minimum and maximum of the table above within 0.4 ps. The ``reg_clk``
+mean lies 35.0 ps after the ``clk`` mean at SS, beyond the 30 ps of the
+clock plan (section 13).
 
 7. Resets
 =========
@@ -163,10 +167,37 @@ port           minimum low time               ps
 ``reg_rst_n``  2 ``reg_clk`` cycles           3,764
 =============  =============================  ========
 
-The reset wire from the top is bounded to one period of its domain (941 ps
-and 1,882 ps from the port to the first synchronizer stage). In scan shift
-``test_mode`` bypasses the synchronizers and the reset ports act on the
-registers directly.
+The reset wire is bounded to one period of its domain, 941 ps for
+``rst_n`` and 1,882 ps for ``reg_rst_n``, from the reset's source to the
+first synchronizer stage, without clock latency and without a hold check.
+The top must constrain each reset exactly so, from its own source through
+the block's pin:
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency 941  -from RST_SOURCE -through [get_pins u_nsp/rst_n]
+   set_max_delay -ignore_clock_latency 1882 -from REG_RST_SOURCE -through [get_pins u_nsp/reg_rst_n]
+   set_false_path -hold -through [get_pins {u_nsp/rst_n u_nsp/reg_rst_n}]
+
+The timing views hold each reset as a setup arc to its clock pin. The arc
+is the delay from the pin to the first synchronizer stage plus that
+stage's setup time, with the block's OCV and without clock latency, so
+that the exception above bounds the whole path. The table below gives the
+arcs (*measured*).
+
+=============  ======  ============  ============
+port           corner  rising, ps    falling, ps
+=============  ======  ============  ============
+``rst_n``      SS      34.6          25.8
+``reg_rst_n``  SS      75.0          67.8
+``rst_n``      FF      17.0          16.6
+``reg_rst_n``  FF      43.6          46.4
+=============  ======  ============  ============
+
+A top that times the resets as ordinary synchronous inputs instead reads
+them pessimistic by the synchronizer's clock latency (388 ps for ``rst_n``
+at SS). In scan shift ``test_mode`` bypasses the synchronizers and the
+reset ports act on the registers directly.
 
 8. Port budgets and boundary conditions
 =======================================
@@ -188,17 +219,89 @@ ports                                       clock        max, ps   min, ps
 ==========================================  ===========  ========  ========
 
 Every input is assumed driven by a ``BUFx2_ASAP7_75t_L`` and every output
-to drive 4 fF (a neighbour's input through a short wire). The models are
-written without the input drivers, so that the top counts its own drivers
-once.
+to drive 4 fF (a neighbour's input through a short wire). The timing views
+hold the block from each pin inward, without the input drivers, so that the
+top counts its own drivers once (section 9).
 
 The slack that the block keeps against these budgets at SS is, for each
 interface, in the record of the view comparison: for example 57.8 ps of
 setup and 11.5 ps of hold on ``s_axis_`` inputs, and -8.3 ps of setup on
 ``m_axis_tvalid``.
 
-9. Scan
-=======
+9. Timing views
+===============
+
+Each corner has two timing views of the cell ``nsp``: a setup view, whose
+clock-to-output arcs are late delays, and a hold view, whose
+clock-to-output arcs are early delays. Their input setup and hold arcs,
+reset arcs, clock tree paths and pin capacitances are the same. Both carry
+the block's own OCV (5% on cells and nets, 10% on the SRAMs) and the
+block's clock tree from the pins. The table below gives the view that
+serves each check.
+
+======================  ===================================  =================
+view                    read as                              serves
+======================  ===================================  =================
+``nsp_SS_setup.lib``    max library of the SS analysis       setup, latency
+``nsp_SS_hold.lib``     min library of the SS analysis       hold
+``nsp_FF_setup.lib``    max library of the FF analysis       setup, latency
+``nsp_FF_hold.lib``     min library of the FF analysis       hold
+======================  ===================================  =================
+
+In OpenSTA the two views of a corner are read with ``read_liberty -max``
+and ``read_liberty -min`` into the same analysis. A top that times setup
+and hold in separate analyses reads the setup view in the one and the hold
+view in the other. The top must apply the following to each instance
+(``u_nsp``):
+
+* Derate the instance's cell delays by exactly 1.0, early and late, because
+  the views already hold the block's OCV. The top's own derates stay on its
+  cells and nets, and no ``-cell_check`` derate is applied to the
+  instance.
+
+  .. code-block:: tcl
+
+     set_timing_derate -early 1.0 -cell_delay [get_cells u_nsp]
+     set_timing_derate -late  1.0 -cell_delay [get_cells u_nsp]
+
+* Constrain the resets as section 7 gives.
+* Keep 2 ps of hold margin on every path that starts or ends at the block's
+  pins. The views read up to 1.5 ps better than the flat block in hold
+  (scan inputs at SS), because the model computes the block's timing
+  checks again at its own slews, and their early clock arrivals read up to
+  0.4 ps late.
+
+The views are exact for the drivers and loads of section 8 and for no
+other. Each input pin's wire inside the block is held as the delay of the
+block's driver and wire less the delay of that driver into the pin's
+capacitance, which is what a top computes for it, and the input
+constraints and clock tree paths are single values at that driver's slew
+(108.5 ps rising on ``clk`` at SS). Clock-to-output arcs follow the load
+through the block's output driver, but the long wires of the scan outputs
+slow with their load more than the tables show. A top with another driver
+or with loads far from 4 fF must not take the views' slack on those pins,
+and must judge them by the budgets of section 8.
+
+The check of section 7 of the record "Hand-off views of run 009 against
+the flat block" times each view pair in a one-instance wrapper under the
+block's own constraints, applied as above, and compares every port's setup
+and hold slack and the clock latency with the flat routed block. The table
+below gives the result, as the largest amount by which a view reads better
+(positive) or worse (negative) than the block (*measured*).
+
+==================  ============  ============  ============  ============
+check               SS better     SS worse      FF better     FF worse
+==================  ============  ============  ============  ============
+input setup         +0.4          -5.1          +0.2          -3.8
+input hold          +1.5          -0.7          +1.1          0.0
+output setup        0.0           0.0           0.0           0.0
+output hold         +0.4          0.0           +0.2          0.0
+reset max delay     0.0           -0.1          0.0           0.0
+clock latency       +0.4          0.0           +0.2          0.0
+==================  ============  ============  ============  ============
+
+10. Scan
+========
 
 The block has 16 scan chains, each within one clock domain. The table
 below gives them as run 009's scan shift simulation traced them on the
@@ -217,7 +320,7 @@ gate, and ASAP7's scan flip-flop has only an inverted output, so a chain
 inverts its data at each flip-flop. The tester's budget in shift is 2,000
 ps on either side of the block.
 
-10. Two instances in the front end
+11. Two instances in the front end
 ==================================
 
 The front end carries two instances, one per 100 MHz carrier. Both take
@@ -239,7 +342,7 @@ from the pins and the supply straps. No top has been built with them.
   that the top's M8 and M9 grid runs through it unbroken. This spacing has
   not been routed.
 
-11. SRAM model
+12. SRAM model
 ==============
 
 The seven SRAMs use the platform's ``fakeram7_64x256`` view, which exists
@@ -249,7 +352,7 @@ it is an estimate: the memory read and write paths, the SRAM clock lead, the
 hold misses on its write-data pins at FF, its 42.01 mW of power, and the 3
 mW per SRAM of the drop analysis.
 
-12. What is not signed off
+13. What is not signed off
 ==========================
 
 Run 009 ended ``SIGNOFF OPEN nsp: 24 passed; open: routing, slack, clocks,
@@ -271,14 +374,11 @@ electrical     95 pins over the 320 ps slew limit at SS; one pin 23.11 fF
 stage rule     6 register groups of the lanes and scalar unit miss setup
 =============  ===============================================================
 
-The timing views do not reproduce the block within the 8 ps of the view
-check: they carry no OCV derate and one delay an arc, so they read 15 to 47
-ps optimistic on input setup and hold and up to 187 ps on output hold, and
-the reset ports' arcs are not comparable. The top must judge the block's
-ports by the budgets of section 8, not by the models' margins. The views
-have not been read by a top-level run.
+The timing views reproduce the flat block at both corners within the
+limits of section 9. They have not been read by a top-level run, and the
+shift mode and the TT corner have no view.
 
-13. Reports
+14. Reports
 ===========
 
 The reports in ``build/views/reports`` were rerun on the final block with
