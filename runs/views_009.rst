@@ -100,7 +100,8 @@ be taken as sign-off quality timing of the block.
 4. Cause
 ========
 
-Three properties of ``write_timing_model`` account for the table.
+Three properties of ``write_timing_model`` were suspected. Section 7 gives
+what the tool's source and experiments showed, and the views that followed.
 
 * It sets the constraints' derates aside while it builds the model, so the
   view carries no OCV. The 5% on both sides of the internal data and clock
@@ -116,25 +117,24 @@ Three properties of ``write_timing_model`` account for the table.
   no setup check in the block. The model turns it into a setup arc against
   the clock with the clock latency in, which reads 391 to 454 ps better.
 
-A view that would pass needs a model written with the derates applied and
-with separate early and late arcs, which the installed OpenSTA does not
-write. Until then the top must judge the ports by the budgets of the block's
-SDC, as the integration notes say, and use the views for the port list,
-capacitances and the order of magnitude of each arc only.
+The installed OpenSTA writes no model with the derates applied and no
+separate early and late arcs. Section 7 gets both from it by other means.
 
 5. Check on a bad input
 =======================
 
-``make views-selftest`` runs the check on ``tests/cases/views``: a view of a
-few ports whose ``s_axis_tdata[0]`` setup is 60 ps short of what the
-committed block figures imply, whose ``reg_clk`` has no
-``min_clock_tree_path`` and which lacks ``m_axis_tlast``::
+``make views-selftest`` runs the check on ``tests/cases/views``: a setup
+and a hold view of a few ports, in which ``s_axis_tdata[0]`` reads 20 ps
+better in setup and ``m_axis_tvalid`` 5 ps better in hold than the
+committed block figures, ``reg_clk`` has no ``min_clock_tree_path`` and
+``m_axis_tlast`` is missing::
 
     FAIL view has no min_clock_tree_path on reg_clk
     FAIL view has no port m_axis_tlast
-    FAIL s_axis_tdata[0] setup: block 381.47 ps, view 321.47 ps
-    VIEW FAIL SS: 3 faults
-    views-selftest: the bad view fails as it should
+    FAIL m_axis_tvalid hold: block 239.85 ps, view 244.85 ps
+    FAIL s_axis_tdata[0] setup: block 381.47 ps, view 401.47 ps
+    VIEW FAIL SS: 4 faults
+    views-selftest: the bad views fail as they should
 
 6. Not compared
 ===============
@@ -147,4 +147,122 @@ committed block figures imply, whose ``reg_clk`` has no
   obstructions; the netlists against each other; the SPEF beyond its
   source. The netlist and the GDS are those that sign-off passed in
   equivalence, layout against netlist and DRC.
-* The views in a real top: no top-level run has read them.
+* The views in a real top: no top-level run has read them, and no timer
+  but OpenSTA has read the setup and hold views as one corner's max and
+  min libraries.
+* Drivers and loads other than the SDC's, for which the views are not
+  exact (integration datasheet, section 9).
+
+7. Views with the block's OCV
+=============================
+
+The three suspected causes were read in the OpenSTA source of
+``write_timing_model`` (``MakeTimingModel``) and tried on run 009's block at
+SS. All three hold, and four more causes turned up. The views of commit
+``bfd9661`` were written from run 009's saved results
+(``VIEWS_SOURCE=build/run009/results/asap7/nsp/base``, with the flow's
+``6_final.spef``), and ``make views views-check views-selftest`` took 10
+minutes 9 seconds.
+
+The model builder moves the port delays, the port loads, the derating
+factors and the clock insertion delays into a spare SDC while it works. A
+model written with the SDC's 0.95 and 1.05 and one written with every
+derate at 1.0 were the same file, byte for byte. A top cannot add the OCV
+back by derating the model's arcs, because a setup arc holds the data delay
+less the capture latency, which take opposite derates: for 300 ps of data
+and 450 ps of latency the arc would have to shrink. The block's delays are
+therefore written as SDF from a session with the SDC as sign-off reads it,
+scaled by 0.95 early and 1.05 late (0.90 and 1.10 on the SRAM arcs), and
+read back into the model session, which has no derates. The top derates
+the instance by 1.0.
+
+For each clock-to-output arc the builder keeps the late arrival only. At SS
+the late path to ``m_axis_tvalid`` starts at the core reset synchronizer and
+runs through the handshake gating (850 ps), while the early path starts at
+the port register (572 ps). Each corner now has a setup view and a hold
+view, the second with every clock-to-output table moved by the early
+arrival less the late one.
+
+Every path end, a max delay among them, becomes an arc of data delay less
+target clock delay plus margin. The reset's path to the first synchronizer
+stage thus became a setup arc with the capture latency (388.1 ps at SS)
+taken off, written as -353.6 ps where the delay to the synchronizer plus its
+setup is 34.6 ps. The arc is now set to the latter, and the top bounds it
+with the block's own exception (integration datasheet, section 7), as the
+check does.
+
+The further causes were these:
+
+* The views were written without the SDC's drivers, so every pin had an
+  ideal slew. The driver gives ``clk`` 108.5 ps into 16.5 fF, which slows
+  the first tree buffer from 27.4 to 48.5 ps.
+* OpenSTA writes a pin's driver and wire as one interconnect delay
+  (``clk`` to ``clkbuf_0_clk/A``, 52.8 ps), while a top computes its driver
+  into the pin's lumped capacitance (45.8 ps). The wire inside the block is
+  now that difference, from a step that times the SDC's driver into a
+  netlist of the pins alone. With the model's own wire delay the views read
+  13 ps late on the clock and up to 17 ps better in hold on the scan inputs.
+* A long output wire slows with its load (``scan_out[4]``: 161 ps of wire
+  with 4 fF). The SDF holds the SDC's loads, and each clock-to-output table
+  is taken back by what it adds for 4 fF.
+* Three faults of the tool were met on the way. ``read_sdf -cond_use
+  min_max`` stops on its own argument check (``expected boolean value but
+  got " [operating_condition_analysis_type] == "single" "``), so the reader
+  is called directly; without it the conditional arcs of OA21, OA22, MAJ and
+  OA222 cells took the unconditional early delay, up to 1.3 ps late. The
+  reader merges the conditions of timing checks, scan enable among them, so
+  the checks are left out of the SDF and computed by the model. A second
+  ``write_sdf`` after ``set_load`` in the same session kept the old wire
+  delays (``scan_out[4]`` 130.9 against 153.4 ps), so the SDF is written
+  once, with the loads.
+
+The check reads each corner's two views as that corner's max and min
+libraries and derates the instance by 1.0, under the block's SDC with its
+reset exceptions. A view may read at most 2 ps better and 8 ps worse than
+the block, and the clock latency must agree within 2 ps. The table below
+gives, for each interface and check, the largest difference of one port
+before (section 3) and the largest amounts by which the new views read
+better and worse (view less block, ps).
+
+===============  ======  =========  ===========  =========  ===========
+interface        check   SS before  SS after     FF before  FF after
+===============  ======  =========  ===========  =========  ===========
+s_axis\_ in      setup   +23.0      +0.3 / 0.0   +15.1      +0.1 / 0.0
+s_axis\_ in      hold    +46.6      +0.5 / 0.0   +22.9      +0.2 / 0.0
+s_axis_tready    setup   +8.5       0.0 / 0.0    -1.8       0.0 / 0.0
+s_axis_tready    hold    +78.3      +0.3 / 0.0   +72.9      +0.1 / 0.0
+m_axis\_ out     setup   +10.3      0.0 / 0.0    -4.2       0.0 / 0.0
+m_axis\_ out     hold    +186.9     +0.3 / 0.0   +143.3     +0.1 / 0.0
+s_axil\_ in      setup   +41.1      +0.4 / 0.0   +22.7      +0.2 / 0.0
+s_axil\_ in      hold    +30.7      +0.4 / 0.0   +17.9      +0.2 / 0.0
+s_axil\_ out     setup   -9.3       0.0 / 0.0    -4.1       0.0 / 0.0
+s_axil\_ out     hold    +112.3     +0.4 / 0.0   +64.3      +0.2 / 0.0
+scan\_ in        setup   +27.2      +0.3 / -5.1  +20.3      +0.1 / -3.8
+scan\_ in        hold    +47.6      +1.5 / -0.7  +23.0      +1.1 / 0.0
+scan\_ out       setup   +12.0      0.0 / 0.0    -3.8       0.0 / 0.0
+scan\_ out       hold    +20.6      +0.4 / 0.0   +14.4      +0.1 / 0.0
+resets           setup   +453.6     0.0 / -0.1   +272.4     0.0 / 0.0
+clk latency      min     +4.6       +0.3         +7.7       +0.1
+clk latency      max     -44.0      0.0          -19.8      0.0
+reg_clk latency  min     +20.0      +0.4         +12.5      +0.2
+reg_clk latency  max     -26.2      0.0          -15.6      0.0
+===============  ======  =========  ===========  =========  ===========
+
+Both corners now end in ``VIEW PASS``. The worst slacks of the block and of
+the views agree within 1 ps on every interface, for example::
+
+    interface        check  ports   block ps    view ps   better    worse   over
+    m_axis_ output   hold     130      87.01      87.33     +0.3     +0.0      0
+    s_axis_ input    setup    130      57.81      58.13     +0.3     +0.0      0
+    s_axis_ input    hold     130      11.51      11.77     +0.5     +0.0      0
+    scan_ input      hold      16       5.34       6.27     +1.5     -0.7      0
+    clk latency      min              296.08     296.40     +0.3               0
+    VIEW PASS SS
+
+Two residues are left in the direction of optimism. The scan inputs' hold
+reads up to 1.5 ps better at SS and 1.1 ps at FF, because the model
+computes the timing checks at its own slews, and these pins have long,
+unbuffered wires. Every early clock arrival reads 0.1 to 0.4 ps late, whose
+cause was not found. The integration datasheet asks the top for 2 ps of hold
+margin at the pins on that account. The worst pessimism is 5.1 ps on scan
+input setup at SS.
