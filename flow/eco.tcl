@@ -7,14 +7,14 @@
 
 set block [ord::get_db_block]
 
-# ECO_STEPS names the steps to run, all of them by default: balance
-# (groups of registers below one clock gate or leaf buffer, and the SRAMs,
-# to the clk mean), clock (port registers to the clk mean), design (slew
+# ECO_STEPS names the steps to run: balance (groups of registers below one
+# clock gate or leaf buffer, and the SRAMs, to the clk mean; not run by
+# default, see below), clock (port registers to the clk mean), design (slew
 # and capacitance), setup, hold, reset (shift-mode reset hold) and ports
 # (input port buffers). Nets that
 # detailed routing left with a violation are routed again in every run. A
 # first try on a routed block takes a few steps, so that few nets change.
-set ::eco_steps {balance clock design setup hold reset ports}
+set ::eco_steps {clock design setup hold reset ports}
 if {[info exists ::env(ECO_STEPS)]} {
   set ::eco_steps $::env(ECO_STEPS)
 }
@@ -258,6 +258,11 @@ proc remove_unloaded_buffers {net} {
 # group's pin moves to the tree net that arrives as much earlier; an early
 # group's pin gets delay buffers. SRAM clock buffers then move to the tree
 # net that gives them 60 ps of lead on the new mean.
+# The step is left out of the flow's default steps. In a trial on run
+# 009's routed block it made about 200 moves, some onto other groups' leaf
+# nets, and then ran for over an hour on one core without ending; a target
+# net must now arrive earlier than the pin it takes, which rules out a loop
+# of moves, but the step has not been run again.
 proc leaf_driver {iterm} {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -336,6 +341,7 @@ if {[eco_step balance]} {
       foreach candidate $candidates {
         lassign $candidate candidate_net candidate_arrival x y
         if {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu <= 80.0
+            && $candidate_arrival < $pin_arrival - 5.0
             && !([dict exists $balance_loads [$candidate_net getName]]
                  && [dict get $balance_loads [$candidate_net getName]] >= 2)} {
           lappend near $candidate
