@@ -252,7 +252,7 @@ flow-selftest:
 	$(call flow_selftest,check_floorplan,$(FLOW_CASES)/floorplan_bad.def,,signal wire points on M8 or M9)
 	$(call flow_selftest,clock_report,$(FLOW_CASES)/clock_skewed.v,TOP=clock_skewed SDC=$(FLOW_CASES)/clock_skewed.sdc,reg_clk and clk means -66.3 ps apart)
 	@if $(PYTHON) scripts/calibrate_rc.py --csv $(FLOW_CASES)/../calibrate/nets.csv \
-	  --spef $(FLOW_CASES)/../calibrate/renamed.spef --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --spef $(FLOW_CASES)/../calibrate/renamed_parasitics.txt --setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  > $(FLOW_CHECKS)/selftest_calibrate_rc.log 2>&1; then \
 	  echo "selftest calibrate_rc: passed a bad input"; exit 1; fi
 	@grep 'FAIL' $(FLOW_CHECKS)/selftest_calibrate_rc.log

@@ -149,6 +149,11 @@ def main():
     parser.add_argument("--source", default="")
     args = parser.parse_args()
 
+    for path in (args.csv, args.spef, args.setrc):
+        try:
+            open(path).close()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
     layer_rc, wire_rc = read_setrc(args.setrc)
     caps, ress = read_spef(args.spef)
     nets = read_nets(args.csv)
