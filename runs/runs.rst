@@ -126,3 +126,13 @@ reported by the flow at the last stage reached.
      - 
      - 
      - ``010_estimates_and_eco.rst``
+   * - 011
+     - ``b4d9f4e``
+     - detailed route with no violation (98.5 minutes); the ECO in the router's session was routing its changes when this row was written
+     - -21.4 (global route)
+     - -0.086 (global route)
+     - 
+     - 0
+     - 0 (before the ECO)
+     - 
+     - ``011_full_flow.rst``

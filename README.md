@@ -27,6 +27,17 @@ their SLVT twins without touching a wire; it took setup at SS from
 endpoints, TNS -2.37 ns). The full ECO, which also mends hold, the port
 registers, slew and the scan inputs, was stopped in its detailed routing.
 
+Since run 009 the wire estimates were fitted to run 009's extraction
+(`scripts/calibrate_rc.py`, run 010), repair takes every failing endpoint,
+and the full ECO runs inside the detailed-route stage. Run 011
+(`runs/011_full_flow.rst`) with these changes reached global route at WNS
+-21.4 ps and TNS -0.086 ns (run 009: -131.4 ps and -33.6 ns) with no
+overflow, and detailed routing ran to its end with no violation. Its ECO
+was still routing its changes when this was written, so run 011 has no
+sign-off figure yet and the table and `signoff/pending` still carry run
+009's. The hand-off views of run 009 (`make views`, `doc/integration.rst`)
+pass their own check at SS and FF (`make views-check`, `runs/views_009.rst`).
+
 The table below compares the targets with the measured figures of run
 009: the RTL of commit `b4d9f4e` with the flow of commit `5d6f5ee` (the
 stages to detailed routing as of commit `3bc6853`, which they repeat to
@@ -100,8 +111,8 @@ the unit tests and the four-state reset simulation, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a fresh clone
-passed in about 10 minutes (05:51 to 06:01 UTC) with an empty HOME at
-commit `bd98436`, on 15 cores with no flow running beside it.
+passed (exit 0) with an empty HOME at commit `99e0f6e`, beside a detailed
+routing on 14 threads.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
 (run 009 took about 3 hours 20 minutes from an empty folder to GDS, 88 minutes of it in detailed routing, and the sign-off run 35 minutes more), writes the hand-off views under `build/views`
@@ -113,11 +124,16 @@ While any of them misses, `make signoff` ends with an error after all have
 run (run 009: the stage rule and the clock report).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`,
-`route` (the closing threshold-voltage ECO, `flow/eco_swap.tcl`, and fill), `final` (flow stages, each saved under
-`build/flow` and rebuilt only when the content of its inputs changes),
-`make eco-trial` (the full ECO, `flow/eco.tcl`, on a copy of the global
-route, with estimated wires and no routing), `make flow-checks` (reports on the placed block), `make final-checks` (the
-same on the routed block), `make views`, and
+`route` (the threshold-voltage swaps, `flow/eco_swap.tcl`, and fill),
+`final` (flow stages, each saved under `build/flow` and rebuilt only when
+the content of its inputs changes; `droute` ends with the full ECO,
+`flow/eco.tcl`, in the router's session), `make eco-trial` (the full ECO
+on a copy of the global route, with estimated wires and no routing),
+`make eco-route-trial` (the ECO steps that `ECO_STEPS` names on a copy of a
+detailed route, in a fresh session), `make flow-checks` (reports on the
+placed block), `make final-checks` (the same on the routed block),
+`make check-clock-route` (clock nets of the global route against their
+Steiner length), `make views`, `make views-check`, and
 `make flow-picture FLOW_PICTURE_DB=... FLOW_PICTURE_WIRES=1`. `build/` may
 be a link to a cache folder.
 
