@@ -39,7 +39,7 @@ early: place-ci
 ci-rtl: model-test unit-test reset-xsim
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
 
-ci-flow: flow-selftest
+ci-flow: flow-selftest views-selftest
 	$(MAKE) early
 
 ci:
