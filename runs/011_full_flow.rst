@@ -127,10 +127,19 @@ was stopped. The step stays out of the default steps.
 6. State at the end of this record
 ==================================
 
-This record was written while the ECO's detailed routing ran. Fill, the
-final stage, GDS and ``make signoff`` on run 011 had not run, so no
-sign-off figure of run 011 exists yet; the open items in
-``signoff/pending`` carry run 009's figures.
+The ECO's routing converged to no violation, and the stage took 2 hours
+55 minutes in all (4,566 s of it the ECO, 43.4 GB at peak). On the
+extraction of its own result the ECO read::
+
+    tns max -2049.02
+    wns max -70.76
+    worst slack min -37.51
+
+This is worse than before its repair (-63.0 ps on 140 endpoints): the
+router's second pass rerouted every net, so the repair's timing on the
+old wires did not hold. Fill, the final stage, GDS and ``make signoff`` of
+run 011 were started after this record was written; no sign-off figure of
+run 011 is in the repository, and ``signoff/pending`` keeps run 009's.
 
 7. What failed or went unchecked
 ================================

@@ -33,9 +33,10 @@ and the full ECO runs inside the detailed-route stage. Run 011
 (`runs/011_full_flow.rst`) with these changes reached global route at WNS
 -21.4 ps and TNS -0.086 ns (run 009: -131.4 ps and -33.6 ns) with no
 overflow, and detailed routing ran to its end with no violation. Its ECO
-was still routing its changes when this was written, so run 011 has no
-sign-off figure yet and the table and `signoff/pending` still carry run
-009's. The hand-off views of run 009 (`make views`, `doc/integration.rst`)
+routed to no violation too, but the router's second pass rerouted every
+net and the ECO's own extraction read setup -70.8 ps and hold -37.5 ps.
+Run 011 has no sign-off figure, so the table and `signoff/pending` still
+carry run 009's. The hand-off views of run 009 (`make views`, `doc/integration.rst`)
 pass their own check at SS and FF (`make views-check`, `runs/views_009.rst`).
 
 The table below compares the targets with the measured figures of run
