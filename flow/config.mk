@@ -102,12 +102,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NSP_FLOW_DIR)/grt_pre.tcl
 # and 009 stopped it after six, with one M3 spacing violation left; the
 # iterations after the sixth work on a few violations and take minutes.
 export DETAILED_ROUTE_END_ITERATION = 64
-# The closing ECO runs after detailed routing in the router's session, so
-# that the router routes only the nets that it changes (route_eco.tcl and
-# eco.tcl: port registers to the clk mean, slew, setup and hold on the
-# extraction, the reset ports' shift-mode hold, unbuffered inputs and the
-# nets left with a violation).
-export POST_DETAIL_ROUTE_TCL = $(NSP_FLOW_DIR)/route_eco.tcl
+# The full closing ECO (route_eco.tcl and eco.tcl, in the router's session)
+# is not part of the flow. In run 011 it routed to no violation, but the
+# router's second pass rerouted every net, the repair made on the old wires
+# did not hold (setup -63.0 ps before it, -70.8 ps after), hold at FF went
+# to -37.5 ps at sign-off, and the stage took 75 minutes more. It stays as a
+# trial (make eco-route-trial).
 
 # ---- ECO -------------------------------------------------------------------
 # Ahead of fill, the cells of the paths that still miss setup on the

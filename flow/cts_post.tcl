@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl  SRAM branch, reg_clk balance, timing repair
+# cts_post.tcl  branch balance, SRAM branch, reg_clk balance, timing repair
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -30,6 +30,11 @@ proc rising_clock_arrival {pin_name clock} {
 proc iterm_path {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# ============================================================================
+# Gated and ungated branches
+# ============================================================================
+source $::env(NSP_FLOW_DIR)/clock_balance.tcl
 
 # ============================================================================
 # SRAM branch

@@ -63,9 +63,11 @@ FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
 FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl flow/wire_rc.tcl
 FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
-FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/port_clock.tcl flow/scan_reorder.tcl
+FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/port_clock.tcl flow/scan_reorder.tcl
 FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl flow/grt_layers.tcl
-FLOW_DROUTE_INPUTS    = flow/route_eco.tcl flow/eco.tcl
+# Detailed routing reads no script of its own (the stamp reads its config
+# section); /dev/null keeps cat from reading its input.
+FLOW_DROUTE_INPUTS    = /dev/null
 FLOW_ECO_INPUTS       = flow/eco_swap.tcl
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
@@ -117,13 +119,21 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
 
 # The threshold-voltage swaps (flow/eco_swap.tcl) run on the detailed route
-# ahead of fill; the full ECO runs inside the detailed-route stage.
+# ahead of fill. The full ECO is a trial only (make eco-route-trial).
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+# The final report writes 6_final.odb at its start and the GDS comes last,
+# so a stage that was stopped half-way leaves a new database beside an old
+# GDS. A stamp written after the GDS marks the stage as done.
+$(FLOW_STAMPS)/final.done: $(FLOW_RESULTS)/5_route.odb
+	rm -f $@
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
+	touch $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.done
+	@test -f $@
 
 # A trial of the full ECO (flow/eco.tcl) on the global route, in a folder of
 # its own: estimated wires, no detailed routing (ECO_TRIAL). It runs the

@@ -42,3 +42,12 @@ if {![llength [info commands ::stock_repair_timing_helper]]} {
     ::stock_repair_timing_helper -hold
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slew margin
+# ----------------------------------------------------------------------------
+# Run 011's sign-off found 50 pins over the 320 ps slew limit at SS, up to
+# 420 ps, on long data nets that repair at global route had passed on its
+# estimate (95 pins, up to 371 ps, in run 009). Repair here aims 25% under
+# the limit; the stages before it keep the stock margin.
+set ::env(SLEW_MARGIN) 25
