@@ -137,11 +137,71 @@ extraction of its own result the ECO read::
 
 This is worse than before its repair (-63.0 ps on 140 endpoints): the
 router's second pass rerouted every net, so the repair's timing on the
-old wires did not hold. Fill, the final stage, GDS and ``make signoff`` of
-run 011 were started after this record was written; no sign-off figure of
-run 011 is in the repository, and ``signoff/pending`` keeps run 009's.
+old wires did not hold. The threshold-voltage ECO ahead of fill then
+swapped 507 cells to SLVT (2.8% of cells) and read setup -54.5 ps and TNS
+-0.65 ns on the same extraction.
 
-7. What failed or went unchecked
+A first ``make signoff`` of run 011 was stopped with the session while the
+final stage ran, which left a new ``6_final.odb`` beside run 009's GDS and
+made the next ``make`` take the stage for done. The final stage now ends
+with a stamp written after the GDS (``flow/flow.mk``), and the stage was
+run again in full before the sign-off below.
+
+7. Sign-off
+===========
+
+``make signoff`` at ``5968e44`` on run 011 (``build/signoff/nsp``)::
+
+    SIGNOFF FAIL nsp (not signed off): 24 passed; failed: routing;
+      open: slack, clocks, electrical
+    figures: ... wire_length_um=9.0934e+05 power_mw=74.793
+      setup_slack_ns=-0.054461 hold_slack_ns=-0.049836
+
+``routing`` failed only because its pending row had nothing left to hold:
+detailed routing and the ECO's routing ended with no violation, and the
+row is removed. The open classes, against run 009:
+
+==========================================  ==================  ==================
+figure (sign-off)                           run 009             run 011
+==========================================  ==================  ==================
+setup at SS                                 -92.0 ps, 68 ends   -54.5 ps, 26 ends
+setup TNS at SS                             -2.37 ns            -0.65 ns
+hold, func, FF                              -7.2 ps, 6 ends     -37.5 ps, 62 ends
+hold, shift, SS                             -90.8 ps            -49.8 ps
+port registers from the clk mean (SS)       113.9 ps, 13 over   83.3 ps, 4 over
+clock slew over 60 ps (TT)                  none                4 pins, 170.2 ps
+slew over 320 ps (SS)                       95 pins, 370.9 ps   50 pins, 420.1 ps
+wire length                                 946,905 um          909,337 um
+==========================================  ==================  ==================
+
+``scripts/path_skew.tcl`` on the final database and the flow's SPEF splits
+each failing setup path into launch clock, data and capture clock. All 26
+run from the engine_pair clones 30 and 33, which sit on the ungated tree
+(about 501 ps), into lane operand registers below their clock gates
+(about 416 ps)::
+
+    engine_pair$_SDFFE_PP1P__clone33  lanes[2].u_lane.operand_addend_imaginary[15]  501.1  415.9  838.0  -54.5
+    failing register paths: 26, mean launch less capture 77.1 ps
+
+``scripts/clock_groups.tcl`` on the same extraction gives the ungated
+registers' mean at 508.7 ps, 71.5 ps after the mean of all clk registers,
+and the gated groups' means from 346.4 ps (``u_hbuf1`` write gate) to
+480.1 ps. Per group, the extraction is 30.6 to 99.3 ps earlier than the
+tree stage's estimate (mean 73.1 ps, standard deviation 12.9 ps); the
+ungated group moved least (33.2 ps). The shift-mode reset hold miss has
+the same cause: the core reset synchronizer is on the ungated tree, 88 ps
+after the reference register. Clock balance is the first fix of run 012.
+
+The 50 slew misses at SS are on long data nets (the worst path's
+``net17175``, 363 ps at ``_119918_/A``, among them) that repair at global
+route passed on its estimate. The hold misses at FF are new against run
+009; they appeared with the ECO's full reroute and were not traced
+further. The own checks on the final database (``make final-checks``,
+``check-clock-route``, the scan shift simulation) were not run on this
+layout: the sign-off target also started the tree stage again, because
+its inputs had changed since run 011 took them, and that was stopped.
+
+8. What failed or went unchecked
 ================================
 
 * The tree stage still balances gated branches coarsely (151 ps of spread

@@ -128,7 +128,7 @@ reported by the flow at the last stage reached.
      - ``010_estimates_and_eco.rst``
    * - 011
      - ``b4d9f4e``
-     - detailed route with no violation (98.5 minutes), then the ECO in the router's session, routed to no violation; on its extraction setup -70.8 ps, TNS -2.05 ns, hold -37.5 ps; sign-off not run
+     - detailed route with no violation (98.5 minutes), then the ECO in the router's session, routed to no violation, and the threshold-voltage ECO; sign-off at SS: setup -54.5 ps on 26 endpoints, TNS -0.65 ns; hold -37.5 ps at FF, -49.8 ps in shift at SS (SIGNOFF FAIL: routing row to remove; open slack, clocks, electrical)
      - -21.4 (global route)
      - -0.086 (global route)
      - 
