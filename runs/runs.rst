@@ -136,3 +136,13 @@ reported by the flow at the last stage reached.
      - 0 (before the ECO)
      - 
      - ``011_full_flow.rst``
+   * - 012
+     - ``b4d9f4e``
+     - global route with no overflow and setup met (+0.017 ps); detailed routing started
+     - -1.16 (tree stage), +0.017 (global route)
+     - -0.0036 (tree stage), 0 (global route)
+     - 
+     - 0
+     - 
+     - 
+     - ``012_full_flow.rst``
