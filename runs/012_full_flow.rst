@@ -129,3 +129,82 @@ below ``u_hbuf1``'s write gate::
 
 With no overflow and setup met on the estimate, detailed routing was
 started.
+
+5. Detailed routing and the swaps
+=================================
+
+Detailed routing ran to its end with no violation in 110.7 minutes
+(39.4 GB at peak)::
+
+    [INFO DRT-0199]   Number of violations = 42280.
+    [INFO DRT-0199]   Number of violations = 7544.
+    [INFO DRT-0199]   Number of violations = 6289.
+    [INFO DRT-0199]   Number of violations = 285.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+On the extraction of the routed block, setup read -38.7 ps and TNS
+-0.97 ns (run 011 before its ECO: -63.0 ps and -1.88 ns) and hold -2.4 ps.
+The threshold-voltage swaps ahead of fill then met setup::
+
+    [INFO FLW-0991] ECO swap: round 0, 462 cells to SLVT, WNS -4.4 ps, TNS -12.5 ps
+    [INFO FLW-0991] ECO swap: round 1, 6 cells to SLVT, WNS 1.0 ps, TNS 0.0 ps
+    [INFO FLW-0993] ECO swap: 468 cells swapped to SLVT, SLVT 2.1%
+
+On the final extraction the clk registers' group means spread over 84.1
+ps (381.0 to 465.1 ps, run 011: 346.4 to 480.1 ps), with the ungated
+registers 6.5 ps before the mean of all clk registers (run 011: 71.5 ps
+after it) and the mean at 416.7 ps (437.3 ps).
+
+6. Sign-off
+===========
+
+``make signoff`` at ``14a036e`` on run 012 (``build/signoff/nsp``)::
+
+    SIGNOFF OPEN nsp (not signed off): 25 passed; open: slack, clocks, electrical
+    figures: ... cell_area_um2=12814 wire_length_um=9.1158e+05 power_mw=74.672
+      setup_slack_ns=0.00101 hold_slack_ns=-0.009757
+
+==========================================  ==================  ==================
+figure (sign-off)                           run 011             run 012
+==========================================  ==================  ==================
+setup at SS                                 -54.5 ps, 26 ends   +1.0 ps, met
+hold, func, FF                              -37.5 ps, 62 ends   -1.1 ps, 4 ends
+hold, shift, SS                             -49.8 ps            -9.8 ps
+port registers from the clk mean (SS)       83.3 ps, 4 over     130.4 ps, 2 over
+slew over 320 ps (SS)                       50 pins, 420.1 ps   3 pins, 342.6 ps
+clock slew over 60 ps (TT)                  4 pins, 170.2 ps    none
+routing                                     no violation        no violation
+stage rule (own)                            4 groups fail       STAGE PASS
+SRAM lead (own clock report)                40.0 to 107.4 ps    75.2 to 98.9 ps
+reg_clk after clk (own clock report)        14.4 ps             35.8 ps
+wire length                                 909,337 um          911,577 um
+power at TT                                 74.8 mW             74.7 mW
+==========================================  ==================  ==================
+
+The floorplan, fanout, SLVT (2.1% of cells) and stage reports pass on the
+final database, and so do the scan shift simulation and the four-state
+reset simulation. ``make check-clock-route`` fails the 7 clock nets of
+section 4.
+
+The port skew and the three slew misses have one cause: the leaf net
+``clknet_1_1__leaf_u_hbuf1.u_write_gate.gated_clk`` runs 339.1 um against
+150.3 um of Steiner length, so its leaf buffers see 342.6 ps of slew and
+two of ``u_hbuf1``'s write-data registers, which are port registers,
+arrive 130.4 ps after the clk mean. The shift-mode reset hold miss is the
+one that the full ECO's reset step mended in run 011: with that ECO out of
+the flow nothing repairs hold in the shift constraints. ``scan_in[6]``
+reaches a scan input without a buffer.
+
+7. What failed or went unchecked
+================================
+
+* The clock route check still fails 7 nets, and one of them decides the
+  port skew and slew misses. The cause of the detours (the clock layers M5
+  to M7 over the SRAMs and their straps, or the trunk rule) was not traced.
+* The SRAM branch is picked before repair, and the clk mean moved after
+  it: five SRAMs lead by more than 80 ps on the extraction, and reg_clk's
+  root buffers, chosen on the estimate, leave it 35.8 ps after clk.
+* The balance step's target and window were set by reasoning on run 011's
+  figures and tried once on its placement; no other setting was run.
+* The hold repair of the flow covers the functional constraints only.

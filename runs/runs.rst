@@ -138,11 +138,11 @@ reported by the flow at the last stage reached.
      - ``011_full_flow.rst``
    * - 012
      - ``b4d9f4e``
-     - global route with no overflow and setup met (+0.017 ps); detailed routing started
-     - -1.16 (tree stage), +0.017 (global route)
-     - -0.0036 (tree stage), 0 (global route)
+     - final layout; sign-off at SS: setup +1.0 ps (met at every corner); hold -1.1 ps at FF, -9.8 ps in shift at SS (SIGNOFF OPEN: slack, clocks, electrical)
+     - +1.0 (sign-off, SS)
+     - 0 (sign-off, SS)
      - 
      - 0
-     - 
-     - 
+     - 0
+     - 12,814 (cells)
      - ``012_full_flow.rst``

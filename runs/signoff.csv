@@ -1,15 +1,15 @@
 name,figure,value
 nsp,bench_subband_cycles,8691
-nsp,cell_area_um2,13005.4
+nsp,cell_area_um2,12813.9
 nsp,core_area_um2,40956.4
 nsp,die_area_um2,41853.3
 nsp,excepted_endpoints,8
 nsp,exceptions,7
-nsp,hold_slack_ns,-0.049836
+nsp,hold_slack_ns,-0.009757
 nsp,max_delays_ns,2.823
 nsp,period_ns,0.941
-nsp,power_mw,74.7928
-nsp,setup_slack_ns,-0.054461
+nsp,power_mw,74.6719
+nsp,setup_slack_ns,0.00101
 nsp,synth_cells,79907
 nsp,timed_endpoints,52172
-nsp,wire_length_um,909337
+nsp,wire_length_um,911577
