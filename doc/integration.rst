@@ -12,14 +12,15 @@ Seamount-NSP integration datasheet
 ``nsp`` is the null-space projection precoder of the radio unit, closed as
 one flat ASAP7 block at 1.0625 GHz with seven ``fakeram7_64x256`` SRAMs. This
 datasheet gives what the chip top needs to place, supply, clock, reset, test
-and time it. Every figure is from run 009 (RTL commit ``b4d9f4e``, routed
-block of flow commit ``5d6f5ee``) and from the hand-off views that ``make
-views`` wrote of it. Figures marked *measured* were taken from those views
-and their reports, and from the view comparison of the record "Hand-off
-views of run 009 against the flat block". The others were read from
-sign-off's reports of run 009, as its record "Run 009" gives them.
+and time it. Every figure is from run 012 (RTL commit ``b4d9f4e``, routed
+block of flow commit ``2d0dfe4``) and from the hand-off views that ``make
+signoff`` wrote of it, unless it is named as another run's. Figures marked
+*measured* were taken from those views and their reports, and from the
+view comparison of the record "Hand-off views of run 012 against the flat
+block". The others were read from sign-off's reports of run 012 and from
+the project's own checks on the same final database.
 
-Run 009 ended ``SIGNOFF OPEN``. The block is not signed off (section 13).
+Run 012 ended ``SIGNOFF OPEN``. The block is not signed off (section 13).
 
 The views are listed below. They are built under ``build/views`` and are
 not kept in the repository.
@@ -47,14 +48,15 @@ view                   contents
 The die is 250.02 um west to east by 167.40 um south to north (41,853.3
 um2), with its origin at the south-west corner. The LEF ``SIZE`` and the
 GDS top cell ``nsp`` have the same outline, from (0, 0) to (250.02, 167.40)
-um (*measured*). The core is inset by 1.08 um on every side.
+um (*measured* on run 012's views, the same as run 009's). The core is
+inset by 1.08 um on every side.
 
 3. Pins
 =======
 
 Each interface sits on one edge, in bit order, with pins 0.24 um deep on
 the die edge at a 0.048 um track pitch. The table below gives the pins by
-interface (*measured* on the LEF).
+interface (*measured* on run 012's LEF, the same as run 009's).
 
 ================================================  =====  ======  =====  =======================
 interface                                         pins   edge    layer  span along the edge, um
@@ -88,7 +90,7 @@ should be placed within the distance that the port budgets allow
 
 ``VDD`` and ``VSS`` are 12 M9 straps each, 1.6 um wide, from y = 1.071 to
 166.329 um. The table below gives their positions from the block origin,
-for k = 0 to 11 (*measured* on the LEF).
+for k = 0 to 11 (*measured* on run 012's LEF, the same as run 009's).
 
 =======  ========================  =========
 net      left edge x, um           width, um
@@ -102,17 +104,19 @@ sparse M7 landings to an M8 and M9 mesh at 21.6 um pitch. The top's grid
 must join it on the M9 straps, with top M9 straps on the same x positions
 and nets, because ASAP7 has no layer above M9.
 
-The block's static drop, with sign-off's workload currents and 3 mW in each
-SRAM, is 6.27 mV on ``VDD`` (0.90% of 0.70 V) and 5.47 mV on ``VSS``
-(0.78%), with the supply applied at the M9 straps. The drops of the block
-and of the top add, so the block takes 45% of the 2% budget on ``VDD`` and
-39% on ``VSS``, and the top's grid up to the M9 pins may drop at most 1.10%
-on ``VDD`` and 1.22% on ``VSS``.
+The block's static drop in run 012's sign-off, with the workload currents
+and 3 mW in each SRAM, is 6.00 mV on ``VDD`` (0.86% of 0.70 V, worst at
+``u_hbuf0``) and 5.47 mV on ``VSS`` (0.78%, worst at ``u_pbuf``), with the
+supply applied at the M9 straps. The drops of the block and of the top
+add, so the block takes 43% of the 2% budget on ``VDD`` and 39% on
+``VSS``, and the top's grid up to the M9 pins may drop at most 1.14% on
+``VDD`` and 1.22% on ``VSS``. The SRAM currents in this analysis are
+assumed, so both drops are estimates (section 12).
 
 Power at TT on the workload bench run (``+test=workload``, 196.6 us) is
-74.97 mW: 42.01 mW in the SRAMs, 7.65 mW in the clock network and 1.09 mW
-of leakage. The SRAM share rests on the SRAM's typical-only model and is an
-estimate (section 12).
+74.67 mW in run 012's sign-off: 42.01 mW in the SRAMs, 7.64 mW in the
+clock network and 1.05 mW of leakage. The SRAM share rests on the SRAM's
+typical-only model, so it and the total are estimates (section 12).
 
 6. Clocks
 =========
@@ -128,28 +132,31 @@ The table below gives the insertion delay from each clock port to the
 register clock pins, with the ``BUFx2_ASAP7_75t_L`` driver that the
 constraints assume on the port. Mean is the mean register arrival that the
 port budgets refer to, and the minimum includes the SRAM clock pins, which
-the tree clocks early (*measured*, with the OCV derates of the constraints;
-the means equal sign-off's).
+the tree clocks early (*measured* on run 012 by the view check's block
+step at each corner, with the OCV derates of the constraints; the means
+equal sign-off's).
 
 ===========  ======  ========  ========  ========
 clock        corner  min, ps   mean, ps  max, ps
 ===========  ======  ========  ========  ========
-``clk``      SS      296.1     423.3     586.3
-``clk``      TT      222.4     313.9     447.1
-``clk``      FF      180.7     252.1     367.7
-``reg_clk``  SS      423.5     458.3     495.2
-``reg_clk``  TT      319.7     345.4     372.6
-``reg_clk``  FF      258.6     279.1     300.7
+``clk``      SS      299.3     416.7     583.0
+``clk``      TT      217.4     305.7     451.4
+``clk``      FF      170.5     242.6     375.7
+``reg_clk``  SS      416.8     452.5     489.5
+``reg_clk``  TT      312.9     339.2     366.3
+``reg_clk``  FF      251.9     272.9     294.3
 ===========  ======  ========  ========  ========
 
 The top must balance its own tree to the block's mean. The timing views
 give the insertion delay from the pin, with the block's OCV and the slew of
-the assumed driver but without the driver's own delay (SS: ``clk`` 255.0 to
-540.5 ps, ``reg_clk`` 421.7 to 492.8 ps; FF: ``clk`` 161.1 to 345.9 ps,
-``reg_clk`` 257.7 to 299.5 ps). With the driver added by the top, they give
-the minimum and maximum of the table above within 0.4 ps. The ``reg_clk``
-mean lies 35.0 ps after the ``clk`` mean at SS, beyond the 30 ps of the
-clock plan (section 13).
+the assumed driver but without the driver's own delay (run 012, rising
+edge, SS: ``clk`` 265.0 to 544.6 ps, ``reg_clk`` 415.0 to 487.1 ps; FF:
+``clk`` 154.1 to 357.5 ps, ``reg_clk`` 251.0 to 293.0 ps). With the driver
+added by the top, they give the minimum and maximum of the table above
+within 0.4 ps. The own clock report of run 012 puts the ``reg_clk`` mean
+35.8 ps after the ``clk`` mean at SS (452.5 against 416.7 ps), beyond the
+30 ps of the clock plan (section 13). Run 011 had 14.4 ps, with the ``clk``
+mean at 437.3 ps and the ``reg_clk`` mean at 451.7 ps.
 
 7. Resets
 =========
@@ -183,20 +190,21 @@ The timing views hold each reset as a setup arc to its clock pin. The arc
 is the delay from the pin to the first synchronizer stage plus that
 stage's setup time, with the block's OCV and without clock latency, so
 that the exception above bounds the whole path. The table below gives the
-arcs (*measured*).
+arcs of run 012's views (*measured*, from the model sessions' logs).
 
 =============  ======  ============  ============
 port           corner  rising, ps    falling, ps
 =============  ======  ============  ============
-``rst_n``      SS      34.6          25.8
-``reg_rst_n``  SS      75.0          67.8
-``rst_n``      FF      17.0          16.6
-``reg_rst_n``  FF      43.6          46.4
+``rst_n``      SS      47.2          37.4
+``reg_rst_n``  SS      112.6         103.9
+``rst_n``      FF      24.2          24.7
+``reg_rst_n``  FF      62.8          64.6
 =============  ======  ============  ============
 
 A top that times the resets as ordinary synchronous inputs instead reads
-them pessimistic by the synchronizer's clock latency (388 ps for ``rst_n``
-at SS). In scan shift ``test_mode`` bypasses the synchronizers and the
+them pessimistic by the synchronizer's clock latency (419.2 ps for
+``rst_n`` at SS in run 012's shift-mode hold report, which times the same
+tree). In scan shift ``test_mode`` bypasses the synchronizers and the
 reset ports act on the registers directly.
 
 8. Port budgets and boundary conditions
@@ -223,10 +231,11 @@ to drive 4 fF (a neighbour's input through a short wire). The timing views
 hold the block from each pin inward, without the input drivers, so that the
 top counts its own drivers once (section 9).
 
-The slack that the block keeps against these budgets at SS is, for each
-interface, in the record of the view comparison: for example 57.8 ps of
-setup and 11.5 ps of hold on ``s_axis_`` inputs, and -8.3 ps of setup on
-``m_axis_tvalid``.
+The slack that the block keeps against these budgets is, for each
+interface and corner, in the record of run 012's view comparison. For
+example, the ``s_axis_`` inputs keep 88.7 ps of setup and 7.3 ps of hold
+at SS and 1.1 ps of hold at FF, and the ``m_axis_`` outputs keep 130.6 ps
+of setup at SS (run 009: -8.3 ps on ``m_axis_tvalid``).
 
 9. Timing views
 ===============
@@ -266,37 +275,39 @@ view in the other. The top must apply the following to each instance
 
 * Constrain the resets as section 7 gives.
 * Keep 2 ps of hold margin on every path that starts or ends at the block's
-  pins. The views read up to 1.5 ps better than the flat block in hold
-  (scan inputs at SS), because the model computes the block's timing
-  checks again at its own slews, and their early clock arrivals read up to
-  0.4 ps late.
+  pins. Run 012's views read up to 1.1 ps better than the flat block in
+  hold (scan inputs at FF; 1.5 ps at SS in run 009), because the model
+  computes the block's timing checks again at its own slews, and their
+  early clock arrivals read up to 0.4 ps late.
 
 The views are exact for the drivers and loads of section 8 and for no
 other. Each input pin's wire inside the block is held as the delay of the
 block's driver and wire less the delay of that driver into the pin's
 capacitance, which is what a top computes for it, and the input
 constraints and clock tree paths are single values at that driver's slew
-(108.5 ps rising on ``clk`` at SS). Clock-to-output arcs follow the load
-through the block's output driver, but the long wires of the scan outputs
-slow with their load more than the tables show. A top with another driver
+(91.7 ps rising on ``clk`` at SS in run 012). Clock-to-output arcs follow
+the load through the block's output driver, but the long wires of the scan
+outputs slow with their load more than the tables show. A top with another driver
 or with loads far from 4 fF must not take the views' slack on those pins,
 and must judge them by the budgets of section 8.
 
-The check of section 7 of the record "Hand-off views of run 009 against
-the flat block" times each view pair in a one-instance wrapper under the
-block's own constraints, applied as above, and compares every port's setup
-and hold slack and the clock latency with the flat routed block. The table
-below gives the result, as the largest amount by which a view reads better
-(positive) or worse (negative) than the block (*measured*).
+The view check (``make views-check``), described in the record
+"Hand-off views of run 012 against the flat block", section 3, times each
+view pair in a one-instance wrapper under the block's own constraints,
+applied as above, and compares every port's setup and hold slack and the
+clock latency with the flat routed block. It passed at both corners on
+run 012. The table below gives the result, as the largest amount by which
+a view reads better (positive) or worse (negative) than the block
+(*measured*).
 
 ==================  ============  ============  ============  ============
 check               SS better     SS worse      FF better     FF worse
 ==================  ============  ============  ============  ============
-input setup         +0.4          -5.1          +0.2          -3.8
-input hold          +1.5          -0.7          +1.1          0.0
+input setup         +0.4          -3.3          +0.2          -3.7
+input hold          +0.5          -0.5          +1.1          0.0
 output setup        0.0           0.0           0.0           0.0
 output hold         +0.4          0.0           +0.2          0.0
-reset max delay     0.0           -0.1          0.0           0.0
+reset max delay     0.0           0.0           0.0           0.0
 clock latency       +0.4          0.0           +0.2          0.0
 ==================  ============  ============  ============  ============
 
@@ -304,8 +315,9 @@ clock latency       +0.4          0.0           +0.2          0.0
 ========
 
 The block has 16 scan chains, each within one clock domain. The table
-below gives them as run 009's scan shift simulation traced them on the
-final layout (``SCAN SHIFT PASS``).
+below gives them as run 012's scan shift simulation traced them on the
+final layout (``SCAN SHIFT PASS``, with all 125 clock gates open during
+the shift). They are the same as in run 009.
 
 =========================  ======  ==============  =========
 chains                     count   flip-flops      clock
@@ -348,31 +360,51 @@ from the pins and the supply straps. No top has been built with them.
 The seven SRAMs use the platform's ``fakeram7_64x256`` view, which exists
 at a typical corner only and carries no drawn layout beyond its LEF. The
 constraints derate its delays by 10% either way. Every figure that rests on
-it is an estimate: the memory read and write paths, the SRAM clock lead, the
-hold misses on its write-data pins at FF, its 42.01 mW of power, and the 3
-mW per SRAM of the drop analysis.
+it is an estimate: the memory read and write paths, the SRAM clock lead
+(75.2 to 98.9 ps in run 012), its 42.01 mW of power, and the 3 mW per
+SRAM of the drop analysis. Run 009's hold misses on its write-data pins at
+FF do not appear in run 012.
 
 13. What is not signed off
 ==========================
 
-Run 009 ended ``SIGNOFF OPEN nsp: 24 passed; open: routing, slack, clocks,
-electrical``, and the project's stage rule failed. Each open item stands
-with its figure in the block's pending list of its sign-off configuration.
-The table below summarizes them.
+``make signoff`` on run 012 ended with this line::
 
-=============  ===============================================================
-item           run 009
-=============  ===============================================================
-routing        one M3 spacing violation left by detailed routing
-slack          setup at SS -92.0 ps on 68 of 25,901 endpoints (TNS -2.37 ns),
-               ``m_axis_tvalid`` -8.3 ps; hold at FF -7.2 ps on 6 SRAM
-               write-data pins; shift-mode hold -90.8 ps at SS from ``rst_n``
-clocks         port registers up to 113.9 ps from the ``clk`` mean at SS,
-               against 47.05 ps; ``reg_clk`` mean 35.0 ps after ``clk``
-electrical     95 pins over the 320 ps slew limit at SS; one pin 23.11 fF
-               against 23.04 fF at FF; four scan inputs without a buffer
-stage rule     6 register groups of the lanes and scalar unit miss setup
-=============  ===============================================================
+    SIGNOFF OPEN nsp (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met at every corner (+1.0 ps at SS), routing is clean, and power,
+IR drop and the layout against the netlist pass. DRC passes as the command
+judges it, with 46,969 markers left unjudged in 16 rules that stock blocks
+also break. Of the project's own checks on the same database, the stage
+rule, fanout, SLVT share, floorplan, scan shift and four-state reset
+simulation pass, while the clock report and the clock route check fail.
+Each open item stands with its figure and cause in the pending list of the
+sign-off configuration, and the table below summarizes them. The slew
+misses and the two late port registers are on one leaf net below the write
+gate of ``u_hbuf1``, the longest of the clock route check.
+
+================  ============================================================
+item              run 012
+================  ============================================================
+slack             hold at FF -1.1 ps on 4 of 25,897 endpoints, all
+                  ``u_regs.s_axil_rdata`` registers (worst from
+                  ``u_regs.frame_error_count[8]``); shift-mode hold -9.8 ps
+                  at SS from ``rst_n`` to the core reset synchronizer
+                  (-7.6 ps at TT and at FF)
+clocks            port registers up to 130.4 ps from the ``clk`` mean at SS
+                  (``u_hbuf1.ram_write_data[61]``), 118.1 ps at TT and
+                  110.4 ps at FF, against 47.05 ps, 2 of 292 over
+electrical        3 pins over the 320 ps slew limit at each corner (worst
+                  342.6 ps at SS, at the inputs of two leaf buffers below
+                  the write gate of ``u_hbuf1``); ``scan_in[6]`` reaches
+                  logic without a buffer
+clock report      SRAM clock lead up to 98.9 ps against 40 to 80 ps, 5 of 7
+                  over; ``reg_clk`` mean 35.8 ps after the ``clk`` mean,
+                  against 30 ps
+clock route       7 clock nets of the global route longer than twice their
+                  Steiner length plus 20 um (worst 339.1 against 150.3 um,
+                  below the write gate of ``u_hbuf1``)
+================  ============================================================
 
 The timing views reproduce the flat block at both corners within the
 limits of section 9. They have not been read by a top-level run, and the
@@ -381,29 +413,30 @@ shift mode and the TT corner have no view.
 14. Reports
 ===========
 
-The reports in ``build/views/reports`` were rerun on the final block with
-its SPEF (*measured*). The SLVT share by cells and by area::
+The reports in ``build/views/reports`` were rerun on run 012's final block
+with its SPEF (*measured*). The SLVT share by cells and by area::
 
     flavour     cells   share     area um2
-    LVT         84745   93.4%      12080.2
-    SLVT         5998    6.6%        771.4
-    total       90743
-    VT PASS: SLVT is 6.6% of cells
-    area share   LVT 94.0%, SLVT 6.0%
+    LVT         88582   97.9%      12507.6
+    SLVT         1855    2.1%        306.3
+    total       90437
+    VT PASS: SLVT is 2.1% of cells
+    area share   LVT 97.6%, SLVT 2.4%
 
-The stage rule of the lanes and scalar unit at SS, with the two worst
-groups and the longest::
+The stage rule of the lanes and scalar unit at SS, with the two groups of
+least slack and the longest. Every group now closes (run 009 had 6 that did
+not)::
 
     register                                                      bits   time ps  slack ps
-    lanes[1].u_lane.operand                                         90     857.4     -92.0 open
-    lanes[2].u_lane.operand                                         90     866.1     -86.3 open
-    lanes[0].u_lane.stage2                                         189     873.4      20.6
-    stages 61, below 612.0 ps: 0, failing setup: 6
-    STAGE FAIL: 0 thin stages, 6 stages that do not close
+    lanes[2].u_lane.accumulator[0].value                            44     861.8       1.0
+    lanes[1].u_lane.operand                                         90     835.5       1.5
+    lanes[0].u_lane.stage2                                         189     885.7       1.8
+    stages 61, below 612.0 ps: 0, failing setup: 0
+    STAGE PASS
 
 The fanout after cloning::
 
     flip-flops           11969
-    largest fanout          24   u_sequencer.op_word_element[1]$_SDFF_PP0__clone1
+    largest fanout          24   engine_pair$_SDFFE_PP1P_
     above 24                0
     FANOUT PASS

@@ -101,7 +101,7 @@ record. The own clock report of run 012 puts the output port registers
 within 39.2 ps of each other (77.5 ps in run 011). The thinnest port margin
 is now hold on the ``s_axis_`` inputs at FF, 1.1 ps.
 
-The residues are those of run 009. The scan inputs' hold reads up to
+The residues are of the same kind as run 009's. The scan inputs' hold reads up to
 1.1 ps better at FF, because the model computes the timing checks at its
 own slews on these long, unbuffered wires, and every early clock arrival
 reads 0.1 to 0.4 ps late. The worst pessimism is 3.7 ps on scan input

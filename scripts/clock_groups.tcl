@@ -6,6 +6,7 @@
 # each group's arrival at the slow corner, latest mean first.
 
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 set ::clock_tree_built 1
 set ::env(NSP_FLOW_DIR) [file normalize [file dirname [info script]]/../flow]
@@ -19,39 +20,6 @@ if {[info exists ::env(SPEF)]} {
 }
 report_worst_slack -max > /dev/null
 
-proc arrival_ps {pin} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk]} {
-    return ""
-  }
-  return [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
-}
-
-# The clock gate above a clock pin, through tree buffers
-proc gate_above {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return "ungated"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return "ungated"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return "ungated"
-}
-
 set groups [dict create]
 set all {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -64,7 +32,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set pin [get_pins "[$inst getName]/CLK"]
-  set arrival [arrival_ps $pin]
+  set arrival [clk_arrival_ps $pin]
   if {$arrival eq ""} {
     continue
   }

@@ -8,6 +8,7 @@
 # clock groups (the clock gate above each register, or "ungated").
 
 source [file dirname [info script]]/load_design.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 set ::clock_tree_built 1
 set ::env(NSP_FLOW_DIR) [file normalize [file dirname [info script]]/../flow]
@@ -21,46 +22,17 @@ if {[info exists ::env(SPEF)]} {
 }
 set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 500}]
 
-# Rising clk arrival at a clock pin, ps, as the sign-off measure counts it.
-proc clock_pin_arrival {pin} {
-  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $found clk]} {
-    return ""
-  }
-  return [expr {[lindex [dict values [dict get $found clk]] 0] * 1e12}]
-}
-
-proc gate_above {pin_name} {
-  set block [ord::get_db_block]
-  set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
+# The clock gate above the register of an STA pin
+proc register_gate {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
     return "?"
   }
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return "ungated"
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return "ungated"
-    }
-    set net [[$driver findITerm A] getNet]
+  set clock [[$iterm getInst] findITerm CLK]
+  if {$clock eq "NULL"} {
+    return "?"
   }
-  return "ungated"
+  return [gate_above $clock]
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
@@ -90,14 +62,14 @@ foreach path $paths {
   if {$launch_pin eq "" || $capture_pin eq ""} {
     continue
   }
-  set launch [clock_pin_arrival $launch_pin]
-  set capture [clock_pin_arrival $capture_pin]
+  set launch [clk_arrival_ps $launch_pin]
+  set capture [clk_arrival_ps $capture_pin]
   if {$launch eq "" || $capture eq ""} {
     continue
   }
   set data [expr {[$path data_arrival_time] * 1e12 - $launch}]
   set skew [expr {$launch - $capture}]
-  set key "[gate_above $start_name] -> [gate_above $end_name]"
+  set key "[register_gate $start_pin] -> [register_gate $end_pin]"
   dict incr pairs $key
   set total_skew [expr {$total_skew + $skew}]
   incr rows

@@ -66,6 +66,7 @@ mutant and coverage figures are those of the same sign-off run.
 | stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS`: no group below 612 ps, none misses setup | met |
 | fanout after cloning | at most 24 loads | 24 at most | met |
 | floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | met |
+| hand-off timing views against the block (`make views-check`, `runs/views_012.rst`) | within 2 ps better, 8 ps worse | SS and FF pass: at most 1.1 ps better, 3.7 ps worse | met |
 | outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um, 53.7% starting utilization | met |
 | routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks | met |
 | size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized, 90,437 in the final layout | met |
