@@ -25,6 +25,11 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 # at sign-off). A trial (ECO_TRIAL) estimates the wires instead.
 if {[info exists ::env(ECO_TRIAL)]} {
   estimate_parasitics -placement
+} elseif {[info exists ::nsp_eco_spef]} {
+  # After the full ECO (flow/eco_close.tcl), which extracted its own result
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::nsp_eco_spef
+  }
 } else {
   set spef $::env(RESULTS_DIR)/eco.spef
   set script $::env(RESULTS_DIR)/eco_extract.tcl

@@ -160,6 +160,10 @@ FLOW_ECO_ROUTE  = $(FLOW_WORK)/eco_route
 ECO_STEPS      ?= clock design setup hold reset ports
 ECO_SOURCE     ?= $(FLOW_WORK)
 
+# ECO_SCRIPT flow/eco_close.tcl adds the threshold-voltage swaps after the
+# full ECO (run 013).
+ECO_SCRIPT ?= flow/eco.tcl
+
 .PHONY: eco-route-trial
 eco-route-trial:
 	rm -rf $(FLOW_ECO_ROUTE)
@@ -169,8 +173,8 @@ eco-route-trial:
 	cp $(ECO_SOURCE)/results/asap7/nsp/base/5_2_route.odb $(ECO_SOURCE)/results/asap7/nsp/base/5_1_grt.sdc \
 	  $(FLOW_ECO_ROUTE)/results/asap7/nsp/base/
 	cp $(ECO_SOURCE)/reports/asap7/nsp/base/5_route_drc.rpt $(FLOW_ECO_ROUTE)/reports/asap7/nsp/base/
-	ECO_STEPS="$(ECO_STEPS)" $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_ROUTE) NUM_CORES=$(FLOW_CORES) \
-	  PRE_FILLCELL_TCL=$(FLOW_ROOT)/flow/eco.tcl \
+	ECO_STEPS="$(ECO_STEPS)" $(FLOW_ORFS) WORK_HOME=$(FLOW_ECO_ROUTE) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	  PRE_FILLCELL_TCL=$(FLOW_ROOT)/$(ECO_SCRIPT) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell
 
 .PHONY: clean-flow-synth clean-flow-floorplan clean-flow-place clean-flow-cts

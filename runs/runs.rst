@@ -146,3 +146,13 @@ reported by the flow at the last stage reached.
      - 0
      - 12,814 (cells)
      - ``012_full_flow.rst``
+   * - 013
+     - ``b4d9f4e``
+     - closing ECO trial on run 012's detailed route: 1,065 cells, first routing pass 1,236 violations, second stopped on DRT-1231 (the recovery could not read the pin); no fill, no sign-off
+     - 
+     - 
+     - 
+     - 
+     - 1,236 (first pass)
+     - 
+     - ``013_eco_trial.rst``
