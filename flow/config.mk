@@ -110,7 +110,19 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # trial (make eco-route-trial).
 
 # ---- ECO -------------------------------------------------------------------
-# Ahead of fill, the cells of the paths that still miss setup on the
-# extraction of the routed block take their SLVT twins, which keep outline
-# and pins, so that nothing is routed again (eco_swap.tcl).
-export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_swap.tcl
+# Ahead of fill, the closing ECO (eco_close.tcl) runs on the detailed route
+# in a fresh session: the full ECO (eco.tcl) with the steps below, the
+# detailed routing of the nets that it changed, and an extraction of its
+# result; then the cells of the paths that still miss setup on that
+# extraction take their SLVT twins, which keep outline and pins, so that
+# nothing is routed again (eco_swap.tcl).
+# Steps, from run 012's sign-off: repeat (a buffer halfway along a clock
+# net whose far loads see more than ECO_REPEAT_SLEW ps, for the detoured
+# leaf net below u_hbuf1's write gate), hold (at ECO_HOLD_MARGIN ps, which
+# took 20 endpoints and 34 buffers in a trial without routing, against 374
+# and 1,048 at the flow's 10 ps in run 013), reset (shift-mode reset hold)
+# and ports (a buffer on each input port that reaches logic directly).
+export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
+export ECO_STEPS        ?= repeat hold reset ports
+export ECO_HOLD_MARGIN  ?= 3
+export ECO_REPEAT_SLEW  ?= 250

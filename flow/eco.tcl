@@ -449,6 +449,107 @@ if {[eco_step balance]} {
 }
 utl::info FLW 963 "ECO: clock groups, $balance_moves moves and $balance_delays delay buffers"
 
+# ============================================================================
+# Clock nets with a slow far end
+# ============================================================================
+# Run 012's routed block had one leaf net below u_hbuf1's write gate whose
+# driver stood west of the two south SRAMs and three of whose nine loads
+# stood east of them. Global route took it round to the north, 339 um
+# against 150 um of Steiner length: those three leaf buffers saw 342.6 ps
+# of slew at SS (limit 320) and their registers arrived 125 ps after the
+# rest of the group, 130.4 ps after the clk mean (limit 47.05). The step
+# (repeat) gives each clock net's loads whose slew on the extraction
+# exceeds ECO_REPEAT_SLEW (ps) a buffer of the tree's own size, halfway
+# between the driver and their centroid, so that each wire is about half as
+# long and the far loads come back toward their group.
+set repeat_slew [expr {[info exists ::env(ECO_REPEAT_SLEW)] ? $::env(ECO_REPEAT_SLEW) : 250.0}]
+set repeaters 0
+if {[eco_step repeat]} {
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set pin [iterm_pin $iterm]
+      set slew 0.0
+      foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {$value ne "" && $value > $slew} {
+          set slew $value
+        }
+      }
+      if {$slew > $repeat_slew} {
+        lappend far $iterm
+        utl::info FLW 995 [format "ECO: %s slew %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
+      }
+    }
+    if {$driver eq "" || ![llength $far] || [llength $far] == [llength [$net getITerms]] - 1} {
+      if {[llength $far]} {
+        utl::warn FLW 996 "ECO: every load of [$net getName] is slow; no repeater"
+      }
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    # A point on an SRAM goes to the nearest of its edges, 1 um out (run
+    # 012's midpoint lay on u_hbuf1's array).
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] / $dbu - 1.0}]
+      set y0 [expr {[$box yMin] / $dbu - 1.0}]
+      set x1 [expr {[$box xMax] / $dbu + 1.0}]
+      set y1 [expr {[$box yMax] / $dbu + 1.0}]
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
+                        [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
+        set best ""
+        foreach {distance point} $moves {
+          lassign $point px py
+          set core [$block getCoreArea]
+          if {$px * $dbu < [$core xMin] || $px * $dbu > [$core xMax]
+              || $py * $dbu < [$core yMin] || $py * $dbu > [$core yMax]} {
+            continue
+          }
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $px $py]
+          }
+        }
+        if {$best ne ""} {
+          lassign $best - x y
+        }
+      }
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $far {iterm_pin $iterm}] \
+      -location [list $x $y] \
+      -buffer_name "eco_clock_repeater_$repeaters" -net_name "eco_clock_repeater_net_$repeaters"
+    touch $net
+    utl::info FLW 997 [format "ECO: %s, %d of %d loads behind a repeater at (%.1f, %.1f)" \
+      [$net getName] [llength $far] [expr {[llength [$net getITerms]] - 1}] $x $y]
+    incr repeaters
+  }
+  if {$repeaters} {
+    update_parasitics
+  }
+}
+utl::info FLW 998 "ECO: $repeaters clock repeaters"
+
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step clock]} {
     break
@@ -600,8 +701,14 @@ if {[eco_step setup]} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1500 -skip_buffer_removal -verbose
   update_parasitics
 }
+# ECO_HOLD_MARGIN (ps) bounds the hold step: run 013's trial at the flow's
+# 10 ps on both corners took 374 endpoints and 1,048 buffers where sign-off
+# had found 4 failing endpoints, and the router's second pass on those
+# changes stopped.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 if {[eco_step hold]} {
-  repair_timing -hold -hold_margin 10 -verbose
+  utl::info FLW 999 "ECO: hold margin $hold_margin ps"
+  repair_timing -hold -hold_margin $hold_margin -verbose
   update_parasitics
 }
 
@@ -760,25 +867,43 @@ if {![info exists ::nsp_eco_in_router]} {
 global_route -end_incremental
 # detailed_route on a routed block can stop on a pin without an access
 # point (DRT-1231) on a net that was not touched. The nets of the pins that
-# its message names lose their wires too, and it runs once more.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+# its message names lose their wires too, and it runs once more, up to five
+# times. The caught error holds only the message's code; the message itself
+# goes to the log, so the router's output is teed into a string as well.
+set routed 0
+for {set attempt 0} {$attempt < 5} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    set routed 1
+    break
+  }
   utl::warn FLW 985 "ECO: detailed route stopped: $message"
   set again 0
-  foreach {all inst_name pin_name} [regexp -all -inline {([^\s:/]+)/([A-Za-z0-9_]+)} $message] {
+  foreach {all inst_name pin_name} [regexp -all -inline {Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $output] {
+    # the database keeps the escapes of the netlist's names
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 989 "ECO: no instance $inst_name from the router's message"
       continue
     }
     set iterm [$inst findITerm $pin_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      utl::info FLW 1001 "ECO: wires of [[$iterm getNet] getName] taken out for $inst_name/$pin_name"
       odb::dbWire_destroy [[$iterm getNet] getWire]
       incr again
     }
   }
   if {!$again} {
-    utl::error FLW 986 "ECO: detailed route stopped and its message names no pin to route again"
+    utl::error FLW 986 "ECO: detailed route stopped and its output names no pin to route again"
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+if {!$routed} {
+  utl::error FLW 1002 "ECO: detailed route stopped five times"
 }
 # Rerouted nets can break antenna rules again: one round of diodes, as the
 # detailed-route stage does.

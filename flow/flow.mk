@@ -68,7 +68,7 @@ FLOW_ROUTE_INPUTS     = flow/route_pre.tcl flow/grt_pre.tcl flow/grt_layers.tcl
 # Detailed routing reads no script of its own (the stamp reads its config
 # section); /dev/null keeps cat from reading its input.
 FLOW_DROUTE_INPUTS    = /dev/null
-FLOW_ECO_INPUTS       = flow/eco_swap.tcl
+FLOW_ECO_INPUTS       = flow/eco_close.tcl flow/eco.tcl flow/eco_swap.tcl flow/nsp_shift.sdc
 
 $(eval $(call flow_stamp,synth,$(FLOW_SYNTH_INPUTS),Design|Synthesis,^FLOW_.*DONT_USE))
 $(eval $(call flow_stamp,floorplan,$(FLOW_FLOORPLAN_INPUTS),Corners|Floorplan,^FLOW_DONT_USE))
@@ -118,8 +118,8 @@ FLOW_ROUTE_CORES := 14
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/droute.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route
 
-# The threshold-voltage swaps (flow/eco_swap.tcl) run on the detailed route
-# ahead of fill. The full ECO is a trial only (make eco-route-trial).
+# The closing ECO (flow/eco_close.tcl: full ECO, its routing, then the
+# threshold-voltage swaps) runs on the detailed route ahead of fill.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc
 
