@@ -38,8 +38,15 @@ The clock step took the late gate to an earlier tree net, and the reset
 step brought the core reset synchronizer's shift-mode hold from -15.7 ps
 to +8.4 ps on the ECO's extraction. The hold step, with the flow's 10 ps
 margin on all corners, added 1,048 buffers for 374 endpoints, where
-sign-off had found 4. The ports step did not take ``scan_in[6]``: its test
-differs from sign-off's.
+sign-off had found 4. The ports step did not take ``scan_in[6]``. This
+record first put that down to a test that differs from sign-off's; the
+likelier cause is that the hold step ran first: sign-off's run 012 listed a
+hold slack of 6.3 ps from ``scan_in[6]`` to
+``u_hbuf0.read_data[8]$_DFF_P_/SI``, under the 10 ps margin, so a hold
+buffer stood on the port's net before the ports step looked at it. A trial
+without routing on 2026-12-24 (hold margin 3 ps) buffered ``scan_in[6]`` in
+the ports step. The routed result of run 013 was not kept, so this was not
+read from it.
 
 3. Routing
 ==========
