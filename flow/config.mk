@@ -116,13 +116,16 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # result; then the cells of the paths that still miss setup on that
 # extraction take their SLVT twins, which keep outline and pins, so that
 # nothing is routed again (eco_swap.tcl).
-# Steps, from run 012's sign-off: repeat (a buffer halfway along a clock
-# net whose far loads see more than ECO_REPEAT_SLEW ps, for the detoured
-# leaf net below u_hbuf1's write gate), hold (at ECO_HOLD_MARGIN ps, which
-# took 20 endpoints and 34 buffers in a trial without routing, against 374
-# and 1,048 at the flow's 10 ps in run 013), reset (shift-mode reset hold)
+# Steps, from run 012's sign-off and the own clock report: repeat (a buffer
+# halfway along a clock net whose far loads see more than ECO_REPEAT_SLEW
+# ps, for the detoured leaf net below u_hbuf1's write gate), regclk (reg_clk's
+# root delay buffers out while reg_clk's mean lies over 15 ps after clk's),
+# sram (delay buffers at each SRAM clock pin that leads the clk mean by more
+# than 75 ps), hold (at ECO_HOLD_MARGIN ps), reset (shift-mode reset hold)
 # and ports (a buffer on each input port that reaches logic directly).
+# Run 014 (signed off) ran repeat, hold, reset and ports; regclk and sram
+# were added after it (run 015).
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-export ECO_STEPS        ?= repeat hold reset ports
+export ECO_STEPS        ?= repeat regclk sram hold reset ports
 export ECO_HOLD_MARGIN  ?= 3
 export ECO_REPEAT_SLEW  ?= 250

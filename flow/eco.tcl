@@ -7,13 +7,16 @@
 
 set block [ord::get_db_block]
 
-# ECO_STEPS names the steps to run: balance (groups of registers below one
-# clock gate or leaf buffer, and the SRAMs, to the clk mean; not run by
-# default, see below), clock (port registers to the clk mean), design (slew
-# and capacitance), setup, hold, reset (shift-mode reset hold) and ports
-# (input port buffers). Nets that
-# detailed routing left with a violation are routed again in every run. A
-# first try on a routed block takes a few steps, so that few nets change.
+# ECO_STEPS names the steps to run, in this order: balance (groups of
+# registers below one clock gate or leaf buffer, and the SRAMs, to the clk
+# mean; not run by default, see below), repeat (a repeater on clock nets
+# with a slow far end), regclk (reg_clk's root chain), sram (SRAM clock
+# lead), clock (port registers to the clk mean), design (slew and
+# capacitance), setup, hold, reset (shift-mode reset hold) and ports (input
+# port buffers). The flow sets its steps in config.mk (section ECO); the
+# list below serves a trial without it. Nets that detailed routing left
+# with a violation are routed again in every run. A first try on a routed
+# block takes a few steps, so that few nets change.
 set ::eco_steps {clock design setup hold reset ports}
 if {[info exists ::env(ECO_STEPS)]} {
   set ::eco_steps $::env(ECO_STEPS)
@@ -449,6 +452,49 @@ if {[eco_step balance]} {
 }
 utl::info FLW 963 "ECO: clock groups, $balance_moves moves and $balance_delays delay buffers"
 
+# The nearest point to (x, y), in um, that lies 1 um or more outside every
+# SRAM and inside the core: the point itself, or one on the edge of the
+# union of the SRAMs' outlines, searched on a grid of 1 um steps.
+proc free_point {block x y dbu} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] / $dbu - 1.0}] [expr {[$box yMin] / $dbu - 1.0}] \
+                          [expr {[$box xMax] / $dbu + 1.0}] [expr {[$box yMax] / $dbu + 1.0}]]
+    }
+  }
+  set core [$block getCoreArea]
+  set cx0 [expr {[$core xMin] / $dbu}]
+  set cy0 [expr {[$core yMin] / $dbu}]
+  set cx1 [expr {[$core xMax] / $dbu}]
+  set cy1 [expr {[$core yMax] / $dbu}]
+  for {set radius 0} {$radius <= 100} {incr radius} {
+    set best ""
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      foreach dy [lsort -unique [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]]] {
+        set px [expr {$x + $dx}]
+        set py [expr {$y + $dy}]
+        if {$px < $cx0 || $px > $cx1 || $py < $cy0 || $py > $cy1} {
+          continue
+        }
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          return [list $px $py]
+        }
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 # ============================================================================
 # Clock nets with a slow far end
 # ============================================================================
@@ -505,37 +551,9 @@ if {[eco_step repeat]} {
     }
     set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
     set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
-    # A point on an SRAM goes to the nearest of its edges, 1 um out (run
-    # 012's midpoint lay on u_hbuf1's array).
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set x0 [expr {[$box xMin] / $dbu - 1.0}]
-      set y0 [expr {[$box yMin] / $dbu - 1.0}]
-      set x1 [expr {[$box xMax] / $dbu + 1.0}]
-      set y1 [expr {[$box yMax] / $dbu + 1.0}]
-      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-        set moves [list [expr {$x - $x0}] [list $x0 $y] [expr {$x1 - $x}] [list $x1 $y] \
-                        [expr {$y - $y0}] [list $x $y0] [expr {$y1 - $y}] [list $x $y1]]
-        set best ""
-        foreach {distance point} $moves {
-          lassign $point px py
-          set core [$block getCoreArea]
-          if {$px * $dbu < [$core xMin] || $px * $dbu > [$core xMax]
-              || $py * $dbu < [$core yMin] || $py * $dbu > [$core yMax]} {
-            continue
-          }
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $px $py]
-          }
-        }
-        if {$best ne ""} {
-          lassign $best - x y
-        }
-      }
-    }
+    # A point on an SRAM goes to the nearest point 1 um outside every SRAM
+    # (run 012's midpoint lay on u_hbuf1's array, and u_hbuf0 abuts it).
+    lassign [free_point $block $x $y $dbu] x y
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $far {iterm_pin $iterm}] \
       -location [list $x $y] \
       -buffer_name "eco_clock_repeater_$repeaters" -net_name "eco_clock_repeater_net_$repeaters"
@@ -549,6 +567,106 @@ if {[eco_step repeat]} {
   }
 }
 utl::info FLW 998 "ECO: $repeaters clock repeaters"
+
+# ============================================================================
+# reg_clk's root chain
+# ============================================================================
+# The tree stage brings reg_clk's mean within 15 ps of clk's on the
+# estimate with BUFx4 delay buffers at its root (flow/cts_post.tcl). On run
+# 012's extraction its registers came 35.8 ps after the clk mean, against a
+# limit of 30 ps, with the clk mean 48 ps earlier than on the estimate. The
+# step (regclk) takes the chain's first buffer out, one a round, while the
+# gap exceeds 15 ps, and stops before it would turn past -15 ps.
+set regclk_removed 0
+for {set round 0} {$round < 6} {incr round} {
+  if {![eco_step regclk]} {
+    break
+  }
+  set gap [expr {[mean_clock_arrival reg_clk slow] - [mean_clock_arrival clk slow]}]
+  utl::info FLW 1003 [format "ECO: reg_clk mean %+.1f ps from the clk mean" $gap]
+  set port_net [[$block findBTerm reg_clk] getNet]
+  set root_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [string match reg_clk_delay_* [[$iterm getInst] getName]]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  if {$root_buffer eq ""} {
+    break
+  }
+  set output_net [[$root_buffer findITerm Y] getNet]
+  set output_pin [get_pins "[$root_buffer getName]/Y"]
+  set arrivals {}
+  foreach pin [list $output_pin [get_pins "[$root_buffer getName]/A"]] {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found reg_clk slow]} {
+      utl::error FLW 1008 "ECO: no reg_clk arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [expr {[dict get $found reg_clk slow] * 1e12}]
+  }
+  set step [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+  if {$gap <= 15.0 || $gap - $step < -15.0} {
+    break
+  }
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $root_buffer} {
+      lappend loads $iterm
+    }
+  }
+  utl::info FLW 1004 [format "ECO: %s out (%.1f ps)" [$root_buffer getName] $step]
+  odb::dbInst_destroy $root_buffer
+  odb::dbNet_destroy $output_net
+  foreach iterm $loads {
+    $iterm connect $port_net
+  }
+  touch $port_net
+  incr regclk_removed
+  update_parasitics
+}
+utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
+
+# ============================================================================
+# SRAM clock lead
+# ============================================================================
+# The tree stage sets each SRAM's clock 50 to 70 ps ahead of the clk mean
+# on the estimate (flow/cts_post.tcl). On run 012's extraction five of the
+# seven led by 85.8 to 98.9 ps, against 40 to 80. The step (sram) delays
+# each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
+# pin, one a round, toward 60 ps.
+set sram_delays 0
+for {set round 0} {$round < 4} {incr round} {
+  if {![eco_step sram]} {
+    break
+  }
+  set register_mean [mean_clock_arrival clk slow]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_iterm [$inst findITerm clk]
+    set clock_pin [iterm_pin $clock_iterm]
+    set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
+    utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
+    if {$lead <= 75.0} {
+      continue
+    }
+    set driver [leaf_driver $clock_iterm]
+    lassign [[$driver findITerm Y] getAvgXY] ok x y
+    lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
+    touch [$clock_iterm getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $clock_pin] -location [list $x $y] \
+      -buffer_name "eco_sram_delay_$sram_delays" -net_name "eco_sram_delay_net_$sram_delays"
+    incr sram_delays
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  update_parasitics
+}
+utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers"
 
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step clock]} {
@@ -817,13 +935,36 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 980 "ECO: $port_buffers input ports buffered"
 
+# A cell of the same footprint stays where it is, and only the nets of its
+# pins that changed net (the old net and the new) are routed again. Runs 013
+# and 014 routed every net of a changed cell, so that a hold buffer at one
+# pin of a scan flip-flop took its scan-enable and clock nets along (run
+# 014: 122 nets; with this rule, 71 in a trial of run 015's steps). It did
+# not avoid DRT-1231 at u_hbuf0.read_data[4]$_DFF_P_/SE, which run 015 met
+# as well (see the recovery below). New and resized cells may move, so all
+# their nets are routed again.
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+  set state [cell_state $inst]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $state 0]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
+    }
+    set old_pins [lrange [dict get $before $name] 1 end]
+    set new_pins [lrange $state 1 end]
+    dict for {pin old_net} $old_pins {
+      set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+      if {$old_net eq $new_net} {
+        continue
+      }
+      foreach net_name [list $old_net $new_net] {
+        set net [expr {$net_name eq "" ? "NULL" : [$block findNet $net_name]}]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          touch $net
+        }
+      }
     }
   } else {
     foreach iterm [$inst getITerms] {

@@ -156,3 +156,23 @@ reported by the flow at the last stage reached.
      - 1,236 (first pass)
      - 
      - ``013_eco_trial.rst``
+   * - 014
+     - ``b4d9f4e``
+     - final layout after the closing ECO in the fill stage (repeater, hold at 3 ps, reset, port buffer); sign-off at ``e739640``: SIGNOFF PASS (28 passed); own clock report fails (SRAM lead, reg_clk)
+     - +1.4 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - 
+     - 0
+     - 0 (sign-off); the router left 935 markers, 919 of them the trunks' double spacing
+     - 12,817 (cells)
+     - ``014_closing_eco.rst``
+   * - 015
+     - ``b4d9f4e``
+     - closing ECO trial with SRAM lead and reg_clk steps on run 012's route: without routing, SRAM leads 51.3 to 74.9 ps and reg_clk +10.7 ps; routed trial not ended at the time of its record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``015_eco_trial.rst``

@@ -8,80 +8,85 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 012](doc/images/layout_route.png)
+![Routed layout of run 014](doc/images/layout_route.png)
 
-*The routed block of run 012 (RTL commit `b4d9f4e`, flow commit `2d0dfe4`): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
+*The routed block of run 014 (RTL commit `b4d9f4e`, flow commit `2a059e4`): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `b4d9f4e`,
-matches the bit-exact model and passes its bench, mutant and coverage bars.
-The latest layout that went through `make signoff` is run 012
-(`runs/012_full_flow.rst`): the RTL of `b4d9f4e` with the flow of commit
-`2d0dfe4`, whose tree stage balances the gated and ungated clock branches
-(`flow/clock_balance.tcl`), followed by detailed routing to its own end and
-the threshold-voltage swaps ahead of fill. Its sign-off, at commit
-`14a036e`, ended `SIGNOFF OPEN nsp (not signed off): 25 passed; open:
-slack, clocks, electrical`.
+The block is **signed off**: `signoff run signoff/nsp.toml --record` at
+commit `e739640` on run 014's final layout ended `SIGNOFF PASS nsp: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+The RTL is frozen at commit `b4d9f4e`. Run 014 (`runs/014_closing_eco.rst`)
+is `make signoff` at commit `2a059e4`: run 012's stages up to detailed
+routing, reused since their inputs had not changed, then the closing ECO
+in the fill stage (`flow/eco_close.tcl`: a repeater on one detoured clock
+leaf net, hold at a 3 ps margin, the shift-mode reset hold and a buffer on
+`scan_in[6]`, their routing, and the threshold-voltage swaps on the ECO's
+own extraction), the final stage, the hand-off views and sign-off. That
+sign-off failed only on three pending rows that nothing failed under any
+more; `e739640` removed them and ran sign-off again on the same database.
 
-Setup is met at every corner (+1.0 ps at SS; run 011: -54.5 ps on 26
-endpoints), routing has no violation, and the stage rule passes. What is
-left is small and has few causes. One clock leaf net below `u_hbuf1`'s
-write gate is routed at 2.3 times its Steiner length, which puts two port
-registers 130.4 ps after the clk mean and three leaf buffers 22.6 ps over
-the slew limit. The shift-mode reset hold misses by 9.8 ps, since the full
-ECO that mended it in run 011 is out of the flow (its routing pass rerouted
-every net and did not hold its repair). Hold in func misses by 1.1 ps on 4
-reg_clk endpoints at FF, and `scan_in[6]` has no buffer. The own clock
-report fails on the SRAM lead (up to 98.9 ps) and on reg_clk's balance
-(35.8 ps).
+The margins are thin: setup +1.4 ps at SS, hold +3.5 ps at FF, the worst
+slew 0.4 ps under its limit and the port registers 4.9 ps inside their
+window. Still open, outside `signoff`: the own clock report fails on the
+SRAM clock lead (85.6 to 98.7 ps on the clk mean, 5 of 7 SRAMs over
+80 ps) and on reg_clk's balance (36.3 ps after clk, limit 30 ps), both
+requirements of the specification (`signoff/pending`, row
+`nsp-clock-report`); and `make check-clock-route` fails 7 clock nets,
+reading the global route's guides, which the ECO does not write back.
+The flow after `e739640` adds ECO steps for the SRAM lead and reg_clk's
+balance (run 015, `runs/015_eco_trial.rst`: measured so far without
+routing only). `make signoff` at a commit after `e739640` therefore
+reruns the fill stage, and that has not been run to the end; the
+signed-off database is the one that `2a059e4`'s flow made, which is the
+flow of `e739640` too. Release 1.0 is not named yet.
 
-The table below gives run 012's figures: `signoff run signoff/nsp.toml
---record` in `make signoff` (it wrote `runs/signoff.csv`) and the own
-checks that the same `make signoff` ran on the final database. Bench,
-mutant and coverage figures are those of the same sign-off run.
+The table below gives run 014's figures: the sign-off run at `e739640`
+(it wrote `runs/signoff.csv`) and the own checks that `make signoff` at
+`2a059e4` ran on the same final database. Bench, mutant and coverage
+figures are those of the same sign-off run.
 
-| target | limit | measured (run 012) | state |
+| target | limit | measured (run 014) | state |
 |---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | met |
 | bench runs on RTL (`signoff` bench) | all pass | 14 of 14 items | met |
 | bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | met |
 | final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass, with `scan_en` and `test_mode` at 0 | met |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20), 3 survivors listed in the run | met |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20), survivors listed in the run | met |
 | line / branch coverage | 90% / 90% | 99.3% / 98.9% (1,813 of 1,826 lines, 982 of 993 branches) | met |
-| setup at SS, TT and FF, both modes | no violation | met; +1.0 ps at SS | met |
-| hold at SS, TT and FF, both modes | no violation | func FF -1.1 ps (4 reg_clk endpoints); shift -9.8 ps at SS, -7.6 ps at TT and FF (`rst_n` to the core reset synchronizer) | open |
-| port registers near the clk mean | 47.05 ps (5% of the period) | 130.4 ps at SS, 2 of 292 over (one detoured leaf net) | open |
-| clock slew (`signoff` clocks) | 60 ps | met | met |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 75.2 to 98.9 ps, 5 of 7 over | open |
-| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 35.8 ps after the clk mean | open |
-| slew and capacitance (`signoff` electrical) | Liberty and SDC limits | 3 pins over 320 ps (342.6 ps at SS, all on the detoured clock net); `scan_in[6]` without a buffer; capacitance met | open |
-| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 911,577 um of wire | met |
-| DRC (`signoff` drc) | clean | pass on the 89 of 442 windows that the deck ran on; 46,969 markers in 16 rules that the command does not judge (stock blocks break them too); SRAMs taken as their LEF pins | met, as judged by the command |
+| setup at SS, TT and FF, both modes | no violation | met; +1.4 ps at SS (func), +137.5 ps at TT, +203.0 ps at FF | met |
+| hold at SS, TT and FF, both modes | no violation | met; +5.6 ps at SS, +9.5 ps at TT, +3.5 ps at FF | met |
+| port registers near the clk mean | 47.05 ps (5% of the period) | 42.2 ps at SS, 31.6 ps at TT, 25.3 ps at FF; 0 of 292 over | met |
+| clock slew (`signoff` clocks) | 60 ps | 43.5 ps at TT | met |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 85.6 to 98.7 ps, 5 of 7 over | open |
+| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 36.3 ps after the clk mean | open |
+| slew and capacitance (`signoff` electrical) | Liberty and SDC limits | worst slew 319.6 ps at SS (limit 320); capacitance met; every port buffered | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 911,487 um of wire | met |
+| DRC (`signoff` drc) | clean | pass: the deck ran 258 rules, and the GDS holds every wire, via, pin and cell of the database; SRAMs taken as their LEF pins | met, as judged by the command |
 | layout against netlist (`signoff` lvs) | matched | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | met |
 | power and static IR drop | at most 2% per rail, 3 mW in each SRAM | 74.7 mW at TT on the workload; drop VDD 0.86% (6.0 mV), VSS 0.78% (5.47 mV) | met (estimate: the SRAM views are typical only) |
 | scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157; `SCAN SHIFT PASS` on the final layout | met |
 | four-state reset simulation | no unknown control output | `RESET XSIM PASS` | met |
-| SLVT share | at most 32% | 2.1% of cells | met |
-| stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS`: no group below 612 ps, none misses setup | met |
-| fanout after cloning | at most 24 loads | 24 at most | met |
+| SLVT share | at most 32% | 2.0% of cells | met |
+| stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS` | met |
+| fanout after cloning | at most 24 loads | `FANOUT PASS` | met |
 | floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | met |
-| hand-off timing views against the block (`make views-check`, `runs/views_012.rst`) | within 2 ps better, 8 ps worse | SS and FF pass: at most 1.1 ps better, 3.7 ps worse | met |
-| outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um, 53.7% starting utilization | met |
+| hand-off timing views against the block (`make views-check`, `runs/views_014.rst`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | met |
+| outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um | met |
 | routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks | met |
-| size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized, 90,437 in the final layout | met |
+| size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized; 72,694 cells in the final layout, buffers and ties aside (`signoff` size) | met |
 
-What is closed: function (RTL against the model on every case, and the
-final netlist against the RTL and on the bench), throughput, bench,
-mutants, coverage, setup, detailed routing, the layout-against-netlist
-trace, power and IR drop, the stage rule, the floorplan check, the
-four-state reset simulation and the scan shift simulation on the final
-layout. What is open: hold (shift-mode reset and 4 reg_clk endpoints at
-FF), the port skew and slew of one detoured clock net, one unbuffered scan
-input, and the own clock report. Each open item stands with its figure,
-cause and the attempts made in `signoff/pending`, and each run in
-`runs/runs.rst`. Known weaknesses of the flow are listed in the run
-records, the latest in `runs/012_full_flow.rst`, section 7.
+What is closed: every check of `signoff` (function, bench, gate-level
+simulation, equivalence, mutants, coverage, timing in both modes at three
+corners, clocks, electrical, routing, DRC, the layout-against-netlist
+trace, power and IR drop, the die-area goal), and the own stage, fanout,
+SLVT, floorplan, scan shift and four-state reset checks. What is open: the
+own clock report (SRAM lead and reg_clk balance) and the own clock route
+check, each in `signoff/pending` or in run 014's record with its figure
+and cause, and release 1.0. Each run is listed in `runs/runs.rst`. Known
+weaknesses of the flow are listed in the run records, the latest in
+`runs/014_closing_eco.rst`, section 6.
 
 ## Tools
 
@@ -121,7 +126,8 @@ While any of them misses, `make signoff` ends with an error after all have
 run (run 009: the stage rule and the clock report).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`,
-`route` (the threshold-voltage swaps, `flow/eco_swap.tcl`, and fill),
+`route` (the closing ECO, `flow/eco_close.tcl`, with its routing and the
+threshold-voltage swaps, then fill),
 `final` (flow stages, each saved under `build/flow` and rebuilt only when
 the content of its inputs changes), `make eco-trial` (the full ECO
 on a copy of the global route, with estimated wires and no routing),
