@@ -131,7 +131,7 @@ slew, worst pin (SS)                        342.6 ps, 3 over    319.6 ps (limit 
 clock slew (TT)                             met                 43.5 ps (limit 60)
 input ports without a buffer                scan_in[6]          none
 routing (sign-off)                          no violation        no violation
-SRAM lead (own clock report)                75.2 to 98.9 ps     85.6 to 98.7 ps, 5 over 80
+SRAM lead (own clock report)                75.2 to 98.9 ps     75.1 to 98.7 ps, 5 over 80
 reg_clk after clk (own clock report)        35.8 ps             36.3 ps
 power at TT                                 74.7 mW             74.67 mW
 IR drop VDD / VSS                           0.86% / 0.78%       0.86% / 0.78%
@@ -146,12 +146,16 @@ FF ``u_regs.frame_error_count[12]`` into ``u_regs.s_axil_rdata[12]``
 
 The own scripts on the final database: stage rule, fanout, SLVT (2.0% of
 cells), floorplan, scan shift simulation and four-state reset simulation
-pass. The own clock report fails on the SRAM lead (5 of 7 over 80 ps) and
+pass. The own clock report reads the clk registers at 379.1 to 480.9 ps
+(101.8 ps of spread, against 378.6 to 547.1 ps in run 012), since the
+repeater brought the east leaf groups back. The own clock report fails on the SRAM lead (5 of 7 over 80 ps) and
 on reg_clk's balance (36.3 ps after clk). ``make check-clock-route`` fails
-the same 7 nets as in run 012, among them the repeated leaf net at
-339.1 um: it reads the guides of global route, which the ECO's
-incremental global route does not write back, so on an ECO'd database it
-no longer reads the wires as routed.
+the same 7 nets as in run 012: it judges the global route stage's database
+(``5_1_grt.odb``), which the ECO comes after. Read from the final
+database's wires, the repeated leaf net now runs 100.5 um and the
+repeater's net 73.8 um, against 334.5 um for the one net in run 012 (sum
+of wire segments, read with a short OpenROAD query, not a committed
+script).
 
 6. What failed or went unchecked
 ================================
@@ -162,7 +166,8 @@ no longer reads the wires as routed.
   put it on its neighbour); legalization fixed it.
 * The router left 16 markers that are not the trunks' rule, sign-off found
   none in the layout; the difference was not traced.
-* The clock route check reads stale guides on an ECO'd database.
+* The clock route check judges the global route only; no committed check
+  compares the final wires of clock nets with their Steiner length.
 * The own clock report still fails; the ECO had no SRAM or reg_clk step in
   this run (run 015 adds them).
 * DRT-1231 at the same pin in runs 013, 014 and 015 is not understood; the

@@ -10,7 +10,7 @@ Run 015: ECO steps for the SRAM clock lead and reg_clk's balance
 ======
 
 Run 014 signed off, but the own clock report still fails on two
-requirements of the specification: the SRAM clock lead (85.6 to 98.7 ps
+requirements of the specification: the SRAM clock lead (75.1 to 98.7 ps
 on the clk mean, 5 of 7 SRAMs over 80 ps) and reg_clk's balance (its
 register mean 36.3 ps after clk's, limit 30 ps). Both come from the tree
 stage: the SRAM branch and reg_clk's root delay chain are set on the

@@ -30,11 +30,13 @@ more; `e739640` removed them and ran sign-off again on the same database.
 The margins are thin: setup +1.4 ps at SS, hold +3.5 ps at FF, the worst
 slew 0.4 ps under its limit and the port registers 4.9 ps inside their
 window. Still open, outside `signoff`: the own clock report fails on the
-SRAM clock lead (85.6 to 98.7 ps on the clk mean, 5 of 7 SRAMs over
+SRAM clock lead (75.1 to 98.7 ps on the clk mean, 5 of 7 SRAMs over
 80 ps) and on reg_clk's balance (36.3 ps after clk, limit 30 ps), both
 requirements of the specification (`signoff/pending`, row
-`nsp-clock-report`); and `make check-clock-route` fails 7 clock nets,
-reading the global route's guides, which the ECO does not write back.
+`nsp-clock-report`); and `make check-clock-route`, which judges the
+global route before the ECO, fails 7 clock nets (one of them the net that
+the ECO's repeater shortened from 334.5 um to 100.5 um in the final
+layout).
 The flow after `e739640` adds ECO steps for the SRAM lead and reg_clk's
 balance (run 015, `runs/015_eco_trial.rst`: measured so far without
 routing only). `make signoff` at a commit after `e739640` therefore
@@ -59,7 +61,7 @@ figures are those of the same sign-off run.
 | hold at SS, TT and FF, both modes | no violation | met; +5.6 ps at SS, +9.5 ps at TT, +3.5 ps at FF | met |
 | port registers near the clk mean | 47.05 ps (5% of the period) | 42.2 ps at SS, 31.6 ps at TT, 25.3 ps at FF; 0 of 292 over | met |
 | clock slew (`signoff` clocks) | 60 ps | 43.5 ps at TT | met |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 85.6 to 98.7 ps, 5 of 7 over | open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 75.1 to 98.7 ps, 5 of 7 over | open |
 | reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 36.3 ps after the clk mean | open |
 | slew and capacitance (`signoff` electrical) | Liberty and SDC limits | worst slew 319.6 ps at SS (limit 320); capacitance met; every port buffered | met |
 | detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 911,487 um of wire | met |
@@ -83,8 +85,8 @@ corners, clocks, electrical, routing, DRC, the layout-against-netlist
 trace, power and IR drop, the die-area goal), and the own stage, fanout,
 SLVT, floorplan, scan shift and four-state reset checks. What is open: the
 own clock report (SRAM lead and reg_clk balance) and the own clock route
-check, each in `signoff/pending` or in run 014's record with its figure
-and cause, and release 1.0. Each run is listed in `runs/runs.rst`. Known
+check of the global route, each in `signoff/pending` or in run 014's
+record with its figure and cause, and release 1.0. Each run is listed in `runs/runs.rst`. Known
 weaknesses of the flow are listed in the run records, the latest in
 `runs/014_closing_eco.rst`, section 6.
 
