@@ -114,9 +114,8 @@ the unit tests and the four-state reset simulation, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a fresh clone
-passed (exit 0) with an empty HOME at commit `0aac2dd` in 23 minutes 46
-seconds, at low priority beside a detailed routing on 14 threads (9
-minutes 22 seconds at `7b2ac1e` beside a global route).
+passed (exit 0) with an empty HOME at commit `d39a906` in 12 minutes 31
+seconds, at low priority beside a detailed routing on 14 threads.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
 (run 009 took about 3 hours 20 minutes from an empty folder to GDS, 88 minutes of it in detailed routing, and the sign-off run 35 minutes more), writes the hand-off views under `build/views`
