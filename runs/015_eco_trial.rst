@@ -77,21 +77,66 @@ every net of each SRAM whose clock pin changed.
 The same steps ran routed on a copy of run 012's detailed route
 (``make eco-route-trial`` in ``build/flow/eco_route``, copies of the
 scripts identical to this commit's but for comments and the path from
-which ``eco_close.tcl`` sources ``eco.tcl``), then fill, the final
-stage and the GDS there. The first routing call went 1,093 -> 918
-violations in its first two passes and stopped in the third on DRT-1231 at
-``u_hbuf0.read_data[4]$_DFF_P_/SE``, as in runs 013 and 014; the recovery
-took out that net's wires and routed again.
+which ``eco_close.tcl`` sources ``eco.tcl``), then the final stage and the
+GDS there (the ORFS targets ``do-5_route``, ``do-finish`` and ``do-gds``
+with that folder as ``WORK_HOME``).
+The first routing call went 1,093 -> 918 violations in its first two passes
+and stopped in the third on DRT-1231 at
+``u_hbuf0.read_data[4]$_DFF_P_/SE``, as in runs 013 and 014, although this
+run routed only 71 nets and left every scan-enable net alone. The recovery
+took out that net's wires, and the second call went 2,031 -> 1,835 ->
+1,830 -> 932 -> 921 -> 917 and held there. Of the 917 markers, 915 are
+metal spacing of nets with the trunks' double-spacing rule and 2 are
+shorts (M7 at the repeater, M2 at a write-data pin of ``u_vbuf``). The
+fill stage took 2 h 18 min; its last line stopped on moving a log that was
+not there, after ``5_3_fillcell.odb`` had been written, so the remaining
+steps were started by hand.
 
-The routed trial had not ended when this record was written, so no figure
-of its routed, extracted or signed-off result is given here.
+On the ECO's extraction before the swaps, setup read -38.30 ps and hold
++1.21 ps; 460 cells went to SLVT and setup came to +1.3 ps.
 
-4. What failed or went unchecked
+4. Sign-off of the trial
+========================
+
+``signoff run signoff/nsp.toml -D flow=build/flow/eco_route`` (no record),
+at commit ``3c6240f``::
+
+    SIGNOFF PASS nsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=12817 wire_length_um=9.1148e+05 power_mw=74.694
+      setup_slack_ns=0.001342 hold_slack_ns=0.001209
+
+The routing check found 0 violations and 0 shorts, as in run 014. The own
+scripts, run by hand on the trial's final database and SPEF, all pass:
+``CLOCK PASS``, ``STAGE PASS``, ``FANOUT PASS``, ``VT PASS`` (SLVT 2.0% of
+cells), ``FLOORPLAN PASS`` and ``SCAN SHIFT PASS``.
+
+=========================================  ==================  ==================
+figure                                     run 014             run 015 (trial)
+=========================================  ==================  ==================
+setup at SS                                +1.4 ps             +1.3 ps
+hold at FF                                 +3.5 ps             +1.2 ps
+hold at SS                                 +5.6 ps             +8.7 ps
+port registers from the clk mean (SS)      42.2 ps             45.4 ps
+worst slew (SS)                            319.6 ps            319.6 ps
+SRAM lead (own clock report)               75.1 to 98.7 ps     49.2 to 75.2 ps
+reg_clk after clk (own clock report)       36.3 ps             12.5 ps
+clk register spread (own clock report)     101.8 ps            101.9 ps
+power at TT                                74.67 mW            74.69 mW
+=========================================  ==================  ==================
+
+The worst hold at FF moved to ``u_vbuf.ram_write_data[80]`` into the SRAM's
+``wd_in[80]`` (+1.2 ps), since the delayed SRAM clock takes hold margin
+from the SRAM inputs.
+
+5. What failed or went unchecked
 ================================
 
-* The figures of section 2 are on unrouted new nets; the delay of the
-  SRAM and repeater buffers' wires is not in them.
-* Delaying the SRAM clocks shortens the SRAMs' read paths; no setup figure
-  after the steps is given here beyond the ECO's own report.
-* The routed result, its sign-off and its own clock report are not in this
-  record.
+* This is a trial: the database was made by ``make eco-route-trial`` and
+  hand-started final steps, not by ``make signoff`` at a commit, and the
+  sign-off ran without ``--record``. ``make signoff`` at this flow has not
+  run.
+* The margins are thinner still: hold +1.2 ps at FF, port skew 1.7 ps
+  inside its window, the worst slew 0.4 ps under its limit.
+* The four-state reset simulation runs on the RTL and was not rerun; the
+  hand-off views and the view check were not made from this database.
+* DRT-1231 at the same pin is still not understood.

@@ -168,11 +168,11 @@ reported by the flow at the last stage reached.
      - ``014_closing_eco.rst``
    * - 015
      - ``b4d9f4e``
-     - closing ECO trial with SRAM lead and reg_clk steps on run 012's route: without routing, SRAM leads 51.3 to 74.9 ps and reg_clk +10.7 ps; routed trial not ended at the time of its record
+     - closing ECO trial with SRAM lead and reg_clk steps on run 012's route, final layout outside make signoff; trial sign-off SIGNOFF PASS (29 passed), own clock report passes (SRAM lead 49.2 to 75.2 ps, reg_clk 12.5 ps)
+     - +1.3 (trial sign-off, SS)
+     - 0 (trial sign-off, SS)
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 0 (trial sign-off); the router left 917 markers, 915 of them the trunks' double spacing
+     - 12,817 (cells)
      - ``015_eco_trial.rst``

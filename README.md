@@ -37,12 +37,17 @@ requirements of the specification (`signoff/pending`, row
 global route before the ECO, fails 7 clock nets (one of them the net that
 the ECO's repeater shortened from 334.5 um to 100.5 um in the final
 layout).
+
 The flow after `e739640` adds ECO steps for the SRAM lead and reg_clk's
-balance (run 015, `runs/015_eco_trial.rst`: measured so far without
-routing only). `make signoff` at a commit after `e739640` therefore
-reruns the fill stage, and that has not been run to the end; the
-signed-off database is the one that `2a059e4`'s flow made, which is the
-flow of `e739640` too. Release 1.0 is not named yet.
+balance. Run 015 (`runs/015_eco_trial.rst`) tried that flow's closing ECO
+on a copy of the same route, outside `make signoff`: its trial sign-off
+(`signoff run -D flow=...`, without `--record`) ended `SIGNOFF PASS nsp:
+29 passed`, and the own clock, stage, fanout, SLVT, floorplan and scan
+shift checks passed on it, the clock report with SRAM leads of 49.2 to 75.2 ps and reg_clk 12.5 ps after clk (hold +1.2 ps at FF,
+setup +1.3 ps at SS). `make signoff` at a commit after `e739640` reruns
+the fill stage with those steps and has not been run; until it has, the
+signed-off database of record is run 014's, made by the flow of `2a059e4`,
+which is the flow of `e739640` too. Release 1.0 is not named yet.
 
 The table below gives run 014's figures: the sign-off run at `e739640`
 (it wrote `runs/signoff.csv`) and the own checks that `make signoff` at
