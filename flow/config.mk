@@ -73,12 +73,23 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export PRE_CTS_TCL            = $(NSP_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(NSP_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The stock arguments with a non-default rule (double spacing) on the trunk
-# nets, the upper half of the tree's levels. Leaf nets keep the default
-# rule. The trunks run on M5 to M7, which global route left at 27% usage
-# or less in run 006.
+# The stock arguments, with no non-default rule on any clock net. Runs 007
+# to 015 put double spacing on the upper half of the tree's levels
+# (-apply_ndr half). Clock nets route on M5 to M7, where M6 is the only
+# horizontal layer; in the Gram storage each of the 64 entry clocks has a
+# root net with that rule, and global route took those roots 2.3 to 2.8
+# times their Steiner length around the block's east half (make
+# check-clock-route, run 012). The route probe on run 012's tree
+# (scripts/route_probe.tcl, with and without NDR=drop) gave, without the
+# rule: no entry clock root among the 25 clock nets furthest beyond their
+# half perimeter, clock nets 44,933 um against 46,527 um, clk registers at
+# 344 to 504 ps against 349 to 632 ps, and setup WNS -78.6 ps against
+# -536.9 ps before repair. In a fresh session the detailed router also
+# marked about 915 M1 and M2 spacings of the rule at the trunks' pins
+# that it could not clear, which kept the closing ECO's routing passes
+# running over the whole block (runs 013 to 015).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {$(CTS_BUF_LIST)} -apply_ndr half
+  -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
 
 # ---- Repair ----------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 10
