@@ -176,3 +176,13 @@ reported by the flow at the last stage reached.
      - 0 (trial sign-off); the router left 917 markers, 915 of them the trunks' double spacing
      - 12,817 (cells)
      - ``015_eco_trial.rst``
+   * - 016
+     - ``b4d9f4e``
+     - ``make signoff`` at ``fd848f6``: run 012's stages to detailed routing reused, closing ECO with the SRAM lead and reg_clk steps; SIGNOFF PASS (28 passed, recorded); every own script passes but the clock route check of run 012's global route
+     - +1.3 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - 
+     - 0
+     - 0 (sign-off); the router left 917 markers, 915 of them the trunks' double spacing
+     - 12,817 (cells)
+     - ``016_make_signoff.rst``
