@@ -186,3 +186,13 @@ reported by the flow at the last stage reached.
      - 0 (sign-off); the router left 917 markers, 915 of them the trunks' double spacing
      - 12,817 (cells)
      - ``016_make_signoff.rst``
+   * - 017
+     - ``b4d9f4e``
+     - ``make signoff`` at ``090e327`` from an empty build folder, clock tree without the non-default rule; placement equal to run 012's, global route passes the clock route check (0 of 1,761 nets); detailed routing and later stages in progress when recorded
+     - +0.04 (global route, estimate)
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``017_from_empty.rst``

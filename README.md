@@ -8,53 +8,50 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 014](doc/images/layout_route.png)
+![Routed layout of run 016](doc/images/layout_route.png)
 
-*The routed block of run 014 (RTL commit `b4d9f4e`, flow commit `2a059e4`): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
+*The routed block of run 016 (RTL commit `b4d9f4e`, `make signoff` at commit `fd848f6`): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/nsp.toml --record` at
-commit `e739640` on run 014's final layout ended `SIGNOFF PASS nsp: 28
-passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-The RTL is frozen at commit `b4d9f4e`. Run 014 (`runs/014_closing_eco.rst`)
-is `make signoff` at commit `2a059e4`: run 012's stages up to detailed
-routing, reused since their inputs had not changed, then the closing ECO
-in the fill stage (`flow/eco_close.tcl`: a repeater on one detoured clock
-leaf net, hold at a 3 ps margin, the shift-mode reset hold and a buffer on
-`scan_in[6]`, their routing, and the threshold-voltage swaps on the ECO's
-own extraction), the final stage, the hand-off views and sign-off. That
-sign-off failed only on three pending rows that nothing failed under any
-more; `e739640` removed them and ran sign-off again on the same database.
+The block is **signed off**: `make signoff` at commit `fd848f6` (run 016,
+`runs/016_make_signoff.rst`) ended `SIGNOFF PASS nsp: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`, and its
+`--record` wrote `runs/signoff.csv` (committed in `c4e206e`). The RTL is
+frozen at commit `b4d9f4e`. That invocation reused run 012's stages up to
+detailed routing, whose inputs had not changed, and ran the closing ECO in
+the fill stage (`flow/eco_close.tcl`: a repeater on one detoured clock
+leaf net, reg_clk's root chain one buffer shorter, 8 delay buffers at the
+SRAM clock pins, hold at a 3 ps margin, the shift-mode reset hold and a
+buffer on `scan_in[6]`, their routing and the threshold-voltage swaps on
+the ECO's own extraction), the final stage, the hand-off views and sign-off
+with the own scripts.
 
-The margins are thin: setup +1.4 ps at SS, hold +3.5 ps at FF, the worst
-slew 0.4 ps under its limit and the port registers 4.9 ps inside their
-window. Still open, outside `signoff`: the own clock report fails on the
-SRAM clock lead (75.1 to 98.7 ps on the clk mean, 5 of 7 SRAMs over
-80 ps) and on reg_clk's balance (36.3 ps after clk, limit 30 ps), both
-requirements of the specification (`signoff/pending`, row
-`nsp-clock-report`); and `make check-clock-route`, which judges the
-global route before the ECO, fails 7 clock nets (one of them the net that
-the ECO's repeater shortened from 334.5 um to 100.5 um in the final
-layout).
+Every own script passes on run 016's final layout (clock report, stage
+rule, fanout, SLVT share, floorplan, scan shift and four-state reset
+simulation) except `make check-clock-route`, which judges the global route
+(`5_1_grt.odb`, run 012's) and fails 7 clock nets: six roots of gated
+clocks in the Gram storage and the lanes, and the leaf net below
+`u_hbuf1`'s write gate, which the closing ECO splits behind a repeater.
+The six roots detour because of the trunks' non-default rule (double
+spacing) on M5 to M7, where M6 is the clock's only horizontal layer. The margins are thin: setup
++1.3 ps at SS, hold +1.2 ps at FF, the port registers 1.7 ps inside their
+window, the worst slew 0.4 ps under its limit.
 
-The flow after `e739640` adds ECO steps for the SRAM lead and reg_clk's
-balance. Run 015 (`runs/015_eco_trial.rst`) tried that flow's closing ECO
-on a copy of the same route, outside `make signoff`: its trial sign-off
-(`signoff run -D flow=...`, without `--record`) ended `SIGNOFF PASS nsp:
-29 passed`, and the own clock, stage, fanout, SLVT, floorplan and scan
-shift checks passed on it, the clock report with SRAM leads of 49.2 to 75.2 ps and reg_clk 12.5 ps after clk (hold +1.2 ps at FF,
-setup +1.3 ps at SS). `make signoff` at a commit after `e739640` reruns
-the fill stage with those steps and has not been run; until it has, the
-signed-off database of record is run 014's, made by the flow of `2a059e4`,
-which is the flow of `e739640` too. Release 1.0 is not named yet.
+Commit `090e327` builds the clock tree without that rule. Run 017
+(`runs/017_from_empty.rst`) is `make signoff` at that commit from an empty
+build folder: its global route passes the clock route check (0 of 1,761
+clock nets; the worst runs 1.47 times its Steiner length) and its placed
+database is bit for bit run 012's. Its detailed route, closing ECO and
+sign-off had not finished when this was written; the record says how far
+it came. Release 1.0 is not named yet: it waits for one `make signoff`
+from an empty build folder in which sign-off and every own script pass.
 
-The table below gives run 014's figures: the sign-off run at `e739640`
-(it wrote `runs/signoff.csv`) and the own checks that `make signoff` at
-`2a059e4` ran on the same final database. Bench, mutant and coverage
-figures are those of the same sign-off run.
+The table below gives run 016's figures: its sign-off run and the own
+checks that the same `make signoff` ran on its final database. Bench,
+mutant and coverage figures are those of the same sign-off run.
 
-| target | limit | measured (run 014) | state |
+| target | limit | measured (run 016) | state |
 |---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | met |
 | bench runs on RTL (`signoff` bench) | all pass | 14 of 14 items | met |
@@ -62,14 +59,14 @@ figures are those of the same sign-off run.
 | final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass, with `scan_en` and `test_mode` at 0 | met |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20), survivors listed in the run | met |
 | line / branch coverage | 90% / 90% | 99.3% / 98.9% (1,813 of 1,826 lines, 982 of 993 branches) | met |
-| setup at SS, TT and FF, both modes | no violation | met; +1.4 ps at SS (func), +137.5 ps at TT, +203.0 ps at FF | met |
-| hold at SS, TT and FF, both modes | no violation | met; +5.6 ps at SS, +9.5 ps at TT, +3.5 ps at FF | met |
-| port registers near the clk mean | 47.05 ps (5% of the period) | 42.2 ps at SS, 31.6 ps at TT, 25.3 ps at FF; 0 of 292 over | met |
+| setup at SS, TT and FF, both modes | no violation | met; +1.3 ps at SS (func), +138.2 ps at TT, +205.5 ps at FF | met |
+| hold at SS, TT and FF, both modes | no violation | met; +8.7 ps at SS, +7.8 ps at TT, +1.2 ps at FF | met |
+| port registers near the clk mean | 47.05 ps (5% of the period) | 45.4 ps at SS, 34.3 ps at TT, 27.7 ps at FF; 0 of 292 over | met |
 | clock slew (`signoff` clocks) | 60 ps | 43.5 ps at TT | met |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 75.1 to 98.7 ps, 5 of 7 over | open |
-| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 36.3 ps after the clk mean | open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 49.2 to 75.2 ps | met (estimate: the SRAM view is typical only) |
+| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 12.5 ps after the clk mean | met |
 | slew and capacitance (`signoff` electrical) | Liberty and SDC limits | worst slew 319.6 ps at SS (limit 320); capacitance met; every port buffered | met |
-| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 911,487 um of wire | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 911,483 um of wire | met |
 | DRC (`signoff` drc) | clean | pass: the deck ran 258 rules, and the GDS holds every wire, via, pin and cell of the database; SRAMs taken as their LEF pins | met, as judged by the command |
 | layout against netlist (`signoff` lvs) | matched | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | met |
 | power and static IR drop | at most 2% per rail, 3 mW in each SRAM | 74.7 mW at TT on the workload; drop VDD 0.86% (6.0 mV), VSS 0.78% (5.47 mV) | met (estimate: the SRAM views are typical only) |
@@ -79,21 +76,22 @@ figures are those of the same sign-off run.
 | stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS` | met |
 | fanout after cloning | at most 24 loads | `FANOUT PASS` | met |
 | floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | met |
-| hand-off timing views against the block (`make views-check`, `runs/views_014.rst`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | met |
+| clock nets of the global route against their Steiner length (`make check-clock-route`) | at most twice plus 20 um | 7 of 1,761 over (run 012's global route, reused) | open; 0 over in run 017's global route |
+| hand-off timing views against the block (`make views-check`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | met |
 | outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um | met |
-| routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks | met |
+| routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks (none from `090e327` on) | met |
 | size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized; 72,694 cells in the final layout, buffers and ties aside (`signoff` size) | met |
 
 What is closed: every check of `signoff` (function, bench, gate-level
 simulation, equivalence, mutants, coverage, timing in both modes at three
 corners, clocks, electrical, routing, DRC, the layout-against-netlist
-trace, power and IR drop, the die-area goal), and the own stage, fanout,
-SLVT, floorplan, scan shift and four-state reset checks. What is open: the
-own clock report (SRAM lead and reg_clk balance) and the own clock route
-check of the global route, each in `signoff/pending` or in run 014's
-record with its figure and cause, and release 1.0. Each run is listed in `runs/runs.rst`. Known
-weaknesses of the flow are listed in the run records, the latest in
-`runs/014_closing_eco.rst`, section 6.
+trace, power and IR drop, the die-area goal), and the own clock report,
+stage rule, fanout, SLVT, floorplan, scan shift and four-state reset
+checks. What is open: the own clock route check of the reused global route
+(its fix is in run 017), one `make signoff` from an empty build folder, and
+release 1.0. Each run is listed in `runs/runs.rst`. Known weaknesses of the
+flow are listed in the run records, the latest in
+`runs/016_make_signoff.rst`, section 5, and `runs/017_from_empty.rst`.
 
 ## Tools
 
@@ -160,6 +158,6 @@ timing script across levels is needed.
 | `tests/` | unit benches, vector cases (`tests/cases/`, generated by `model/gen_vectors.py`) and bad inputs of the own checks |
 | `flow/` | constraints by mode and the flow's configuration and hooks |
 | `scripts/` | own reports, simulations and the hand-off view writer |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits (pending items, when there are any, in `signoff/pending`) |
 | `doc/` | specification, interface datasheet, review table, verification plan |
 | `runs/` | run table and run records |
