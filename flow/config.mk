@@ -135,8 +135,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # than 75 ps), hold (at ECO_HOLD_MARGIN ps), reset (shift-mode reset hold)
 # and ports (a buffer on each input port that reaches logic directly).
 # Run 014 (signed off) ran repeat, hold, reset and ports; regclk and sram
-# were added after it (run 015).
+# were added after it (run 015). design (slew and capacitance, only pins
+# over their limits) was added after run 017, whose final layout kept one
+# pin at 345.6 ps against the 320 ps limit.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-export ECO_STEPS        ?= repeat regclk sram hold reset ports
+export ECO_STEPS        ?= repeat regclk sram design hold reset ports
+export ECO_SLEW_MARGIN  ?= 0
+export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3
 export ECO_REPEAT_SLEW  ?= 250

@@ -808,9 +808,17 @@ utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to rout
 # Slew and capacitance first: run 008 left 94 pins over the 320 ps limit at
 # SS on its routed wires. Setup repair takes every failing endpoint, with
 # the move bound of global route (flow/grt_pre.tcl); hold keeps the flow's
-# margin of 10 ps.
+# margin of 10 ps. ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, 10 and 5
+# unless set) bound the slew and capacitance step. The flow sets both to 0
+# (config.mk, section ECO), so that the step takes only pins over their
+# limits: run 017 left one, wire26842/A at 345.6 ps, behind a BUFx3 that
+# drives a BUFx12f 77 um away, while the worst pins of run 016 stood at
+# 319.6 ps on scan-enable nets, which a margin would have buffered.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 5}]
 if {[eco_step design]} {
-  repair_design -slew_margin 10 -cap_margin 5 -verbose
+  utl::info FLW 1013 "ECO: slew margin $slew_margin%, capacitance margin $cap_margin%"
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   update_parasitics
 }
 # No buffer removal: merging the routes of two nets fails (GRT-0703, seen in
