@@ -136,10 +136,14 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # and ports (a buffer on each input port that reaches logic directly).
 # Run 014 (signed off) ran repeat, hold, reset and ports; regclk and sram
 # were added after it (run 015). design (slew and capacitance, only pins
-# over their limits) was added after run 017, whose final layout kept one
-# pin at 345.6 ps against the 320 ps limit.
+# over their limits) and clock (port registers more than 25 ps from the clk
+# mean: the clock input of a late one's clock gate, or of the register if
+# ungated, moves to an earlier tree net; an early one gets a delay buffer)
+# were added after run 017, whose final layout kept one pin at 345.6 ps
+# against the 320 ps limit and the port register
+# u_hbuf1.ram_write_data[61] 47.2 ps after the clk mean, against 47.05 ps.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-export ECO_STEPS        ?= repeat regclk sram design hold reset ports
+export ECO_STEPS        ?= repeat regclk sram clock design hold reset ports
 export ECO_SLEW_MARGIN  ?= 0
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3
