@@ -109,20 +109,99 @@ run went on: ``CLOCK ROUTE PASS``, the worst net
 ``clknet_1_1__leaf_u_hbuf1.u_write_gate.gated_clk`` at 221.2 um against
 150.1 um (1.47 times).
 
-4. Detailed routing, closing ECO and sign-off
-=============================================
+4. Detailed routing
+===================
 
-Detailed routing started at 05:33 UTC and went 40,866 -> 7,018
-violations in its first two passes (run 012: 42,280 -> 7,544). The rest
-of the run had not finished when this record was written.
+Detailed routing started at 05:33 UTC and ran to 0 violations in 27 min
+40 s on 14 threads, at 18.8 GB of peak memory (run 012: 1 h 51 min, 39.4
+GB): 40,866 -> 7,018 -> 5,884 -> 191 -> 1 -> 3 -> 0 violations (run 012:
+42,280 -> 7,544 -> 6,289 -> 285 -> 26 -> 12 -> 3 -> 3 -> 0). The routed
+wire is 885,185 um against 911,577 um.
 
-5. What failed or went unchecked
+5. Closing ECO
+==============
+
+The fill stage took 20 min (runs 014 to 016: 1 h 40 min to 2 h 18 min).
+From its log:
+
+* repeat: no clock net's far loads reached 250 ps of slew, so no
+  repeater (the leaf net below ``u_hbuf1``'s write gate, which needed one
+  in runs 014 to 016, ran 221 um at global route);
+* regclk: reg_clk's first root buffer out, its mean +23.9 -> -1.8 ps from
+  the clk mean;
+* sram: 10 delay buffers, leads 104.7 / 101.0 / 104.4 / 76.8 / 96.4 /
+  88.3 / 78.6 ps -> 58.4 / 54.5 / 57.6 / 55.0 / 74.0 / 65.3 / 56.3 ps
+  (cbuf0, cbuf1, hbuf0, hbuf1, pbuf, ubuf, vbuf);
+* hold at 3 ps: 201 endpoints, worst -14.8 ps before repair, most of them
+  ``u_input.port_data`` (the ``s_axis_`` input registers) and SRAM write
+  data; 230 buffers (run 016: 16 endpoints, 28 buffers);
+* reset: 3 delay buffers; ports: none needed;
+* 242 cells added, 469 nets routed again.
+
+Detailed routing in the ECO's session stopped on DRT-1231 once more, at
+another scan-enable pin (``u_gram.storage_row[3].storage_column[2].stored.value[22]$_SDFF_PP0_/SE``)
+in its first pass. The recovery took out that net's wires and the second
+call went 450 -> 165 -> ... -> 136 markers, which it held from its 4th to
+its 64th pass: 71 shorts, 48 end-of-line keep-out, 9 spacing, 6
+end-of-line and 2 cut spacing markers, among the hold buffers' nets, the
+``s_axis_tdata`` port nets and the write data of ``u_cbuf1``. Sign-off's
+routing check found 0 violations and 0 shorts in the written layout, as
+it did for the trunks' markers of runs 014 to 016; why the two checkers
+differ was not traced. A trial that took the wires of every net named in
+those markers out and routed them again (117 nets) came back to the same
+136 markers and was stopped; that change was not kept.
+
+On the ECO's extraction, setup read -51.5 ps (TNS -6.5 ns) and hold
++0.5 ps before the swaps; 905 cells went to SLVT (2.5% of cells) and setup
+came to +2.6 ps.
+
+6. Sign-off
+===========
+
+``make signoff`` in the clone (the clone has no locked files beside it, so
+sign-off's lock check was not applicable)::
+
+    SIGNOFF FAIL nsp (not signed off): 25 passed; failed: clocks, electrical
+    figures: ... cell_area_um2=12723 wire_length_um=8.8535e+05 power_mw=74.567
+      setup_slack_ns=0.002647 hold_slack_ns=0.000522
+
+* clocks: the port register ``u_hbuf1.ram_write_data[61]`` (first of scan
+  chain 8) reads 47.17 ps after the clk mean at SS, 0.12 ps over the
+  window of 47.05 ps (run 016: 45.4 ps, the same register). The clk mean
+  is 434.4 ps at SS against 416.8 ps in run 016.
+* electrical: one pin over the slew limit at SS, ``wire26842/A`` at
+  345.6 ps (limit 320; 318.7 ps at TT): a BUFx3, ``place19126``, drives
+  that BUFx12f 77 um away across the south SRAMs' channel.
+* Passed: slack (setup +2.6 ps at SS, hold +0.5 ps at FF at the write data
+  of ``u_cbuf1``'s SRAM), routing, DRC, the layout trace, power (74.57 mW),
+  IR drop (0.86% / 0.78%), bench, gate-level simulation, equivalence,
+  mutants and coverage.
+
+The own scripts on its final database all pass: ``CLOCK PASS`` (clk
+registers 399.3 to 481.7 ps, a spread of 82.4 ps against 101.9 ps in run
+016; SRAM lead 52.2 to 72.0 ps; reg_clk 0.5 ps before clk),
+``CLOCK ROUTE PASS``, ``STAGE PASS``, ``FANOUT PASS``, ``VT PASS`` (SLVT
+2.5% of cells), ``FLOORPLAN PASS``, ``SCAN SHIFT PASS`` and ``RESET XSIM
+PASS``.
+
+From an empty folder to the end of sign-off the invocation took 3 h 4 min
+(03:58 to 07:02 UTC), with run 016's fill stage beside it for its first
+hour.
+
+7. What failed or went unchecked
 ================================
 
-* The run had not reached sign-off when this record was written.
+* Sign-off failed on the port window (by 0.12 ps) and on one slew pin.
+  The flow after this run adds the ECO steps design (slew and
+  capacitance, pins over their limits only) and clock (late and early port
+  registers); run 018 tries them on this run's detailed route.
+* The ECO's hold step took 201 endpoints (run 016: 16); the cause of the
+  input-register hold misses on this tree was not traced.
 * Without the rule, clock wires have the default spacing to their
   neighbours; their coupling is in the extraction, but the clock wire
   estimates of ``flow/parasitics.tcl`` were calibrated on trunks with
-  double spacing and were not calibrated again.
+  double spacing and were not calibrated again. The clk mean came out
+  17.6 ps later than in run 016.
 * The setup WNS before repair at global route is worse than run 012's
   (-91.0 against -54.0 ps); repair closed it on the estimate in both.
+* DRT-1231 came back at another scan-enable pin; the recovery held.

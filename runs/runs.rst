@@ -188,11 +188,21 @@ reported by the flow at the last stage reached.
      - ``016_make_signoff.rst``
    * - 017
      - ``b4d9f4e``
-     - ``make signoff`` at ``090e327`` from an empty build folder, clock tree without the non-default rule; placement equal to run 012's, global route passes the clock route check (0 of 1,761 nets); detailed routing and later stages in progress when recorded
-     - +0.04 (global route, estimate)
-     - 
+     - ``make signoff`` at ``090e327`` from an empty build folder (3 h 4 min), clock tree without the non-default rule; placement equal to run 012's; clock route check passes; SIGNOFF FAIL on clocks (one port register 0.12 ps outside the window) and electrical (one pin at 345.6 ps); every own script passes
+     - +2.6 (sign-off, SS)
+     - 0 (sign-off, SS)
      - 
      - 0
-     - 
-     - 
+     - 0 (sign-off); the ECO's router left 136 markers
+     - 12,723 (cells)
      - ``017_from_empty.rst``
+   * - 018
+     - ``b4d9f4e``
+     - ``make signoff`` at ``6224a10`` on run 017's stages (reused): ECO with the slew and port-register steps; SIGNOFF FAIL on slack only (hold at FF -1.66 ps at ``u_cbuf1``'s SRAM write data, 71 endpoints); clocks and electrical now pass; every own script passes
+     - +2.7 (sign-off, SS)
+     - 0 (sign-off, SS); hold -1.66 ps at FF
+     - 
+     - 0
+     - 0 (sign-off); the ECO's router left 167 markers
+     - 12,724 (cells)
+     - ``018_eco_steps.rst``

@@ -40,12 +40,21 @@ window, the worst slew 0.4 ps under its limit.
 
 Commit `090e327` builds the clock tree without that rule. Run 017
 (`runs/017_from_empty.rst`) is `make signoff` at that commit from an empty
-build folder: its global route passes the clock route check (0 of 1,761
-clock nets; the worst runs 1.47 times its Steiner length) and its placed
-database is bit for bit run 012's. Its detailed route, closing ECO and
-sign-off had not finished when this was written; the record says how far
-it came. Release 1.0 is not named yet: it waits for one `make signoff`
-from an empty build folder in which sign-off and every own script pass.
+build folder, in 3 h 4 min: its placed database is bit for bit run 012's,
+its global route passes the clock route check (0 of 1,761 clock nets),
+detailed routing took 28 min instead of 111, and every own script passes
+on its final layout, with the clk registers spread 82.4 ps instead of
+101.9 ps. Its sign-off failed on two items: one port register 0.12 ps
+outside the 47.05 ps window and one pin at 345.6 ps of slew. Commits
+`9aa8197` and `6224a10` add the closing ECO's slew and port-register steps;
+run 018 (`runs/018_eco_steps.rst`, `make signoff` at `6224a10` on run
+017's stages) passes both, and every own script, but misses hold at FF by
+1.66 ps at the write data of one SRAM (71 endpoints), since the ECO
+repairs hold before it routes its new nets and nothing repairs hold after
+that routing. The flow at `HEAD` is therefore not signed off; run 016,
+made by the flow of `fd848f6`, is the signed-off database of record.
+Release 1.0 is not named: it waits for one `make signoff` from an empty
+build folder in which sign-off and every own script pass.
 
 The table below gives run 016's figures: its sign-off run and the own
 checks that the same `make signoff` ran on its final database. Bench,
@@ -76,7 +85,7 @@ mutant and coverage figures are those of the same sign-off run.
 | stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS` | met |
 | fanout after cloning | at most 24 loads | `FANOUT PASS` | met |
 | floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | met |
-| clock nets of the global route against their Steiner length (`make check-clock-route`) | at most twice plus 20 um | 7 of 1,761 over (run 012's global route, reused) | open; 0 over in run 017's global route |
+| clock nets of the global route against their Steiner length (`make check-clock-route`) | at most twice plus 20 um | 7 of 1,761 over (run 012's global route, reused) | open; 0 over in runs 017 and 018 |
 | hand-off timing views against the block (`make views-check`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | met |
 | outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um | met |
 | routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 with a non-default rule on the trunks (none from `090e327` on) | met |
@@ -87,11 +96,12 @@ simulation, equivalence, mutants, coverage, timing in both modes at three
 corners, clocks, electrical, routing, DRC, the layout-against-netlist
 trace, power and IR drop, the die-area goal), and the own clock report,
 stage rule, fanout, SLVT, floorplan, scan shift and four-state reset
-checks. What is open: the own clock route check of the reused global route
-(its fix is in run 017), one `make signoff` from an empty build folder, and
-release 1.0. Each run is listed in `runs/runs.rst`. Known weaknesses of the
-flow are listed in the run records, the latest in
-`runs/016_make_signoff.rst`, section 5, and `runs/017_from_empty.rst`.
+checks. What is open: the own clock route check of run 016's reused global
+route (it passes from `090e327` on, runs 017 and 018); hold at FF at
+`HEAD` (run 018, -1.66 ps); one `make signoff` from an empty build folder
+with every check passing; and release 1.0. Each run is listed in
+`runs/runs.rst`. Known weaknesses of the flow are listed in the run
+records, the latest in `runs/018_eco_steps.rst`, section 5.
 
 ## Tools
 
@@ -121,7 +131,9 @@ passed (exit 0) with an empty HOME at commit `c4e206e` in 9 minutes 8
 seconds, at low priority beside a detailed routing on 14 threads.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
-(run 009 took about 3 hours 20 minutes from an empty folder to GDS, 88 minutes of it in detailed routing, and the sign-off run 35 minutes more), writes the hand-off views under `build/views`
+(run 017 took 3 hours 4 minutes from an empty folder to the end of
+sign-off, 28 minutes of it in detailed routing and 20 in the closing ECO),
+writes the hand-off views under `build/views`
 (GDS, abstract LEF, SS and FF Liberty, netlist, SPEF and resolved SDC of both
 modes), and runs the full `signoff run` together with the own scripts on the
 routed block: the stage, fanout, SLVT, floorplan and clock reports, the scan
