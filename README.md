@@ -127,8 +127,8 @@ the unit tests and the four-state reset simulation, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a fresh clone
-passed (exit 0) with an empty HOME at commit `c4e206e` in 9 minutes 8
-seconds, at low priority beside a detailed routing on 14 threads.
+passed (exit 0) with an empty HOME at commit `06f2a8f` in 6 minutes 52
+seconds, with no flow run beside it.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
 (run 017 took 3 hours 4 minutes from an empty folder to the end of
