@@ -142,6 +142,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # were added after run 017, whose final layout kept one pin at 345.6 ps
 # against the 320 ps limit and the port register
 # u_hbuf1.ram_write_data[61] 47.2 ps after the clk mean, against 47.05 ps.
+# After the routing of its changes, the ECO repairs hold again on the
+# extraction of the routed result and routes the new cells (at most two
+# rounds): run 018 (these steps, without that round) missed hold at FF by
+# 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
 export ECO_STEPS        ?= repeat regclk sram clock design hold reset ports
 export ECO_SLEW_MARGIN  ?= 0

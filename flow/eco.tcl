@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 # Runs on the detailed route. It brings the stream port registers back to
 # the clk mean, repairs what setup and hold the extraction shows, and
-# routes the changed nets again.
+# routes the changed nets again. Hold is then repaired once more on the
+# extraction of that routed result, and its new cells routed (at most two
+# rounds).
 
 set block [ord::get_db_block]
 
@@ -1019,41 +1021,44 @@ global_route -end_incremental
 # its message names lose their wires too, and it runs once more, up to five
 # times. The caught error holds only the message's code; the message itself
 # goes to the log, so the router's output is teed into a string as well.
-set routed 0
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    set routed 1
-    break
+proc eco_detailed_route {block} {
+  set routed 0
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      set routed 1
+      break
+    }
+    utl::warn FLW 985 "ECO: detailed route stopped: $message"
+    set again 0
+    foreach {all inst_name pin_name} [regexp -all -inline {Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $output] {
+      # the database keeps the escapes of the netlist's names
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        utl::warn FLW 989 "ECO: no instance $inst_name from the router's message"
+        continue
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        utl::info FLW 1001 "ECO: wires of [[$iterm getNet] getName] taken out for $inst_name/$pin_name"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr again
+      }
+    }
+    if {!$again} {
+      utl::error FLW 986 "ECO: detailed route stopped and its output names no pin to route again"
+    }
   }
-  utl::warn FLW 985 "ECO: detailed route stopped: $message"
-  set again 0
-  foreach {all inst_name pin_name} [regexp -all -inline {Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $output] {
-    # the database keeps the escapes of the netlist's names
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::warn FLW 989 "ECO: no instance $inst_name from the router's message"
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      utl::info FLW 1001 "ECO: wires of [[$iterm getNet] getName] taken out for $inst_name/$pin_name"
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr again
-    }
-  }
-  if {!$again} {
-    utl::error FLW 986 "ECO: detailed route stopped and its output names no pin to route again"
+  if {!$routed} {
+    utl::error FLW 1002 "ECO: detailed route stopped five times"
   }
 }
-if {!$routed} {
-  utl::error FLW 1002 "ECO: detailed route stopped five times"
-}
+eco_detailed_route $block
 # Rerouted nets can break antenna rules again: one round of diodes, as the
 # detailed-route stage does.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
@@ -1063,6 +1068,53 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 update_parasitics 1
+# Hold after the ECO's routing: the hold step above times its new nets
+# without wires, and run 018 (from the steps' routed result) missed hold at
+# FF by 1.66 ps at one SRAM's write data. On the extraction of the routed result, hold is
+# repaired again at the same margin, the new cells are legalized and their
+# nets routed, and the result extracted again, for at most two rounds.
+for {set round 0} {$round < 2} {incr round} {
+  set worst [sta::worst_slack -min]
+  utl::info FLW 1020 [format "ECO: routed hold round %d, worst hold %.2f ps" $round $worst]
+  if {$worst >= 0.0} {
+    break
+  }
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set nets {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets [lsort -unique $nets]
+  detailed_placement -max_displacement {100 100}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1021 "ECO: routed hold round $round, [llength $nets] nets to route"
+  global_route -end_incremental
+  eco_detailed_route $block
+  update_parasitics 1
+}
 report_tns
 report_wns
 report_worst_slack -min
