@@ -206,3 +206,13 @@ reported by the flow at the last stage reached.
      - 0 (sign-off); the ECO's router left 167 markers
      - 12,724 (cells)
      - ``018_eco_steps.rst``
+   * - 019
+     - ``b4d9f4e``
+     - ``make signoff`` at ``ec6b713`` on run 017's stages (reused): ECO with a hold round after its routing (207 buffers, hold -1.66 to +2.80 ps on its extraction); SIGNOFF PASS (28 passed); every own script and the views check pass
+     - +2.7 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - 0 (sign-off; worst hold +2.8 ps at FF)
+     - 0
+     - 0 (sign-off); the ECO's router left 167 markers
+     - 12,739 (cells)
+     - ``019_routed_hold.rst``
