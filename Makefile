@@ -134,7 +134,9 @@ views: $(VIEWS_DB)
 # ---- View check --------------------------------------------------------------
 # Each corner's setup and hold views in a one-instance wrapper against the
 # flat block at that corner, and the views, report sections, outline and
-# pins. Every step runs, and the target fails if any failed.
+# pins. The block step also runs at TT, which has no view, for the clock
+# insertion delay that the integration notes give. Every step runs, and the
+# target fails if any failed.
 VIEWS_CHECK = $(VIEWS)/check
 
 views-check:
@@ -157,6 +159,10 @@ views-check:
 	  grep -v '^Warning\|^OpenSTA\|^License\|^This \|^under \|^$$' $(VIEWS_CHECK)/view_$$corner.log; \
 	  grep -q "^VIEW PASS $$corner" $(VIEWS_CHECK)/view_$$corner.log || status=1; \
 	done; \
+	STEP=block CORNER=TT DESIGN=$(VIEWS_DB) SPEF=$(VIEWS)/nsp.spef FIGURES=$(VIEWS_CHECK)/block_TT.txt \
+	  $(VIEWS_OPENROAD) scripts/check_views.tcl > $(VIEWS_CHECK)/block_TT.log 2>&1 || \
+	  { tail -5 $(VIEWS_CHECK)/block_TT.log; echo "FAIL block figures at TT"; status=1; }; \
+	grep '^latency' $(VIEWS_CHECK)/block_TT.txt | sed 's/^/TT (no view, block only): /' || status=1; \
 	exit $$status
 
 # Views of a few ports that read s_axis_tdata[0] setup and m_axis_tvalid hold
