@@ -12,20 +12,19 @@ Seamount-NSP integration datasheet
 ``nsp`` is the null-space projection precoder of the radio unit, closed as
 one flat ASAP7 block at 1.0625 GHz with seven ``fakeram7_64x256`` SRAMs. This
 datasheet gives what the chip top needs to place, supply, clock, reset, test
-and time it. Every figure is from run 016 (RTL commit ``b4d9f4e``, run
-012's routed block with the closing ECO of ``make signoff`` at commit
-``fd848f6``) and from the hand-off views that the same ``make signoff``
-wrote of it, unless it is named as another run's. Figures marked
-*measured* were taken from those views and their reports, and from the
-view comparison of ``make views-check`` on them (record "Run 016",
-section 4). The others were read from the report of run 016's sign-off and
-from the project's own checks on the same final database. Figures that
-were not read again on run 016 keep the run that they come from.
+and time it. Every figure is from run 020 (RTL commit ``b4d9f4e``, ``make
+signoff`` at commit ``ec6b713`` from an empty build folder) and from the
+hand-off views that the same ``make signoff`` wrote of it, unless it is
+named as another run's. Figures marked *measured* were taken from those
+views and their reports, and from the view comparison of ``make
+views-check`` on them (record "Run 020", section 4). The others were read
+from the report of run 020's sign-off and from the project's own checks on
+the same final database. Figures that were not read again on run 020 keep
+the run that they come from.
 
-Run 016 is signed off by the ``signoff`` command, which ended ``SIGNOFF
-PASS nsp: 28 passed`` on its final database. The project's own clock
-report passes; its clock route check, which reads the global route, fails
-(section 13).
+Run 020 is signed off by the ``signoff`` command, which ended ``SIGNOFF
+PASS nsp: 28 passed`` on its final database, and every own check of the
+project passes on it (section 13).
 
 The views are listed below. They are built under ``build/views`` and are
 not kept in the repository.
@@ -53,8 +52,8 @@ view                   contents
 The die is 250.02 um west to east by 167.40 um south to north (41,853.3
 um2), with its origin at the south-west corner. The LEF ``SIZE`` and the
 GDS top cell ``nsp`` have the same outline, from (0, 0) to (250.02, 167.40)
-um (*measured* on run 016's views by the view check, the same as in runs
-009 to 014). The core is inset by 1.08 um on every side.
+um (*measured* on run 020's views by the view check, the same as in runs
+009 to 016). The core is inset by 1.08 um on every side.
 
 3. Pins
 =======
@@ -110,7 +109,7 @@ sparse M7 landings to an M8 and M9 mesh at 21.6 um pitch. The top's grid
 must join it on the M9 straps, with top M9 straps on the same x positions
 and nets, because ASAP7 has no layer above M9.
 
-The block's static drop in run 016's sign-off, with the workload currents
+The block's static drop in run 020's sign-off, with the workload currents
 and 3 mW in each SRAM, is 6.00 mV on ``VDD`` (0.86% of 0.70 V, worst at
 ``u_hbuf0``) and 5.47 mV on ``VSS`` (0.78%, worst at ``u_pbuf``), with the
 supply applied at the M9 straps. The drops of the block and of the top
@@ -120,7 +119,7 @@ add, so the block takes 43% of the 2% budget on ``VDD`` and 39% on
 assumed, so both drops are estimates (section 12).
 
 Power at TT on the workload bench run (``+test=workload``, 196.6 us) is
-74.69 mW in run 016's sign-off: 42.01 mW in the SRAMs, 7.66 mW in the
+74.57 mW in run 020's sign-off: 42.01 mW in the SRAMs, 7.69 mW in the
 clock network and 1.05 mW of leakage. The SRAM share rests on the SRAM's
 typical-only model, so it and the total are estimates (section 12).
 
@@ -138,36 +137,35 @@ The table below gives the insertion delay from each clock port to the
 register clock pins, with the ``BUFx2_ASAP7_75t_L`` driver that the
 constraints assume on the port. Mean is the mean register arrival that the
 port budgets refer to, and the minimum includes the SRAM clock pins, which
-the tree clocks early (*measured* on run 016 by the view check's block
-step at SS and FF, with the OCV derates of the constraints; the means are
-sign-off's).
+the tree clocks early (*measured* on run 020 by the view check's block
+step at SS, TT and FF, with the OCV derates of the constraints; the means
+equal sign-off's).
 
 ===========  ======  =============  ========  =============
 clock        corner  min, ps        mean, ps  max, ps
 ===========  ======  =============  ========  =============
-``clk``      SS      321.8          416.8     513.2
-``clk``      TT      217.4 (012)    305.8     451.4 (012)
-``clk``      FF      186.8          242.6     308.0
-``reg_clk``  SS      394.8          429.3     464.9
-``reg_clk``  TT      312.9 (012)    322.0     366.3 (012)
-``reg_clk``  FF      239.1          259.3     279.9
+``clk``      SS      341.1          433.8     504.5
+``clk``      TT      249.1          317.6     368.5
+``clk``      FF      196.8          252.1     292.2
+``reg_clk``  SS      398.7          433.8     470.3
+``reg_clk``  TT      299.7          325.5     352.1
+``reg_clk``  FF      241.8          262.3     283.1
 ===========  ======  =============  ========  =============
 
-The block step was not run at TT on run 016. The TT means are run 016's
-sign-off figures, and the TT minimum and maximum, marked (012), are still
-run 012's. Against run 014 the ``clk`` minimum rose by 22.3 ps at SS,
-since the closing ECO delays the SRAM clocks, and the ``reg_clk`` figures
-fell by 22.4 to 25.1 ps at SS, since it takes one buffer out of
-``reg_clk``'s root chain.
+The block has no timing view at TT; the view check's block step gives the
+TT figures from the block alone. Against run 016 the ``clk`` mean rose by
+17.0 ps at SS and its spread fell from 191.4 to 163.4 ps: the tree is
+built without the trunks' non-default rule from commit ``090e327`` on, so
+that its roots no longer detour (record "Run 017").
 
 The top must balance its own tree to the block's mean. The timing views
 give the insertion delay from the pin, with the block's OCV and the slew of
 the assumed driver but without the driver's own delay. With the driver
 added by the top, they give the minimum and maximum of the table above
-within 0.4 ps at SS and FF (run 016's view check, section 9). The own
-clock report of run 016 puts the ``reg_clk`` mean 12.5 ps after the
-``clk`` mean at SS (429.3 against 416.8 ps), inside the 30 ps of the clock
-plan. Runs 012 and 014 had 35.8 and 36.3 ps.
+within 0.4 ps at SS and FF (run 020's view check, section 9). The own
+clock report of run 020 puts the ``reg_clk`` mean 0.1 ps after the ``clk``
+mean at SS (433.8 ps both), inside the 30 ps of the clock plan. Runs 012,
+014 and 016 had 35.8, 36.3 and 12.5 ps.
 
 7. Resets
 =========
@@ -201,22 +199,28 @@ The timing views hold each reset as a setup arc to its clock pin. The arc
 is the delay from the pin to the first synchronizer stage plus that
 stage's setup time, with the block's OCV and without clock latency, so
 that the exception above bounds the whole path. The table below gives the
-arcs of run 016's views (*measured*, from the model sessions' logs).
+arcs of run 020's views (*measured*, from the model sessions' logs).
 
 =============  ======  ============  ============
 port           corner  rising, ps    falling, ps
 =============  ======  ============  ============
-``rst_n``      SS      106.3         102.0
-``reg_rst_n``  SS      112.7         103.9
-``rst_n``      FF      56.8          57.7
-``reg_rst_n``  FF      62.8          64.6
+``rst_n``      SS      129.9         131.1
+``reg_rst_n``  SS      110.4         101.8
+``rst_n``      FF      69.1          70.6
+``reg_rst_n``  FF      61.3          62.5
 =============  ======  ============  ============
 
 A top that times the resets as ordinary synchronous inputs instead reads
 them pessimistic by the synchronizer's clock latency (419.2 ps for
 ``rst_n`` at SS in run 012's shift-mode hold report, which times the same
 tree). The shift-mode hold reports of runs 014 and 016 no longer list that
-path, so the figure is run 012's. In scan shift ``test_mode`` bypasses the synchronizers
+path (those of runs 017 to 020 were not read for it), so the figure is run
+012's. The ``rst_n`` arcs are 12 to 29 ps
+longer than run 016's: the closing ECO's clock step delays the
+synchronizers' clocks as early port registers, and its reset step then
+puts four delay buffers on the reset ports' paths to keep shift-mode hold
+(records "Run 018" and "Run 019"). In scan shift ``test_mode`` bypasses
+the synchronizers
 and the reset ports act on the registers directly.
 
 8. Port budgets and boundary conditions
@@ -244,12 +248,12 @@ hold the block from each pin inward, without the input drivers, so that the
 top counts its own drivers once (section 9).
 
 The slack that the block keeps against these budgets is, for each
-interface and corner, in the output of run 016's view check
-(``build/views/check``, summed up in the record of run 016). For example,
-the ``s_axis_`` inputs keep 91.7 ps of setup and 18.7 ps of hold at SS and
-6.7 ps of hold at FF, the ``m_axis_`` outputs keep 127.6 ps of setup at SS
-(run 009: -8.3 ps on ``m_axis_tvalid``), and the scan inputs keep 23.0 ps
-of setup and 8.7 ps of hold at SS.
+interface and corner, in the output of run 020's view check
+(``build/views/check``, summed up in the record of run 020). For example,
+the ``s_axis_`` inputs keep 108.1 ps of setup and 18.9 ps of hold at SS
+and 7.6 ps of hold at FF, the ``m_axis_`` outputs keep 116.2 ps of setup
+at SS (run 009: -8.3 ps on ``m_axis_tvalid``), and the scan inputs keep
+33.4 ps of setup and 13.0 ps of hold at SS.
 
 9. Timing views
 ===============
@@ -289,8 +293,8 @@ view in the other. The top must apply the following to each instance
 
 * Constrain the resets as section 7 gives.
 * Keep 2 ps of hold margin on every path that starts or ends at the block's
-  pins. Run 016's views read up to 0.5 ps better than the flat block in
-  hold (``s_axis_`` inputs at SS, as in run 014; 1.1 ps at FF in run 012
+  pins. Run 020's views read up to 0.5 ps better than the flat block in
+  hold (``s_axis_`` inputs at SS, as in runs 014 and 016; 1.1 ps at FF in run 012
   and 1.5 ps at SS in run 009), because the model computes the block's timing checks again
   at its own slews, and their early clock arrivals read up to 0.4 ps late.
 
@@ -310,7 +314,7 @@ The view check (``make views-check``), described in the record
 view pair in a one-instance wrapper under the block's own constraints,
 applied as above, and compares every port's setup and hold slack and the
 clock latency with the flat routed block. It passed at both corners on
-run 016, with the same largest differences as on run 014. The table
+run 020. The table
 below gives the result, as the largest amount by which
 a view reads better (positive) or worse (negative) than the block
 (*measured*).
@@ -323,16 +327,16 @@ input hold          +0.5          0.0           +0.2          0.0
 output setup        0.0           0.0           0.0           0.0
 output hold         +0.4          0.0           +0.2          0.0
 reset max delay     0.0           0.0           0.0           0.0
-clock latency       +0.4          0.0           +0.2          0.0
+clock latency       +0.4          0.0           +0.1          0.0
 ==================  ============  ============  ============  ============
 
 10. Scan
 ========
 
 The block has 16 scan chains, each within one clock domain. The table
-below gives them as run 016's scan shift simulation traced them on the
+below gives them as run 020's scan shift simulation traced them on the
 final layout (``SCAN SHIFT PASS``, with all 125 clock gates open during
-the shift). They are the same as in runs 009 to 014.
+the shift). They are the same as in runs 009 to 016.
 
 =========================  ======  ==============  =========
 chains                     count   flip-flops      clock
@@ -376,16 +380,18 @@ The seven SRAMs use the platform's ``fakeram7_64x256`` view, which exists
 at a typical corner only and carries no drawn layout beyond its LEF. The
 constraints derate its delays by 10% either way. Every figure that rests on
 it is an estimate: the memory read and write paths, the SRAM clock lead
-(49.2 to 75.2 ps in run 016), its 42.01 mW of power, and the 3 mW per
+(49.0 to 71.4 ps in run 020), its 42.01 mW of power, and the 3 mW per
 SRAM of the drop analysis. Run 009's hold misses on its write-data pins at
-FF do not appear in runs 012 to 016; run 016's worst hold at FF, +1.2 ps,
-is at the write data of ``u_vbuf``'s SRAM, since its clock is delayed.
+FF do not appear in runs 012 to 016, 019 and 020; run 020's worst hold at
+FF, +2.5 ps, is at the write data of ``u_cbuf1``'s SRAM, whose clock the
+closing ECO delays most (run 018 missed there by 1.66 ps before the ECO
+repaired hold after its routing).
 
 13. Sign-off and open items
 ===========================
 
-``make signoff`` at commit ``fd848f6`` built run 016 from run 012's stages
-up to detailed routing, which it reused, and ran sign-off on the final
+``make signoff`` at commit ``ec6b713`` built run 020 from an empty build
+folder, from synthesis to the hand-off views, and ran sign-off on the final
 database with ``--record``. Sign-off ended with this line::
 
     SIGNOFF PASS nsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -395,32 +401,24 @@ and power, IR drop and the layout against the netlist pass. DRC passes as
 the command judges it. The margins are thin, and the table below gives
 the smallest of them.
 
-==================================  ========  ========
-figure                              run 016   limit
-==================================  ========  ========
-setup at SS                         +1.3 ps   0
-hold at SS                          +8.7 ps   0
-hold at FF                          +1.2 ps   0
-port registers from the clk mean    45.4 ps   47.05 ps
-worst slew (SS)                     319.6 ps  320 ps
-clock slew (TT)                     43.5 ps   60 ps
-SRAM clock lead on the clk mean     49.2 to   40 to
-                                    75.2 ps   80 ps
-reg_clk mean after the clk mean     12.5 ps   30 ps
-==================================  ========  ========
+==================================  ========  ========  ========
+figure                              run 020   run 016   limit
+==================================  ========  ========  ========
+setup at SS                         +2.6 ps   +1.3 ps   0
+hold at SS                          +6.4 ps   +8.7 ps   0
+hold at FF                          +2.5 ps   +1.2 ps   0
+port registers from the clk mean    24.5 ps   45.4 ps   47.05 ps
+worst slew (SS)                     319.2 ps  319.6 ps  320 ps
+clock slew (TT)                     50.1 ps   43.5 ps   60 ps
+SRAM clock lead on the clk mean     49.0 to   49.2 to   40 to
+                                    71.4 ps   75.2 ps   80 ps
+reg_clk mean after the clk mean     0.1 ps    12.5 ps   30 ps
+==================================  ========  ========  ========
 
-Of the project's own checks on the same database, the clock report, stage
-rule, fanout, SLVT share, floorplan, scan shift and four-state reset
-simulation pass. The clock route check fails: it reads the global route of
-the reused stages, which is run 012's, and finds 7 clock nets longer than
-twice their Steiner length plus 20 um (worst 339.1 against 150.3 um, the
-leaf net below the write gate of ``u_hbuf1``, which the closing ECO splits
-behind a repeater; the other six are roots of gated clocks that the trunks'
-non-default rule pushed around the Gram storage). The flow builds the tree
-without that rule from commit ``090e327`` on; the global route of run 017
-at that commit passes the check (record "Run 017"). These nets are inside
-the block, and sign-off times every path that they clock on the extraction
-of the final layout.
+Every own check of the project passes on the same database: the clock
+report, the clock route check of its global route (0 of 1,761 clock nets
+longer than twice their Steiner length plus 20 um), the stage rule, fanout,
+SLVT share, floorplan, scan shift and four-state reset simulation.
 
 The timing views reproduce the flat block at both corners within the
 limits of section 9. They have not been read by a top-level run, and the
@@ -430,25 +428,25 @@ shift mode and the TT corner have no view.
 ===========
 
 The reports in ``build/views/reports`` were written by ``make signoff`` on
-run 016's final block with its SPEF (*measured*). The SLVT share by cells
+run 020's final block with its SPEF (*measured*). The SLVT share by cells
 and by area::
 
     flavour     cells   share     area um2
-    LVT         88630   98.0%      12511.7
-    SLVT         1847    2.0%        305.5
+    LVT         87918   97.4%      12389.1
+    SLVT         2303    2.6%        349.6
     RVT             0    0.0%          0.0
-    total       90477
-    VT PASS: SLVT is 2.0% of cells
-    area share   LVT 97.6%, SLVT 2.4%
+    total       90221
+    VT PASS: SLVT is 2.6% of cells
+    area share   LVT 97.3%, SLVT 2.7%
 
 The stage rule of the lanes and scalar unit at SS, with the two groups of
 least slack and the longest. Every group now closes (run 009 had 6 that did
 not)::
 
     register                                                      bits   time ps  slack ps
-    lanes[2].u_lane.accumulator[0].value                            44     861.5       1.3
-    lanes[3].u_lane.operand                                         90     838.3       2.2
-    lanes[0].u_lane.stage2                                         189     885.7       2.3
+    lanes[1].u_lane.operand                                         90     839.1       2.6
+    u_scalar.float_entry[13].scalar_register                        26     856.9       3.7
+    u_scalar.float_entry[6].scalar_register                         26     871.4      24.6
     stages 61, below 612.0 ps: 0, failing setup: 0
     STAGE PASS
 

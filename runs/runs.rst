@@ -216,3 +216,13 @@ reported by the flow at the last stage reached.
      - 0 (sign-off); the ECO's router left 167 markers
      - 12,739 (cells)
      - ``019_routed_hold.rst``
+   * - 020
+     - ``b4d9f4e``
+     - ``make signoff`` at ``ec6b713`` from an empty build folder (3 h 21 min); SIGNOFF PASS (28 passed, recorded in ``runs/signoff.csv``); every own script and the views check pass; release 1.0
+     - +2.6 (sign-off, SS)
+     - 0 (sign-off, SS)
+     - 0 (sign-off; worst hold +2.5 ps at FF)
+     - 0
+     - 0 (sign-off); the ECO's router left 169 markers
+     - 12,739 (cells)
+     - ``020_release.rst``
