@@ -415,6 +415,10 @@ SRAM clock lead on the clk mean     49.0 to   49.2 to   40 to
 reg_clk mean after the clk mean     0.1 ps    12.5 ps   30 ps
 ==================================  ========  ========  ========
 
+``signoff run signoff/nsp.toml --release`` on the same build at commit
+``b2d7048`` ended ``SIGNOFF PASS nsp: 29 passed``, with its record check
+finding every recorded figure within 2%. This is release 1.0.
+
 Every own check of the project passes on the same database: the clock
 report, the clock route check of its global route (0 of 1,761 clock nets
 longer than twice their Steiner length plus 20 um), the stage rule, fanout,

@@ -102,7 +102,24 @@ The routed picture ``doc/images/layout_route.png`` was made from this
 run's ``6_final.odb`` by the picture script of ``make flow-picture`` (the
 DEF writer and ``scripts/layout_picture.py``, run directly).
 
-5. What failed or went unchecked
+5. Release run
+==============
+
+``signoff run signoff/nsp.toml --release`` at commit ``b2d7048`` (which
+holds this run's ``runs/signoff.csv``), in the project's own checkout with
+run 020's build folder linked as ``build/``, 12:38 to 12:58 UTC::
+
+    SIGNOFF PASS nsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_subband_cycles=8691 synth_cells=79907 die_area_um2=41853 core_area_um2=40956
+      cell_area_um2=12739 wire_length_um=8.8558e+05 power_mw=74.57 period_ns=0.941
+      setup_slack_ns=0.002636 hold_slack_ns=0.002467 timed_endpoints=52172 exceptions=7
+      excepted_endpoints=8 max_delays_ns=2.823
+
+Its figures equal those of the ``--record`` run, and its record check
+passed (16 of 16 figures within 2% of ``runs/signoff.csv``). The lock
+check passed. This names release 1.0.
+
+6. What failed or went unchecked
 ================================
 
 * Nothing failed. The margins are thin: setup +2.6 ps at SS, hold +2.5 ps

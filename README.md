@@ -14,14 +14,17 @@ to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 
 ## Status
 
-The block is **signed off**: one `make signoff` at commit `ec6b713`, from
-an empty build folder (run 020, `runs/020_release.rst`), built every stage
-from synthesis to the hand-off views in 3 h 21 min and ended `SIGNOFF PASS
-nsp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`; every own script passed on its final database, and `make
-views-check` passed on its views. Its `--record` wrote `runs/signoff.csv`.
-The RTL is frozen at commit `b4d9f4e`. Release 1.0 waits for `signoff run
-signoff/nsp.toml --release` on this build.
+**Release 1.0.** The block is **signed off**: one `make signoff` at commit
+`ec6b713`, from an empty build folder (run 020, `runs/020_release.rst`),
+built every stage from synthesis to the hand-off views in 3 h 21 min and
+ended `SIGNOFF PASS nsp: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`; every own script passed on its final
+database, and `make views-check` passed on its views. Its `--record` wrote
+`runs/signoff.csv` (committed in `b2d7048`), and `signoff run
+signoff/nsp.toml --release` at commit `b2d7048` on the same build ended
+`SIGNOFF PASS nsp: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`, its record check finding all 16 recorded figures within
+2%. The RTL is frozen at commit `b4d9f4e`.
 
 The table below gives run 020's figures: its sign-off run and the own
 checks that the same `make signoff` ran on its final database. Figures
@@ -66,7 +69,7 @@ route, stage rule, fanout, SLVT, floorplan, scan shift and four-state reset
 checks, and the view check. Nothing is listed in `signoff/pending`.
 
 What is open or unchecked, with the reasons in the run records
-(`runs/020_release.rst`, section 5): the margins are thin (setup +2.6 ps
+(`runs/020_release.rst`, section 6): the margins are thin (setup +2.6 ps
 at SS, hold +2.5 ps at FF, worst slew 0.8 ps under its limit); the SRAM
 figures rest on a typical-only view; the three surviving mutants are
 argued equivalent by simulation traces, not proved; the timing views have
