@@ -123,8 +123,8 @@ the unit tests and the four-state reset simulation, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a fresh clone
-passed (exit 0) with an empty HOME at commit `06f2a8f` in 6 minutes 52
-seconds, with no flow run beside it.
+passed (exit 0) with an empty HOME at commit `23d5161` (release 1.0) in
+10 minutes 1 second, with no flow run beside it.
 
 `make signoff` builds every stage from synthesis to GDS under `build/flow`
 (run 020 took 3 hours 21 minutes from an empty folder to the end of
