@@ -124,6 +124,10 @@ check passed. This names release 1.0.
 
 * Nothing failed. The margins are thin: setup +2.6 ps at SS, hold +2.5 ps
   at FF, the worst slew 0.8 ps under its limit.
+* The routed clk registers spread 83.0 ps at SS (390.2 to 473.2 ps, the
+  own clock report), above the 60 ps that the clock design aimed at; the
+  port-register window (24.5 ps of 47.05 ps) and every timed path pass with
+  it.
 * The SRAM view is typical only: SRAM paths, the SRAM clock lead, power
   and IR drop are estimates.
 * The three surviving mutants are argued equivalent by simulation traces

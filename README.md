@@ -70,7 +70,10 @@ checks, and the view check. Nothing is listed in `signoff/pending`.
 
 What is open or unchecked, with the reasons in the run records
 (`runs/020_release.rst`, section 6): the margins are thin (setup +2.6 ps
-at SS, hold +2.5 ps at FF, worst slew 0.8 ps under its limit); the SRAM
+at SS, hold +2.5 ps at FF, worst slew 0.8 ps under its limit); the
+routed clk registers spread 83.0 ps at SS (390.2 to 473.2 ps), above the
+60 ps that the clock design aimed at, although sign-off's port-register
+window and every path pass with it; the SRAM
 figures rest on a typical-only view; the three surviving mutants are
 argued equivalent by simulation traces, not proved; the timing views have
 not been read by a top-level run, and the two-instance placement rules of
