@@ -657,8 +657,14 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # on the estimate (flow/cts_post.tcl). On run 012's extraction five of the
 # seven led by 85.8 to 98.9 ps, against 40 to 80. The step (sram) delays
 # each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
-# pin, one a round, toward 60 ps.
+# pin, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
+# (run 031, the derivative: u_hbuf0 at 39.3 ps, its clock buffer behind
+# one of the tree stage's delay buffers) has the input of its clock
+# buffer moved to the tree net that arrives earlier by the lead that it
+# lacks to 60 ps, as the clock group step does (FLW 962), if that net
+# arrives earlier than the buffer's own.
 set sram_delays 0
+set sram_moves 0
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step sram]} {
     break
@@ -673,6 +679,32 @@ for {set round 0} {$round < 4} {incr round} {
     set clock_pin [iterm_pin $clock_iterm]
     set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
     utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
+    if {$lead < 45.0} {
+      set buffer [leaf_driver $clock_iterm]
+      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || \
+          [llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} {
+        utl::warn FLW 1023 "ECO: [$inst getName] has no clock buffer of its own, lead left as it is"
+        continue
+      }
+      set input [$buffer findITerm A]
+      set old_net [$input getNet]
+      set input_arrival [clock_arrival_ps [iterm_pin $input]]
+      set choice [nearest_tree_net [clk_tree_candidates $block] $old_net \
+        [expr {$input_arrival + $lead - 60.0}] $input $dbu]
+      if {$choice eq "" || [lindex $choice 2] >= $input_arrival} {
+        utl::warn FLW 1023 "ECO: [$inst getName] finds no earlier tree net, lead left as it is"
+        continue
+      }
+      lassign $choice cost net net_arrival
+      $input disconnect
+      $input connect $net
+      touch $net [remove_unloaded_buffers $old_net]
+      utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock buffer input moved from %.1f ps to %s at %.1f ps" \
+        [$inst getName] $lead $input_arrival [$net getName] $net_arrival]
+      incr sram_moves
+      incr added
+      continue
+    }
     if {$lead <= 75.0} {
       continue
     }
@@ -690,7 +722,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   update_parasitics
 }
-utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers"
+utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock buffer inputs moved"
 
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step clock]} {
