@@ -132,8 +132,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # ps, for the detoured leaf net below u_hbuf1's write gate), regclk (reg_clk's
 # root delay buffers out while reg_clk's mean lies over 15 ps after clk's),
 # sram (delay buffers at each SRAM clock pin that leads the clk mean by more
-# than 75 ps), hold (at ECO_HOLD_MARGIN ps), reset (shift-mode reset hold)
-# and ports (a buffer on each input port that reaches logic directly).
+# than 75 ps, and for one that leads by less than 45 ps its clock buffer's
+# input on an earlier tree net), sinks (a flip-flop that the tree builder
+# left on a branch net moves to the nearest leaf below it; run 031's
+# derivative read 94.2 ps of clock slew at one), hold (at ECO_HOLD_MARGIN
+# ps), reset (shift-mode reset hold) and ports (a buffer on each input port
+# that reaches logic directly).
 # Run 014 (signed off) ran repeat, hold, reset and ports; regclk and sram
 # were added after it (run 015). design (slew and capacitance, only pins
 # over their limits) and clock (port registers more than 25 ps from the clk
@@ -147,7 +151,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # rounds): run 018 (these steps, without that round) missed hold at FF by
 # 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-export ECO_STEPS        ?= repeat regclk sram clock design hold reset ports
+export ECO_STEPS        ?= repeat regclk sram sinks clock design hold reset ports
 export ECO_SLEW_MARGIN  ?= 0
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3

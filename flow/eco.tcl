@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 # registers below one clock gate or leaf buffer, and the SRAMs, to the clk
 # mean; not run by default, see below), repeat (a repeater on clock nets
 # with a slow far end), regclk (reg_clk's root chain), sram (SRAM clock
-# lead), clock (port registers to the clk mean), design (slew and
+# lead), sinks (flip-flops on branch nets of the tree to a leaf), clock
+# (port registers to the clk mean), design (slew and
 # capacitance), setup, hold, reset (shift-mode reset hold) and ports (input
 # port buffers). The flow sets its steps in config.mk (section ECO); the
 # list below serves a trial without it. Nets that detailed routing left
@@ -723,6 +724,71 @@ for {set round 0} {$round < 4} {incr round} {
   update_parasitics
 }
 utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock buffer inputs moved"
+
+# ============================================================================
+# Flip-flops on branch nets of the tree
+# ============================================================================
+# The tree builder can leave a flip-flop on a branch net, beside the leaf
+# buffers that the net drives. On run 031's routed derivative
+# lanes[1].u_lane.stage1_addend[13] hung on a level-2 net of 11 leaf
+# buffers and over 60 um of wire, and sign-off read 94.2 ps of clock slew at
+# its pin at TT (limit 60). The step (sinks) moves each such flip-flop's
+# clock pin to the leaf net whose buffer, among those that the branch net
+# drives, stands nearest; it then sits one buffer level lower, as the
+# flip-flops around it do. Release 1.0's routed block (run 021) has no such
+# flip-flop.
+set sink_moves 0
+if {[eco_step sinks]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaves {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkbuf_* [$inst getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lassign [$output getAvgXY] ok x y
+          lappend leaves [list [$output getNet] $x $y]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && \
+                [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $leaves] || ![llength $flops]} {
+      continue
+    }
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set choice ""
+      foreach leaf $leaves {
+        lassign $leaf leaf_net x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+        if {$choice eq "" || $distance < [lindex $choice 0]} {
+          set choice [list $distance $leaf_net]
+        }
+      }
+      lassign $choice distance leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      touch $net $leaf_net
+      incr sink_moves
+      utl::info FLW 1024 [format "ECO: %s on branch net %s, clock moved to %s (buffer %.1f um away)" \
+        [[$iterm getInst] getName] [$net getName] [$leaf_net getName] $distance]
+    }
+  }
+  if {$sink_moves} {
+    update_parasitics
+  }
+}
+utl::info FLW 1025 "ECO: $sink_moves flip-flops moved from branch nets to a leaf"
 
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step clock]} {
