@@ -326,3 +326,33 @@ reported by the flow at the last stage reached.
      -
      - 23,816
      - ``030_small_trial.rst``
+   * - 031
+     - ``b4d9f4e``
+     - derivative outline, ``make NSP_VARIANT=small signoff`` from an empty folder at ``be865c4``; own clock report fails on ``u_hbuf0``'s SRAM lead (39.3 ps); stopped during sign-off, whose verdict run 032 gives on the same routed database
+     - +3.0 (sign-off, SS, run 032)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``031_small_signoff.rst``
+   * - 032
+     - ``b4d9f4e``
+     - run 030's global route routed at 6 threads, closing ECO and sign-off without a record (not from empty; same routed database as run 031); SIGNOFF FAIL on clock slew (94.2 ps at TT at one flip-flop on a branch net of the tree)
+     - +3.0 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``032_small_route.rst``
+   * - 034
+     - ``b4d9f4e``
+     - run 032's detailed route through the closing ECO with its SRAM lead branch and the ``sinks`` step (trial, no fill); clocks, electrical and slack pass, own clock report passes
+     - +2.9 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``034_small_eco_trial.rst``

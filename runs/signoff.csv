@@ -13,3 +13,17 @@ nsp,setup_slack_ns,0.002659
 nsp,synth_cells,79907
 nsp,timed_endpoints,52172
 nsp,wire_length_um,885564
+nsp-small,bench_subband_cycles,8691
+nsp-small,cell_area_um2,12823.9
+nsp-small,core_area_um2,33706.7
+nsp-small,die_area_um2,34520.7
+nsp-small,excepted_endpoints,8
+nsp-small,exceptions,7
+nsp-small,hold_slack_ns,0.003242
+nsp-small,max_delays_ns,2.823
+nsp-small,period_ns,0.941
+nsp-small,power_mw,74.896
+nsp-small,setup_slack_ns,0.002924
+nsp-small,synth_cells,79907
+nsp-small,timed_endpoints,52174
+nsp-small,wire_length_um,833821
