@@ -29,6 +29,11 @@ Run 020 is signed off by the ``signoff`` command, which ended ``SIGNOFF
 PASS nsp: 28 passed`` on its final database, and every own check of the
 project passes on it (section 13).
 
+Section 15 gives release 1.1, the same block in a smaller outline for the
+front end that carries two instances (run 033, signed off), where its
+outline, pins, power, clocks and two-instance placement differ from
+release 1.0.1's.
+
 The views are listed below. They are built under ``build/views`` and are
 not kept in the repository.
 
@@ -680,3 +685,165 @@ The fanout after cloning::
     largest fanout          24   engine_pair$_SDFFE_PP1P_
     above 24                0
     FANOUT PASS
+
+15. Release 1.1: the derivative outline
+=======================================
+
+Release 1.1 is the same block in a smaller outline, for the front end
+that carries two instances (specification, section 14.5). Its netlist
+comes from the same RTL (commit ``b4d9f4e``) and the same synthesis; only
+the floorplan, the tree stage's two derivative steps and the closing ECO
+differ. It is built by ``make NSP_VARIANT=small signoff`` into
+``build/flow-small`` and ``build/views-small``, with the same views as
+section 1, and judged as ``nsp-small``. Every figure of this section is
+from run 033 (``make NSP_VARIANT=small signoff`` from an empty build
+folder, at commit ``b55d746``) and its views, unless it names another run. Sections 6
+to 10 and 12 hold for the derivative as written, with the figures below in
+place of release 1.0's where they differ.
+
+15.1 Outline and pins
+---------------------
+
+The die is 226.692 um west to east by 152.28 um south to north
+(34,520.7 um2, 17.5% under release 1.0), with its origin at the
+south-west corner and the core inset by 1.08 um on every side
+(*measured* on run 033's LEF by the view check). Each interface keeps its
+edge, layer and bit order, in shorter stretches (*measured* on run 033's
+LEF):
+
+================================================  =====  ======  =====  =======================
+interface                                         pins   edge    layer  span along the edge, um
+================================================  =====  ======  =====  =======================
+``s_axis_`` stream in, with ``s_axis_tready``     131    west    M4     y 52.03 to 100.25
+``m_axis_`` stream out                            130    east    M4     y 52.03 to 100.25
+``s_axil_`` AXI4-Lite                             98     north   M5     x 38.59 to 92.47
+``clk``                                           1      south   M5     x 113.33 to 113.35
+scan inputs, test, resets, ``reg_clk``            21     south   M5     x 38.78 to 56.90
+``scan_out``                                      16     south   M5     x 169.92 to 187.80
+``VDD``, ``VSS``                                  22     top     M9     straps, section 15.2
+================================================  =====  ======  =====  =======================
+
+``reg_clk`` is at x = 56.88 to 56.904 um. The abstract obstructs M1 to M7
+over the whole outline and M8 only at the block's 14 supply straps, as in
+section 4.
+
+15.2 Power
+----------
+
+``VDD`` and ``VSS`` are 11 M9 straps each, 1.6 um wide, from y = 1.071 to
+151.209 um, on the same x positions as release 1.0's for k = 0 to 10:
+``VSS`` at 5.28 + 21.6 k and ``VDD`` at 8.48 + 21.6 k um from the block
+origin. The grid below them is release 1.0's: M5 and M6 straps at 5.4 um,
+M7 to M9 at 21.6 um.
+
+The static drop in run 033's sign-off, with the workload currents and
+3 mW in each SRAM and the supply applied at the M9 straps, is 6.55 mV on
+``VDD`` (0.94% of 0.70 V, worst at an SRAM clock delay buffer by
+``u_vbuf``) and 7.59 mV on ``VSS`` (1.08%, worst at ``u_vbuf``'s clock
+buffer). The block thus takes 47% of the 2% budget on ``VDD`` and 54% on
+``VSS``, and the top's grid up to the M9 pins may drop at most 1.06% on
+``VDD`` and 0.92% on ``VSS``, less than for release 1.0 (section 5),
+because the same power flows through a smaller grid. Power at TT on the
+workload bench run is 74.90 mW: 42.02 mW in the SRAMs, 7.70 mW in the
+clock network and 1.05 mW of leakage. The SRAM currents and power are
+estimates (section 12).
+
+15.3 Clocks
+-----------
+
+The clock rules of section 6 hold: ``reg_clk`` is ``clk`` divided by
+two, and the two ports may arrive at most 40 ps apart at the assumed
+drivers' inputs. The table below gives the insertion delay from each
+clock port to the register clock pins with the ``BUFx2_ASAP7_75t_L``
+driver of the constraints (*measured* on run 033 by the view check's
+block step; the minimum includes the SRAM clock pins).
+
+===========  ======  =============  ========  =============
+clock        corner  min, ps        mean, ps  max, ps
+===========  ======  =============  ========  =============
+``clk``      SS      312.0          405.7     475.8
+``clk``      TT      225.7          295.6     345.5
+``clk``      FF      177.9          234.3     277.4
+``reg_clk``  SS      377.0          413.2     450.8
+``reg_clk``  TT      284.2          311.1     338.9
+``reg_clk``  FF      230.0          251.6     273.8
+===========  ======  =============  ========  =============
+
+The ``clk`` mean is 28.1 ps lower at SS than release 1.0's (433.8 ps),
+and 17.8 ps at FF (252.1 ps), so a top that holds both releases must
+balance each instance to its own mean. The own clock report of run 033
+puts the ``reg_clk`` mean 7.4 ps after the ``clk`` mean at SS and the
+SRAMs' clock lead at 51.1 to 74.4 ps. The views reproduce the flat block
+within 0.4 ps better and 0.0 ps worse at SS and FF (run 033's view check,
+``VIEW PASS SS`` and ``VIEW PASS FF``), and the port budgets of section 8
+are unchanged. The block keeps, for example, 146.6 ps of setup and
+32.6 ps of hold on the ``s_axis_`` inputs at SS and 9.4 ps of hold at
+FF, and 79.6 ps of setup on the ``m_axis_`` outputs at SS.
+
+15.4 Two instances
+------------------
+
+The rules of section 11 hold for release 1.1 as written, with these
+figures. The block is 152.28 um high, which is 3,172.5 M4 and M5 pitches,
+so the channel between two instances must again be an odd number of half
+pitches; 21.624 um (one grid pitch and a half pitch) keeps both on track,
+and the top's M8 and M9 grid runs through it unbroken. The 22 M9 supply
+pins keep release 1.0's x positions and nets (section 15.2). With the
+lower instance in MX and the upper in R0 and both west edges on one x, the
+``clk`` pins face each other across the channel at x = 113.34 um from the
+common west edge and the ``reg_clk`` pins at x = 56.89 um.
+
+``make top2 TOP2_VIEWS=build/views-small`` builds the two-instance fixture
+of section 11 from run 033's views (record "Two instances of release
+1.1"): die 235.332 x 334.824 um, lower instance in MX at (4.32, 4.32),
+upper in R0 at (4.32, 178.224), channel 21.624 um from y = 156.600 to
+178.224 um. All 44 supply pins of the two instances lay on top straps of
+their own net, and the top routed without violations. Timed with the views
+at SS and FF, every interface of both instances meets setup and hold; the
+least hold margins are 7.8 ps (``s_axis_`` inputs at FF) and 8.1 ps
+(``s_axil_`` inputs at FF), above the 2 ps of section 9, and the least
+setup margin is 79.6 ps (``m_axis_`` outputs at SS). ``reg_clk`` less
+``clk`` at the ports, from late arrivals, is -3.0 ps at SS and -1.8 ps at
+FF, within the 40 ps rule, and the two instances' ``clk`` pins received
+the clock within 0.04 ps of each other. The insertion from the top's
+roots to the instances' registers has a ``clk`` mean of 511.5 ps at SS.
+
+A front end may carry one instance of each release. Their outlines,
+pins and insertion delays differ, so each needs its own placement by
+section 11 or by this section, and its own clock branch balanced to its
+own mean; that mix was not tried.
+
+15.5 Sign-off
+-------------
+
+``make NSP_VARIANT=small signoff`` at commit ``b55d746`` built run 033
+from an empty build folder and ended::
+
+    SIGNOFF PASS nsp-small: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ==========  ==========  ========
+figure                                 run 033     run 021     limit
+=====================================  ==========  ==========  ========
+setup at SS                            +2.9 ps     +2.7 ps     0
+hold at SS                             +7.5 ps     +6.4 ps     0
+hold at FF                             +3.2 ps     +2.9 ps     0
+port registers from the clk mean (SS)  18.6 ps     24.5 ps     47.05 ps
+worst slew (FF, SS)                    295.8 ps,   319.1 ps    320 ps
+                                       288.3 ps    (SS)
+clock slew (TT)                        52.0 ps     50.1 ps     60 ps
+SRAM clock lead on the clk mean        51.1 to     49.1 to     40 to
+                                       74.4 ps     71.4 ps     80 ps
+reg_clk mean after the clk mean        7.4 ps      0.1 ps      30 ps
+=====================================  ==========  ==========  ========
+
+Every own check of the project passes on run 033's final database, the
+view check passes on its views, and ``signoff run signoff/nsp.toml -D
+variant=small -D suffix=-small -D flow=build/flow-small --release`` on the
+same build at commit ``1d6f4d3`` ended ``SIGNOFF PASS nsp-small: 29
+passed``, its record check finding every recorded figure within 2%. This
+is release 1.1. The rules of sections 7 to 10 and 12 hold for release 1.1
+unchanged: the resets and their constraints, the port budgets, the form
+and use of the timing views, and the scan chains (15 ``clk`` chains of
+787 to 788 flip-flops and one ``reg_clk`` chain of 157). Their figures
+(reset arcs, view check slacks) are release 1.0's; release 1.1's are in
+its views and in run 033's view check output (``build/views-small/check``).

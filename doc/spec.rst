@@ -890,8 +890,9 @@ stream pins keep the west and east gaps between the corner SRAMs (56.52 um
 each for 131 pins), the register interface the north-west gap, and the test
 and scan pins the outer south channels. The halos, the rows' 2 um keep-out
 and the supply grid (M5 and M6 at 5.4 um, M7 to M9 at 21.6 um) are those of
-the base outline, whose drop was under 0.9% on a larger die. The outline
-and these sites are trial values until a derivative run is signed off.
+the base outline, whose drop was under 0.9% on a larger die; on the
+derivative it is 0.94% on ``VDD`` and 1.08% on ``VSS`` (run 033). Run 033
+signed off this outline and these sites (release 1.1).
 
 The smaller core puts the channel buffers in the middle of the logic, and
 two tree-stage steps of the derivative keep clock wires from running round
@@ -901,9 +902,10 @@ them:
   sides of an SRAM (both L-shaped routes between gate and register run
   through it) gets a copy on the far side, with the same clock, enable and
   test-enable nets, and the far registers move to the copy. Only the
-  enable, a data net, then crosses the SRAM. On the derivative's placement
-  this copies ``u_hbuf0``'s write gate and both of the input writer's
-  gates (run 028).
+  enable, a data net, then crosses the SRAM. On run 028's placement this
+  copied ``u_hbuf0``'s write gate and both of the input writer's gates; on
+  the final floorplan (runs 030 and 033) only ``u_hbuf1``'s write gate,
+  for 66 registers.
 * After the tree is built, a leaf buffer that the builder left at an
   SRAM's edge across from its registers moves to their centre, and a
   flip-flop across an SRAM from its leaf goes to the nearest leaf of the
@@ -917,3 +919,13 @@ opens a second way under it whose rows keep their taps. In run 030 the
 clock route check then passed at global route, with setup met and no
 overflow. In the table above, x is the offset from the core's west edge
 and y from its south edge.
+
+Two steps of the closing ECO, which both outlines run, answered the last
+misses of the derivative's routed block (runs 031 and 032). An SRAM that
+leads the clk mean by less than 45 ps has its clock buffer's input moved
+to the tree net that arrives earlier by the lead that it lacks to 60 ps
+(``u_hbuf0`` read 39.3 ps, its buffer behind a delay buffer of the tree
+stage's balance). A flip-flop that the tree builder left on a branch net,
+beside the leaf buffers that the net drives, moves to the nearest of those
+leaves (one such flip-flop read 94.2 ps of clock slew at TT against 60).
+Release 1.0's routed block has neither case.

@@ -2,9 +2,9 @@
 .. runs.rst  table of flow runs
 .. ----------------------------------------------------------------------------
 
-================
+=================
 Seamount-NSP runs
-================
+=================
 
 Each row below is one flow run of the full design at 941 ps. Timing is at the
 slow corner with 5% derates and 28 ps setup uncertainty, with ideal clocks
@@ -346,6 +346,16 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``032_small_route.rst``
+   * - 033
+     - ``b4d9f4e``
+     - derivative outline, ``make NSP_VARIANT=small signoff`` from an empty folder at ``b55d746``; SIGNOFF PASS nsp-small, every own script and the view check pass; release 1.1
+     - +2.9 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``033_small_signoff.rst``
    * - 034
      - ``b4d9f4e``
      - run 032's detailed route through the closing ECO with its SRAM lead branch and the ``sinks`` step (trial, no fill); clocks, electrical and slack pass, own clock report passes

@@ -14,17 +14,157 @@ to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 
 ## Status
 
-**Release 1.0.1.** The block is **signed off**: one `make signoff` at
-commit `226571c`, from an empty build folder (run 021,
-`runs/021_release_101.rst`), built every stage from synthesis to the
-hand-off views in 3 h 4 min and ended `SIGNOFF PASS nsp: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record`; every own
-script passed on its final database, and `make views-check` passed on its
-views. Its `--record` wrote `runs/signoff.csv` (committed in `46b66be`),
-and `signoff run signoff/nsp.toml --release` at commit `46b66be` on the
-same build ended `SIGNOFF PASS nsp: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, its record check finding all 16
-recorded figures within 2%. The RTL is frozen at commit `b4d9f4e`.
+Two releases of the block are **signed off**; both layouts build from this
+repository, and `make signoff` without a variant still builds release
+1.0.1's.
+
+* **Release 1.1**, a derivative in a smaller outline for the front end that
+  carries two instances: die 226.692 x 152.28 um (34,520.7 um2, 17.5%
+  under release 1.0, against the goal of at most 34,600 um2). One
+  `make NSP_VARIANT=small signoff` from an empty build folder (run 033,
+  `runs/033_small_signoff.rst`, commit `b55d746`) built every stage in
+  2 h 27 min and ended `SIGNOFF PASS nsp-small: 28 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record`; every own script
+  passed on its final database, and `make NSP_VARIANT=small views-check`
+  passed on its views. Its `--record` wrote the `nsp-small` rows of
+  `runs/signoff.csv` (committed in `1d6f4d3`, beside release 1.0's `nsp`
+  rows), and `signoff run signoff/nsp.toml -D variant=small -D suffix=-small
+  -D flow=build/flow-small --release` at commit `1d6f4d3` on the same build
+  ended `SIGNOFF PASS nsp-small: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`, its record check finding all 16
+  recorded figures within 2%. This is release 1.1, named after release
+  1.0.1.
+* **Release 1.0.1**, the base outline: die 250.02 x 167.40 um (41,853.3
+  um2). One `make signoff` at commit `226571c`, from an empty build folder
+  (run 021, `runs/021_release_101.rst`), built every stage in 3 h 4 min
+  and ended `SIGNOFF PASS nsp: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record`; every own script passed, and `make
+  views-check` passed on its views. `signoff run signoff/nsp.toml
+  --release` at commit `46b66be` ended `SIGNOFF PASS nsp: 29 passed`, its
+  record check finding all 16 recorded figures within 2%.
+
+The RTL of both is frozen at commit `b4d9f4e`; they share the netlist of
+one synthesis and differ from the floorplan on. The table below gives the
+figures of both sign-off runs and of the own checks that the same `make
+signoff` ran on each final database. Figures that rest on the SRAM's
+typical-only view are marked as estimates.
+
+| target | limit | release 1.0.1 (run 021, commit `226571c`) | release 1.1 (run 033, commit `b55d746`) | state |
+|---|---|---|---|---|
+| throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
+| bench runs on RTL (`signoff` bench) | all pass | 14 of 14 items | 14 of 14 items | met |
+| bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | 20 of 20 items | met |
+| final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass, with `scan_en` and `test_mode` at 0 | pass, with `scan_en` and `test_mode` at 0 | met |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20); survivor 17 proved equivalent at its unit, 90 and 101 killed by unit benches | 96.7% / 90.0%, the same three survivors | met |
+| line / branch coverage | 90% / 90% | 99.3% / 98.9% | 99.3% / 98.9% | met |
+| setup at SS, TT and FF, both modes | no violation | met; +2.66 ps at SS (func), +151.3 ps at TT, +219.0 ps at FF | met; +2.92 ps at SS (func), +176.4 ps at TT, +229.9 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | met; +6.4 ps at SS, +8.9 ps at TT, +2.92 ps at FF | met; +7.5 ps at SS, +6.7 ps at TT, +3.24 ps at FF | met (paths through the SRAMs: estimate) |
+| port registers near the clk mean | 47.05 ps (5% of the period) | 24.5 ps at SS, 20.7 ps at TT, 22.2 ps at FF; 0 of 292 over | 18.6 ps at SS, 13.0 ps at TT, 14.9 ps at FF; 0 of 291 over | met |
+| clock slew (`signoff` clocks) | 60 ps | 50.1 ps at TT | 52.0 ps at TT | met |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 49.1 to 71.4 ps | 51.1 to 74.4 ps | met (estimate: the SRAM view is typical only) |
+| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 0.1 ps after the clk mean | reg_clk mean 7.4 ps after the clk mean | met |
+| slew and capacitance (`signoff` electrical) | Liberty and SDC limits | worst slew 319.1 ps at SS (limit 320); capacitance 14.0 fF (limit 23.0); every port buffered | worst slew 295.8 ps at FF, 288.3 ps at SS; capacitance 14.95 fF; every port buffered | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 885,564 um of wire | 0 violations, 0 opens, 0 shorts; 833,821 um of wire | met |
+| DRC (`signoff` drc) | clean | pass: the deck ran 258 rules, and the GDS holds every wire, via, pin and cell of the database; SRAMs taken as their LEF pins | pass, 258 rules, the same judgement | met, as judged by the command |
+| layout against netlist (`signoff` lvs) | matched | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | pass (traced) | met |
+| power and static IR drop | at most 2% per rail, 3 mW in each SRAM | 74.57 mW at TT on the workload; drop VDD 0.86% (6.0 mV), VSS 0.78% (5.47 mV) | 74.90 mW; drop VDD 0.94% (6.55 mV), VSS 1.08% (7.59 mV) | met (estimate: the SRAM views are typical only) |
+| scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157; `SCAN SHIFT PASS` on the final layout | the same chains; `SCAN SHIFT PASS` | met |
+| four-state reset simulation | no unknown control output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
+| SLVT share | at most 32% | 2.6% of cells | 1.6% of cells | met |
+| stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS` | `STAGE PASS` | met |
+| fanout after cloning | at most 24 loads | `FANOUT PASS` | `FANOUT PASS` | met |
+| floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | `FLOORPLAN PASS` (its own plan) | met |
+| clock nets of the global route against their Steiner length (`make check-clock-route`) | at most twice plus 20 um | `CLOCK ROUTE PASS` (run 021's global route) | `CLOCK ROUTE PASS` (run 033's global route) | met |
+| hand-off timing views against the block (`make views-check`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.4 ps better, 0.0 ps worse | met |
+| outline | 3:2; 54% at the start (1.0), 65% (1.1); die at most 41,853.4 um2 (locked) and 34,600 um2 (1.1) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um | die 226.692 x 152.28 um (34,520.7 um2, goal at most 34,600), core 224.532 x 150.12 um, 65% at the start | met |
+| routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 | signal on M2 to M7 | met |
+| size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized (`signoff` size) | 79,907 synthesized | met |
+| clk register spread, routed, at SS (aim, not a bar) | 60 ps | 83.0 ps (390.2 to 473.2 ps) | 87.7 ps (358.7 to 446.4 ps, mean 405.7 ps against 433.8 ps) | aim missed; insertion delay lower in 1.1 |
+
+What is closed, for both releases: every check of `signoff` (function,
+bench, gate-level simulation, equivalence, mutants, coverage, timing in
+both modes at three corners, clocks, electrical, routing, DRC, the
+layout-against-netlist trace, power and IR drop, the die-area goals), the
+own clock report, clock route, stage rule, fanout, SLVT, floorplan, scan
+shift and four-state reset checks, and the view check. For release 1.0.1
+also the mutant proofs and tests, the reading of the ECO router's markers,
+and the two-instance top; for release 1.1 the two-instance top on its
+views (`runs/top2_033.rst`: routed without violations, setup and hold met
+at SS and FF, `make top2-bad` failing its three bad inputs). Nothing is listed in `signoff/pending`.
+
+What is open or unchecked, with the reasons in the run records:
+
+* The margins are thin in both: setup +2.66 ps (1.0.1) and +2.92 ps (1.1)
+  at SS, hold +2.92 ps and +3.24 ps at FF; release 1.0.1's worst slew is
+  0.9 ps under its limit.
+* The routed clk registers spread 83.0 ps (1.0.1) and 87.7 ps (1.1) at
+  SS, above the 60 ps that the clock design aims at, although sign-off's
+  port-register window and every path pass with it. Release 1.1's
+  insertion delay is lower (mean 405.7 against 433.8 ps), as aimed.
+* The SRAM figures rest on a typical-only view.
+* Mutants 90 and 101 are killed only by unit benches, and why the
+  top-level testbench cannot see them rests on simulation traces.
+* The closing ECO still stops once on DRT-1231 at one scan-enable pin and
+  recovers in release 1.0.1, and its router's report keeps that first
+  call's markers; its routed hold round does not repeat to the picosecond
+  (+2.83 to +2.92 ps in two builds of release 1.0.1), and global route's
+  database differs between builds in one stored list (its guides do not).
+  Release 1.1's routed databases were equal in runs 031 and 033, and its
+  ECO log equal in runs 033 and 034; two release 1.1 builds at one commit
+  were not compared stage by stage.
+* Run 033's checkout moved from `db69be0` to `b55d746` while its placement
+  ran; the two commits differ only in the closing ECO's files, and every
+  stage stamp but the ECO's is equal at both (`runs/033_small_signoff.rst`,
+  section 1).
+* Release 1.1's tree-stage steps: the leaf relocation's second pass has
+  never been seen to move anything in a flow run, and
+  `flow/floorplan_small.tcl` repeats the pin code of `flow/floorplan.tcl`.
+  In `flow/eco.tcl` the new SRAM branch repeats the clock-pin move of the
+  port-register step; folding them into one procedure would change the
+  signed-off ECO's input, and waits for the next change to the ECO.
+* The two-instance tops were timed in the functional mode only, without
+  DRC, LVS or IR drop of the top.
+
+Each run is listed in `runs/runs.rst`.
+
+### Release 1.1
+
+![Routed layout of run 033](doc/images/layout_route_small.png)
+
+*The routed derivative of run 033 (`make NSP_VARIANT=small signoff` at
+commit `b55d746` from an empty build folder), in the colours of the
+picture above; made by `scripts/layout_picture.py` from its `6_final.odb`,
+as `make flow-picture` does.*
+
+The derivative is built by `make NSP_VARIANT=small ...` in
+`build/flow-small` and judged as `nsp-small` (`signoff/nsp_small.toml`,
+whose own goal is a die of at most 34,600 um2 and whose locked limits are
+release 1.0's). Its floorplan is its own (specification, section 14.5):
+the channel buffers face each other across one channel in the middle of
+the south edge that holds the clock root, and `u_hbuf0` stands 15.12 um
+above the core's south edge so that traffic passes under it too. The
+integration datasheet's section 15 gives its outline, pins, straps,
+insertion delay and two-instance rules. How it got there:
+
+* Trials 023 to 026 gave it that floorplan and moved leaf clock buffers
+  that the tree builder had left across an SRAM from their registers.
+* Run 027 (`make NSP_VARIANT=small signoff` from empty at `ca31f43`)
+  missed only the clock slew (158.4 ps on one input-writer leaf); run 028
+  copies a clock gate whose registers stand on both sides of an SRAM onto
+  the far side before the tree is built; runs 029 and 030 lifted
+  `u_hbuf0` off the south edge, after which the clock route check passed.
+* Run 031 (`make NSP_VARIANT=small signoff` from empty at `be865c4`) and
+  run 032 (the same routed database, signed off) missed two things: the
+  own clock report's SRAM lead at `u_hbuf0` (39.3 ps against 40 to 80) and
+  the clock slew at one flip-flop that the tree builder had left on a
+  branch net (94.2 ps against 60). The closing ECO now moves the clock
+  buffer input of an SRAM that leads by less than 45 ps to an earlier tree
+  net (`db69be0`), and moves a flip-flop on a branch net to the nearest
+  leaf below it (`b55d746`). Run 034 tried both on run 032's detailed
+  route, and run 033 built the commit from empty. Release 1.0.1's routed
+  block has neither case, so neither step changes it.
+
+### Release 1.0.1
 
 Release 1.0.1 has the layout of release 1.0 up to the detailed route, and
 a closing ECO whose steps no longer depend on memory addresses. It answers
@@ -56,104 +196,6 @@ four questions that release 1.0 left open:
   21.624 um, not 21.6 um, and the 40 ps clock rule counts at the drivers'
   inputs (`runs/top2_020.rst`, `doc/integration.rst`, section 11).
 
-The table below gives run 021's figures: its sign-off run and the own
-checks that the same `make signoff` ran on its final database. Figures
-that rest on the SRAM's typical-only view are marked as estimates.
-
-| target | limit | measured (run 021, commit `226571c`) | state |
-|---|---|---|---|
-| throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | met |
-| bench runs on RTL (`signoff` bench) | all pass | 14 of 14 items | met |
-| bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | met |
-| final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass, with `scan_en` and `test_mode` at 0 | met |
-| mutants caught, all / control | 85% / 70% | 96.7% / 90.0% (29 of 30, 18 of 20); survivor 17 proved equivalent at its unit, 90 and 101 killed by unit benches | met |
-| line / branch coverage | 90% / 90% | 99.3% / 98.9% | met |
-| setup at SS, TT and FF, both modes | no violation | met; +2.66 ps at SS (func), +151.3 ps at TT, +219.0 ps at FF | met (paths through the SRAMs: estimate) |
-| hold at SS, TT and FF, both modes | no violation | met; +6.4 ps at SS, +8.9 ps at TT, +2.92 ps at FF | met (paths through the SRAMs: estimate) |
-| port registers near the clk mean | 47.05 ps (5% of the period) | 24.5 ps at SS, 20.7 ps at TT, 22.2 ps at FF; 0 of 292 over | met |
-| clock slew (`signoff` clocks) | 60 ps | 50.1 ps at TT | met |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 49.1 to 71.4 ps | met (estimate: the SRAM view is typical only) |
-| reg_clk balanced to clk (own clock report) | under 30 ps | reg_clk mean 0.1 ps after the clk mean | met |
-| slew and capacitance (`signoff` electrical) | Liberty and SDC limits | worst slew 319.1 ps at SS (limit 320); capacitance 14.0 fF (limit 23.0); every port buffered | met |
-| detailed routing (`signoff` routing) | no violation | 0 violations, 0 opens, 0 shorts; 885,564 um of wire | met |
-| DRC (`signoff` drc) | clean | pass: the deck ran 258 rules, and the GDS holds every wire, via, pin and cell of the database; SRAMs taken as their LEF pins | met, as judged by the command |
-| layout against netlist (`signoff` lvs) | matched | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | met |
-| power and static IR drop | at most 2% per rail, 3 mW in each SRAM | 74.57 mW at TT on the workload; drop VDD 0.86% (6.0 mV), VSS 0.78% (5.47 mV) | met (estimate: the SRAM views are typical only) |
-| scan shift at 200 MHz, full scan | 16 chains, one domain each | 15 clk chains of 787 to 788 and one reg_clk chain of 157; `SCAN SHIFT PASS` on the final layout | met |
-| four-state reset simulation | no unknown control output | `RESET XSIM PASS` | met |
-| SLVT share | at most 32% | 2.6% of cells | met |
-| stage rule, lanes and scalar unit | at least 612 ps | `STAGE PASS` | met |
-| fanout after cloning | at most 24 loads | `FANOUT PASS` | met |
-| floorplan check on the routed block | outline, macros, pins, chains, layers | `FLOORPLAN PASS` | met |
-| clock nets of the global route against their Steiner length (`make check-clock-route`) | at most twice plus 20 um | `CLOCK ROUTE PASS` (run 021's global route) | met |
-| hand-off timing views against the block (`make views-check`) | within 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF`; at most 0.5 ps better, 0.1 ps worse | met |
-| outline | 3:2 at 54%; die area at most 41,853.4 um2 (locked goal) | die 250.02 x 167.40 um (41,853.3 um2), core 247.86 x 165.24 um | met |
-| routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 | met |
-| size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized (`signoff` size) | met |
-
-What is closed: every check of `signoff` (function, bench, gate-level
-simulation, equivalence, mutants, coverage, timing in both modes at three
-corners, clocks, electrical, routing, DRC, the layout-against-netlist
-trace, power and IR drop, the die-area goal), the own clock report, clock
-route, stage rule, fanout, SLVT, floorplan, scan shift and four-state reset
-checks, the view check, the two-instance top, the mutant proofs and tests,
-and the reading of the ECO router's markers. Nothing is listed in
-`signoff/pending`.
-
-What is open or unchecked, with the reasons in the run records: the
-margins are thin (setup +2.66 ps at SS, hold +2.92 ps at FF, worst slew
-0.9 ps under its limit); the routed clk registers spread 83.0 ps at SS
-(390.2 to 473.2 ps), above the 60 ps that the clock design aimed at,
-although sign-off's port-register window and every path pass with it; the
-SRAM figures rest on a typical-only view; mutants 90 and 101 are killed
-only by unit benches, and why the top-level testbench cannot see them rests
-on simulation traces; the closing ECO still stops once on DRT-1231 at one
-scan-enable pin and recovers, and its router's report keeps that first
-call's markers; the ECO's routed hold round does not repeat to the
-picosecond (+2.83 to +2.92 ps in two builds), and global route's database
-differs between builds in one stored list (its guides do not); the
-two-instance top was timed in the
-functional mode only, without DRC, LVS or IR drop of the top. Each run is
-listed in `runs/runs.rst`.
-
-**Release 1.1** (a derivative in a smaller outline) is **open, not signed
-off**. Its outline (die 226.692 x 152.28 um, 34,520.7 um2, against the goal
-of at most 34,600 um2; specification, section 14.5) is built by
-`make NSP_VARIANT=small ...` in `build/flow-small` and judged as `nsp-small`
-(`signoff/nsp_small.toml`). Trials 023 to 025 gave the derivative its own
-floorplan, with the channel buffers facing each other across one channel
-that holds the clock root (`runs/025_small_trial.rst`). Trial 026 moved
-leaf clock buffers that the tree builder had left across an SRAM from their
-registers, which took global route from -13.98 ps and 1,920 hold buffers
-to +0.21 ps and 333 (`runs/026_small_trial.rst`).
-
-Run 027, `make NSP_VARIANT=small signoff` from an empty build folder at
-commit `ca31f43` (2 h 15 min), ended `SIGNOFF FAIL nsp-small: 27 passed;
-failed: clocks` (`runs/027_small_signoff.rst`). The die area goal, setup
-(+0.589 ps at SS), hold (+1.43 ps at FF), routing, DRC, LVS, IR drop
-(1.03%) and power (74.91 mW) passed, as did every own script but the clock
-route check. The clock slew limit of 60 ps was missed at 158.4 ps on 14
-pins of one leaf of the input writer, whose buffer stands east of
-`u_hbuf0` with all its registers west of it; the clock route check failed
-on two nets. The input writer's clock gates serve registers on both sides
-of `u_hbuf0`. Commit `7d1e1f2` copies such gates onto the far side before
-the tree is built (run 028, `runs/028_small_trial.rst`): the input
-writer's nets then route near their Steiner length, but two other clock
-nets still fail the clock route check at global route, both leaving the
-crowded strip north of `u_hbuf0`. Run 029 took run 028's tree through
-detailed routing, the closing ECO and sign-off (not from empty, no
-record; `runs/029_small_route.rst`): the clock slew fell from 158.4 to
-60.9 ps (0.9 ps over, 2 pins), the clk register spread from 91.6 to 60.8 ps
-at SS, and the mean arrival to 397.9 ps (run 021: 433.8 ps), but one data
-net round `u_hbuf0` read 332.0 ps of slew against 320. The three misses
-all stand beside `u_hbuf0`. Run 030 (`runs/030_small_trial.rst`) lifted
-`u_hbuf0` 15.12 um off the core's south edge, so that traffic can pass
-under it too: global route then met setup (+0.03 ps) with no overflow, and
-the clock route check passed on every clock net, the first derivative
-floorplan to do so. It has not been routed in detail. No derivative build
-has been signed off, and the derivative's target table waits for one
-`make NSP_VARIANT=small signoff` from empty at the present commit.
-
 ## Hand-off
 
 `make signoff` writes the hand-off views under `build/views` (none of them
@@ -163,7 +205,16 @@ SPEF of the extraction, the SDC of both modes as sign-off reads them, and
 the SLVT, stage and fanout reports. `doc/integration.rst` is the
 integration datasheet: outline, pins, blockages, power grid and IR budget,
 clocks and insertion delay, resets, port budgets, timing views, scan, the
-two-instance rules, the SRAM model and what is not signed off.
+two-instance rules, the SRAM model and what is not signed off; its
+section 15 gives release 1.1's outline, pins, straps, insertion delay and
+two-instance rules. `make NSP_VARIANT=small signoff` writes release 1.1's
+views under `build/views-small`.
+
+To rebuild release 1.1 from a clean checkout, with the tools below
+installed and `build/` empty: `make NSP_VARIANT=small signoff` (2 h 27 min
+in run 033), then `make NSP_VARIANT=small views-check` and `signoff run
+signoff/nsp.toml -D variant=small -D suffix=-small -D flow=build/flow-small
+--release`.
 
 To rebuild release 1.0.1 from a clean checkout at the release commit, with
 the tools below installed and `build/` empty (or a link to an empty
