@@ -90,7 +90,8 @@ shift and four-state reset checks, and the view check. For release 1.0.1
 also the mutant proofs and tests, the reading of the ECO router's markers,
 and the two-instance top; for release 1.1 the two-instance top on its
 views (`runs/top2_033.rst`: routed without violations, setup and hold met
-at SS and FF, `make top2-bad` failing its three bad inputs). Nothing is listed in `signoff/pending`.
+at SS and FF, `make top2-bad` failing its three bad inputs). Nothing is
+listed in `signoff/pending`.
 
 What is open or unchecked, with the reasons in the run records:
 
@@ -105,8 +106,8 @@ What is open or unchecked, with the reasons in the run records:
 * Mutants 90 and 101 are killed only by unit benches, and why the
   top-level testbench cannot see them rests on simulation traces.
 * The closing ECO still stops once on DRT-1231 at one scan-enable pin and
-  recovers in release 1.0.1, and its router's report keeps that first
-  call's markers; its routed hold round does not repeat to the picosecond
+  recovers in release 1.0.1 (run 033's ECO log has no DRT-1231), and its
+  router's report keeps that first call's markers; its routed hold round does not repeat to the picosecond
   (+2.83 to +2.92 ps in two builds of release 1.0.1), and global route's
   database differs between builds in one stored list (its guides do not).
   Release 1.1's routed databases were equal in runs 031 and 033, and its
@@ -251,8 +252,9 @@ and the four-state reset simulation, runs
 the own report scripts on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `fcb66e5` in 7 minutes
-59 seconds (at `61e7d97`, release 1.0.1: 7 minutes 31 seconds). The project's CI failed once, at `7fe0e83`, with
+fresh clone passed with an empty HOME at commit `40855dc` (release 1.1's
+documents) in 9 minutes 28 seconds, and at `b55d746` in 8 minutes 41
+seconds (at `61e7d97`, release 1.0.1: 7 minutes 31 seconds). The project's CI failed once, at `7fe0e83`, with
 make's "write error: stdout" after 358 s; the disk that the build folders
 share was then found 100% used, most likely the cause. The kept trial
 folders were cleared, with no change to the code.
