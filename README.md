@@ -162,8 +162,11 @@ insertion delay and two-instance rules. How it got there:
   buffer input of an SRAM that leads by less than 45 ps to an earlier tree
   net (`db69be0`), and moves a flip-flop on a branch net to the nearest
   leaf below it (`b55d746`). Run 034 tried both on run 032's detailed
-  route, and run 033 built the commit from empty. Release 1.0.1's routed
-  block has neither case, so neither step changes it.
+  route, and run 033 built the commit from empty. Release 1.0.1 has
+  neither case (SRAM leads of 49 to 105 ps in every round of run 021's
+  ECO, and no flip-flop on a branch net in its final database), so
+  neither step should change it; release 1.0.1 was not rebuilt at these
+  commits to show it.
 
 ### Release 1.0.1
 
