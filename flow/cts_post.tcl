@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 set ::clock_tree_built 1
 source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
@@ -39,9 +38,10 @@ source $::env(NSP_FLOW_DIR)/clock_balance.tcl
 # ============================================================================
 # SRAM branch
 # ============================================================================
-# Each SRAM clock pin gets its own buffer, fed from the ungated clk tree net
-# that makes it arrive 40 to 80 ps before the mean register arrival. An
-# early macro clock removes most of the hold buffering at its inputs.
+# Each SRAM's clock gate moves beside its clock pin and is fed from the
+# ungated clk tree net that makes the pin's clock arrive 40 to 80 ps before
+# the mean register arrival. An early macro clock removes most of the hold
+# buffering at its inputs.
 set register_mean [expr {[mean_clock_arrival clk slow]}]
 set sram_target   [expr {$register_mean - 60}]
 utl::info FLW 951 [format "clk mean register arrival %.1f ps, SRAM target %.1f ps" $register_mean $sram_target]
@@ -81,16 +81,13 @@ foreach net $tree_nets {
   }
 }
 
-# One buffer for each SRAM, beside its clock pin just inside the core
+# Each gate beside its SRAM's clock pin, just inside the core
 set core [$block getCoreArea]
 set srams {}
-foreach {sram_name original_net} $::nsp_sram_clocks {
+foreach {sram_name gate_name} $::nsp_sram_clocks {
   set pin [[$block findInst $sram_name] findITerm clk]
   lassign [$pin getAvgXY] ok pin_x pin_y
-  set branch [odb::dbNet_create $block "${sram_name}_clock"]
-  set gate [odb::dbInst_create $block $clock_buffer "${sram_name}_clock_buffer"]
-  [$gate findITerm Y] connect $branch
-  $pin connect $branch
+  set gate [$block findInst $gate_name]
   $gate setLocation [expr {int(max([$core xMin], min([$core xMax] - 2000, $pin_x)))}] \
                     [expr {int(max([$core yMin], min([$core yMax] - 2000, $pin_y)))}]
   $gate setPlacementStatus PLACED
@@ -126,7 +123,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
       continue
     }
     lassign $choice cost net net_arrival
-    [[dict get $state gate] findITerm A] connect $net
+    [[dict get $state gate] findITerm CLK] connect $net
     dict set srams $sram_name tried [concat [dict get $state tried] [list [$net getName]]]
     dict set srams $sram_name trial [list $net $net_arrival]
     incr open
@@ -155,7 +152,7 @@ for {set pass 0} {$pass < 10} {incr pass} {
 
 dict for {sram_name state} $srams {
   lassign [dict get $state best] net lead
-  [[dict get $state gate] findITerm A] connect $net
+  [[dict get $state gate] findITerm CLK] connect $net
   utl::info FLW 952 [format "%s clock from %s, %.1f ps before the register mean" $sram_name [$net getName] $lead]
 }
 

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl  SRAM clock pins off the tree
+# cts_pre.tcl  SRAM clock gates off the tree
 # ----------------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro branch far from the
-# registers' arrival. Their clock pins are taken off here and hung on the
+# registers' arrival. Each SRAM is clocked through a clock gate of its own
+# (u_ram_gate), whose clock input is taken off here and hung on the
 # register tree after it is built.
 
 set block [ord::get_db_block]
@@ -11,12 +12,21 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
+  set net [[$inst findITerm clk] getNet]
   if {$net eq "NULL"} {
     utl::error FLW 941 "[$inst getName] has no clock"
   }
-  lappend ::nsp_sram_clocks [$inst getName] [$net getName]
-  $pin disconnect
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]
+      || [llength [$net getITerms]] != 2} {
+    utl::error FLW 943 "[$inst getName]: clock pin not on a clock gate of its own"
+  }
+  lappend ::nsp_sram_clocks [$inst getName] [$gate getName]
+  [$gate findITerm CLK] disconnect
 }
-utl::info FLW 942 "[expr {[llength $::nsp_sram_clocks] / 2}] SRAM clock pins taken off the tree"
+utl::info FLW 942 "[expr {[llength $::nsp_sram_clocks] / 2}] SRAM clock gates taken off the tree"

@@ -45,6 +45,11 @@ foreach entry $split_gates {
   if {$output eq "" || $output eq "NULL"} {
     continue
   }
+
+  # SRAM clock gates are off the tree until the SRAM branch (cts_pre.tcl)
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+    continue
+  }
   lassign [sides_centre $gate] gx gy
   set far {}
   foreach iterm [$output getITerms] {

@@ -274,6 +274,15 @@ proc remove_unloaded_buffers {net} {
   return $net
 }
 
+# A clock input to another tree net, and the buffers that it leaves
+# without loads out
+proc move_clock_input {input net} {
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  touch $net [remove_unloaded_buffers $old_net]
+}
+
 # ============================================================================
 # Clock groups to the clk mean
 # ============================================================================
@@ -284,7 +293,7 @@ proc remove_unloaded_buffers {net} {
 # group is brought toward the mean at one pin: a gate's clock input, or for
 # ungated registers the input of the leaf buffer that drives them. A late
 # group's pin moves to the tree net that arrives as much earlier; an early
-# group's pin gets delay buffers. SRAM clock buffers then move to the tree
+# group's pin gets delay buffers. SRAM clock gates then move to the tree
 # net that gives them 60 ps of lead on the new mean.
 # The step is left out of the flow's default steps. In a trial on run
 # 009's routed block it made about 200 moves, some onto other groups' leaf
@@ -419,17 +428,17 @@ if {[eco_step balance]} {
   }
   update_parasitics
 
-  # SRAM clock buffers (flow/cts_post.tcl) to 60 ps of lead
+  # SRAM clock gates (flow/cts_post.tcl) to 60 ps of lead
   set sram_emptied {}
   set register_mean [mean_clock_arrival clk slow]
   set candidates [clk_tree_candidates $block]
   foreach inst [$block getInsts] {
-    if {![string match *u_ram_clock_buffer [$inst getName]]} {
+    if {![string match *u_ram_gate.u_cell [$inst getName]]} {
       continue
     }
-    set input [$inst findITerm A]
+    set input [$inst findITerm CLK]
     set sram_clock ""
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[$iterm getMTerm] getName] eq "clk"} {
         set sram_clock $iterm
       }
@@ -660,10 +669,10 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
 # pin, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
 # (run 031, the derivative: u_hbuf0 at 39.3 ps, its clock buffer behind
-# one of the tree stage's delay buffers) has the input of its clock
-# buffer moved to the tree net that arrives earlier by the lead that it
-# lacks to 60 ps, as the clock group step does (FLW 962), if that net
-# arrives earlier than the buffer's own.
+# one of the tree stage's delay buffers) has the clock input of its own
+# driver, the SRAM's clock gate, moved to the tree net that arrives earlier
+# by the lead that it lacks to 60 ps, as the port step moves a late gate,
+# if that net arrives earlier than the input's own.
 set sram_delays 0
 set sram_moves 0
 for {set round 0} {$round < 4} {incr round} {
@@ -681,26 +690,31 @@ for {set round 0} {$round < 4} {incr round} {
     set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
     utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
     if {$lead < 45.0} {
-      set buffer [leaf_driver $clock_iterm]
-      if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]] || \
-          [llength [[[$buffer findITerm Y] getNet] getITerms]] != 2} {
-        utl::warn FLW 1023 "ECO: [$inst getName] has no clock buffer of its own, lead left as it is"
+      set driver [leaf_driver $clock_iterm]
+      set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+      if {[string match ICG* $master]} {
+        set input [$driver findITerm CLK]
+        set output [$driver findITerm GCLK]
+      } elseif {[string match BUF* $master]} {
+        set input [$driver findITerm A]
+        set output [$driver findITerm Y]
+      } else {
+        set input ""
+      }
+      if {$input eq "" || [llength [[$output getNet] getITerms]] != 2} {
+        utl::warn FLW 1023 "ECO: [$inst getName] has no clock driver of its own, lead left as it is"
         continue
       }
-      set input [$buffer findITerm A]
-      set old_net [$input getNet]
       set input_arrival [clock_arrival_ps [iterm_pin $input]]
-      set choice [nearest_tree_net [clk_tree_candidates $block] $old_net \
+      set choice [nearest_tree_net [clk_tree_candidates $block] [$input getNet] \
         [expr {$input_arrival + $lead - 60.0}] $input $dbu]
       if {$choice eq "" || [lindex $choice 2] >= $input_arrival} {
         utl::warn FLW 1023 "ECO: [$inst getName] finds no earlier tree net, lead left as it is"
         continue
       }
       lassign $choice cost net net_arrival
-      $input disconnect
-      $input connect $net
-      touch $net [remove_unloaded_buffers $old_net]
-      utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock buffer input moved from %.1f ps to %s at %.1f ps" \
+      move_clock_input $input $net
+      utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock driver input moved from %.1f ps to %s at %.1f ps" \
         [$inst getName] $lead $input_arrival [$net getName] $net_arrival]
       incr sram_moves
       incr added
@@ -723,7 +737,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   update_parasitics
 }
-utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock buffer inputs moved"
+utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock driver inputs moved"
 
 # ============================================================================
 # Flip-flops on branch nets of the tree
@@ -835,9 +849,7 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     lassign $choice cost net net_arrival
-    $clock_input disconnect
-    $clock_input connect $net
-    touch $net [remove_unloaded_buffers $old_net]
+    move_clock_input $clock_input $net
     utl::info FLW 983 [format "%s: %.1f ps late, clock moved to %s at %.1f ps (target %.1f)" \
       $inst_name $late [$net getName] $net_arrival $target]
   }
@@ -852,10 +864,7 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     lassign $choice cost net arrival
-    set old_net [$clock_input getNet]
-    $clock_input disconnect
-    $clock_input connect $net
-    touch $net [remove_unloaded_buffers $old_net]
+    move_clock_input $clock_input $net
     utl::info FLW 971 [format "%s: registers %.1f ps late, clock input moved to %s at %.1f ps (target %.1f)" \
       $gate_name $late [$net getName] $arrival $target]
   }

@@ -18,6 +18,7 @@ module nsp_sram (
   logic [255:0] ram_write_data;
   logic [255:0] ram_read_data;
   logic         read_return;
+  logic         ram_clk;
   logic         write_clk;
   logic         read_clk;
 
@@ -44,9 +45,17 @@ module nsp_sram (
     ram_write_data <= write_data;
   end
 
+  // macro clock, one rising edge for each access
+  nsp_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   // macro
   fakeram7_64x256 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_enable),
     .we_in   (ram_write),
     .addr_in (ram_address),
