@@ -71,7 +71,7 @@ $(FLOW_STAMPS)/$(1).sha: FORCE
 endef
 
 FLOW_SYNTH_INPUTS     = $(FLOW_RTL) $(FLOW_SDC)
-FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl flow/wire_rc.tcl $(FLOW_VARIANT_INPUTS)
+FLOW_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/floorplan_common.tcl flow/scan_replace.tcl flow/pdn.tcl flow/parasitics.tcl flow/wire_rc.tcl $(FLOW_VARIANT_INPUTS)
 FLOW_GLOBAL_INPUTS    = flow/place_scan.tcl flow/clone_registers.tcl flow/scan_stitch.tcl
 FLOW_DETAIL_INPUTS    = flow/place_repair.tcl flow/supply_connect.tcl
 FLOW_CTS_INPUTS       = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/port_clock.tcl flow/scan_reorder.tcl $(FLOW_VARIANT_CTS_SCRIPTS)
