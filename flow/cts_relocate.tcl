@@ -207,11 +207,11 @@ foreach entry $relocate_leaves {
   }
 }
 utl::info FLW 1206 "cts_relocate: $relocate_handed registers handed to a leaf on their side, $relocate_stranded left"
-# Handing flip-flops on can leave a leaf with all of its registers across
-# an SRAM (run 027: clkbuf_4_4__f_u_input.high_clk, eight flip-flops west of
-# u_hbuf0 and the buffer east of it, 158.4 ps of clock slew), so the moves
-# are looked at once more.
-relocate_pass $relocate_buffers $dbu 2
+# The leaves are not moved again after the hand-off. A second pass to the
+# sinks' new centre took a leaf that had received flip-flops back across
+# the SRAM from them (make relocate-selftest), and with one SRAM between
+# them a leaf that hands flip-flops away was already judged in the pass
+# above.
 if {![info exists ::env(NSP_RELOCATE_REPORT)]} {
   check_placement -verbose
 }
