@@ -69,7 +69,10 @@ target                  content and expected outcome                         run
 ``mutant-proofs-fail``  the same check on mutant 29, must end in FAIL        24 s
 ``mutant-tests``        input and scalar benches, must pass on the design    26 s
                         and fail on mutants 90 and 101
+``mutant-tests``        memory clock bench, must pass on the design and      16 s
+                        fail on ``sram_gate_open.patch`` (section 2.4)
 ``unit-test``           scalar, lane and input benches on the design         19 s
+``unit-test``           memory clock bench on the design                     16 s
 ======================  ===================================================  ========
 
 The unit benches do not count in the sign-off mutant check, which runs the
@@ -177,6 +180,56 @@ in the cycle before each of its two SUB commands, with the same destination
 and operands, so the spurious result is overwritten one cycle later by the
 real one. This also rests on simulation traces and was not proved.
 
+2.4 Memory clock gating
+-----------------------
+
+From release 1.2 each memory wrapper clocks its macro through a clock gate of
+its own (``u_ram_gate``), so the macro sees a rising edge only for an access.
+The top-level testbench cannot see a gate that stays open, because the macro
+model returns the same data either way. The testbench
+``tests/unit/sram_clock_tb.sv`` (``tests/unit/run_sram_clock.sh``) therefore
+runs the whole block and binds a check into each of the seven wrappers. A
+request in cycle t is an access at the edge that starts cycle t+2
+(specification, section 4), and in every cycle the check compares the accesses
+implied by the wrapper's ``request`` with the rising edges at the macro's
+clock pin (``u_ram.clk``). It fails on an edge without an access, an access
+without an edge, two edges in one cycle, an edge while ``clk`` is low and an
+edge while ``ce_in`` is low, and names the memory and the cycle. Its own
+driver streams all 24 subbands of the ``workload`` case back to back, writes
+LAMBDA for each, and compares every weight beat with the committed vectors.
+``scan_en`` and ``test_mode`` stay at 0, so the test enable of the gates is
+not exercised.
+
+The counts of the default run, 24 subbands in 208,871 cycles, are given
+below. Every memory had exactly as many edges as accesses.
+
+=========  ========  ========  ================
+memory     accesses  edges     share of cycles
+=========  ========  ========  ================
+u_cbuf0    22,884    22,884    10.96%
+u_cbuf1    22,884    22,884    10.96%
+u_hbuf0    3,072     3,072     1.47%
+u_hbuf1    3,072     3,072     1.47%
+u_vbuf     68,304    68,304    32.70%
+u_pbuf     33,792    33,792    16.18%
+u_ubuf     24,576    24,576    11.77%
+=========  ========  ========  ================
+
+With ``--bench`` the script binds the same check into the top-level testbench
+and runs its ``workload`` run instead. That run took 208,892 cycles and gave
+the same counts. Its build takes about three minutes, so it is in no make
+target.
+
+The bad input ``tests/cases/formal/sram_gate_open.patch`` ties the enable of
+``u_ram_gate`` to 1. ``make mutant-tests`` applies it to a copy of
+``rtl/nsp_sram.sv``, and the bench failed on it as required, with an edge in
+every one of the 208,871 cycles at every memory::
+
+   ERROR cycle 1: u_cbuf0: macro clock edge without an access
+
+The release 1.1 wrapper, whose macro runs on the free-running clock, fails in
+the same way.
+
 3. Coverage
 ===========
 
@@ -198,3 +251,57 @@ the platform's cell models. On the run 002 placement the chains held 761 to
 pattern came out intact with all 125 clock-gate enables at 0. Both scripts
 fail on their bad inputs (``make -f scripts/checks.mk check-scripts-fail``).
 The shift simulation takes about 13 minutes and is not part of CI.
+
+5. Leaf relocation
+==================
+
+On the derivative outline ``flow/cts_relocate.tcl`` moves a leaf clock buffer
+to its sinks' centre when an SRAM stands between them (FLW-1201 to FLW-1203),
+and then hands each flip-flop that stands across an SRAM from its leaf to a
+leaf of the same level on its own side (FLW-1204 to FLW-1206). Up to release
+1.1 the script ended with a second pass of the move after the hand-off. That
+pass never moved a leaf in a flow run (the tree-stage logs of runs 030 and
+033 show no move in either pass), so a small block was built in which it
+acts.
+
+The block (``tests/cases/flow/relocate_leaves.v``) holds one
+``fakeram7_64x256`` (``u_ram``, 80.0 to 113.25 um by 20.0 to 66.8 um), two
+leaves of one clock and nine flip-flops. In the placement
+``relocate_across.tcl`` the flip-flops ``east_reg_0`` and ``east_reg_1``
+stand east of ``u_ram`` on the west leaf, and the east leaf
+``clkbuf_1_1__f_clk`` stands east of it, with its own three flip-flops to the
+north-west. The first pass moves nothing, and the hand-off gives both
+flip-flops to ``clkbuf_1_1__f_clk``. Their arrival moves the leaf's sinks'
+centre west of ``u_ram``, and the second pass moved the leaf there, across
+``u_ram`` from the two flip-flops that it had just received. A leaf that only
+hands flip-flops away has already been judged by the first pass, so with one
+SRAM between them the second pass can act only on a leaf that has received
+flip-flops, and there it undoes the hand-off. Several SRAMs around one leaf
+were not examined. The table below gives the leaf's cell centre, while
+``east_reg_0`` and ``east_reg_1`` stay at 118.53 um, east of ``u_ram``.
+
+=========================  =============  ====  =======================================
+step                       centre (um)    side  sinks of ``clkbuf_1_1__f_clk``
+=========================  =============  ====  =======================================
+placed                     116.18, 62.23  east  ``north_reg_0`` to ``north_reg_2``
+after the hand-off         116.18, 62.23  east  the same, ``east_reg_0``, ``east_reg_1``
+after the old second pass  59.75, 63.85   west  the same
+=========================  =============  ====  =======================================
+
+The second pass was therefore taken out for release 1.2, and no leaf moves
+after the hand-off. ``make relocate-selftest`` runs the script in OpenROAD on
+this placement. It passes only when the first pass reports no move, both
+flip-flops are on the leaf's net at FLW-1206, the leaf ends within 0.01 um of
+where it was placed, and every flip-flop named in an FLW-1205 line ends on the
+same side of ``u_ram`` as its receiving leaf. A missing platform, a missing
+FLW-1203 or FLW-1206 line or a script error fails the test, and the script as
+it stood in release 1.1 fails it. ``make relocate-selftest-bad`` runs the bad
+inputs below, each of which must fail with the message given. Both targets
+run in CI and take under a second each.
+
+===============================  ============================================  ==========================================
+input                            change                                        failure
+===============================  ============================================  ==========================================
+``relocate_second_pass.patch``   second pass put back, in a copy of the flow   ``moved across u_ram from east_reg_0``
+``relocate_same_side.tcl``       both flip-flops beside their own leaf         ``east_reg_0 was not handed``
+===============================  ============================================  ==========================================

@@ -64,12 +64,16 @@ define expect_bench_fail
 endef
 
 mutant-tests:
-	@mkdir -p $(FORMAL_WORK)/input_90 $(FORMAL_WORK)/scalar_101
+	@mkdir -p $(FORMAL_WORK)/input_90 $(FORMAL_WORK)/scalar_101 $(FORMAL_WORK)/sram_gate_open
 	$(call expect_bench_pass,UNIT_OUT=$(FORMAL_WORK)/input sh tests/unit/run_input.sh,input)
 	$(call expect_bench_pass,UNIT_OUT=$(FORMAL_WORK)/scalar sh tests/unit/run_scalar.sh,scalar)
+	$(call expect_bench_pass,UNIT_OUT=$(FORMAL_WORK)/sram_clock sh tests/unit/run_sram_clock.sh,sram_clock)
 	$(PYTHON) tests/formal/mutate.py 90 rtl/nsp_input.sv $(FORMAL_WORK)/input_90/nsp_input.sv
 	$(PYTHON) tests/formal/mutate.py 101 rtl/nsp_scalar.sv $(FORMAL_WORK)/scalar_101/nsp_scalar.sv
 	$(call expect_bench_fail,90,UNIT_RTL=$(FORMAL_WORK)/input_90/nsp_input.sv \
 	  UNIT_OUT=$(FORMAL_WORK)/input_90 sh tests/unit/run_input.sh,write request while discarding)
 	$(call expect_bench_fail,101,UNIT_RTL=$(FORMAL_WORK)/scalar_101/nsp_scalar.sv \
 	  UNIT_OUT=$(FORMAL_WORK)/scalar_101 sh tests/unit/run_scalar.sh,idle command changed)
+	patch -s -o - rtl/nsp_sram.sv tests/cases/formal/sram_gate_open.patch > $(FORMAL_WORK)/sram_gate_open/nsp_sram.sv
+	$(call expect_bench_fail,sram_gate_open,UNIT_RTL=$(FORMAL_WORK)/sram_gate_open/nsp_sram.sv \
+	  UNIT_OUT=$(FORMAL_WORK)/sram_gate_open sh tests/unit/run_sram_clock.sh,macro clock edge without an access)
