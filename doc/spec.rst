@@ -209,6 +209,11 @@ leaves inactive set to zero, and the write request follows one cycle later.
 The sequencer places capture and request so that no write meets a read on one
 memory.
 
+Each wrapper clocks its macro through a clock gate of its own, enabled by the
+registered request, so the macro sees a rising edge exactly at the edge that
+starts cycle t+2 for a request in cycle t and none in any other cycle. In
+shift mode the gate's test enable (``scan_en``) keeps the macro clock running.
+
 The Gram scratch holds a lower triangle of complex 16-bit entries G(r, c),
 0 <= c <= r <= 7. A read of G(r, c) with r < c returns conj(G(c, r)) for a
 Hermitian matrix and zero for a triangular one, as the pass states. Each lane
