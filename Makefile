@@ -35,6 +35,7 @@ include scripts/markers.mk
 include scripts/formal.mk
 include scripts/top2.mk
 include scripts/relocate.mk
+include scripts/power.mk
 
 early: place-ci
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
@@ -45,7 +46,7 @@ early: place-ci
 ci-rtl: model-test unit-test reset-xsim mutant-proofs mutant-tests
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/ci
 
-ci-flow: flow-selftest views-selftest relocate-selftest relocate-selftest-bad
+ci-flow: flow-selftest views-selftest relocate-selftest relocate-selftest-bad power-groups-bad
 	$(MAKE) early
 
 ci:
