@@ -177,3 +177,59 @@ directed test or a constraint and run on the design as it stands.
        synchronizer, whose output drives the registers and the port gating.
        The synchronizer delay is part of each reset's minimum length.
      - bench ``reset_edge`` and ``reset_command``; sign-off crossings and timing
+
+4. Findings on release 1.1
+==========================
+
+The cases below were found on the signed-off releases 1.0.1 and 1.1, from
+their reports and run records, and are closed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Each SRAM's clock pin was on the free-running ``clk``. The SRAM view
+       charges every clock edge whether or not ``ce_in`` is high, so about
+       17.6 mW of the 74.6 mW workload power went into SRAM clock edges of
+       cycles without an access.
+     - serious
+     - Each memory wrapper clocks its macro through a clock gate of its own,
+       enabled by the registered request, with ``scan_en`` as test enable.
+       The wrapper's contract (specification, section 4) is unchanged.
+     - memory clock bench (``make unit-test``, bad input in ``make
+       mutant-tests``); sign-off bench, gate-level simulation, equivalence
+       and power
+   * - P2
+     - Release 1.1's build moved from one commit to another while it ran.
+     - moderate
+     - Each release build runs in a clone of its own at one named commit.
+     - release 1.2 run records
+   * - P3
+     - The base outline was not rebuilt after the closing ECO gained its
+       SRAM-move and ``sinks`` steps.
+     - moderate
+     - Release 1.2 builds both outlines from empty folders, and the base
+       build's ECO log shows what the two steps did.
+     - release 1.2 base run record
+   * - P4
+     - Code was repeated in signed-off scripts: the pin placement of both
+       floorplans, and the clock-input move of the ECO's SRAM and port steps.
+     - minor
+     - One procedure each (``flow/floorplan_common.tcl``,
+       ``move_clock_input`` in ``flow/eco.tcl``); both floorplans were
+       reproduced pin for pin.
+     - floorplan reproduction on both releases' synthesis; ``make
+       check-floorplan``
+   * - P5
+     - The leaf relocation's second pass had never acted in a flow run.
+     - minor
+     - A constructed block showed that it acts only on a leaf that has just
+       received flip-flops, and then moves the leaf back across the SRAM
+       from them. It was taken out.
+     - ``make relocate-selftest`` and ``relocate-selftest-bad``
