@@ -67,6 +67,6 @@ u_vbuf     52.0      62.2
 The register mean is 502.6 ps in the base (483.5 ps in run 021) and
 442.4 ps in the derivative. The derivative's global route of 036b had no
 overflow (M2 55.5%, M3 50.2%, M4 46.9%). Its setup repair started at
--21.9 ps and ended at +0.22 ps (run 033: -10.2 to +0.08 ps), and its hold
+-21.9 ps and ended at +0.22 ps (run 033: -24.4 to +0.08 ps), and its hold
 repair started at -29.1 ps (run 033: -19.6 ps); the trial was stopped
 during hold repair.
