@@ -723,8 +723,13 @@ for {set round 0} {$round < 4} {incr round} {
     if {$lead <= 75.0} {
       continue
     }
-    set driver [leaf_driver $clock_iterm]
-    lassign [[$driver findITerm Y] getAvgXY] ok x y
+    set driver_output ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_output $iterm
+      }
+    }
+    lassign [$driver_output getAvgXY] ok x y
     lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
     touch [$clock_iterm getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $clock_pin] -location [list $x $y] \

@@ -249,13 +249,16 @@ The test command, which CI (`.ci/run`) runs, is
     make test
 
 It runs the model tests, checks that the committed vectors are current, runs
-the unit tests, the mutant proof and the unit tests on the mutated copies,
-and the four-state reset simulation, runs
+the unit tests (the memory clock bench among them), the mutant proof and the
+unit tests on the mutated copies and on the open memory clock gate, and the
+four-state reset simulation, runs
 `signoff run signoff/nsp.toml --only lock,design,bench,mutants,coverage`, runs
-the own report scripts on their bad inputs, places the design through global
+the own report scripts, the leaf relocation fixture and the power breakdown
+on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `40855dc` (release 1.1's
+fresh clone passed with an empty HOME at commit `21554c7` (release 1.2's
+RTL and flow) in 10 minutes 14 seconds; earlier, at commit `40855dc` (release 1.1's
 documents) in 9 minutes 28 seconds, and at `b55d746` in 8 minutes 41
 seconds (at `61e7d97`, release 1.0.1: 7 minutes 31 seconds). The project's CI failed once, at `7fe0e83`, with
 make's "write error: stdout" after 358 s; the disk that the build folders
@@ -292,7 +295,13 @@ data and capture clock), `make views`, `make views-check`, and
 `make repeat-stage REPEAT_STAGE=grt` or `eco` (one stage twice from the
 same inputs, compared), `make eco-markers` and `eco-markers-fail` (the
 closing ECO router's markers on a final database), `make mutant-proofs`,
-`mutant-proofs-fail` and `mutant-tests`, and `make top2` and `top2-bad`
+`mutant-proofs-fail` and `mutant-tests`, `make relocate-selftest` and
+`relocate-selftest-bad` (the leaf relocation on a constructed block),
+`make power-groups` (a sign-off power table by unit and kind),
+`make sram-access` (each SRAM's accesses in the workload),
+`make idle-power POWER_NETLIST=... POWER_SPEF=...` (the power of a final
+netlist with the clocks running and no subband in flight, an own run of
+OpenSTA, not a sign-off check), and `make top2` and `top2-bad`
 (the two-instance top on the views in `build/views`). `NSP_VARIANT=small`
 builds, checks and judges the derivative outline in folders of its own
 (`build/flow-small`, `build/views-small`, `build/signoff/nsp-small`).
