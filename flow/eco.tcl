@@ -669,10 +669,10 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
 # pin, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
 # (run 031, the derivative: u_hbuf0 at 39.3 ps, its clock buffer behind
-# one of the tree stage's delay buffers) has the clock input of its own
-# driver, the SRAM's clock gate, moved to the tree net that arrives earlier
-# by the lead that it lacks to 60 ps, as the port step moves a late gate,
-# if that net arrives earlier than the input's own.
+# one of the tree stage's delay buffers) has the clock input of its clock
+# gate moved to the tree net that arrives earlier by the lead that it lacks
+# to 60 ps, as the port step moves a late gate, if that net arrives earlier
+# than the gate's own.
 set sram_delays 0
 set sram_moves 0
 for {set round 0} {$round < 4} {incr round} {
@@ -690,21 +690,15 @@ for {set round 0} {$round < 4} {incr round} {
     set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
     utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
     if {$lead < 45.0} {
-      set driver [leaf_driver $clock_iterm]
-      set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-      if {[string match ICG* $master]} {
-        set input [$driver findITerm CLK]
-        set output [$driver findITerm GCLK]
-      } elseif {[string match BUF* $master]} {
-        set input [$driver findITerm A]
-        set output [$driver findITerm Y]
-      } else {
-        set input ""
-      }
-      if {$input eq "" || [llength [[$output getNet] getITerms]] != 2} {
-        utl::warn FLW 1023 "ECO: [$inst getName] has no clock driver of its own, lead left as it is"
+      # The gate's input moves, never that of a delay buffer that an
+      # earlier round put below it: that buffer fed from the tree would
+      # bypass the gate (run 043, u_cbuf0).
+      set gate [clock_gate_above $clock_iterm]
+      if {$gate eq "" || [llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2} {
+        utl::warn FLW 1023 "ECO: [$inst getName] has no clock gate of its own, lead left as it is"
         continue
       }
+      set input [$gate findITerm CLK]
       set input_arrival [clock_arrival_ps [iterm_pin $input]]
       set choice [nearest_tree_net [clk_tree_candidates $block] [$input getNet] \
         [expr {$input_arrival + $lead - 60.0}] $input $dbu]
@@ -714,7 +708,7 @@ for {set round 0} {$round < 4} {incr round} {
       }
       lassign $choice cost net net_arrival
       move_clock_input $input $net
-      utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock driver input moved from %.1f ps to %s at %.1f ps" \
+      utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock gate input moved from %.1f ps to %s at %.1f ps" \
         [$inst getName] $lead $input_arrival [$net getName] $net_arrival]
       incr sram_moves
       incr added
@@ -742,7 +736,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   update_parasitics
 }
-utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock driver inputs moved"
+utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock gate inputs moved"
 
 # ============================================================================
 # Flip-flops on branch nets of the tree
