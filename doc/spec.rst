@@ -934,3 +934,25 @@ stage's balance). A flip-flop that the tree builder left on a branch net,
 beside the leaf buffers that the net drives, moves to the nearest of those
 leaves (one such flip-flop read 94.2 ps of clock slew at TT against 60).
 Release 1.0's routed block has neither case.
+
+14.6 Power of release 1.2
+-------------------------
+
+The workload power at TT of releases 1.0.1 and 1.1 was 74.6 and 74.9 mW,
+of which 42.0 mW was in the SRAMs: 21.0 mW of budget, 3.0 mW for each
+instance, and 21.0 mW from the SRAM view, almost all of it clock. The view
+charges 1.345 pJ on each clock edge whatever ``ce_in`` is, 2.86 mW for
+each SRAM at 1.0625 GHz. In the workload the SRAMs are accessed in 1.5%
+(``u_hbuf0``, ``u_hbuf1``) to 32.7% (``u_vbuf``) of the cycles, so
+clocking each SRAM only when it is accessed saves about 17.6 mW. Release
+1.2 does this with one clock gate in each memory wrapper (section 4), and
+its goal is a workload power of at most 60 mW in both outlines, 20% under
+release 1.0.1. Every other target of this specification stays as it is,
+and both outlines keep their floorplans.
+
+The gate is an ICG of the kind used everywhere in the design. The flow
+sizes it up to ``ICGx8DC``, because the wrapper's ``ICGx1`` would drive the
+SRAM's 25 fF clock pin with about 325 ps of slew at SS, and it feeds the
+gate from the ``clk`` tree net that gives the SRAM clock pin its lead of
+40 to 80 ps on the mean register arrival, as it fed the SRAM clock buffer
+of the earlier releases.

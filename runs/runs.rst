@@ -366,3 +366,53 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``034_small_eco_trial.rst``
+   * - 035
+     - ``b4d9f4e``
+     - power breakdown of runs 021 and 033, SRAM access counts, idle power of run 021 (no flow stage)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``035_power_breakdown.rst``
+   * - 036
+     - ``f071213``
+     - tree stage, both outlines, SRAM gates ICGx1 then ICGx8DC; derivative to global route (trial, stopped)
+     - +0.2 (derivative, after global-route repair)
+     - 0
+     -
+     - 0
+     -
+     - 34,521 (die)
+     - ``036_gate_tree_trials.rst``
+   * - 040, 041
+     - ``d96ea44``
+     - ``make signoff`` and ``make NSP_VARIANT=small signoff`` from empty; detailed route clean, stopped in the closing ECO
+     -
+     -
+     -
+     - 0
+     - 0
+     - 41,853 / 34,521 (die)
+     - ``040_release_12_stopped.rst``
+   * - 042, 043
+     - ``d96ea44``
+     - runs 040 and 041's detailed routes through the ECO of ``c177e20`` and sign-off; 043 failed equivalence at ``u_cbuf0.u_ram/clk``; 042 stopped
+     - +2.7 (043, sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``042_eco_sram_gate.rst``
+   * - 046, 047
+     - ``d96ea44``
+     - runs 040 and 041's detailed routes through the ECO of ``0695a8c`` and sign-off; 047 ``SIGNOFF PASS nsp-small``, 57.19 mW
+     - +0.3 (047, sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``046_release_12_trial.rst``

@@ -14,9 +14,39 @@ to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 
 ## Status
 
-Two releases of the block are **signed off**; both layouts build from this
-repository, and `make signoff` without a variant still builds release
-1.0.1's.
+Two releases of the block are **signed off**, 1.0.1 and 1.1, at their
+release commits (see Hand-off for rebuilding them). **Release 1.2**, which
+stops each SRAM's clock between accesses to meet a workload power of at
+most 60 mW in both outlines, is **open**: its RTL and flow are at commit
+`0695a8c`, and the two release builds from empty folders at that commit
+(runs 048 and 049) had not ended when this was written. On the same commit,
+taken through the closing ECO and sign-off from the detailed routes of runs
+040 and 041 (`runs/046_release_12_trial.rst`), the derivative (run 047)
+ended `SIGNOFF PASS nsp-small: 28 passed` at **57.19 mW**, with every own
+script passing, and the base (run 046) was still in sign-off. `make
+signoff` at the head of this repository builds release 1.2's base outline.
+
+The workload power at TT before and after, by part, from the sign-off
+power tables of run 033 (release 1.1) and run 047 (`make power-groups`):
+
+| part | release 1.1 (run 033) | release 1.2, derivative (run 047) |
+|---|---|---|
+| SRAM budget, 7 x 3.0 mW (added by `signoff`) | 21.00 mW | 21.00 mW |
+| SRAM views (clock edges, leakage) | 21.02 mW | 3.45 mW |
+| sequencer | 5.52 mW | 5.55 mW |
+| lanes 0 to 3 | 16.73 mW | 16.65 mW |
+| clk tree and trees behind clock gates | 7.52 mW | 7.42 mW |
+| memory wrappers, Gram scratch, other units | 3.11 mW | 3.12 mW |
+| total (`power_mw`) | 74.90 mW | 57.19 mW |
+
+The SRAM views lost 17.57 mW, as the access counts predicted (17.56 mW,
+`runs/035_power_breakdown.rst`). With the clocks running and no subband in
+flight, run 047's netlist takes 28.71 mW (7.71 mW without the SRAM
+budget; `make idle-power`, an own OpenSTA run, not a sign-off check), so
+at 24 subbands in each 0.5 ms slot (196.6 us of work) the slot average is
+39.9 mW.
+
+The table below gives releases 1.0.1 and 1.1, which are signed off.
 
 * **Release 1.1**, a derivative in a smaller outline for the front end that
   carries two instances: die 226.692 x 152.28 um (34,520.7 um2, 17.5%
@@ -117,16 +147,82 @@ What is open or unchecked, with the reasons in the run records:
   ran; the two commits differ only in the closing ECO's files, and every
   stage stamp but the ECO's is equal at both (`runs/033_small_signoff.rst`,
   section 1).
-* Release 1.1's tree-stage steps: the leaf relocation's second pass has
-  never been seen to move anything in a flow run, and
-  `flow/floorplan_small.tcl` repeats the pin code of `flow/floorplan.tcl`.
-  In `flow/eco.tcl` the new SRAM branch repeats the clock-pin move of the
-  port-register step; folding them into one procedure would change the
-  signed-off ECO's input, and waits for the next change to the ECO.
+* Release 1.1's tree-stage steps: the leaf relocation's second pass had
+  never been seen to move anything in a flow run, `flow/floorplan_small.tcl`
+  repeated the pin code of `flow/floorplan.tcl`, and the ECO's SRAM branch
+  repeated the port step's clock-pin move. All three are changed for
+  release 1.2 (the second pass taken out after a constructed block showed
+  it undoing the hand-off, one placement procedure, one clock-input move);
+  releases 1.0.1 and 1.1 keep them as they were built.
 * The two-instance tops were timed in the functional mode only, without
   DRC, LVS or IR drop of the top.
 
+Open in release 1.2, besides the release builds themselves:
+
+* The derivative's setup margin on the trial route (run 047) is +0.26 ps
+  at SS, and its hold margin +2.06 ps at FF.
+* The sequencer's 1,381 flip-flops all run on the free clock (2.9 mW, and
+  about 1.7 mW in their leaf buffers); a gate on its rarely written
+  registers could save an estimated 2 to 3 mW and was not made, because
+  the SRAM gates alone meet the goal (`runs/035_power_breakdown.rst`).
+* The idle power rests on an own gate-level run (`make idle-power`), in
+  which 2% of the pins took no activity from the idle trace; an own
+  workload activity of the final netlist could not be made, because
+  Verilator 5.046 stopped with an internal error when the netlist was
+  traced under the locked testbench, so the own tool was compared with
+  sign-off only on sign-off's workload activity (74.45 against 74.57 mW).
+* The memory clock bench's `--bench` mode (the check bound into the locked
+  testbench, about 3 minutes) is in no make target; its default run is.
+
 Each run is listed in `runs/runs.rst`.
+
+### Release 1.2
+
+Release 1.2 is about power. Run 021's sign-off gave 74.57 mW on the
+workload, 42.01 mW of it in the seven SRAMs: 21.0 mW of budget that the
+configuration adds, and 21.01 mW from the SRAM view, which charges
+1.345 pJ on every clock edge whether or not the SRAM is accessed. In the
+workload the SRAMs are accessed in 1.5% to 32.7% of the cycles
+(`runs/035_power_breakdown.rst`, `make sram-access`), so each memory
+wrapper now clocks its macro through a clock gate of its own, enabled by
+the registered request, with `scan_en` as test enable (specification,
+sections 4 and 14.6). The wrapper's contract is unchanged, and the locked
+testbench, the gate-level simulation and both equivalence checks pass.
+The memory clock bench (`tests/unit/sram_clock_tb.sv`) counts each SRAM's
+clock edges against its accesses over the 24 subbands of the workload; it
+runs in `make unit-test`, and fails on a gate whose enable is tied high
+(`make mutant-tests`), which the top-level testbench cannot see.
+
+How it got there:
+
+* Run 036 (tree-stage trials): the wrapper's `ICGx1` drove the SRAM's
+  25 fF clock pin with about 325 ps of slew and left the derivative's
+  `u_cbuf1` only 28.6 ps ahead of the register mean on the root net. The
+  tree stage now sizes the SRAM gates up to `ICGx8DC` (`d96ea44`).
+* Runs 040 and 041 (`make signoff` from empty at `d96ea44`) stopped in
+  the closing ECO, whose SRAM step looked for a buffer output at each
+  SRAM's clock driver (`c177e20`).
+* Runs 042 and 043 (the same detailed routes through the corrected ECO)
+  failed sign-off's equivalence at `u_cbuf0.u_ram/clk`: a later round of
+  the SRAM step had moved a delay buffer below the gate onto the clock
+  tree, around the gate. The step now moves the gate's own input
+  (`0695a8c`). Run 043's power, with that one SRAM still clocked in every
+  cycle, was 59.75 mW.
+* Runs 046 and 047 took the same detailed routes through the ECO of
+  `0695a8c` and sign-off; run 047 (derivative) passed at 57.19 mW. Runs
+  048 and 049 build `0695a8c` from empty folders, each in a clone of its
+  own, as the release builds.
+
+The review items of release 1.1 are closed as follows: each release 1.2
+build runs in a clone of its own at one named commit; the base build's
+ECO log shows the SRAM-move step acting on the base outline (three SRAM
+gate inputs moved, FLW-1022) and the `sinks` step finding no flip-flop on
+a branch net (FLW-1025); the floorplans share one SRAM and pin placement
+(`flow/floorplan_common.tcl`, both reproduced pin for pin) and the ECO one
+clock-input move (`move_clock_input`); and the leaf relocation's second
+pass, shown on a constructed block to act only against a hand-off that it
+then undid, was taken out (`make relocate-selftest`,
+`doc/verification.rst`, section 5).
 
 ### Release 1.1
 
@@ -214,13 +310,15 @@ section 15 gives release 1.1's outline, pins, straps, insertion delay and
 two-instance rules. `make NSP_VARIANT=small signoff` writes release 1.1's
 views under `build/views-small`.
 
-To rebuild release 1.1 from a clean checkout, with the tools below
-installed and `build/` empty: `make NSP_VARIANT=small signoff` (2 h 27 min
-in run 033), then `make NSP_VARIANT=small views-check` and `signoff run
-signoff/nsp.toml -D variant=small -D suffix=-small -D flow=build/flow-small
---release`.
+To rebuild release 1.1, check out its release commit `1d6f4d3` (its
+layout's files are those of `b55d746`) in a clean clone and, with the
+tools below installed and `build/` empty, run `make NSP_VARIANT=small
+signoff` (2 h 27 min in run 033), then `make NSP_VARIANT=small
+views-check` and `signoff run signoff/nsp.toml -D variant=small -D
+suffix=-small -D flow=build/flow-small --release`. Later commits build
+release 1.2, whose RTL and flow differ.
 
-To rebuild release 1.0.1 from a clean checkout at the release commit, with
+To rebuild release 1.0.1 from a clean checkout at its release commit `46b66be`, with
 the tools below installed and `build/` empty (or a link to an empty
 folder): `make signoff` (3 h 4 min in run 021, at 8 threads and 14 for
 routing), then `make views-check` and `signoff run signoff/nsp.toml
