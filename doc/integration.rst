@@ -847,3 +847,66 @@ and use of the timing views, and the scan chains (15 ``clk`` chains of
 787 to 788 flip-flops and one ``reg_clk`` chain of 157). Their figures
 (reset arcs, view check slacks) are release 1.0's; release 1.1's are in
 its views and in run 033's view check output (``build/views-small/check``).
+
+16. Release 1.2: power
+======================
+
+Release 1.2 clocks each SRAM only in the cycles in which it is accessed
+(specification, sections 4 and 14.6). Outline, pins, straps, port budgets,
+clocks and resets stay those of sections 2 to 10 for the base outline and
+of section 15 for the derivative. The figures of this section are from
+run 047 (commit ``0695a8c``, the derivative taken from run 041's detailed
+route through the closing ECO and sign-off, which ended ``SIGNOFF PASS
+nsp-small: 28 passed``); the release builds from empty folders at the same
+commit (runs 048 and 049) had not ended when this section was written, and
+the base outline's figures follow from them.
+
+16.1 Workload power
+-------------------
+
+Power at TT on the workload bench run (``+test=workload``, 24 subbands in
+196.6 us) is given below for the derivative, against release 1.1.
+
+=================================  ==============  ==============
+part                               release 1.1     release 1.2
+=================================  ==============  ==============
+SRAM budget (7 x 3.0 mW)           21.00 mW        21.00 mW
+SRAM views                         21.02 mW        3.45 mW
+clock network                      7.70 mW         7.61 mW
+leakage                            1.05 mW         1.05 mW
+total                              74.90 mW        57.19 mW
+=================================  ==============  ==============
+
+16.2 Idle and slot-average power
+--------------------------------
+
+With both clocks running, both resets released, the output scale written
+and no subband in flight, the derivative's final netlist takes 7.71 mW
+from its cells and SRAM views at TT, and 28.71 mW with the 21 mW SRAM
+budget: 3.80 mW in the ``clk`` tree, 2.26 mW in the sequencer's
+flip-flops, which run on the free clock, and 0.90 mW of SRAM leakage. The
+figure is from an own run (``make idle-power``: a gate-level simulation
+of 10,000 idle cycles and OpenSTA's power report with sign-off's TT
+extraction), not from sign-off; 2% of the pins took no activity from the
+idle trace. At 24 subbands in each 0.5 ms slot (196.6 us of work and
+303.4 us idle) the slot average is 39.9 mW with the SRAM budget, and 18.9
+mW without it.
+
+16.3 Static drop
+----------------
+
+With the workload currents and the 3 mW SRAM budget the derivative's
+static drop is 6.42 mV on ``VDD`` (0.92% of 0.70 V) and 5.93 mV on
+``VSS`` (0.85%), both worst at a clock buffer of a lane, against 0.94%
+and 1.08% in release 1.1. The top's share of the 2% budget is then at
+most 1.08% on ``VDD`` and 1.15% on ``VSS``.
+
+16.4 SRAM model
+---------------
+
+The SRAM power and the SRAM currents of the drop analysis rest on the
+platform's typical-only view of ``fakeram7_64x256``, as in section 12:
+its clock energy (1.345 pJ on each edge), the 3 mW budget for each SRAM,
+and so every figure of this section that includes them, is an estimate.
+The SRAM clock gate changes when the macro sees a clock edge, not what
+the view charges for one.

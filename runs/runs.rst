@@ -387,7 +387,7 @@ reported by the flow at the last stage reached.
      - 34,521 (die)
      - ``036_gate_tree_trials.rst``
    * - 040, 041
-     - ``d96ea44``
+     - ``f071213``
      - ``make signoff`` and ``make NSP_VARIANT=small signoff`` from empty; detailed route clean, stopped in the closing ECO
      -
      -
@@ -397,7 +397,7 @@ reported by the flow at the last stage reached.
      - 41,853 / 34,521 (die)
      - ``040_release_12_stopped.rst``
    * - 042, 043
-     - ``d96ea44``
+     - ``f071213``
      - runs 040 and 041's detailed routes through the ECO of ``c177e20`` and sign-off; 043 failed equivalence at ``u_cbuf0.u_ram/clk``; 042 stopped
      - +2.7 (043, sign-off, SS)
      - 0
@@ -407,7 +407,7 @@ reported by the flow at the last stage reached.
      - 34,521 (die)
      - ``042_eco_sram_gate.rst``
    * - 046, 047
-     - ``d96ea44``
+     - ``f071213``
      - runs 040 and 041's detailed routes through the ECO of ``0695a8c`` and sign-off; 047 ``SIGNOFF PASS nsp-small``, 57.19 mW
      - +0.3 (047, sign-off, SS)
      - 0
