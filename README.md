@@ -173,6 +173,9 @@ Open in release 1.2, besides the release builds themselves:
   sign-off only on sign-off's workload activity (74.45 against 74.57 mW).
 * The memory clock bench's `--bench` mode (the check bound into the locked
   testbench, about 3 minutes) is in no make target; its default run is.
+  Its own driver repeats about 65 lines of the locked testbench's register
+  and stream tasks (found by `duplicates`), because the locked file cannot
+  be changed to share them.
 
 Each run is listed in `runs/runs.rst`.
 
