@@ -72,5 +72,29 @@ tree, 2.26 mW in the sequencer, 0.90 mW of SRAM leakage.
 Its ECO moved three SRAM gate inputs (``u_pbuf``, ``u_ubuf``, ``u_vbuf``,
 FLW-1022) after five delay buffers (FLW-1007), and found no flip-flop on a
 branch net (FLW-1025). Its routed hold round 0 read -16.61 ps and sent
-2,883 nets to the router again; round 1 read +0.95 ps. Its sign-off had
-not ended when this record was written.
+2,883 nets to the router again; round 1 read +0.95 ps. Sign-off ended::
+
+    SIGNOFF FAIL nsp (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    clocks slew/func/TT fail 111.81 ps (at most 60), lanes[0].u_lane.operand_addend_shift[4]$_DFF_P_/CLK; 3 of 11969 pins over
+
+Power was 57.02 mW (goal met), setup +1.97 ps at SS, hold +0.95 ps at FF,
+IR drop 0.90% (VDD) and 0.76% (VSS), worst signal slew 319.2 ps at SS.
+Two own scripts failed as well::
+
+    CLOCK ROUTE FAIL: clknet_0_lanes\[0\].u_lane.accumulator\[0\].accumulator_clock routed 135.1 um against 57.3 um Steiner
+    CLOCK FAIL: SRAM lead 29.5 ps outside 40 to 80 ps
+    CLOCK FAIL: SRAM lead 29.4 ps outside 40 to 80 ps
+
+    group                                pins   min ps  mean ps   max ps  skew ps
+    clk registers                       11810    382.3    450.0    499.8    117.5
+    reg_clk registers                     159    450.3    458.8    466.0     15.7
+    SRAM lead on clk mean                   7     29.4     50.2     72.3     43.0
+
+The clock route check reads the global route, before the ECO, so the
+detour comes from the tree stage or global route of run 040, not from the
+ECO. The ECO's own SRAM step had left every lead between 50.0 and 71.8 ps
+on its estimate, before the routed hold round rerouted 2,883 nets. The
+base outline is not closed at ``0695a8c``; the build from empty of the
+same commit (run 048) was stopped in global route, and the derivative's
+(run 049) was left running.

@@ -23,8 +23,16 @@ most 60 mW in both outlines, is **open**: its RTL and flow are at commit
 taken through the closing ECO and sign-off from the detailed routes of runs
 040 and 041 (`runs/046_release_12_trial.rst`), the derivative (run 047)
 ended `SIGNOFF PASS nsp-small: 28 passed` at **57.19 mW**, with every own
-script passing, and the base (run 046) was still in sign-off. `make
-signoff` at the head of this repository builds release 1.2's base outline.
+script passing. The base (run 046) met the power goal (57.02 mW) but
+ended `SIGNOFF FAIL nsp: 27 passed; failed: clocks`: three flip-flops of
+``lanes[0]`` see 111.8 ps of clock slew at TT (limit 60 ps), behind a
+gated tree root that global route took 135.1 um around against its
+57.3 um Steiner length (the own clock route check fails on it too), and
+the own clock report finds two SRAMs 29.4 and 29.5 ps ahead of the clk
+mean (window 40 to 80 ps) with the clk registers spread over 117.5 ps.
+The base outline is therefore not closed at `0695a8c`, and its build from
+empty (run 048) was stopped. `make signoff` at the head of this
+repository builds release 1.2's base outline.
 
 The workload power at TT before and after, by part, from the sign-off
 power tables of run 033 (release 1.1) and run 047 (`make power-groups`):
