@@ -667,7 +667,7 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # on the estimate (flow/cts_post.tcl). On run 012's extraction five of the
 # seven led by 85.8 to 98.9 ps, against 40 to 80. The step (sram) delays
 # each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
-# pin, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
+# gate's input, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
 # (run 031, the derivative: u_hbuf0 at 39.3 ps, its clock buffer behind
 # one of the tree stage's delay buffers) has the clock input of its clock
 # gate moved to the tree net that arrives earlier by the lead that it lacks
@@ -675,6 +675,8 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # than the gate's own.
 set sram_delays 0
 set sram_moves 0
+set sram_reach 40.0
+set sram_taken {}
 for {set round 0} {$round < 4} {incr round} {
   if {![eco_step sram]} {
     break
@@ -689,44 +691,58 @@ for {set round 0} {$round < 4} {incr round} {
     set clock_pin [iterm_pin $clock_iterm]
     set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
     utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
+    if {$lead >= 45.0 && $lead <= 75.0} {
+      continue
+    }
+
+    # The gate's input moves or is delayed, never that of a delay buffer
+    # below the gate: that buffer fed from the tree would bypass the gate
+    # (run 043, u_cbuf0).
+    set gate [clock_gate_above $clock_iterm]
+    if {$gate eq "" || [llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2} {
+      utl::warn FLW 1023 "ECO: [$inst getName] has no clock gate of its own, lead left as it is"
+      continue
+    }
+    set input [$gate findITerm CLK]
     if {$lead < 45.0} {
-      # The gate's input moves, never that of a delay buffer that an
-      # earlier round put below it: that buffer fed from the tree would
-      # bypass the gate (run 043, u_cbuf0).
-      set gate [clock_gate_above $clock_iterm]
-      if {$gate eq "" || [llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2} {
-        utl::warn FLW 1023 "ECO: [$inst getName] has no clock gate of its own, lead left as it is"
-        continue
+      # Only a tree net that drives from within 40 um of the gate, and that
+      # takes no other SRAM gate. The moved pin has no wire until the
+      # router runs, so a far net looks as early as a near one: in run 046
+      # u_pbuf and u_ubuf, 160 um apart, both went to one net, and after
+      # routing both led by 29.5 ps.
+      lassign [$input getAvgXY] ok gate_x gate_y
+      set near {}
+      foreach candidate [clk_tree_candidates $block] {
+        lassign $candidate candidate_net candidate_arrival x y
+        if {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu <= $sram_reach
+            && [lsearch -exact $sram_taken [$candidate_net getName]] < 0} {
+          lappend near $candidate
+        }
       }
-      set input [$gate findITerm CLK]
       set input_arrival [clock_arrival_ps [iterm_pin $input]]
-      set choice [nearest_tree_net [clk_tree_candidates $block] [$input getNet] \
-        [expr {$input_arrival + $lead - 60.0}] $input $dbu]
+      set choice [nearest_tree_net $near [$input getNet] [expr {$input_arrival + $lead - 60.0}] $input $dbu]
       if {$choice eq "" || [lindex $choice 2] >= $input_arrival} {
-        utl::warn FLW 1023 "ECO: [$inst getName] finds no earlier tree net, lead left as it is"
+        utl::warn FLW 1023 "ECO: [$inst getName] finds no earlier tree net within 40 um, lead left as it is"
         continue
       }
       lassign $choice cost net net_arrival
       move_clock_input $input $net
+      lappend sram_taken [$net getName]
       utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock gate input moved from %.1f ps to %s at %.1f ps" \
         [$inst getName] $lead $input_arrival [$net getName] $net_arrival]
       incr sram_moves
       incr added
       continue
     }
-    if {$lead <= 75.0} {
-      continue
-    }
-    set driver_output ""
-    foreach iterm [[$clock_iterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_output $iterm
-      }
-    }
-    lassign [$driver_output getAvgXY] ok x y
+
+    # A delay buffer at the gate's clock input, where it drives one pin: a
+    # step of about 15 ps at SS, where one at the SRAM's 25 fF clock pin
+    # took 38 ps and overshot the window (run 046: u_pbuf from 80.4 to
+    # 42.3 ps).
+    lassign [$input getAvgXY] ok x y
     lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
-    touch [$clock_iterm getNet]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $clock_pin] -location [list $x $y] \
+    touch [$input getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] -location [list $x $y] \
       -buffer_name "eco_sram_delay_$sram_delays" -net_name "eco_sram_delay_net_$sram_delays"
     incr sram_delays
     incr added

@@ -98,3 +98,32 @@ on its estimate, before the routed hold round rerouted 2,883 nets. The
 base outline is not closed at ``0695a8c``; the build from empty of the
 same commit (run 048) was stopped in global route, and the derivative's
 (run 049) was left running.
+
+4. Causes in the base
+=====================
+
+The SRAM leads. The ECO's SRAM step delayed ``u_pbuf``, ``u_ubuf`` and
+``u_vbuf`` (80.4, 77.7 and 77.8 ps) with one ``BUFx4`` each at the SRAM's
+25 fF clock pin, which took 38 ps and left them at 42.3, 39.6 and 39.9 ps.
+The next round moved each gate's input to an earlier tree net, and both
+``u_pbuf``'s and ``u_ubuf``'s went to one net, ``delaynet_21_clk``,
+although the two gates stand 163 um apart at the core's north-east and
+south-east corners. A moved pin has no wire until the router runs, so the
+step read 59.3 ps for both; after routing, the net's new branches made
+both gates late (leads of 29.4 and 29.5 ps), and their late capture made
+hold at the SRAMs' inputs fail by up to 16.6 ps, which sent 2,883 nets to
+the router in the routed hold round. Run 050 tries the step with its
+delay buffer at the gate's clock input and its moves limited to tree nets
+within 40 um of the gate, one SRAM to a net.
+
+The clock route. Global route took the west branch of
+``clknet_0_lanes[0].u_lane.accumulator[0].accumulator_clock`` (root at
+168.2, 58.7 um, leaves at 143 and 191 um) north on M5 to y = 98 um, west
+on M6 and back down, 135.1 um against 57.3 um, 0.5 um over the check's
+bound of twice the Steiner length plus 20 um; the nets of the same lane's
+``accumulator[1]`` (128.8 against 57.2 um) and ``stage1_clock`` (146.5
+against 66.7 um) took the same way and stayed under it. The detour lies
+outside every SRAM; its cause in the global route was not found in this
+session. The three flip-flops over the clock slew limit are below those
+trees in ``lanes[0]``; whether the detour, the rerouting of the hold round
+or both made their slew was not separated.
