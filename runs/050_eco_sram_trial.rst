@@ -44,11 +44,12 @@ clock slew, TT (limit 60)          111.8 ps      111.8 ps
 ``signoff`` ended ``PASS slack 36 of 36``, ``PASS electrical 13 of 13``
 and ``FAIL clocks 14 of 16``: the clock slew at
 ``lanes[0].u_lane.operand_addend_shift[4]`` is 111.8 ps at TT in both
-runs, so it does not come from the routed hold round. That flip-flop and
-two others hang 33 to 35 um west of their leaf buffer
-(``clkbuf_3_3__f_lanes[0].u_lane.operand_clock`` at 171.1, 67.4 um), in the
-region where global route detoured the same lane's gated roots (run 046,
-section 4). The ECO's repeat step did not act, since its bound
+runs, so it does not come from the routed hold round. That flip-flop
+hangs 33 um west of its leaf buffer
+(``clkbuf_3_3__f_lanes[0].u_lane.operand_clock`` at 171.1, 67.4 um, 14
+loads), and ``operand_addend_shift[3]`` on the same leaf 35 um west, in
+the region where global route detoured the same lane's gated roots (run
+046, section 4); the third pin over the limit was not looked up. The ECO's repeat step did not act, since its bound
 (``ECO_REPEAT_SLEW``, 250 ps at SS) was set for run 012's signal-slew
 miss and lies far above a clock slew of 111.8 ps at TT. Run 051 tries
 the step with a bound of 90 ps. The own clock report was not run on this
