@@ -31,8 +31,17 @@ gated tree root that global route took 135.1 um around against its
 the own clock report finds two SRAMs 29.4 and 29.5 ps ahead of the clk
 mean (window 40 to 80 ps) with the clk registers spread over 117.5 ps.
 The base outline is therefore not closed at `0695a8c`, and its build from
-empty (run 048) was stopped. `make signoff` at the head of this
-repository builds release 1.2's base outline.
+empty (run 048) was stopped. The two SRAM leads came from the closing
+ECO's SRAM step, which had moved two SRAM gates 163 um apart onto one tree
+net; at `051dbde` the step delays at the gate's input in smaller steps and
+moves a gate only to a near net, and on run 040's route (run 050,
+`runs/050_eco_sram_trial.rst`) it left every lead at 52.8 to 70.6 ps and
+the routed hold round at 64 nets instead of 2,883, with hold +3.28 ps at
+FF and setup +0.60 ps at SS. The clock slew at the three `lanes[0]`
+flip-flops stayed at 111.8 ps there; it and the clock route detour are
+still open for the base. Release 1.2 needs both outlines built again from
+empty at one commit once the base closes. `make signoff` at the head of
+this repository builds release 1.2's base outline.
 
 The workload power at TT before and after, by part, from the sign-off
 power tables of run 033 (release 1.1) and run 047 (`make power-groups`):
