@@ -416,3 +416,23 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``046_release_12_trial.rst``
+   * - 048, 049
+     - ``f071213``
+     - ``make signoff`` and ``make NSP_VARIANT=small signoff`` from empty at ``0695a8c``; 048 stopped in global route, 049 ``SIGNOFF PASS nsp-small``, 57.19 mW, equal to run 047
+     - +0.3 (049, sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``048_release_12_empty.rst``
+   * - 050
+     - ``f071213``
+     - run 040's detailed route through the ECO of ``051dbde`` (trial, no fill); clocks fail at 111.8 ps of clock slew
+     - +0.6 (sign-off, SS)
+     - 0
+     -
+     - 0
+     -
+     - 41,853 (die)
+     - ``050_eco_sram_trial.rst``
