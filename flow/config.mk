@@ -131,9 +131,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # halfway along a clock net whose far loads see more than ECO_REPEAT_SLEW
 # ps, for the detoured leaf net below u_hbuf1's write gate), regclk (reg_clk's
 # root delay buffers out while reg_clk's mean lies over 15 ps after clk's),
-# sram (delay buffers at each SRAM clock pin that leads the clk mean by more
-# than 75 ps, and for one that leads by less than 45 ps its clock buffer's
-# input on an earlier tree net), sinks (a flip-flop that the tree builder
+# sram (delay buffers at the clock gate's input of each SRAM that leads the
+# clk mean by more than 75 ps, and for one that leads by less than 45 ps
+# the gate's input on an earlier tree net within 40 um), sinks (a flip-flop that the tree builder
 # left on a branch net moves to the nearest leaf below it; run 031's
 # derivative read 94.2 ps of clock slew at one), hold (at ECO_HOLD_MARGIN
 # ps), reset (shift-mode reset hold) and ports (a buffer on each input port
@@ -155,4 +155,8 @@ export ECO_STEPS        ?= repeat regclk sram sinks clock design hold reset port
 export ECO_SLEW_MARGIN  ?= 0
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3
-export ECO_REPEAT_SLEW  ?= 250
+# ECO_REPEAT_SLEW was 250 ps, set for run 012's signal-slew miss; at 90 ps
+# (SS, on the extraction) it also catches clock pins over sign-off's 60 ps
+# at TT (run 046: 111.8 ps at three lanes[0] flip-flops, 117.7 ps at SS;
+# run 051: 43.0 ps after six repeaters).
+export ECO_REPEAT_SLEW  ?= 90

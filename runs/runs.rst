@@ -436,3 +436,13 @@ reported by the flow at the last stage reached.
      -
      - 41,853 (die)
      - ``050_eco_sram_trial.rst``
+   * - 051
+     - ``f071213``
+     - run 040's detailed route through the ECO of ``051dbde`` with clock repeaters at 90 ps (trial, no fill); clocks, slack, electrical pass
+     - +1.1 (sign-off, SS)
+     - 0
+     -
+     - 0
+     -
+     - 41,853 (die)
+     - ``051_eco_repeat_trial.rst``

@@ -38,8 +38,12 @@ moves a gate only to a near net, and on run 040's route (run 050,
 `runs/050_eco_sram_trial.rst`) it left every lead at 52.8 to 70.6 ps and
 the routed hold round at 64 nets instead of 2,883, with hold +3.28 ps at
 FF and setup +0.60 ps at SS. The clock slew at the three `lanes[0]`
-flip-flops stayed at 111.8 ps there; it and the clock route detour are
-still open for the base. Release 1.2 needs both outlines built again from
+flip-flops stayed at 111.8 ps there. With the ECO's clock repeaters bound
+at 90 ps instead of 250 (run 051, `runs/051_eco_repeat_trial.rst`, now the
+flow's setting) it fell to 43.0 ps, and sign-off's clocks, slack and
+electrical checks passed on that trial (setup +1.12 ps, hold +2.86 ps);
+the other checks were not run on it. The clock route detour of the global
+route, 0.5 um over the own check's bound, is still open for the base. Release 1.2 needs both outlines built again from
 empty at one commit once the base closes. `make signoff` at the head of
 this repository builds release 1.2's base outline.
 
