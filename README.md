@@ -43,7 +43,9 @@ at 90 ps instead of 250 (run 051, `runs/051_eco_repeat_trial.rst`, now the
 flow's setting) it fell to 43.0 ps, and sign-off's clocks, slack and
 electrical checks passed on that trial (setup +1.12 ps, hold +2.86 ps);
 the other checks were not run on it. The clock route detour of the global
-route, 0.5 um over the own check's bound, is still open for the base. Release 1.2 needs both outlines built again from
+route, 0.5 um over the own check's bound, is still open for the base, and
+the derivative has not been run with the two ECO changes of `051dbde` and
+`912fcc7` (its signed-off run 049 used those of `0695a8c`). Release 1.2 needs both outlines built again from
 empty at one commit once the base closes. `make signoff` at the head of
 this repository builds release 1.2's base outline.
 
