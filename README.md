@@ -381,8 +381,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `21554c7` (release 1.2's
-RTL and flow) in 10 minutes 14 seconds; earlier, at commit `40855dc` (release 1.1's
+fresh clone passed with an empty HOME at commit `783289b` (release 1.2's
+RTL and the flow of runs 050 and 051) in 9 minutes 59 seconds, and at
+`21554c7` in 10 minutes 14 seconds; earlier, at commit `40855dc` (release 1.1's
 documents) in 9 minutes 28 seconds, and at `b55d746` in 8 minutes 41
 seconds (at `61e7d97`, release 1.0.1: 7 minutes 31 seconds). The project's CI failed once, at `7fe0e83`, with
 make's "write error: stdout" after 358 s; the disk that the build folders
