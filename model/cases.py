@@ -9,6 +9,7 @@ parts) and the LAMBDA register word.
 
 import numpy as np
 
+import reference
 import scalar
 
 FULL_SCALE = 32767
@@ -34,6 +35,12 @@ def lambda_value(word):
 
 def subband(coupling, channels, regularization_word):
     return {"G": quantize(coupling), "H": quantize(channels), "lambda": int(regularization_word)}
+
+
+def mean_eigenvalue(coupling, channels, users):
+    """Mean eigenvalue of the null-space Gram matrix M of the given users."""
+    projected = quantize(channels)[users] @ reference.null_space_basis(quantize(coupling))
+    return float(np.sum(np.abs(projected) ** 2)) / len(users)
 
 
 # ----------------------------------------------------------------------------
@@ -189,6 +196,61 @@ def lambda_limits(seed=19):
             subband(base["G"], base["H"], scalar.pack(scalar.LARGEST))]
 
 
+def dependent_users(seed=13):
+    """One user carries another user's channel, so M is singular.
+
+    The Cholesky pivot of the copy is a small rounding residue. Subbands 1
+    and 0 of the workload get user 1's channel in row 3, once with LAMBDA 0
+    and once with 1e-3 of the mean eigenvalue of M. The Gaussian subband
+    copies the lower of two drawn users onto the higher one. Seed 13 leaves
+    the copy a positive pivot residue (9522 in units of 2^-16), which rsqrt
+    alone would turn into a very large r_j.
+    """
+    first, second = workload(count=2)
+    subbands = []
+
+    channels = second["H"].copy()
+    channels[3] = channels[1]
+    subbands.append(subband(second["G"], channels, 0))
+
+    channels = first["H"].copy()
+    channels[3] = channels[1]
+    regularization = 1e-3 * mean_eigenvalue(first["G"], channels, list(range(8)))
+    subbands.append(subband(first["G"], channels, lambda_word(regularization)))
+
+    generator = np.random.default_rng(seed)
+    coupling = generator.normal(scale=3000.0, size=(8, 64)) + 1j * generator.normal(scale=3000.0, size=(8, 64))
+    channels = generator.normal(scale=2500.0, size=(8, 64)) + 1j * generator.normal(scale=2500.0, size=(8, 64))
+    source, copy = sorted(generator.choice(8, size=2, replace=False))
+    channels[copy] = channels[source]
+    subbands.append(subband(coupling, channels, 0))
+    return subbands
+
+
+def absent_users():
+    """Users with a zero channel at every antenna.
+
+    Subband 0 of the workload without user 5, with LAMBDA at 1e-3 and 1e-2
+    of the mean eigenvalue of the seven present users, and without users
+    2, 4, 5 and 7 at 1e-4 of the mean eigenvalue of the other four.
+    """
+    (base,) = workload(count=1)
+    subbands = []
+
+    channels = base["H"].copy()
+    channels[5] = 0
+    present = [user for user in range(8) if user != 5]
+    power = mean_eigenvalue(base["G"], channels, present)
+    for fraction in (1e-3, 1e-2):
+        subbands.append(subband(base["G"], channels, lambda_word(fraction * power)))
+
+    channels = base["H"].copy()
+    channels[[2, 4, 5, 7]] = 0
+    power = mean_eigenvalue(base["G"], channels, [0, 1, 3, 6])
+    subbands.append(subband(base["G"], channels, lambda_word(1e-4 * power)))
+    return subbands
+
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -201,4 +263,6 @@ CASES = {
     "pivot_reciprocal": pivot_reciprocal,
     "single_path": single_path,
     "lambda_limits": lambda_limits,
+    "r12_dependent_users": dependent_users,
+    "r12_absent_user": absent_users,
 }

@@ -19,6 +19,7 @@ WORDS = 64
 ELEMENTS = 8
 USERS = 8
 OUTPUT_NORM_LOG2 = 15
+PIVOT_FLOOR_LOG2 = 8      # a pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
 ONE_OVER_ROOT2 = scalar.from_value(0.7071067811865476)
 
 
@@ -360,13 +361,18 @@ class Subband:
         self.enter("G.D")
         diagonal = (p_real ** 2 + p_imaginary ** 2).sum(axis=0)
         check_accumulator(diagonal)
-        largest = scalar_max([scalar.to_float(int(value), 0) for value in diagonal])
+        diagonal_scalars = [scalar.to_float(int(value), 0) for value in diagonal]
+        largest = scalar_max(diagonal_scalars)
         lambda_s = scalar_scale(self.lambda_scalar, -2 * self.exponent_c)
         total = scalar.add(largest, lambda_s)
         self.exponent_g = max(0, integer_bit_length(total) - 14)
         self.lambda_g = scalar_scale(lambda_s, -self.exponent_g)
         self.note("g", self.exponent_g)
         self.note("lambda_g", self.lambda_g)
+        # weak-pivot thresholds of section 7.4: M16_vv 2^-8 in the units of the pivot
+        self.pivot_floor = [scalar_scale(value, -self.exponent_g - PIVOT_FLOOR_LOG2) for value in diagonal_scalars]
+        for v, value in enumerate(self.pivot_floor):
+            self.note(f"G.floor.{v}", value)
         self.gram_real[:] = 0
         self.gram_imaginary[:] = 0
         real, _ = writeback(diagonal, np.zeros(USERS, dtype=np.int64), self.exponent_g)
@@ -405,8 +411,11 @@ class Subband:
             k = np.arange(j)
             pivot = (g_real[j, j] << 16) - (g_real[j, k] ** 2 + g_imaginary[j, k] ** 2).sum()
             check_accumulator(pivot)
-            value = scalar.add(scalar.to_float(int(pivot), -16), self.lambda_g)
-            root = scalar.rsqrt(value)
+            pivot_scalar = scalar.to_float(int(pivot), -16)
+            value = scalar.add(pivot_scalar, self.lambda_g)
+            # section 7.4: a pivot at or below 2^-8 of its diagonal entry gives r_j = 0
+            margin = scalar.sub(pivot_scalar, self.pivot_floor[j])
+            root = scalar.pick(scalar.rsqrt(value), scalar.ZERO, margin)
             inverse_roots.append(root)
             bus = scalar.to_fixed(root)
             bus_roots.append(bus)

@@ -295,15 +295,16 @@ def round_half_even(numerator, shift):
     return quotient
 
 
-def to_fixed(a, negate=False):
+def to_fixed(a, negate=False, zero=False):
     """A 16-bit signed mantissa and its exponent: value = mantissa * 2**exponent.
 
     The mantissa is rounded half to even to 15 bits and normalized to
     [2**14, 2**15), and the exponent follows the value. Zero gives (0, 0).
-    negate returns the negated mantissa.
+    negate returns the negated mantissa, and zero (the command's zero flag
+    with a zero third operand) gives (0, 0) for any a.
     """
     mantissa_in, exponent_in = a
-    if mantissa_in == 0:
+    if mantissa_in == 0 or zero:
         return 0, 0
     exponent = exponent_in - BIAS + 3
     magnitude = round_half_even(mantissa_in, 3)

@@ -40,6 +40,7 @@ FLAG_TEST = 8
 SHIFT_TWICE = 1 << 2
 SHIFT_FOUR = 2 << 2
 SHIFT_HALF = 3 << 2
+PIVOT_FLOOR_LOG2 = 8
 CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
 
 
@@ -472,16 +473,22 @@ def schedule(lanes=4):
     plan = engine.place("G.D", lambda start: row_pass(engine, start, list(range(8, 64)), slots,
                                                        [("pbuf", word, 0)], full))
     engine.values["G.D.acc"] = plan["last"] + ACC_LATENCY
-    largest = largest_of_accumulators_after(engine, "G", "G.D.acc")
+    diagonal = diagonal_into(engine, "G", "G.D.acc")
+    largest = diagonal[-1][1]
     engine.command("G.m2sC", "iadd", "I7", "izero", "sC.neg", flags=SHIFT_TWICE, after=[largest])
     engine.command("G.lambda_s", "scale", "F4", "lambda", "G.m2sC")
-    engine.command("G.total", "add", "F12", largest, "G.lambda_s")
+    engine.command("G.total", "add", "F5", largest, "G.lambda_s")
     engine.command("G.E", "exponent", "I7", "G.total", immediate=-126, flags=FLAG_ZERO)
     engine.command("G.E14", "iadd", "I7", "G.E", "izero", immediate=-14)
     engine.command("G.g", "ilimit", "I7", "G.E14", immediate=0)
     engine.command("G.neg", "iadd", "I3", "izero", "G.g", flags=FLAG_NEGATE)
     engine.command("lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
     engine.command("g.fixed", "fixed", None, second="G.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
+
+    # pivot floors of section 7.4, M16_vv 2^-8, in the registers of r_v
+    for v, (converted, _) in enumerate(diagonal):
+        engine.command(f"G.floor.{v}", "scale", f"F{8 + v}", converted, "G.neg", immediate=-PIVOT_FLOOR_LOG2,
+                       after=["g.fixed"])
     step_pass(engine, "G.F", [[engine.place_of(v)[1]] for v in range(8)], [[]] * 8, needs=["g.fixed"],
               gram_writes=[[(v, v)] for v in range(8)], bus="g.fixed")
     for u in range(7):
@@ -544,19 +551,25 @@ def block_exponent(engine, prefix, target, ready, registers, largest_register):
     engine.command(f"{prefix}.neg", "iadd", target, "izero", f"{prefix}.high", flags=FLAG_NEGATE)
 
 
-def largest_of_accumulators_after(engine, prefix, ready):
+def diagonal_into(engine, prefix, ready):
+    """Converts accumulator v into F8+v and keeps the running maximum in F6.
+
+    Returns (converted, running maximum) for every v.
+    """
     engine.values[f"{prefix}.ready"] = engine.values[ready]
     previous = None
+    names = []
     for element in range(8):
-        destination = "F12" if previous is None else "F13"
-        engine.command(f"{prefix}.x{element}", "convert", destination, source=engine.source_acc(element),
+        converted = f"{prefix}.x{element}"
+        engine.command(converted, "convert", f"F{8 + element}", source=engine.source_acc(element),
                        reads_lanes=True, after=[previous] if previous else [f"{prefix}.ready"])
         if previous is None:
-            previous = f"{prefix}.x{element}"
+            previous = converted
         else:
-            engine.command(f"{prefix}.m{element}", "max", "F12", previous, f"{prefix}.x{element}")
+            engine.command(f"{prefix}.m{element}", "max", "F6", previous, converted)
             previous = f"{prefix}.m{element}"
-    return previous
+        names.append((converted, previous))
+    return names
 
 
 def feedback_delay(stride, column_position, square_position):
@@ -615,9 +628,12 @@ def cholesky(engine):
         engine.command(f"p.{j}", "convert", "F5", source=engine.source_acc(j), immediate=-16, reads_lanes=True,
                        earliest=engine.values[f"pivot.{j}"])
         engine.command(f"pl.{j}", "add", "F5", f"p.{j}", "lambda_g")
-        engine.command(f"r.{j}", "rsqrt", f"F{8 + j}", f"pl.{j}")
-        engine.command(f"r.{j}.fixed", "fixed", None, f"r.{j}")
+        engine.command(f"pm.{j}", "sub", "F7", f"p.{j}", f"G.floor.{j}")
+        engine.command(f"rs.{j}", "rsqrt", "F5", f"pl.{j}")
         below = list(range(j + 1, 8))
+        if below:
+            engine.command(f"r.{j}.fixed", "fixed", None, f"rs.{j}", third=f"pm.{j}", flags=FLAG_ZERO)
+        engine.command(f"r.{j}", "pick", f"F{8 + j}", f"rs.{j}", "zero", f"pm.{j}")
         if below:
             step_pass(engine, f"C.{j}.L", [slots_of(engine, below)], [[]], needs=[f"r.{j}.fixed"],
                       gram_writes=[[(row, j) for row in below]], bus=f"r.{j}.fixed")

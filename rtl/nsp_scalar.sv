@@ -1187,8 +1187,11 @@ module nsp_scalar #(
   logic [15:0] fixed_value;
   logic [9:0]  fixed_result_exponent;
   logic        fixed_negate;
+  logic        fixed_zero;
 
+  // With FLAG_ZERO a zero third operand puts zero on the bus (weak pivot).
   assign fixed_negate = command_flags[FLAG_NEGATE];
+  assign fixed_zero = first_mantissa == '0 || (command_flags[FLAG_ZERO] && third[17:0] == '0);
   assign fixed_truncated = first_mantissa[17:3];
   assign fixed_round = first_mantissa[2] & ((first_mantissa[1:0] != 2'd0) | first_mantissa[3]);
   assign fixed_carry = fixed_truncated == 15'h7fff && fixed_round;
@@ -1210,7 +1213,7 @@ module nsp_scalar #(
   always_comb begin
     if (command_flags[FLAG_INTEGER]) begin
       fixed_result_exponent = integer_second + command_immediate;
-    end else if (first_mantissa == '0) begin
+    end else if (fixed_zero) begin
       fixed_result_exponent = '0;
     end else begin
       fixed_result_exponent = 10'({2'b00, first_exponent} - 10'd141 + 10'(fixed_carry));
@@ -1234,7 +1237,7 @@ module nsp_scalar #(
     end else begin
       fixed_exponent <= fixed_result_exponent;
       fixed_one <= command_flags[FLAG_TEST] && third[17:0] == '0;
-      if (first_mantissa == '0 || command_flags[FLAG_INTEGER]) begin
+      if (fixed_zero || command_flags[FLAG_INTEGER]) begin
         fixed_mantissa <= '0;
       end else if (fixed_carry) begin
         fixed_mantissa <= fixed_negate ? -16'sd16384 : 16'sd16384;

@@ -100,10 +100,11 @@ def conversions(output, generator):
     c = random_scalar(generator)
     negate = generator.randint(0, 1)
     test = generator.randint(0, 1)
+    zero = generator.randint(0, 1)
     one = int(test and c[0] == 0)
-    mantissa, exponent = scalar.to_fixed(a, negate)
-    output.write(line(FIXED, a, third=c, flags=negate | (test << 3), expected=(mantissa & 0xffff) | (one << 16),
-                      expected_exponent=exponent))
+    mantissa, exponent = scalar.to_fixed(a, negate, zero=bool(zero and c[0] == 0))
+    output.write(line(FIXED, a, third=c, flags=negate | (zero << 1) | (test << 3),
+                      expected=(mantissa & 0xffff) | (one << 16), expected_exponent=exponent))
     integer = generator.randint(-512, 511)
     immediate = generator.randint(-512, 511)
     _, exponent = scalar.integer_to_bus(integer, immediate)
