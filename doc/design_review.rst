@@ -92,9 +92,11 @@ first.
        column norm, growth of a unitary update).
      - serious
      - Column-norm pass sets the exponents; rsqrt and reciprocal of zero are
-       zero; sign of zero is +1; zero norm gives an identity reflector; zero
-       pivot gives zero weights for that user.
-     - bench ``edge_cases`` (cases ``r9_*``); model edge-case tests
+       zero; sign of zero is +1; zero norm gives an identity reflector; a
+       pivot at or below 2^-8 of its diagonal entry gives zero weights for
+       that user at any LAMBDA.
+     - bench ``edge_cases`` (cases ``r9_*`` and ``r12_*``); model edge-case
+       and weak-pivot tests
    * - R10
      - The lane pipeline cut did not meet the stage rule.
      - serious

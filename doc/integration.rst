@@ -181,10 +181,10 @@ mean at SS (433.8 ps both), inside the 30 ps of the clock plan. Runs 012,
 =========
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
-domain. Each is active low, asserted asynchronously and released through a
-two-stage synchronizer in its own domain. Both clocks must run while either
-reset is low. The minimum lengths below are those of the Seamount-NSP
-interface datasheet, section 6.2.
+domain. Each is active low, asserted and released synchronously through a
+two-stage synchronizer in its own domain. Both clocks must run continuously,
+in reset as at any other time. The minimum lengths below are those of the
+Seamount-NSP interface datasheet, section 6.2.
 
 =============  =============================  ========
 port           minimum low time               ps

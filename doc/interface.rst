@@ -51,7 +51,10 @@ Port            Dir  Width  Clock                   Function
 ``scan_en``     in   1      static in function      scan enable, opens every clock gate
 ``scan_in``     in   16     ``clk`` (chains 0-14)   scan chain inputs
                             ``reg_clk`` (chain 15)
-``scan_out``    out  16     as ``scan_in``          scan chain outputs, 0 in function
+``scan_out``    out  16     as ``scan_in``          scan chain outputs. In function each
+                                                    carries the inverted state of its
+                                                    chain's last flip-flop (tied to 0 only
+                                                    in the RTL).
 ==============  ===  =====  ======================  ======================================
 
 2.2 Input stream
@@ -234,8 +237,9 @@ Addresses 0x20 to 0xFF, and every address whose bits [1:0] are not 0, are
 unmapped. A read of an unmapped address returns 0 with SLVERR (2'b10), and a
 write to one changes nothing and answers SLVERR. Every other access answers
 OKAY (2'b00). A write to a read-only register changes nothing. Each byte lane of
-a read-write register is written only when its bit of ``s_axil_wstrb`` is 1. Between responses ``s_axil_bresp``,
-``s_axil_rresp`` and ``s_axil_rdata`` hold the values of the last response, and
+a read-write register is written only when its bit of ``s_axil_wstrb`` is 1.
+Between responses ``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` hold
+the values of the last response, except in a register reset (section 6.1), and
 they are 0 after reset.
 
 5.2 Register map
@@ -269,7 +273,9 @@ LAMBDA is copied into the engine's shadow register when the last beat of a
 subband is accepted, and that subband is computed with the copy. The subband
 whose last beat is accepted at ``clk`` edge c uses every LAMBDA write whose
 ``s_axil_bvalid`` rose at or before ``clk`` edge c+1. A later write applies from
-the next subband on.
+the next subband on. LAMBDA must hold a value of the scalar format of the
+Seamount-NSP specification (a mantissa from 2^17 to 2^18 - 1, or 0 with
+exponent 0), and other encodings give unspecified weights.
 
 Writing 1 to COMMAND bit 0 requests that SUBBANDS and FRAME_ERRORS be cleared.
 If ``s_axil_bvalid`` of that write rises at ``clk`` edge w, both counters are
@@ -284,8 +290,10 @@ STATUS bit 0 is the engine's busy level, as the Seamount-NSP specification
 defines it.
 
 SUBBANDS counts a subband at the ``clk`` edge at which its ``m_axis_tlast`` is
-presented. FRAME_ERRORS counts a discarded subband at edge c+2, where c is the
-edge at which the beat that showed the framing error was accepted. A read
+presented. This includes the ``m_axis_tlast`` that cycle E2 of a core reset
+carries with ``m_axis_tvalid`` at 0, and the reset clears the count at E3.
+FRAME_ERRORS counts a discarded subband at edge c+2, where c is the edge at
+which the beat that showed the framing error was accepted. A read
 returns the count as it stood before the edge at which ``s_axil_rvalid`` rises.
 Both counters are cleared by the core reset and by CLEAR, and not by the
 register interface reset.
@@ -320,7 +328,9 @@ domains.
    * - Handshake outputs of the domain held at 0
      - cycles E2 to R1
    * - Data outputs of the domain (``m_axis_tdata``, ``m_axis_tlast``,
-       ``s_axil_rdata``, ``s_axil_bresp``, ``s_axil_rresp``) at 0
+       ``s_axil_rdata``, ``s_axil_bresp``, ``s_axil_rresp``) at 0. In cycle
+       E2 of a register reset the ``s_axil_`` data outputs can carry the
+       response of a transfer accepted at E1, which is discarded.
      - from E3 to the first transfer after reset
    * - Internal reset released
      - after R2
@@ -418,7 +428,8 @@ resource.
        ``s_axil_bvalid`` rises at a ``clk`` edge from E2 to R2 of the core
        reset
      - The write answers OKAY and the request is dropped. The counters read 0
-       after the reset.
+       after the reset. COMMAND bit 0 reads 1 at edge w+2 only when w is E2,
+       and 0 from w+4.
    * - CLEAR whose ``s_axil_bvalid`` rises at the first ``reg_clk`` edge
        after R2 of a core reset, or at the first possible edge after a
        register reset (R3 plus one)
@@ -444,7 +455,8 @@ resource.
 ----------
 
 ``reg_clk`` must be ``clk`` divided by two, with every rising edge of
-``reg_clk`` on a rising edge of ``clk``. The two clock ports may arrive up to
+``reg_clk`` on a rising edge of ``clk``. Both clocks must run continuously,
+and stopping either is not supported. The two clock ports may arrive up to
 40 ps apart, in either direction. The constraints add these 40 ps to the setup
 and hold uncertainty of every path between the two clocks, which are timed as
 synchronous. Signals from ``clk`` to ``reg_clk`` are levels held for at least two
@@ -453,11 +465,10 @@ synchronous. Signals from ``clk`` to ``reg_clk`` are levels held for at least tw
 8.2 Resets and test
 -------------------
 
-Both clocks must run while either reset is low, and each reset port must be
-held low for at least the length given in section 6.2. The reset ports may
-change at any time. In function ``test_mode`` and ``scan_en`` must be 0. In
-scan shift ``test_mode`` is 1, which bypasses both synchronizers, so each reset
-port then acts directly on its domain's registers.
+Each reset port must be held low for at least the length given in section 6.2.
+The reset ports may change at any time. In function ``test_mode`` and
+``scan_en`` must be 0. In scan shift ``test_mode`` is 1, which bypasses both
+synchronizers, so each reset port then acts directly on its domain's registers.
 
 8.3 Unit connections
 --------------------

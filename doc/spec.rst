@@ -41,7 +41,7 @@ ph = x_0 / rho (ph = 1 when x_0 = 0), the vector is v = x + ph sigma e_0,
 ||v||^2 = 2 sigma (sigma + rho), and u_k = v / ||v||. A zero column gives
 u_k = 0, so H_k is the identity.
 
-The register LAMBDA holds lambda in the scalar format of section 5, bits
+The register LAMBDA holds lambda in the scalar format of section 2, bits
 [25:18] exponent and [17:0] mantissa, in units of the Gram matrix of the raw
 integer channel samples (H H^H with the 16-bit inputs taken as integers). Its
 reset value is 0 (zero forcing). The engine uses the value captured when the
@@ -346,9 +346,9 @@ G.u      M_vu = sum P_iu conj(P_iv), v > u  8..63   2/1    GRM, v = u+1..7
 =======  =================================  ======  =====  ===================
 
 G.u runs for u = 0..6, with 2 slots for u <= 2 and 1 slot for u >= 3. After
-G.D the scalar unit sets g (section 7.3) and the diagonal is written as
-M16_vv = round(M_vv / 2^g), one entry a cycle (pass G.F). Every G.u writes
-M16_vu = round(M_vu / 2^g) into G(v, u).
+G.D the scalar unit sets g (section 7.3) and the pivot floors (section 7.4),
+and the diagonal is written as M16_vv = round(M_vv / 2^g), one entry a cycle
+(pass G.F). Every G.u writes M16_vu = round(M_vu / 2^g) into G(v, u).
 
 6.5 Cholesky, inverse and output scale (phase C)
 ------------------------------------------------
@@ -357,10 +357,11 @@ The Gram scratch is overwritten in place, in the order below.
 
 1. Cholesky, for j = 0..7: CHL forms, for every row i >= j, the addend
    M16_ij 2^16 less the products L16_ik conj(L16_jk), k < j, and writes
-   num16_ij = round(num / 2^16) into R. Row j gives the pivot, which the
+   num16_ij = round(num / 2^16) into R. Row j gives the pivot p_j, which the
    scalar unit reads from the accumulator. The scalar unit computes
-   r_j = rsqrt(pivot + lambda_g). SCL writes L16_ij = round(num16_ij r_j 2^8)
-   into G(i, j).
+   r_j = rsqrt(p_j + lambda_g), or r_j = 0 when p_j is at or below its floor
+   f_j (section 7.4). SCL writes L16_ij = round(num16_ij r_j 2^8) into
+   G(i, j).
 2. Diagonal of T: the scalar unit scales r_i by 2^eT and puts it on the bus
    (normalized), and ONE writes T16_ii = round(M 2^E) into G(i, i).
 3. Rows of T, for i = 1..7: TRI accumulates sum over k of L16_ik T16_kj
@@ -472,22 +473,46 @@ lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
 7.4 Cholesky turnaround
 -----------------------
 
-The pivot j is read in c0 as convert(acc, -16), lambda_g is added in c2,
-r_j = rsqrt is issued in c4, and fixed(r_j) in c8 serves the SCL ops of column
-j issued from c8. The turnaround is 10 cycles. A zero or negative pivot with
-lambda = 0 gives r_j = 0, so column j of L, row and column j of T and of B, and
-the weights of user j are zero.
+After G.D the scalar unit keeps every diagonal entry as the pivot floor
+f_v = M_vv 2^(-g-8), which is M16_vv 2^-8 in the units of the pivot, in the
+float register of r_v (F8 to F15). The scalar sequence of pivot j is listed
+below, with c0 the cycle in which the pivot is read.
+
+=====  ============================  ==========================================
+cycle  command                       result
+=====  ============================  ==========================================
+c0     P  = convert(acc, -16)        pivot p_j
+c2     S  = add(P, lambda_g)         p_j + lambda_g
+c3     m  = sub(P, f_j)              margin m_j, zero when p_j <= f_j
+c4     R  = rsqrt(S)
+c8     fixed(R), zero flag on m      r_j on the bus, zero when m_j = 0
+c9     r  = pick(R, zero, m)         r_j into F8+j, zero when m_j = 0
+=====  ============================  ==========================================
+
+The fixed command in c8 serves the SCL ops of column j issued from c8, so the
+turnaround is 10 cycles. Its zero flag (flag bit 1) puts zero on the bus when
+the third operand is zero. The margin is formed while the rsqrt runs, so the
+floor adds no cycle.
+
+A pivot at or below its floor gives r_j = 0 for any LAMBDA, because the pivot
+is compared without lambda_g. At LAMBDA 0 the pivot is M16_jj times sin^2 of
+the angle between user j's projected channel and the span of users 0 to j-1,
+so the floor takes effect when that angle is about 3.6 degrees or less (sin^2
+at most 2^-8). An absent user (M_jj = 0) has a zero pivot and a zero floor,
+and gets r_j = 0 at any LAMBDA. With r_j = 0, column j of L, row and column j
+of T and of B, and the weights of user j are zero, and eT and sB are set from
+the other users alone.
 
 8. Output scale
 ===============
 
-The output is normalized to ||W||_F = 2^15 exactly up to rounding. Q is
-unitary, so ||W||_F = ||W'||_F. The scale 2^15 keeps every output part inside
-16 bits for any input, because no element of a column of W can exceed the
-column norm, which is at most 2^15. Balanced users get column norms of about
-2^15 / sqrt(8) = 11,585 and elements of about 1,450 rms at 64 antennas.
+The output is normalized to ||W||_F = 2^15, within the norm error of
+section 12. Q is unitary, so ||W||_F = ||W'||_F. The scale 2^15 keeps every
+output part inside 16 bits, because no element of a column of W can exceed
+the column norm, which is at most ||W||_F. Balanced users get column norms of
+about 2^15 / sqrt(8) = 11,585 and elements of about 1,450 rms at 64 antennas.
 Saturation can only come from rounding of a column that holds the whole norm
-in one real or imaginary part.
+in one real or imaginary part, or from a norm above 2^15 (section 12).
 
 The norm is taken from B = (M16 + lambda_g I)^-1 without forming W', through
 trace(B M16 B) = trace B - lambda_g ||B||_F^2. In the integer scales of
@@ -501,11 +526,13 @@ sum) - (diagonal sum) of step 6:
     kappa = scale(k0, w)
 
 where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
-B'16 = round(B16 kappa) stays below 2^14. The weights pass shifts by w, so
-||W'16||_F = 2^15 up to rounding. With zero weights (every pivot zero) nu is
-zero, kappa is zero and the output is zero. The subtraction loses accuracy
-when lambda is far above the eigenvalues of M. Section 12 gives the measured
-norm error.
+B'16 = round(B16 kappa) stays below 2^14, and the weights pass shifts by w.
+A user with r_j = 0 (section 7.4) has a zero row and column in B, so the norm
+is set from the other users alone. With zero weights (every r_j zero) nu is
+zero, kappa is zero and the output is zero. The norm error grows when
+M + lambda I is ill-conditioned, because B16 holds the inverse with one block
+exponent, and when lambda is far above the eigenvalues of M, because the
+subtraction then cancels. Section 12 gives the norm error over these inputs.
 
 9. Cycle counts and latency
 ===========================
@@ -688,32 +715,83 @@ registers of slot 0 and then slot 1, each in the cycle in which it is written.
 12. Accuracy
 ============
 
-The model tests (model/tests) compare the bit-exact model with a
-double-precision reference (model/reference.py) that computes the same
-regularized zero-forcing precoder on an exact null-space basis and scales it to
-the same norm. The figures below were measured on the cases of the test
-vectors. Leakage is ||G W||_F / (||G||_F ||W||_F), and the RZF error is
-||W - W_ref||_F / ||W_ref||_F.
+The bit-exact model is compared with a double-precision reference
+(model/reference.py) that computes the same regularized zero-forcing precoder
+on an exact null-space basis and scales it to the same norm. Leakage is
+||G W||_F / (||G||_F ||W||_F), the RZF error is ||W - W_ref||_F / ||W_ref||_F,
+and the norm error is abs(||W||_F / 2^15 - 1). Every figure of this section
+was measured on the bit-exact model by model/accuracy_sweep.py.
 
-=====================  ============  ==========  ================
-case                   leakage (dB)  error (dB)  norm error
-=====================  ============  ==========  ================
-workload (24, worst)   -77.3         -53.2       1.4e-4
-r1_backtoback          -78.0         -53.9       4.8e-5
-r3_scale               -79.4         -55.4       2.7e-5
-r9_zero_coupling       (G = 0)       -58.6       4.8e-5
-r9_rank1_fullscale     -86.4         see below   2.0e-5
-r9_correlated          -81.3         -38.4       4.5e-5
-r9_zero_user           -78.2         -54.7 (1)   3.9e-5
-r11_complex_coupling   -69.4         -62.1       4.1e-5
-=====================  ============  ==========  ================
+The figures for the cases of the test vectors are listed below, as the worst
+over the subbands of each case.
 
-(1) Over the seven other users. The weights of the zero user are exactly zero.
+========================  ============  ==========  ================
+case                      leakage (dB)  error (dB)  norm error
+========================  ============  ==========  ================
+workload (24 subbands)    -77.3         -53.2       1.4e-4
+r1_backtoback             -78.0         -53.9       4.8e-5
+r3_scale                  -79.4         -55.4       2.7e-5
+r9_zero_coupling          (G = 0)       -58.6       4.8e-5
+r9_rank1_fullscale        -86.4         see below   2.0e-5
+r9_correlated             -81.3         -38.4       4.5e-5
+r9_zero_user              -78.2         -54.7 (1)   3.9e-5
+r11_complex_coupling      -69.4         -62.1       4.1e-5
+r12_dependent_users       -78.2         -54.5 (1)   2.7e-5
+r12_absent_user           -79.7         -54.9 (1)   1.2e-4
+========================  ============  ==========  ================
+
+(1) Against the reference of the users that keep weights. The weights of a
+zero or copied user are exactly zero.
 
 The testbench limits follow from these figures. Every output must equal the
 expected beats of tests/cases bit for bit. The model tests hold the leakage
 below -70 dB (-65 dB for the single complex direction of r11), the RZF error
 below -45 dB and the norm error below 1e-3.
+
+The limits hold for full-rank coupling, user powers within 10 dB of each
+other, an eigenvalue ratio of M + lambda I below 100, and lambda up to 10
+times the mean eigenvalue of M. With 16-bit matrices and one block exponent
+each, the accuracy falls with the condition of M + lambda I, with the spread
+of user powers and with lambda far above the eigenvalues. The table below
+gives the range over 16 subbands of realistic coupling for each class of
+input, with LAMBDA 0 unless stated. The classes of eigenvalue ratio have equal
+user powers, and the user powers of a spread are evenly spaced in dB. No
+output part saturates, and the leakage is -74.9 dB or lower in every class.
+
+======================================  ==============  ==================
+input                                   error (dB)      norm error, worst
+======================================  ==============  ==================
+eigenvalue ratio of M 90                -45.8 to -50.3  3.0e-4
+eigenvalue ratio of M 500               -38.3 to -41.6  2.5e-3
+eigenvalue ratio of M 5,000 (2)         -24.9 to -33.9  2.0e-2
+user power spread 10 dB                 -50.8 to -51.9  1.1e-4
+user power spread 20 dB                 -39.9 to -42.4  1.3e-3
+user power spread 30 dB                 -23.3 to -29.2  1.7e-2
+lambda 10 x the mean eigenvalue of M    -55.6 to -57.1  3.2e-4
+lambda 100 x                            -45.7 to -57.0  4.9e-3
+lambda 1,000 x                          -26.3 to -52.0  4.8e-2
+lambda 10^4 x (3)                       0 to -51.2      1
+copied user, lambda 0 or 1e-3 x (1)     -53.0 to -56.7  1.4e-4
+copied user, lambda 1e-2 x              -21.5 to -31.1  5.0e-2
+absent user (1)                         -53.5 to -57.2  2.1e-4
+======================================  ==============  ==================
+
+(2) In 4 of the 16 subbands one nearly dependent user falls to its pivot floor
+(section 7.4) and gets zero weights. The other seven users are then within
+-30.4 to -33.9 dB of the RZF of those seven, with norm errors of 3.6e-3 to
+5.5e-3. Against the RZF of all eight users the error is -0.7 to -2.1 dB,
+because that precoder gives the dropped user 20% to 30% of its power and
+nulls it at the other users.
+
+(3) A user whose M16 diagonal entry rounds to zero has a zero pivot and gets
+zero weights (9 of the 16 subbands), and every weight is zero in 4 of the 16.
+
+A copied user repeats the channel of a lower user, and an absent user has a
+zero channel. The pivot of the copy is a rounding residue at LAMBDA 0 and
+about lambda otherwise, so the copy falls to its floor at LAMBDA 0 and at 1e-3
+of the mean eigenvalue. At 1e-2 it keeps weights, and the eigenvalue ratio of
+M + lambda I is 180 to 340. The row of the absent user covers LAMBDA 0, 1e-3
+and 1e-2 of the mean eigenvalue and the LAMBDA of the workload.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.
@@ -755,6 +833,11 @@ r9_rank1_fullscale      1         eight copies of one full-scale direction
 r9_correlated           1         strongly correlated coupling rows
 r9_zero_user            1         one user with zero channel, LAMBDA = 0
 r11_complex_coupling    1         one direction g = (1, j, -1, -j, ...) 20,000
+pivot_reciprocal        1         reflector 0's reciprocal next to a boundary
+single_path             2         one user on one antenna, saturating parts
+lambda_limits           4         LAMBDA near both ends of its range
+r12_dependent_users     3         a user that copies another user's channel
+r12_absent_user         3         one or four users with zero channel
 ======================  ========  =============================================
 
 The two subbands of r3_scale give identical output beats. Every output beat

@@ -29,7 +29,7 @@ first_access     a register access and a beat in the first cycle after reset
 reset_edge       each reset asserted at a random point of a cycle (seed 3)
 registers        every register, strobes, AW/W orders, collisions, SLVERR
 framing          early and missing ``s_axis_tlast``, stalls, saturation
-edge_cases       R1, R3, R9 and R11 cases, pivot, saturation and LAMBDA limits
+edge_cases       R1, R3, R9, R11 and weak-pivot cases, saturation, LAMBDA limits
 ===============  ============================================================
 
 2. Mutants

@@ -48,12 +48,32 @@ def bit_names(module):
 
 
 # Survivor 17 is token_late[31] stuck at 1 on pin A of the $eq that matches
-# KIND_FUSED for the case item at line 1355. Yosys keeps one such compare for
-# each field group of op, and the one drawn selects op[64:60] (enable and
-# slot) through a $reduce_or and a $pmux, so the cell is found by that load.
+# KIND_FUSED for the first position test of the fused-pass case item. Yosys
+# keeps one such compare for each field group of op, and the one drawn
+# selects op[64:60] (enable and slot) through a $reduce_or and a $pmux, so the
+# cell is found by that load. The line moves with the schedule tables, so it
+# is looked up in the source.
+SEQUENCER = "rtl/nsp_sequencer.sv"
+FUSED_ITEM = "// update by one reflector and dots with the next, one row behind"
+FUSED_TEST = "if (t_position <= 5'd1) begin"
+
+
+def fused_test_line(source):
+    with open(source) as handle:
+        lines = handle.read().splitlines()
+    items = [number for number, line in enumerate(lines) if line.strip() == FUSED_ITEM]
+    if len(items) != 1:
+        fail(f"expected the fused-pass case item once in {source}, found {len(items)}")
+    for number in range(items[0], min(items[0] + 4, len(lines))):
+        if lines[number].strip() == FUSED_TEST:
+            return number + 1
+    fail(f"no position test after the fused-pass case item in {source}")
+
+
 def mutate_sequencer(netlist, output):
     with open(netlist) as handle:
         design = json.load(handle)
+    place = f"{SEQUENCER}:{fused_test_line(SEQUENCER)}."
     module = design["modules"]["nsp_sequencer"]
     names = bit_names(module)
     cells = module["cells"]
@@ -78,7 +98,7 @@ def mutate_sequencer(netlist, output):
     kind = [f"token_late[{index}]" for index in range(31, 36)]
     found = []
     for name, cell in cells.items():
-        if cell["type"] != "$eq" or "rtl/nsp_sequencer.sv:1355." not in cell["attributes"].get("src", ""):
+        if cell["type"] != "$eq" or place not in cell["attributes"].get("src", ""):
             continue
         connections = cell["connections"]
         if len(connections["A"]) != 5 or connections["B"] != ["1", "0", "1"]:
