@@ -152,7 +152,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
 export ECO_STEPS        ?= repeat regclk sram sinks clock design hold reset ports
-export ECO_SLEW_MARGIN  ?= 0
+# The design step repairs slew at SS, but a scan-enable net that a BUFx24
+# drives to 42 flip-flops read 319.0 ps there and 325.0 ps at TT and
+# 342.2 ps at FF in run 053's sign-off (limit 320 at every corner). A 10%
+# margin at SS covers that ratio of 1.07.
+export ECO_SLEW_MARGIN  ?= 10
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3
 # ECO_REPEAT_SLEW was 250 ps, set for run 012's signal-slew miss; at 90 ps
