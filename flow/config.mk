@@ -162,5 +162,8 @@ export ECO_HOLD_MARGIN  ?= 3
 # ECO_REPEAT_SLEW was 250 ps, set for run 012's signal-slew miss; at 90 ps
 # (SS, on the extraction) it also catches clock pins over sign-off's 60 ps
 # at TT (run 046: 111.8 ps at three lanes[0] flip-flops, 117.7 ps at SS;
-# run 051: 43.0 ps after six repeaters).
-export ECO_REPEAT_SLEW  ?= 90
+# run 051: 43.0 ps after six repeaters). At 90 it missed a leaf below
+# u_hbuf1's write gate that reaches two registers 58 um east of its buffer
+# (run 053: 72.3 ps at TT), so it now stands at sign-off's 60 ps, which at
+# SS keeps about 5% in hand at TT.
+export ECO_REPEAT_SLEW  ?= 60
