@@ -848,40 +848,50 @@ and use of the timing views, and the scan chains (15 ``clk`` chains of
 (reset arcs, view check slacks) are release 1.0's; release 1.1's are in
 its views and in run 033's view check output (``build/views-small/check``).
 
-16. Release 1.2: power
-======================
+16. Release 1.2: power and pivot floor
+======================================
 
 Release 1.2 clocks each SRAM only in the cycles in which it is accessed
-(specification, sections 4 and 14.6). Outline, pins, straps, port budgets,
-clocks and resets stay those of sections 2 to 10 for the base outline and
-of section 15 for the derivative. The figures of this section are from
-run 047 (commit ``0695a8c``, the derivative taken from run 041's detailed
-route through the closing ECO and sign-off, which ended ``SIGNOFF PASS
-nsp-small: 28 passed``); the release builds from empty folders at the same
-commit (runs 048 and 049) had not ended when this section was written, and
-the base outline's figures follow from them.
+(specification, sections 4 and 14.6) and gives a dependent or absent user
+zero weights (specification, section 7.4). Outline, pins, straps, port
+budgets, clocks and resets stay those of sections 2 to 10 for the base
+outline and of section 15 for the derivative. The port timing, insertion
+delay and report tables of those sections were measured on releases 1.0.1
+and 1.1 and were not measured again for release 1.2.
+
+The base outline of release 1.2 is run 054 (RTL commit ``0747ea4``, flow
+commit ``4cdfad3``), which ended ``SIGNOFF PASS nsp: 28 passed``, with its
+views passing ``make views-check``. Its smallest margins are setup +4.64 ps
+at SS and hold +2.56 ps at FF, its port registers lie within 23.1 ps of
+the ``clk`` mean at SS, and its ``clk`` insertion delay at TT is 241.9 to
+373.5 ps (mean 310.3 ps) on the block. The derivative of release 1.2 (run
+055, the same commits) is not signed off: it misses the slew limit on one
+scan-enable net at TT and FF, and the own clock report finds one SRAM
+23.9 ps ahead of the ``clk`` mean.
 
 16.1 Workload power
 -------------------
 
 Power at TT on the workload bench run (``+test=workload``, 24 subbands in
-196.6 us) is given below for the derivative, against release 1.1.
+196.6 us) is given below from the sign-off power reports, against release
+1.0.1 (run 021).
 
-=================================  ==============  ==============
-part                               release 1.1     release 1.2
-=================================  ==============  ==============
-SRAM budget (7 x 3.0 mW)           21.00 mW        21.00 mW
-SRAM views                         21.02 mW        3.45 mW
-clock network                      7.70 mW         7.61 mW
-leakage                            1.05 mW         1.05 mW
-total                              74.90 mW        57.19 mW
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============
+part                               release 1.0.1   base, run 054   derivative, 055
+=================================  ==============  ==============  ==============
+SRAMs, with the 7 x 3.0 mW budget  42.01 mW        24.44 mW        24.45 mW
+clock network                      7.69 mW         7.38 mW         7.54 mW
+leakage                            1.05 mW         1.04 mW         1.04 mW
+total                              74.57 mW        56.29 mW        56.76 mW
+=================================  ==============  ==============  ==============
 
 16.2 Idle and slot-average power
 --------------------------------
 
 With both clocks running, both resets released, the output scale written
-and no subband in flight, the derivative's final netlist takes 7.71 mW
+and no subband in flight, the final netlist of an earlier derivative build
+of release 1.2 (run 047, commit ``0695a8c``, before the pivot floor) takes
+7.71 mW
 from its cells and SRAM views at TT, and 28.71 mW with the 21 mW SRAM
 budget: 3.80 mW in the ``clk`` tree, 2.26 mW in the sequencer's
 flip-flops, which run on the free clock, and 0.90 mW of SRAM leakage. The
@@ -895,11 +905,11 @@ mW without it.
 16.3 Static drop
 ----------------
 
-With the workload currents and the 3 mW SRAM budget the derivative's
-static drop is 6.42 mV on ``VDD`` (0.92% of 0.70 V) and 5.93 mV on
-``VSS`` (0.85%), both worst at a clock buffer of a lane, against 0.94%
-and 1.08% in release 1.1. The top's share of the 2% budget is then at
-most 1.08% on ``VDD`` and 1.15% on ``VSS``.
+With the workload currents and the 3 mW SRAM budget the base outline's
+static drop in run 054 is 5.97 mV on ``VDD`` (0.85% of 0.70 V) and 5.14 mV
+on ``VSS`` (0.73%), both worst at a ``clk`` tree buffer, so the top's share
+of the 2% budget is at most 1.15% on ``VDD`` and 1.27% on ``VSS``. The
+derivative's drop in run 055 is 6.57 mV on ``VDD`` (0.94%) and 5.43 mV on ``VSS`` (0.78%).
 
 16.4 SRAM model
 ---------------

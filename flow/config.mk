@@ -152,10 +152,13 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
 export ECO_STEPS        ?= repeat regclk sram sinks clock design hold reset ports
-# The design step repairs slew at SS, but a scan-enable net that a BUFx24
-# drives to 42 flip-flops read 319.0 ps there and 325.0 ps at TT and
-# 342.2 ps at FF in run 053's sign-off (limit 320 at every corner). A 10%
-# margin at SS covers that ratio of 1.07.
+# A scan-enable net that a BUFx24 drives to 42 flip-flops read 319.0 ps at
+# SS, 325.0 ps at TT and 342.2 ps at FF in run 053's sign-off (limit 320 at
+# every corner), and the margin was raised from 0 to 10% for it. In run 055
+# the design step still repaired no net: repair_design finds no estimated
+# parasitics on the routed database (EST-0027) and works on wire-load
+# models, so the step does not see routed slews and the margin has no
+# effect there.
 export ECO_SLEW_MARGIN  ?= 10
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3

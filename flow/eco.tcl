@@ -956,10 +956,11 @@ utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to rout
 # the move bound of global route (flow/grt_pre.tcl); hold keeps the flow's
 # margin of 10 ps. ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, 10 and 5
 # unless set) bound the slew and capacitance step. The flow sets the slew
-# margin to 10% and the capacitance margin to 0 (config.mk, section ECO):
-# run 017 left wire26842/A at 345.6 ps, behind a BUFx3 that drives a
-# BUFx12f 77 um away, and run 053 left scan-enable pins under the limit at
-# SS that exceeded it at TT and FF.
+# margin to 10% and the capacitance margin to 0 (config.mk, section ECO).
+# repair_design reads wire-load models here, not the extraction (EST-0027),
+# so in run 055 the step repaired no net, and the scan-enable pins that
+# exceed the limit at TT and FF stayed (run 017 had left wire26842/A at
+# 345.6 ps, behind a BUFx3 that drives a BUFx12f 77 um away).
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 5}]
 if {[eco_step design]} {

@@ -446,3 +446,43 @@ reported by the flow at the last stage reached.
      -
      - 41,853 (die)
      - ``051_eco_repeat_trial.rst``
+   * - 052
+     - ``0747ea4``
+     - ``make signoff`` from empty (base), stopped while writing views; its detailed route feeds run 054
+     -
+     -
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``052_release_12_builds.rst``
+   * - 053
+     - ``0747ea4``
+     - ``make NSP_VARIANT=small signoff`` from empty; sign-off fails clocks (72.3 ps) and electrical (342.2 ps)
+     - +0.6 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``052_release_12_builds.rst``
+   * - 054
+     - ``0747ea4``
+     - run 052's detailed route through the ECO of ``4cdfad3``; ``SIGNOFF PASS nsp: 28 passed``, every own script passes
+     - +4.6 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``052_release_12_builds.rst``
+   * - 055
+     - ``0747ea4``
+     - run 053's detailed route through the ECO of ``4cdfad3``; sign-off fails electrical (342.1 ps), own clock report fails (SRAM lead 23.9 ps)
+     - +0.4 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``052_release_12_builds.rst``

@@ -8,99 +8,127 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 021](doc/images/layout_route.png)
+![Routed layout of run 054](doc/images/layout_route.png)
 
-*The routed block of run 021 (RTL commit `b4d9f4e`, `make signoff` at commit `226571c` from an empty build folder): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make flow-picture` from `6_final.odb`.*
+*The routed base outline of run 054 (`make signoff` at commit `4cdfad3`,
+its stages up to the detailed route built from an empty folder at `0747ea4`
+in run 052): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7
+orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
-Two releases of the block are **signed off**, 1.0.1 and 1.1, at their
-release commits (see Hand-off for rebuilding them). **Release 1.2**, which
+**Release 1.2 is open.** It adds the pivot floor of the specification,
+section 7.4, which gives a dependent or absent user zero weights at any
+LAMBDA (RTL commit `0747ea4`), to release 1.2's SRAM clock gating, which
 stops each SRAM's clock between accesses to meet a workload power of at
-most 60 mW in both outlines, is **open**: its RTL and flow are at commit
-`0695a8c`, and the two release builds from empty folders at that commit
-(runs 048 and 049) had not ended when this was written. On the same commit,
-taken through the closing ECO and sign-off from the detailed routes of runs
-040 and 041 (`runs/046_release_12_trial.rst`), the derivative (run 047)
-ended `SIGNOFF PASS nsp-small: 28 passed` at **57.19 mW**, with every own
-script passing. The base (run 046) met the power goal (57.02 mW) but
-ended `SIGNOFF FAIL nsp: 27 passed; failed: clocks`: three flip-flops of
-``lanes[0]`` see 111.8 ps of clock slew at TT (limit 60 ps), behind a
-gated tree root that global route took 135.1 um around against its
-57.3 um Steiner length (the own clock route check fails on it too), and
-the own clock report finds two SRAMs 29.4 and 29.5 ps ahead of the clk
-mean (window 40 to 80 ps) with the clk registers spread over 117.5 ps.
-The base outline is therefore not closed at `0695a8c`, and its build from
-empty (run 048) was stopped. The two SRAM leads came from the closing
-ECO's SRAM step, which had moved two SRAM gates 163 um apart onto one tree
-net; at `051dbde` the step delays at the gate's input in smaller steps and
-moves a gate only to a near net, and on run 040's route (run 050,
-`runs/050_eco_sram_trial.rst`) it left every lead at 52.8 to 70.6 ps and
-the routed hold round at 64 nets instead of 2,883, with hold +3.28 ps at
-FF and setup +0.60 ps at SS. The clock slew at the three `lanes[0]`
-flip-flops stayed at 111.8 ps there. With the ECO's clock repeaters bound
-at 90 ps instead of 250 (run 051, `runs/051_eco_repeat_trial.rst`, now the
-flow's setting) it fell to 43.0 ps, and sign-off's clocks, slack and
-electrical checks passed on that trial (setup +1.12 ps, hold +2.86 ps);
-the other checks were not run on it. The clock route detour of the global
-route, 0.5 um over the own check's bound, is still open for the base, and
-the derivative has not been run with the two ECO changes of `051dbde` and
-`912fcc7` (its signed-off run 049 used those of `0695a8c`). Release 1.2 needs both outlines built again from
-empty at one commit once the base closes. `make signoff` at the head of
-this repository builds release 1.2's base outline.
+most 60 mW. Both outlines were built from empty folders at `0747ea4`, each
+in a clone of its own (runs 052 and 053), and both were taken through the
+closing ECO and sign-off again at `4cdfad3` from their own detailed routes
+(runs 054 and 055, `runs/052_release_12_builds.rst`).
 
-The workload power at TT before and after, by part, from the sign-off
-power tables of run 033 (release 1.1) and run 047 (`make power-groups`):
+* **Base outline, closed:** run 054 ended `SIGNOFF PASS nsp: 28 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record` at
+  **56.29 mW**, every own script passed on its final database, and `make
+  views-check` passed on its views. Its `--record` rows are the `nsp`
+  rows of `runs/signoff.csv`.
+* **Derivative outline, open:** run 055 ended `SIGNOFF FAIL nsp-small (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. It fails
+  sign-off's electrical check on one scan-enable net (42 flip-flops
+  behind one BUFx24: 324.9 ps at TT and 342.1 ps at FF, limit 320 ps,
+  319.0 ps at SS), which the closing ECO's slew step cannot see because
+  repair_design works on wire-load models in that session (EST-0027), and
+  the own clock report finds one SRAM 23.9 ps ahead of the clk mean
+  (window 40 to 80 ps) after the ECO's clock repeaters. Its power is
+  56.76 mW.
+* `signoff run --release` has not been run, because release 1.2 needs both
+  outlines. Releases 1.0.1 and 1.1 stay signed off at their release commits
+  (see Earlier releases).
 
-| part | release 1.1 (run 033) | release 1.2, derivative (run 047) |
-|---|---|---|
-| SRAM budget, 7 x 3.0 mW (added by `signoff`) | 21.00 mW | 21.00 mW |
-| SRAM views (clock edges, leakage) | 21.02 mW | 3.45 mW |
-| sequencer | 5.52 mW | 5.55 mW |
-| lanes 0 to 3 | 16.73 mW | 16.65 mW |
-| clk tree and trees behind clock gates | 7.52 mW | 7.42 mW |
-| memory wrappers, Gram scratch, other units | 3.11 mW | 3.12 mW |
-| total (`power_mw`) | 74.90 mW | 57.19 mW |
+The pivot floor changes only the scalar command table and the scalar
+unit's fixed command (a zero flag). Latency (8,562 cycles), 8,691 cycles a
+subband and every pass start are unchanged, and every earlier test vector
+is bit-equal. A copied user at LAMBDA 0 or 1e-3 of the mean eigenvalue now
+gives a norm of 2^15 with no saturated part, -78.7 and -79.8 dB of leakage
+and -54.6 and -54.5 dB from the RZF of the independent users, where the
+earlier RTL gave 7.7 x 2^15 with saturation or all-zero weights. The
+specification's section 12 gives the accuracy over classes of input
+(`model/accuracy_sweep.py`).
 
-The SRAM views lost 17.57 mW, as the access counts predicted (17.56 mW,
-`runs/035_power_breakdown.rst`). With the clocks running and no subband in
-flight, run 047's netlist takes 28.71 mW (7.71 mW without the SRAM
-budget; `make idle-power`, an own OpenSTA run, not a sign-off check), so
-at 24 subbands in each 0.5 ms slot (196.6 us of work) the slot average is
-39.9 mW.
+## Targets and results
 
-The table below gives releases 1.0.1 and 1.1, which are signed off.
+The table gives the targets against run 054 (base, commit `4cdfad3`,
+stages up to the detailed route from run 052 at `0747ea4`) and run 055
+(derivative, the same commits from run 053). Figures that rest on the
+SRAM's typical-only view are marked as estimates.
 
-* **Release 1.1**, a derivative in a smaller outline for the front end that
-  carries two instances: die 226.692 x 152.28 um (34,520.7 um2, 17.5%
-  under release 1.0, against the goal of at most 34,600 um2). One
-  `make NSP_VARIANT=small signoff` from an empty build folder (run 033,
-  `runs/033_small_signoff.rst`, commit `b55d746`) built every stage in
-  2 h 27 min and ended `SIGNOFF PASS nsp-small: 28 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults, record`; every own script
-  passed on its final database, and `make NSP_VARIANT=small views-check`
-  passed on its views. Its `--record` wrote the `nsp-small` rows of
-  `runs/signoff.csv` (committed in `1d6f4d3`, beside release 1.0's `nsp`
-  rows), and `signoff run signoff/nsp.toml -D variant=small -D suffix=-small
-  -D flow=build/flow-small --release` at commit `1d6f4d3` on the same build
-  ended `SIGNOFF PASS nsp-small: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults`, its record check finding all 16
-  recorded figures within 2%. This is release 1.1, named after release
-  1.0.1.
-* **Release 1.0.1**, the base outline: die 250.02 x 167.40 um (41,853.3
-  um2). One `make signoff` at commit `226571c`, from an empty build folder
-  (run 021, `runs/021_release_101.rst`), built every stage in 3 h 4 min
-  and ended `SIGNOFF PASS nsp: 28 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults, record`; every own script passed, and `make
-  views-check` passed on its views. `signoff run signoff/nsp.toml
-  --release` at commit `46b66be` ended `SIGNOFF PASS nsp: 29 passed`, its
-  record check finding all 16 recorded figures within 2%.
+| target | limit | base, run 054 | derivative, run 055 | state |
+|---|---|---|---|---|
+| throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
+| bench runs on RTL (`signoff` bench), weak-pivot cases included | all pass | 14 of 14 items | 14 of 14 items | met |
+| bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | 20 of 20 items | met |
+| final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass | pass | met |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90.0%; survivors 17, 90 and 101, settled at their units (`make mutant-proofs`, `mutant-tests`) | the same | met |
+| line / branch coverage | 90% / 90% | 99.3% / 98.9% | 99.3% / 98.9% | met |
+| setup at SS, TT and FF, both modes | no violation | +4.64 ps at SS, +152.1 ps at TT, +200.8 ps at FF | +0.42 ps at SS, +158.2 ps at TT, +209.4 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | +4.11 ps at SS, +4.24 ps at TT, +2.56 ps at FF | +16.3 ps at SS, +10.9 ps at TT, +3.74 ps at FF | met (estimate as above) |
+| port registers near the clk mean | 47.05 ps | 23.1 ps at SS; 0 of 292 over | 24.8 ps at SS; 0 of 292 over | met |
+| clock slew (`signoff` clocks) | 60 ps at TT | 44.8 ps | 40.8 ps | met |
+| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 313.5 ps at FF; capacitance 19.8 fF (limit 23.0) | **fail**: 25 pins over at FF (342.1 ps), 9 at TT (324.9 ps) | base met, derivative open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 46.4 to 73.1 ps | **fail**: 23.9 to 65.4 ps | base met (estimate), derivative open |
+| reg_clk balanced to clk (own clock report) | under 30 ps | 15.0 ps after the clk mean | 1.7 ps | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 880,711 um | 0 violations, opens and shorts | met |
+| DRC (`signoff` drc) | clean | pass, 258 rules | pass, 258 rules | met, as judged by the command |
+| layout against netlist (`signoff` lvs) | matched | pass (traced; the kit has no LVS deck) | pass (traced) | met |
+| workload power at TT (`signoff` power, goal) | at most 60 mW | 56.29 mW | 56.76 mW | met (estimate: SRAM views typical only) |
+| static IR drop | at most 2% per rail | VDD 0.85%, VSS 0.73% | VDD 0.94%, VSS 0.78% | met (estimate) |
+| scan shift, 16 chains | `SCAN SHIFT PASS` | pass | pass | met |
+| four-state reset simulation | no unknown output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
+| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 1.7% of cells | pass; SLVT 1.1% of cells | met |
+| clock nets of the global route (`make check-clock-route`) | at most twice the Steiner length plus 20 um | pass, 0 of 1,744 | pass, 0 of 1,748 | met |
+| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | not run | met in the base |
+| outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
+| size | at most 100,000 cells | 79,808 synthesized | 79,808 synthesized | met |
+| clk register spread at SS (aim, not a bar) | 60 ps | 98.5 ps | 73.9 ps | aim missed |
 
-The RTL of both is frozen at commit `b4d9f4e`; they share the netlist of
-one synthesis and differ from the floorplan on. The table below gives the
-figures of both sign-off runs and of the own checks that the same `make
-signoff` ran on each final database. Figures that rest on the SRAM's
-typical-only view are marked as estimates.
+What is closed: the base outline of release 1.2 in every check of
+`signoff` and every own script, and the views check; the RTL checks of
+both (bench with the weak-pivot cases, mutants with the three survivors
+settled at their units, coverage, gate-level simulation, equivalence).
+
+What is open or unchecked:
+
+* The derivative's electrical miss and SRAM lead (above), and with them
+  the `--release` runs of release 1.2.
+* The closing ECO's slew step (`design`) repairs nothing on the routed
+  database, because repair_design there works on wire-load models
+  (EST-0027). The base passes without it.
+* The margins are thin: setup +4.64 ps at SS and hold +2.56 ps at FF in
+  the base. The clk register spread (98.5 ps in the base) is above the
+  60 ps that the clock design aims at.
+* The base's own clock route check failed on run 046's global route
+  (`lanes[0]`, 0.5 um over its bound) and passes on run 052's; the cause
+  of that detour was not found.
+* The idle power, the power by unit (`make power-groups`) and the views
+  check of the derivative were not run on these builds; datasheet section
+  16 gives the earlier derivative build's idle power (run 047).
+* The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
+  killed only by unit benches.
+* At eigenvalue ratios of M near 5,000 the pivot floor can give one nearly
+  dependent user zero weights (4 of 16 subbands in the sweep), and at
+  lambda 10^4 times the mean eigenvalue a user whose Gram diagonal rounds
+  to zero gets zero weights; both are outside the limits of the
+  specification's section 12, which states them.
+* Listed, not done: a clock gate on the sequencer's rarely written
+  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`); an own
+  workload activity of the final netlist (Verilator 5.046 stopped with an
+  internal error).
+
+Each run is listed in `runs/runs.rst`.
+
+## Earlier releases
+
+Releases 1.0.1 (base outline) and 1.1 (derivative) are signed off with
+the RTL of commit `b4d9f4e`, before the SRAM clock gates and the pivot
+floor. Their figures:
 
 | target | limit | release 1.0.1 (run 021, commit `226571c`) | release 1.1 (run 033, commit `b55d746`) | state |
 |---|---|---|---|---|
@@ -133,122 +161,6 @@ typical-only view are marked as estimates.
 | routing layers | M1-M7 signal, M8-M9 power | signal on M2 to M7, clock on M5 to M7 | signal on M2 to M7 | met |
 | size | at most 100,000 cells (locked: twice the requirements' estimate of about 50,000) | 79,907 synthesized (`signoff` size) | 79,907 synthesized | met |
 | clk register spread, routed, at SS (aim, not a bar) | 60 ps | 83.0 ps (390.2 to 473.2 ps) | 87.7 ps (358.7 to 446.4 ps, mean 405.7 ps against 433.8 ps) | aim missed; insertion delay lower in 1.1 |
-
-What is closed, for both releases: every check of `signoff` (function,
-bench, gate-level simulation, equivalence, mutants, coverage, timing in
-both modes at three corners, clocks, electrical, routing, DRC, the
-layout-against-netlist trace, power and IR drop, the die-area goals), the
-own clock report, clock route, stage rule, fanout, SLVT, floorplan, scan
-shift and four-state reset checks, and the view check. For release 1.0.1
-also the mutant proofs and tests, the reading of the ECO router's markers,
-and the two-instance top; for release 1.1 the two-instance top on its
-views (`runs/top2_033.rst`: routed without violations, setup and hold met
-at SS and FF, `make top2-bad` failing its three bad inputs). Nothing is
-listed in `signoff/pending`.
-
-What is open or unchecked, with the reasons in the run records:
-
-* The margins are thin in both: setup +2.66 ps (1.0.1) and +2.92 ps (1.1)
-  at SS, hold +2.92 ps and +3.24 ps at FF; release 1.0.1's worst slew is
-  0.9 ps under its limit.
-* The routed clk registers spread 83.0 ps (1.0.1) and 87.7 ps (1.1) at
-  SS, above the 60 ps that the clock design aims at, although sign-off's
-  port-register window and every path pass with it. Release 1.1's
-  insertion delay is lower (mean 405.7 against 433.8 ps), as aimed.
-* The SRAM figures rest on a typical-only view.
-* Mutants 90 and 101 are killed only by unit benches, and why the
-  top-level testbench cannot see them rests on simulation traces.
-* The closing ECO still stops once on DRT-1231 at one scan-enable pin and
-  recovers in release 1.0.1 (run 033's ECO log has no DRT-1231), and its
-  router's report keeps that first call's markers; its routed hold round does not repeat to the picosecond
-  (+2.83 to +2.92 ps in two builds of release 1.0.1), and global route's
-  database differs between builds in one stored list (its guides do not).
-  Release 1.1's routed databases were equal in runs 031 and 033, and its
-  ECO log equal in runs 033 and 034; two release 1.1 builds at one commit
-  were not compared stage by stage.
-* Run 033's checkout moved from `db69be0` to `b55d746` while its placement
-  ran; the two commits differ only in the closing ECO's files, and every
-  stage stamp but the ECO's is equal at both (`runs/033_small_signoff.rst`,
-  section 1).
-* Release 1.1's tree-stage steps: the leaf relocation's second pass had
-  never been seen to move anything in a flow run, `flow/floorplan_small.tcl`
-  repeated the pin code of `flow/floorplan.tcl`, and the ECO's SRAM branch
-  repeated the port step's clock-pin move. All three are changed for
-  release 1.2 (the second pass taken out after a constructed block showed
-  it undoing the hand-off, one placement procedure, one clock-input move);
-  releases 1.0.1 and 1.1 keep them as they were built.
-* The two-instance tops were timed in the functional mode only, without
-  DRC, LVS or IR drop of the top.
-
-Open in release 1.2, besides the release builds themselves:
-
-* The derivative's setup margin on the trial route (run 047) is +0.26 ps
-  at SS, and its hold margin +2.06 ps at FF.
-* The sequencer's 1,381 flip-flops all run on the free clock (2.9 mW, and
-  about 1.7 mW in their leaf buffers); a gate on its rarely written
-  registers could save an estimated 2 to 3 mW and was not made, because
-  the SRAM gates alone meet the goal (`runs/035_power_breakdown.rst`).
-* The idle power rests on an own gate-level run (`make idle-power`), in
-  which 2% of the pins took no activity from the idle trace; an own
-  workload activity of the final netlist could not be made, because
-  Verilator 5.046 stopped with an internal error when the netlist was
-  traced under the locked testbench, so the own tool was compared with
-  sign-off only on sign-off's workload activity (74.45 against 74.57 mW).
-* The memory clock bench's `--bench` mode (the check bound into the locked
-  testbench, about 3 minutes) is in no make target; its default run is.
-  Its own driver repeats about 65 lines of the locked testbench's register
-  and stream tasks (found by `duplicates`), because the locked file cannot
-  be changed to share them.
-
-Each run is listed in `runs/runs.rst`.
-
-### Release 1.2
-
-Release 1.2 is about power. Run 021's sign-off gave 74.57 mW on the
-workload, 42.01 mW of it in the seven SRAMs: 21.0 mW of budget that the
-configuration adds, and 21.01 mW from the SRAM view, which charges
-1.345 pJ on every clock edge whether or not the SRAM is accessed. In the
-workload the SRAMs are accessed in 1.5% to 32.7% of the cycles
-(`runs/035_power_breakdown.rst`, `make sram-access`), so each memory
-wrapper now clocks its macro through a clock gate of its own, enabled by
-the registered request, with `scan_en` as test enable (specification,
-sections 4 and 14.6). The wrapper's contract is unchanged, and the locked
-testbench, the gate-level simulation and both equivalence checks pass.
-The memory clock bench (`tests/unit/sram_clock_tb.sv`) counts each SRAM's
-clock edges against its accesses over the 24 subbands of the workload; it
-runs in `make unit-test`, and fails on a gate whose enable is tied high
-(`make mutant-tests`), which the top-level testbench cannot see.
-
-How it got there:
-
-* Run 036 (tree-stage trials): the wrapper's `ICGx1` drove the SRAM's
-  25 fF clock pin with about 325 ps of slew and left the derivative's
-  `u_cbuf1` only 28.6 ps ahead of the register mean on the root net. The
-  tree stage now sizes the SRAM gates up to `ICGx8DC` (`d96ea44`).
-* Runs 040 and 041 (`make signoff` from empty at `d96ea44`) stopped in
-  the closing ECO, whose SRAM step looked for a buffer output at each
-  SRAM's clock driver (`c177e20`).
-* Runs 042 and 043 (the same detailed routes through the corrected ECO)
-  failed sign-off's equivalence at `u_cbuf0.u_ram/clk`: a later round of
-  the SRAM step had moved a delay buffer below the gate onto the clock
-  tree, around the gate. The step now moves the gate's own input
-  (`0695a8c`). Run 043's power, with that one SRAM still clocked in every
-  cycle, was 59.75 mW.
-* Runs 046 and 047 took the same detailed routes through the ECO of
-  `0695a8c` and sign-off; run 047 (derivative) passed at 57.19 mW. Runs
-  048 and 049 build `0695a8c` from empty folders, each in a clone of its
-  own, as the release builds.
-
-The review items of release 1.1 are closed as follows: each release 1.2
-build runs in a clone of its own at one named commit; the base build's
-ECO log shows the SRAM-move step acting on the base outline (three SRAM
-gate inputs moved, FLW-1022) and the `sinks` step finding no flip-flop on
-a branch net (FLW-1025); the floorplans share one SRAM and pin placement
-(`flow/floorplan_common.tcl`, both reproduced pin for pin) and the ECO one
-clock-input move (`move_clock_input`); and the leaf relocation's second
-pass, shown on a constructed block to act only against a hand-off that it
-then undid, was taken out (`make relocate-selftest`,
-`doc/verification.rst`, section 5).
 
 ### Release 1.1
 
@@ -333,16 +245,25 @@ integration datasheet: outline, pins, blockages, power grid and IR budget,
 clocks and insertion delay, resets, port budgets, timing views, scan, the
 two-instance rules, the SRAM model and what is not signed off; its
 section 15 gives release 1.1's outline, pins, straps, insertion delay and
-two-instance rules. `make NSP_VARIANT=small signoff` writes release 1.1's
-views under `build/views-small`.
+two-instance rules, and section 16 release 1.2's power and sign-off
+state. `make NSP_VARIANT=small signoff` writes the derivative's views
+under `build/views-small`.
+
+The head of this repository builds release 1.2. To repeat the base build
+of runs 052 and 054, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
+with `build/` empty (with the derivative beside it, run 052 reached its
+views in about 3 h 5 min, and run 054 took 1 h 32 min from the ECO to the
+end of sign-off; the flow's default of 14 routing threads gives other
+routes). Commits after `4cdfad3` change only comments in the ECO's
+inputs, which makes the ECO stage run again. `make views-check` then checks
+the views.
 
 To rebuild release 1.1, check out its release commit `1d6f4d3` (its
 layout's files are those of `b55d746`) in a clean clone and, with the
 tools below installed and `build/` empty, run `make NSP_VARIANT=small
 signoff` (2 h 27 min in run 033), then `make NSP_VARIANT=small
 views-check` and `signoff run signoff/nsp.toml -D variant=small -D
-suffix=-small -D flow=build/flow-small --release`. Later commits build
-release 1.2, whose RTL and flow differ.
+suffix=-small -D flow=build/flow-small --release`.
 
 To rebuild release 1.0.1 from a clean checkout at its release commit `46b66be`, with
 the tools below installed and `build/` empty (or a link to an empty
@@ -381,9 +302,10 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `783289b` (release 1.2's
-RTL and the flow of runs 050 and 051) in 9 minutes 59 seconds, and at
-`21554c7` in 10 minutes 14 seconds; earlier, at commit `40855dc` (release 1.1's
+fresh clone passed with an empty HOME at commit `4cdfad3` (the flow of
+runs 054 and 055) in 13 minutes 10 seconds, beside two sign-off runs, and
+at `cc9b41b` in 11 minutes 2 seconds; earlier, at `783289b` in 9 minutes
+59 seconds, at commit `40855dc` (release 1.1's
 documents) in 9 minutes 28 seconds, and at `b55d746` in 8 minutes 41
 seconds (at `61e7d97`, release 1.0.1: 7 minutes 31 seconds). The project's CI failed once, at `7fe0e83`, with
 make's "write error: stdout" after 358 s; the disk that the build folders
