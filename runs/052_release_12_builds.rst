@@ -136,8 +136,9 @@ closed at ``4cdfad3``, and its ``--record`` rows were not taken.
   extraction (for example an own buffer split of the failing net, or
   repair_design after estimate_parasitics from the routes) and a look at
   the SRAM lead after the repeaters, then the ECO and sign-off again.
-* ``signoff run --release`` was not run on either outline, since release
-  1.2 needs both.
+* ``signoff run --release`` ran on the base only (run 054's build, commit
+  ``75e613f``: ``SIGNOFF PASS nsp: 29 passed``, all 16 recorded figures
+  within 2%); the derivative's waits for its fix.
 * The idle power and ``make power-groups`` were not run on these builds.
 * Comments in ``flow/config.mk`` and ``flow/eco.tcl`` were corrected after
   ``4cdfad3``; the flow's commands are unchanged, but the ECO stage's stamp

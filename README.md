@@ -39,9 +39,12 @@ closing ECO and sign-off again at `4cdfad3` from their own detailed routes
   the own clock report finds one SRAM 23.9 ps ahead of the clk mean
   (window 40 to 80 ps) after the ECO's clock repeaters. Its power is
   56.76 mW.
-* `signoff run --release` has not been run, because release 1.2 needs both
-  outlines. Releases 1.0.1 and 1.1 stay signed off at their release commits
-  (see Earlier releases).
+* `signoff run signoff/nsp.toml --release` on run 054's build at commit
+  `75e613f` ended `SIGNOFF PASS nsp: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`, its record check finding all 16
+  recorded figures within 2%. Release 1.2 is not named, because it needs
+  the derivative too. Releases 1.0.1 and 1.1 stay signed off at their
+  release commits (see Earlier releases).
 
 The pivot floor changes only the scalar command table and the scalar
 unit's fixed command (a zero flag). Latency (8,562 cycles), 8,691 cycles a
@@ -97,7 +100,7 @@ settled at their units, coverage, gate-level simulation, equivalence).
 What is open or unchecked:
 
 * The derivative's electrical miss and SRAM lead (above), and with them
-  the `--release` runs of release 1.2.
+  its `--record` and `--release` runs.
 * The closing ECO's slew step (`design`) repairs nothing on the routed
   database, because repair_design there works on wire-load models
   (EST-0027). The base passes without it.
@@ -302,7 +305,8 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `4cdfad3` (the flow of
+fresh clone passed with an empty HOME at commit `75e613f` in 13 minutes
+37 seconds, at `4cdfad3` (the flow of
 runs 054 and 055) in 13 minutes 10 seconds, beside two sign-off runs, and
 at `cc9b41b` in 11 minutes 2 seconds; earlier, at `783289b` in 9 minutes
 59 seconds, at commit `40855dc` (release 1.1's
