@@ -151,7 +151,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # rounds): run 018 (these steps, without that round) missed hold at FF by
 # 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-export ECO_STEPS        ?= repeat regclk sram sinks clock design hold reset ports
+# split (a buffer at the centroid of a signal net's slow loads, see
+# ECO_SPLIT_SLEW) was added after run 055.
+export ECO_STEPS        ?= repeat regclk sram sinks split clock design hold reset ports
 # A scan-enable net that a BUFx24 drives to 42 flip-flops read 319.0 ps at
 # SS, 325.0 ps at TT and 342.2 ps at FF in run 053's sign-off (limit 320 at
 # every corner), and the margin was raised from 0 to 10% for it. In run 055
@@ -170,3 +172,9 @@ export ECO_HOLD_MARGIN  ?= 3
 # (run 053: 72.3 ps at TT), so it now stands at sign-off's 60 ps, which at
 # SS keeps about 5% in hand at TT.
 export ECO_REPEAT_SLEW  ?= 60
+# ECO_SPLIT_SLEW (ps, on the extraction, at SS and FF): a signal net with a
+# load over it gets its slow loads behind a buffer (split). 280 ps keeps
+# 12.5% in hand under sign-off's 320 ps at every corner; run 055's
+# scan-enable net read 342.1 ps at FF and the base outline's like net
+# (run 054) 313.5 ps.
+export ECO_SPLIT_SLEW   ?= 280

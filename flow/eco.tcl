@@ -529,6 +529,40 @@ proc free_point {block x y dbu} {
   return [list $x $y]
 }
 
+# A net's driver and its loads, each with its worst slew (ps, both edges,
+# every corner loaded).
+proc net_load_slews {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set pin [iterm_pin $iterm]
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property $pin slew_max_$edge]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+      }
+    }
+    lappend loads [list $iterm $slew]
+  }
+  return [list $driver $loads]
+}
+# The mean location of some pins, in database units.
+proc iterm_centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # ============================================================================
 # Clock nets with a slow far end
 # ============================================================================
@@ -549,24 +583,13 @@ if {[eco_step repeat]} {
     if {![string match clknet_* [$net getName]] || [$net isSpecial]} {
       continue
     }
-    set driver ""
+    lassign [net_load_slews $net] driver loads
     set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      set pin [iterm_pin $iterm]
-      set slew 0.0
-      foreach edge {rise fall} {
-        set value [get_property $pin slew_max_$edge]
-        if {$value ne "" && $value > $slew} {
-          set slew $value
-        }
-      }
+    foreach load $loads {
+      lassign $load iterm slew
       if {$slew > $repeat_slew} {
         lappend far $iterm
-        utl::info FLW 995 [format "ECO: %s slew %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
+        utl::info FLW 995 [format "ECO: %s slew %.1f ps on %s" [get_full_name [iterm_pin $iterm]] $slew [$net getName]]
       }
     }
     if {$driver eq "" || ![llength $far] || [llength $far] == [llength [$net getITerms]] - 1} {
@@ -576,24 +599,19 @@ if {[eco_step repeat]} {
       continue
     }
     lassign [$driver getAvgXY] ok driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] ok x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+    lassign [iterm_centroid $far] far_x far_y
+    set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
     # A point on an SRAM goes to the nearest point 1 um outside every SRAM
     # (run 012's midpoint lay on u_hbuf1's array, and u_hbuf0 abuts it).
     lassign [free_point $block $x $y $dbu] x y
+    set load_count [expr {[llength [$net getITerms]] - 1}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $far {iterm_pin $iterm}] \
       -location [list $x $y] \
       -buffer_name "eco_clock_repeater_$repeaters" -net_name "eco_clock_repeater_net_$repeaters"
     touch $net
     utl::info FLW 997 [format "ECO: %s, %d of %d loads behind a repeater at (%.1f, %.1f)" \
-      [$net getName] [llength $far] [expr {[llength [$net getITerms]] - 1}] $x $y]
+      [$net getName] [llength $far] $load_count $x $y]
     incr repeaters
   }
   if {$repeaters} {
@@ -601,6 +619,106 @@ if {[eco_step repeat]} {
   }
 }
 utl::info FLW 998 "ECO: $repeaters clock repeaters"
+
+# ============================================================================
+# Signal nets with a slow far end
+# ============================================================================
+# Run 053's routed derivative had a scan-enable net that a BUFx24 drives to
+# 42 flip-flops over an area of 32 by 25 um: 19.9 ps of slew at the driver
+# and 342.1 ps at the far flip-flops at FF on the extraction (limit 320 at
+# every corner); the base outline's like net (run 052) read 313.5 ps. The
+# resistance of the wires on the lower layers makes the slew, not the
+# driver, and repair_design does not see it here (EST-0027: it reads
+# wire-load models on the routed database). The step (split) takes each
+# signal net that has a load over ECO_SPLIT_SLEW (ps, on the extraction,
+# at the ECO's corners) and puts its slow loads (over three quarters of
+# that figure) behind a buffer between their centroid and the driver (see
+# below); more than 24 slow loads are split across the wider side of their
+# extent into two groups, each with its own buffer.
+set split_slew [expr {[info exists ::env(ECO_SPLIT_SLEW)] ? $::env(ECO_SPLIT_SLEW) : 280.0}]
+set splits 0
+if {[eco_step split]} {
+  set slow_nets {}
+  foreach net [nets_by_name [$block getNets]] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    lassign [net_load_slews $net] driver loads
+    set worst 0.0
+    foreach load $loads {
+      set worst [expr {max($worst, [lindex $load 1])}]
+    }
+    if {$driver ne "" && $worst > $split_slew} {
+      lappend slow_nets [list $net $driver $loads $worst]
+    }
+  }
+  foreach entry $slow_nets {
+    lassign $entry net driver loads worst
+    set far {}
+    foreach load $loads {
+      lassign $load iterm slew
+      if {$slew > 0.75 * $split_slew} {
+        lappend far $iterm
+      }
+    }
+    set far [lsort -command {apply {{a b} {string compare [get_full_name [iterm_pin $a]] [get_full_name [iterm_pin $b]]}}} $far]
+    set load_count [llength $loads]
+    # Groups of slow loads: one, or two split at the median across the
+    # wider side of their extent.
+    set groups [list $far]
+    if {[llength $far] > 24} {
+      set xs {}
+      set ys {}
+      foreach iterm $far {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set ordered [lsort -real -index 1 [lmap iterm $far {
+        set xy [$iterm getAvgXY]
+        list $iterm [lindex $xy $axis] [get_full_name [iterm_pin $iterm]]
+      }]]
+      set half [expr {[llength $ordered] / 2}]
+      set groups [list [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] \
+                       [lmap item [lrange $ordered $half end] {lindex $item 0}]]
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    foreach group $groups {
+      lassign [iterm_centroid $group] x y
+      set x [expr {$x / $dbu}]
+      set y [expr {$y / $dbu}]
+      # From the centroid toward the driver: halfway for a group whose
+      # extent (half-perimeter) is small against its distance from the
+      # driver, so that the wire is cut in two; at the centroid for a group
+      # as wide as that distance or wider.
+      set extent 0.0
+      if {[llength $group] > 1} {
+        set xs [lmap iterm $group {lindex [$iterm getAvgXY] 1}]
+        set ys [lmap iterm $group {lindex [$iterm getAvgXY] 2}]
+        set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                           [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      }
+      set distance [expr {abs($driver_x / $dbu - $x) + abs($driver_y / $dbu - $y)}]
+      set toward [expr {$distance > 0.0 ? 0.5 * max(0.0, 1.0 - $extent / $distance) : 0.0}]
+      set x [expr {$x + $toward * ($driver_x / $dbu - $x)}]
+      set y [expr {$y + $toward * ($driver_y / $dbu - $y)}]
+      lassign [free_point $block $x $y $dbu] x y
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $group {iterm_pin $iterm}] \
+        -location [list $x $y] \
+        -buffer_name "eco_split_$splits" -net_name "eco_split_net_$splits"
+      utl::info FLW 1030 [format "ECO: %s worst load slew %.1f ps, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
+        [$net getName] $worst [llength $group] $load_count $splits $x $y]
+      incr splits
+    }
+    touch $net
+  }
+  if {$splits} {
+    update_parasitics
+  }
+}
+utl::info FLW 1031 "ECO: $splits signal net buffers"
 
 # ============================================================================
 # reg_clk's root chain
@@ -673,14 +791,26 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # gate moved to the tree net that arrives earlier by the lead that it lacks
 # to 60 ps, as the port step moves a late gate, if that net arrives earlier
 # than the gate's own.
-set sram_delays 0
-set sram_moves 0
-set sram_reach 40.0
-set sram_taken {}
-for {set round 0} {$round < 4} {incr round} {
-  if {![eco_step sram]} {
-    break
-  }
+# On the first pass the step leaves alone an SRAM whose clock gate's input
+# net has no wires yet: run 055's repeat step put a repeater in front of
+# u_hbuf1's clock gate, whose new net counts as unrouted here, the lead read
+# 79.6 ps, a delay buffer took it to 49.0 ps, and once routed it stood at
+# 23.9 ps. Such an SRAM, and any other, is judged again on the extraction
+# of the routed result (sram_round below, after routing).
+set ::sram_delays 0
+set ::sram_moves 0
+set ::sram_removed 0
+set ::sram_reach 40.0
+set ::sram_taken {}
+set ::sram_deferred {}
+# One round over the SRAMs: a lead under $low gets an earlier clock (the
+# step's own delay buffer at the gate taken out, or the gate's input moved
+# to an earlier tree net within 40 um), one over $high a delay buffer. With
+# $routed 0, SRAMs whose gate input net has no wires are left out. Returns
+# the changed instances' count.
+proc sram_round {low high routed} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set register_mean [mean_clock_arrival clk slow]
   set added 0
   foreach inst [$block getInsts] {
@@ -691,7 +821,7 @@ for {set round 0} {$round < 4} {incr round} {
     set clock_pin [iterm_pin $clock_iterm]
     set lead [expr {$register_mean - [clock_arrival_ps $clock_pin]}]
     utl::info FLW 1006 [format "ECO: %s clock lead %.1f ps" [$inst getName] $lead]
-    if {$lead >= 45.0 && $lead <= 75.0} {
+    if {$lead >= $low && $lead <= $high} {
       continue
     }
 
@@ -704,7 +834,37 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set input [$gate findITerm CLK]
-    if {$lead < 45.0} {
+    # Deferred on the first pass: an input net without wires that is not
+    # the step's own delay buffer's (that buffer stands at the gate, so its
+    # net is short); once deferred, always on that pass.
+    if {!$routed} {
+      if {[$inst getName] in $::sram_deferred} {
+        continue
+      }
+      set input_net [$input getNet]
+      if {[$input_net getWire] eq "NULL" && ![string match eco_sram_delay_net_* [$input_net getName]]} {
+        utl::info FLW 1032 "ECO: [$inst getName] clock gate input net [$input_net getName] has no wires yet, judged after routing"
+        lappend ::sram_deferred [$inst getName]
+        continue
+      }
+    }
+    if {$lead < $low} {
+      # The step's own delay buffer in front of the gate comes out first.
+      set input_net [$input getNet]
+      set delay [leaf_driver $input]
+      if {$delay ne "" && [string match eco_sram_delay_* [$delay getName]]} {
+        set upstream [[$delay findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+        touch $upstream
+        utl::info FLW 1033 [format "ECO: %s lead %.1f ps, delay buffer %s taken out" \
+          [$inst getName] $lead [$delay getName]]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $input_net
+        incr ::sram_removed
+        incr added
+        continue
+      }
       # Only a tree net that drives from within 40 um of the gate, and that
       # takes no other SRAM gate. The moved pin has no wire until the
       # router runs, so a far net looks as early as a near one: in run 046
@@ -714,8 +874,8 @@ for {set round 0} {$round < 4} {incr round} {
       set near {}
       foreach candidate [clk_tree_candidates $block] {
         lassign $candidate candidate_net candidate_arrival x y
-        if {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu <= $sram_reach
-            && [lsearch -exact $sram_taken [$candidate_net getName]] < 0} {
+        if {(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu <= $::sram_reach
+            && [lsearch -exact $::sram_taken [$candidate_net getName]] < 0} {
           lappend near $candidate
         }
       }
@@ -727,10 +887,10 @@ for {set round 0} {$round < 4} {incr round} {
       }
       lassign $choice cost net net_arrival
       move_clock_input $input $net
-      lappend sram_taken [$net getName]
+      lappend ::sram_taken [$net getName]
       utl::info FLW 1022 [format "ECO: %s lead %.1f ps, clock gate input moved from %.1f ps to %s at %.1f ps" \
         [$inst getName] $lead $input_arrival [$net getName] $net_arrival]
-      incr sram_moves
+      incr ::sram_moves
       incr added
       continue
     }
@@ -743,16 +903,19 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
     touch [$input getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [iterm_pin $input]] -location [list $x $y] \
-      -buffer_name "eco_sram_delay_$sram_delays" -net_name "eco_sram_delay_net_$sram_delays"
-    incr sram_delays
+      -buffer_name "eco_sram_delay_$::sram_delays" -net_name "eco_sram_delay_net_$::sram_delays"
+    incr ::sram_delays
     incr added
   }
-  if {!$added} {
+  return $added
+}
+for {set round 0} {$round < 4} {incr round} {
+  if {![eco_step sram] || ![sram_round 45.0 75.0 0]} {
     break
   }
   update_parasitics
 }
-utl::info FLW 1007 "ECO: $sram_delays SRAM clock delay buffers, $sram_moves SRAM clock gate inputs moved"
+utl::info FLW 1007 "ECO: $::sram_delays SRAM clock delay buffers, $::sram_moves SRAM clock gate inputs moved"
 
 # ============================================================================
 # Flip-flops on branch nets of the tree
@@ -1218,19 +1381,57 @@ update_parasitics 1
 # FF by 1.66 ps at one SRAM's write data. On the extraction of the routed result, hold is
 # repaired again at the same margin, the new cells are legalized and their
 # nets routed, and the result extracted again, for at most two rounds.
+# The SRAM clock leads are judged there too (sram_round at 42 to 78 ps, 2
+# ps inside sign-off's window): in run 055 a lead that the first pass took
+# to 49.0 ps on unrouted new nets came out at 23.9 ps once routed.
+proc sram_leads_outside {low high} {
+  set block [ord::get_db_block]
+  set register_mean [mean_clock_arrival clk slow]
+  set outside 0
+  foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set lead [expr {$register_mean - [clock_arrival_ps [iterm_pin [$inst findITerm clk]]]}]
+      if {$lead < $low || $lead > $high} {
+        incr outside
+      }
+    }
+  }
+  return $outside
+}
 for {set round 0} {$round < 2} {incr round} {
   set worst [sta::worst_slack -min]
-  utl::info FLW 1020 [format "ECO: routed hold round %d, worst hold %.2f ps" $round $worst]
-  if {$worst >= 0.0} {
+  set sram_outside [expr {[eco_step sram] ? [sram_leads_outside 42.0 78.0] : 0}]
+  utl::info FLW 1020 [format "ECO: routed round %d, worst hold %.2f ps, %d SRAM clock leads outside 42 to 78 ps" \
+    $round $worst $sram_outside]
+  if {$worst >= 0.0 && !$sram_outside} {
     break
   }
   set names [dict create]
   foreach inst [$block getInsts] {
     dict set names [$inst getName] 1
   }
+  set ::touched_nets {}
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  set changes 0
+  if {$sram_outside} {
+    set changes [sram_round 42.0 78.0 1]
+    update_parasitics
+  }
+  if {[sta::worst_slack -min] < 0.0} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    incr changes
+  }
+  if {!$changes} {
+    global_route -end_incremental
+    break
+  }
   set nets {}
+  foreach net_name [lsort -unique $::touched_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {![dict exists $names [$inst getName]]} {
@@ -1255,7 +1456,7 @@ for {set round 0} {$round < 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 1021 "ECO: routed hold round $round, [llength $nets] nets to route"
+  utl::info FLW 1021 "ECO: routed round $round, [llength $nets] nets to route"
   global_route -end_incremental
   eco_detailed_route $block
   update_parasitics 1
