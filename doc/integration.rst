@@ -859,15 +859,17 @@ outline and of section 15 for the derivative. The port timing, insertion
 delay and report tables of those sections were measured on releases 1.0.1
 and 1.1 and were not measured again for release 1.2.
 
-The base outline of release 1.2 is run 054 (RTL commit ``0747ea4``, flow
-commit ``4cdfad3``), which ended ``SIGNOFF PASS nsp: 28 passed``, with its
-views passing ``make views-check``. Its smallest margins are setup +4.64 ps
-at SS and hold +2.56 ps at FF, its port registers lie within 23.1 ps of
-the ``clk`` mean at SS, and its ``clk`` insertion delay at TT is 241.9 to
-373.5 ps (mean 310.3 ps) on the block. The derivative of release 1.2 (run
-055, the same commits) is not signed off: it misses the slew limit on one
-scan-enable net at TT and FF, and the own clock report finds one SRAM
-23.9 ps ahead of the ``clk`` mean.
+The base outline of release 1.2 is run 056 and the derivative run 057
+(RTL commit ``0747ea4``, flow commit ``313fc8b``). They ended ``SIGNOFF
+PASS nsp: 28 passed`` and ``SIGNOFF PASS nsp-small: 28 passed``, and the
+views of each pass ``make views-check``. The base's smallest margins are
+setup +4.54 ps at SS and hold +2.72 ps at FF; its port registers lie
+within 22.9 ps of the ``clk`` mean at SS, and its ``clk`` insertion delay
+at TT is 242.6 to 375.0 ps (mean 311.2 ps) on the block. The derivative's
+smallest margins are setup +0.60 ps at SS and hold +4.93 ps at FF; its
+port registers lie within 24.8 ps of the ``clk`` mean at SS, and its
+``clk`` insertion delay at TT is 237.6 to 351.7 ps (mean 302.8 ps) on the
+block.
 
 16.1 Workload power
 -------------------
@@ -877,10 +879,10 @@ Power at TT on the workload bench run (``+test=workload``, 24 subbands in
 1.0.1 (run 021).
 
 =================================  ==============  ==============  ==============
-part                               release 1.0.1   base, run 054   derivative, 055
+part                               release 1.0.1   base, run 056   derivative, 057
 =================================  ==============  ==============  ==============
 SRAMs, with the 7 x 3.0 mW budget  42.01 mW        24.44 mW        24.45 mW
-clock network                      7.69 mW         7.38 mW         7.54 mW
+clock network                      7.69 mW         7.38 mW         7.53 mW
 leakage                            1.05 mW         1.04 mW         1.04 mW
 total                              74.57 mW        56.29 mW        56.76 mW
 =================================  ==============  ==============  ==============
@@ -906,10 +908,11 @@ mW without it.
 ----------------
 
 With the workload currents and the 3 mW SRAM budget the base outline's
-static drop in run 054 is 5.97 mV on ``VDD`` (0.85% of 0.70 V) and 5.14 mV
+static drop in run 056 is 5.97 mV on ``VDD`` (0.85% of 0.70 V) and 5.14 mV
 on ``VSS`` (0.73%), both worst at a ``clk`` tree buffer, so the top's share
 of the 2% budget is at most 1.15% on ``VDD`` and 1.27% on ``VSS``. The
-derivative's drop in run 055 is 6.57 mV on ``VDD`` (0.94%) and 5.43 mV on ``VSS`` (0.78%).
+derivative's drop in run 057 is 6.57 mV on ``VDD`` (0.94%) and 5.43 mV on
+``VSS`` (0.78%), so the top's share is at most 1.06% and 1.22%.
 
 16.4 SRAM model
 ---------------

@@ -486,3 +486,23 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``052_release_12_builds.rst``
+   * - 056
+     - ``0747ea4``
+     - run 052's detailed route through the ECO of ``313fc8b`` (split step, routed SRAM leads); ``SIGNOFF PASS nsp: 28 passed``, every own script passes
+     - +4.5 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``056_eco_split.rst``
+   * - 057
+     - ``0747ea4``
+     - run 053's detailed route through the ECO of ``313fc8b``; ``SIGNOFF PASS nsp-small: 28 passed``, every own script passes
+     - +0.6 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``056_eco_split.rst``

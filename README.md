@@ -8,62 +8,66 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 054](doc/images/layout_route.png)
+![Routed layout of run 056](doc/images/layout_route.png)
 
-*The routed base outline of run 054 (`make signoff` at commit `4cdfad3`,
+*The routed base outline of run 056 (`make signoff` at commit `313fc8b`,
 its stages up to the detailed route built from an empty folder at `0747ea4`
 in run 052): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7
 orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
-**Release 1.2 is open.** It adds the pivot floor of the specification,
-section 7.4, which gives a dependent or absent user zero weights at any
-LAMBDA (RTL commit `0747ea4`), to release 1.2's SRAM clock gating, which
-stops each SRAM's clock between accesses to meet a workload power of at
-most 60 mW. Both outlines were built from empty folders at `0747ea4`, each
-in a clone of its own (runs 052 and 053), and both were taken through the
-closing ECO and sign-off again at `4cdfad3` from their own detailed routes
-(runs 054 and 055, `runs/052_release_12_builds.rst`).
+Release 1.2 adds the pivot floor of the specification, section 7.4, to
+release 1.2's SRAM clock gating. The floor gives a dependent or absent
+user zero weights at any LAMBDA (RTL commit `0747ea4`). The clock gating
+stops each SRAM's clock between accesses, so that the workload power is
+at most 60 mW. Both outlines were built from empty folders at `0747ea4`,
+each in a clone of its own (runs 052 and 053). Both then went through the
+closing ECO of `313fc8b` and sign-off, from their own detailed routes
+(runs 056 and 057, `runs/056_eco_split.rst`).
 
-* **Base outline, closed:** run 054 ended `SIGNOFF PASS nsp: 28 passed;
+* **Base outline, closed:** run 056 ended `SIGNOFF PASS nsp: 28 passed;
   not applicable: frozen, antenna, rebuilt, levels, faults, record` at
-  **56.29 mW**, every own script passed on its final database, and `make
-  views-check` passed on its views. Its `--record` rows are the `nsp`
-  rows of `runs/signoff.csv`.
-* **Derivative outline, open:** run 055 ended `SIGNOFF FAIL nsp-small (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. It fails
-  sign-off's electrical check on one scan-enable net (42 flip-flops
-  behind one BUFx24: 324.9 ps at TT and 342.1 ps at FF, limit 320 ps,
-  319.0 ps at SS), which the closing ECO's slew step cannot see because
-  repair_design works on wire-load models in that session (EST-0027), and
-  the own clock report finds one SRAM 23.9 ps ahead of the clk mean
-  (window 40 to 80 ps) after the ECO's clock repeaters. Its power is
-  56.76 mW.
-* `signoff run signoff/nsp.toml --release` on run 054's build at commit
-  `75e613f` ended `SIGNOFF PASS nsp: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults`, its record check finding all 16
-  recorded figures within 2%. Release 1.2 is not named, because it needs
-  the derivative too. Releases 1.0.1 and 1.1 stay signed off at their
-  release commits (see Earlier releases).
+  **56.29 mW**. Every own script passed on its final database, and `make
+  views-check` passed on its views.
+* **Derivative outline, closed:** run 057 ended `SIGNOFF PASS nsp-small:
+  28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record` at **56.76 mW**. Every own script passed on its final database,
+  and `make views-check` passed on its views.
+* The `--record` rows of both runs are in `runs/signoff.csv`.
+
+Run 055 (the ECO of `4cdfad3`) had left two misses in the derivative, and
+`313fc8b` mends both:
+
+* **A scan-enable net at 342.1 ps at FF (limit 320 ps).** The ECO's
+  repair_design times with wire-load models on a routed database
+  (EST-0027), so it saw no routed slew. A new ECO step, `split`, puts the
+  slow loads of each signal net over 280 ps on the extraction behind a
+  buffer. The worst slew is now 287.6 ps in the base and 285.7 ps in the
+  derivative, both at SS.
+* **An SRAM 23.9 ps ahead of the clk mean (window 40 to 80 ps).** A clock
+  repeater's new net had no wires when the ECO timed that SRAM. Such an
+  SRAM is now left to the ECO's routed rounds, which judge every SRAM lead
+  on the extraction of the routed result.
 
 The pivot floor changes only the scalar command table and the scalar
 unit's fixed command (a zero flag). Latency (8,562 cycles), 8,691 cycles a
 subband and every pass start are unchanged, and every earlier test vector
 is bit-equal. A copied user at LAMBDA 0 or 1e-3 of the mean eigenvalue now
-gives a norm of 2^15 with no saturated part, -78.7 and -79.8 dB of leakage
-and -54.6 and -54.5 dB from the RZF of the independent users, where the
-earlier RTL gave 7.7 x 2^15 with saturation or all-zero weights. The
-specification's section 12 gives the accuracy over classes of input
-(`model/accuracy_sweep.py`).
+gives a norm of 2^15 with no saturated part. Leakage is -78.7 and -79.8 dB,
+and the weights are -54.6 and -54.5 dB from the RZF of the independent
+users. The earlier RTL gave 7.7 x 2^15 with saturation, or all-zero
+weights. The specification's section 12 gives the accuracy over classes
+of input (`model/accuracy_sweep.py`).
 
 ## Targets and results
 
-The table gives the targets against run 054 (base, commit `4cdfad3`,
-stages up to the detailed route from run 052 at `0747ea4`) and run 055
-(derivative, the same commits from run 053). Figures that rest on the
-SRAM's typical-only view are marked as estimates.
+The table gives the targets against run 056 (base) and run 057
+(derivative). Both ran the ECO of commit `313fc8b` on stages up to the
+detailed route from runs 052 and 053 at `0747ea4`. Figures that rest on
+the SRAM's typical-only view are marked as estimates.
 
-| target | limit | base, run 054 | derivative, run 055 | state |
+| target | limit | base, run 056 | derivative, run 057 | state |
 |---|---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
 | bench runs on RTL (`signoff` bench), weak-pivot cases included | all pass | 14 of 14 items | 14 of 14 items | met |
@@ -71,59 +75,61 @@ SRAM's typical-only view are marked as estimates.
 | final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass | pass | met |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0%; survivors 17, 90 and 101, settled at their units (`make mutant-proofs`, `mutant-tests`) | the same | met |
 | line / branch coverage | 90% / 90% | 99.3% / 98.9% | 99.3% / 98.9% | met |
-| setup at SS, TT and FF, both modes | no violation | +4.64 ps at SS, +152.1 ps at TT, +200.8 ps at FF | +0.42 ps at SS, +158.2 ps at TT, +209.4 ps at FF | met (paths through the SRAMs: estimate) |
-| hold at SS, TT and FF, both modes | no violation | +4.11 ps at SS, +4.24 ps at TT, +2.56 ps at FF | +16.3 ps at SS, +10.9 ps at TT, +3.74 ps at FF | met (estimate as above) |
-| port registers near the clk mean | 47.05 ps | 23.1 ps at SS; 0 of 292 over | 24.8 ps at SS; 0 of 292 over | met |
+| setup at SS, TT and FF, both modes | no violation | +4.54 ps at SS, +150.5 ps at TT, +200.8 ps at FF | +0.60 ps at SS, +157.7 ps at TT, +209.3 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | +6.33 ps at SS, +6.11 ps at TT, +2.72 ps at FF | +15.7 ps at SS, +11.3 ps at TT, +4.93 ps at FF | met (estimate as above) |
+| port registers near the clk mean | 47.05 ps | 22.9 ps at SS; 0 of 292 over | 24.8 ps at SS; 0 of 292 over | met |
 | clock slew (`signoff` clocks) | 60 ps at TT | 44.8 ps | 40.8 ps | met |
-| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 313.5 ps at FF; capacitance 19.8 fF (limit 23.0) | **fail**: 25 pins over at FF (342.1 ps), 9 at TT (324.9 ps) | base met, derivative open |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 46.4 to 73.1 ps | **fail**: 23.9 to 65.4 ps | base met (estimate), derivative open |
-| reg_clk balanced to clk (own clock report) | under 30 ps | 15.0 ps after the clk mean | 1.7 ps | met |
-| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 880,711 um | 0 violations, opens and shorts | met |
+| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 287.6 ps at SS, 277.9 ps at FF; capacitance 19.75 fF (limit 23.04) | worst slew 285.7 ps at SS, 260.2 ps at FF; capacitance 14.52 fF | met |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 46.3 to 73.2 ps | 45.9 to 65.5 ps | met (estimate) |
+| reg_clk balanced to clk (own clock report) | under 30 ps | 13.7 ps after the clk mean | 1.6 ps | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 880,808 um | 0 violations, opens and shorts; 824,069 um | met |
 | DRC (`signoff` drc) | clean | pass, 258 rules | pass, 258 rules | met, as judged by the command |
 | layout against netlist (`signoff` lvs) | matched | pass (traced; the kit has no LVS deck) | pass (traced) | met |
 | workload power at TT (`signoff` power, goal) | at most 60 mW | 56.29 mW | 56.76 mW | met (estimate: SRAM views typical only) |
 | static IR drop | at most 2% per rail | VDD 0.85%, VSS 0.73% | VDD 0.94%, VSS 0.78% | met (estimate) |
 | scan shift, 16 chains | `SCAN SHIFT PASS` | pass | pass | met |
 | four-state reset simulation | no unknown output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
-| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 1.7% of cells | pass; SLVT 1.1% of cells | met |
+| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 1.6% of cells | pass; SLVT 1.2% of cells | met |
 | clock nets of the global route (`make check-clock-route`) | at most twice the Steiner length plus 20 um | pass, 0 of 1,744 | pass, 0 of 1,748 | met |
-| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | not run | met in the base |
+| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | met |
 | outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
 | size | at most 100,000 cells | 79,808 synthesized | 79,808 synthesized | met |
-| clk register spread at SS (aim, not a bar) | 60 ps | 98.5 ps | 73.9 ps | aim missed |
+| clk register spread at SS (aim, not a bar) | 60 ps | 99.6 ps | 73.8 ps | aim missed |
 
-What is closed: the base outline of release 1.2 in every check of
-`signoff` and every own script, and the views check; the RTL checks of
-both (bench with the weak-pivot cases, mutants with the three survivors
-settled at their units, coverage, gate-level simulation, equivalence).
+What is closed: both outlines of release 1.2, in every check of `signoff`,
+every own script and the views check. So are the RTL checks of both: the
+bench with the weak-pivot cases, mutants with the three survivors settled
+at their units, coverage, gate-level simulation and equivalence.
 
 What is open or unchecked:
 
-* The derivative's electrical miss and SRAM lead (above), and with them
-  its `--record` and `--release` runs.
-* The closing ECO's slew step (`design`) repairs nothing on the routed
-  database, because repair_design there works on wire-load models
-  (EST-0027). The base passes without it.
-* The margins are thin: setup +4.64 ps at SS and hold +2.56 ps at FF in
-  the base. The clk register spread (98.5 ps in the base) is above the
-  60 ps that the clock design aims at.
+* The margins are thin: setup +0.60 ps at SS in the derivative and
+  +4.54 ps in the base, and hold +2.72 ps at FF in the base. The clk
+  register spread (99.6 ps in the base) is above the 60 ps that the clock
+  design aims at.
+* The closing ECO's slew step (`design`) still repairs nothing on the
+  routed database, because repair_design there works on wire-load models
+  (EST-0027). The `split` step now does its slew work. The step stays for
+  capacitance, but has not been seen to repair a net on a routed block.
+* The derivative's ECO router ended with 263 markers that sign-off's
+  routing and DRC checks do not find in the final layout.
 * The base's own clock route check failed on run 046's global route
-  (`lanes[0]`, 0.5 um over its bound) and passes on run 052's; the cause
+  (`lanes[0]`, 0.5 um over its bound) and passes on run 052's. The cause
   of that detour was not found.
-* The idle power, the power by unit (`make power-groups`) and the views
-  check of the derivative were not run on these builds; datasheet section
-  16 gives the earlier derivative build's idle power (run 047).
+* The idle power and the power by unit (`make power-groups`) were not run
+  on these builds. Datasheet section 16 gives the earlier derivative
+  build's idle power (run 047).
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
-* At eigenvalue ratios of M near 5,000 the pivot floor can give one nearly
-  dependent user zero weights (4 of 16 subbands in the sweep), and at
-  lambda 10^4 times the mean eigenvalue a user whose Gram diagonal rounds
-  to zero gets zero weights; both are outside the limits of the
+* At eigenvalue ratios of M near 5,000, the pivot floor can give one
+  nearly dependent user zero weights (4 of 16 subbands in the sweep). At
+  lambda 10^4 times the mean eigenvalue, a user whose Gram diagonal rounds
+  to zero gets zero weights. Both cases lie outside the limits of the
   specification's section 12, which states them.
 * Listed, not done: a clock gate on the sequencer's rarely written
-  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`); an own
-  workload activity of the final netlist (Verilator 5.046 stopped with an
-  internal error).
+  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`), and an
+  own workload activity of the final netlist (Verilator 5.046 stopped with
+  an internal error).
 
 Each run is listed in `runs/runs.rst`.
 
@@ -253,13 +259,14 @@ state. `make NSP_VARIANT=small signoff` writes the derivative's views
 under `build/views-small`.
 
 The head of this repository builds release 1.2. To repeat the base build
-of runs 052 and 054, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
-with `build/` empty (with the derivative beside it, run 052 reached its
-views in about 3 h 5 min, and run 054 took 1 h 32 min from the ECO to the
-end of sign-off; the flow's default of 14 routing threads gives other
-routes). Commits after `4cdfad3` change only comments in the ECO's
-inputs, which makes the ECO stage run again. `make views-check` then checks
-the views.
+of runs 052 and 056, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
+with `build/` empty, and `make NSP_VARIANT=small signoff
+FLOW_ROUTE_CORES=7` for the derivative (runs 053 and 057). With the two
+side by side, run 052 reached its views in about 3 h 5 min, and runs 056
+and 057 took 1 h 41 min and 1 h 50 min from the ECO to the end of
+sign-off; the flow's default of 14 routing threads gives other routes.
+`make views-check` (with `NSP_VARIANT=small` for the derivative) then
+checks the views.
 
 To rebuild release 1.1, check out its release commit `1d6f4d3` (its
 layout's files are those of `b55d746`) in a clean clone and, with the
