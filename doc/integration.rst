@@ -862,7 +862,9 @@ and 1.1 and were not measured again for release 1.2.
 The base outline of release 1.2 is run 056 and the derivative run 057
 (RTL commit ``0747ea4``, flow commit ``313fc8b``). They ended ``SIGNOFF
 PASS nsp: 28 passed`` and ``SIGNOFF PASS nsp-small: 28 passed``, and the
-views of each pass ``make views-check``. The base's smallest margins are
+views of each pass ``make views-check``. At the release commit
+``a9db540`` the release bars (``signoff run --release``) passed on both
+builds, 29 checks each. The base's smallest margins are
 setup +4.54 ps at SS and hold +2.72 ps at FF; its port registers lie
 within 22.9 ps of the ``clk`` mean at SS, and its ``clk`` insertion delay
 at TT is 242.6 to 375.0 ps (mean 311.2 ps) on the block. The derivative's
@@ -891,18 +893,17 @@ total                              74.57 mW        56.29 mW        56.76 mW
 --------------------------------
 
 With both clocks running, both resets released, the output scale written
-and no subband in flight, the final netlist of an earlier derivative build
-of release 1.2 (run 047, commit ``0695a8c``, before the pivot floor) takes
-7.71 mW
-from its cells and SRAM views at TT, and 28.71 mW with the 21 mW SRAM
-budget: 3.80 mW in the ``clk`` tree, 2.26 mW in the sequencer's
-flip-flops, which run on the free clock, and 0.90 mW of SRAM leakage. The
-figure is from an own run (``make idle-power``: a gate-level simulation
+and no subband in flight, the final netlists of release 1.2 take 7.77 mW
+(base, run 056) and 7.70 mW (derivative, run 057) from their cells and
+SRAM views at TT, and 28.77 and 28.70 mW with the 21 mW SRAM budget. Of the
+base's figure, 3.86 mW is in the ``clk`` tree, 2.28 mW in the sequencer,
+whose flip-flops run on the free clock, and 0.90 mW is SRAM leakage. The
+figures are from an own run (``make idle-power``: a gate-level simulation
 of 10,000 idle cycles and OpenSTA's power report with sign-off's TT
-extraction), not from sign-off; 2% of the pins took no activity from the
+extraction), not from sign-off; 2.0% of the pins took no activity from the
 idle trace. At 24 subbands in each 0.5 ms slot (196.6 us of work and
-303.4 us idle) the slot average is 39.9 mW with the SRAM budget, and 18.9
-mW without it.
+303.4 us idle) the slot average is 39.59 mW (base) and 39.73 mW
+(derivative) with the SRAM budget, and 18.59 and 18.73 mW without it.
 
 16.3 Static drop
 ----------------

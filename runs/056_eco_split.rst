@@ -116,11 +116,44 @@ wire length                        880,711 um   880,808 um   824,069 um
 The SRAM lead, reg_clk and spread rows are from the own clock report
 (``build/flow*/checks/clocks.log``), the rest from sign-off's report.
 
-4. Not done
+4. Release runs and own figures
+===============================
+
+At commit ``a9db540``, which holds both runs' ``--record`` rows, each
+clone ran the release bars on its build: ``signoff run signoff/nsp.toml
+--release`` (base) and the same with ``-D variant=small -D suffix=-small
+-D flow=build/flow-small`` (derivative)::
+
+    SIGNOFF PASS nsp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS nsp-small: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In both, ``record`` passed 16 of 16 items (every recorded figure within
+2%). ``.ci/run`` in a fresh clone at ``a9db540`` with an empty HOME passed
+in 15 min 20 s beside the release runs.
+
+``make NSP_VARIANT=small eco-markers`` on run 057 ended ``ECO MARKERS PASS:
+none of 263 markers is real`` and ``ECO MARKERS GDS PASS``. 227 of the
+markers lie on an ECO router tile edge or halo line. They are the first
+router call's, kept after it stopped on DRT-1231 at
+``lanes[3].u_lane.scalar_sources[82]$_DFF_P_/SE``, as in run 020.
+
+``make power-groups`` (``scripts/power_groups.py`` on sign-off's power
+table) passed on both builds, agreeing with sign-off's totals: the
+sequencer takes 5.63 mW in the base and 5.54 mW in the derivative, and the
+``clk`` tree 3.86 and 3.80 mW. ``make idle-power`` (an own gate-level run
+of 10,000 idle cycles, with OpenSTA's power on sign-off's TT extraction)
+gave 7.77 mW (base) and 7.70 mW (derivative) from the cells and SRAM views
+at TT, and 28.77 and 28.70 mW with the 21 mW SRAM budget; 2.0% of the pins
+took no activity from the idle trace.
+
+5. Not done
 ===========
 
 * The derivative's setup margin is +0.60 ps at SS.
 * The ECO's design step (repair_design) still sees no routed slew; the
   split step now does that work. It is kept, since it also bounds
   capacitance, but it has not been seen to repair a net on a routed block.
-* The idle power and ``make power-groups`` were not run on these builds.
+* The two builds were not repeated from empty at ``313fc8b``. Their stages
+  up to the detailed route are those of runs 052 and 053 at ``0747ea4``,
+  whose flow inputs before the ECO are the same as ``313fc8b``'s, since
+  the stage stamps redid only the ECO and what follows it.

@@ -17,7 +17,8 @@ orange; made by `make flow-picture` from `6_final.odb`.*
 
 ## Status
 
-Release 1.2 adds the pivot floor of the specification, section 7.4, to
+**Release 1.2 is signed off at its release commit `a9db540`, both
+outlines.** It adds the pivot floor of the specification, section 7.4, to
 release 1.2's SRAM clock gating. The floor gives a dependent or absent
 user zero weights at any LAMBDA (RTL commit `0747ea4`). The clock gating
 stops each SRAM's clock between accesses, so that the workload power is
@@ -35,6 +36,13 @@ closing ECO of `313fc8b` and sign-off, from their own detailed routes
   record` at **56.76 mW**. Every own script passed on its final database,
   and `make views-check` passed on its views.
 * The `--record` rows of both runs are in `runs/signoff.csv`.
+* At commit `a9db540`, on the builds of runs 056 and 057, `signoff run
+  signoff/nsp.toml --release` ended `SIGNOFF PASS nsp: 29 passed; not
+  applicable: frozen, antenna, rebuilt, levels, faults`, and the same with
+  `-D variant=small -D suffix=-small -D flow=build/flow-small` ended
+  `SIGNOFF PASS nsp-small: 29 passed`. In both, the record check found
+  all 16 recorded figures within 2%. Releases 1.0.1 and 1.1 stay signed
+  off at their release commits (see Earlier releases).
 
 Run 055 (the ECO of `4cdfad3`) had left two misses in the derivative, and
 `313fc8b` mends both:
@@ -111,14 +119,17 @@ What is open or unchecked:
   routed database, because repair_design there works on wire-load models
   (EST-0027). The `split` step now does its slew work. The step stays for
   capacitance, but has not been seen to repair a net on a routed block.
-* The derivative's ECO router ended with 263 markers that sign-off's
-  routing and DRC checks do not find in the final layout.
+* The derivative's ECO router ended with 263 markers, kept after its
+  first call stopped on DRT-1231. Sign-off's routing and DRC checks do not
+  find them in the final layout, and `make NSP_VARIANT=small eco-markers`
+  on run 057 ended `ECO MARKERS PASS: none of 263 markers is real` and
+  `ECO MARKERS GDS PASS`. The base's ECO router ended at 0.
 * The base's own clock route check failed on run 046's global route
   (`lanes[0]`, 0.5 um over its bound) and passes on run 052's. The cause
   of that detour was not found.
-* The idle power and the power by unit (`make power-groups`) were not run
-  on these builds. Datasheet section 16 gives the earlier derivative
-  build's idle power (run 047).
+* The idle power and the power by unit (`make idle-power`, `make
+  power-groups`) are own scripts, not sign-off. Datasheet section 16.2
+  gives their figures for runs 056 and 057.
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
 * At eigenvalue ratios of M near 5,000, the pivot floor can give one
@@ -258,15 +269,18 @@ two-instance rules, and section 16 release 1.2's power and sign-off
 state. `make NSP_VARIANT=small signoff` writes the derivative's views
 under `build/views-small`.
 
-The head of this repository builds release 1.2. To repeat the base build
-of runs 052 and 056, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
+The head of this repository builds release 1.2, whose release commit is
+`a9db540` (its layout's files are those of `313fc8b`). To repeat the base
+build of runs 052 and 056, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
 with `build/` empty, and `make NSP_VARIANT=small signoff
 FLOW_ROUTE_CORES=7` for the derivative (runs 053 and 057). With the two
 side by side, run 052 reached its views in about 3 h 5 min, and runs 056
 and 057 took 1 h 41 min and 1 h 50 min from the ECO to the end of
 sign-off; the flow's default of 14 routing threads gives other routes.
 `make views-check` (with `NSP_VARIANT=small` for the derivative) then
-checks the views.
+checks the views, and `signoff run signoff/nsp.toml --release` (with `-D
+variant=small -D suffix=-small -D flow=build/flow-small` for the
+derivative) runs the release bars.
 
 To rebuild release 1.1, check out its release commit `1d6f4d3` (its
 layout's files are those of `b55d746`) in a clean clone and, with the
@@ -312,8 +326,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `75e613f` in 13 minutes
-37 seconds, at `4cdfad3` (the flow of
+fresh clone passed with an empty HOME at commit `a9db540` (release 1.2)
+in 15 minutes 20 seconds, beside two release runs; at `75e613f` in 13
+minutes 37 seconds, at `4cdfad3` (the flow of
 runs 054 and 055) in 13 minutes 10 seconds, beside two sign-off runs, and
 at `cc9b41b` in 11 minutes 2 seconds; earlier, at `783289b` in 9 minutes
 59 seconds, at commit `40855dc` (release 1.1's
