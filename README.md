@@ -326,8 +326,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `a9db540` (release 1.2)
-in 15 minutes 20 seconds, beside two release runs; at `75e613f` in 13
+fresh clone passed with an empty HOME at commit `538ee04` in 11 minutes
+57 seconds, at `a9db540` (release 1.2) in 15 minutes 20 seconds, beside
+two release runs; at `75e613f` in 13
 minutes 37 seconds, at `4cdfad3` (the flow of
 runs 054 and 055) in 13 minutes 10 seconds, beside two sign-off runs, and
 at `cc9b41b` in 11 minutes 2 seconds; earlier, at `783289b` in 9 minutes
