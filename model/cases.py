@@ -251,6 +251,30 @@ def absent_users():
     return subbands
 
 
+def dependent_weak_users():
+    """A user that repeats the channel of a scaled lower user, with pivots above 2^-8 of M16.
+
+    In each subband of the workload, user a is scaled by s and copied into
+    user b. With LAMBDA > 0 the pivot of the copy is close to lambda_g, and
+    at LAMBDA 0 it is a rounding residue of about one unit of M16 above a
+    floor below one unit. The LAMBDA words are fractions of the mean
+    eigenvalue of M of the changed subband: D1 (subband 0, a = 1, s = 0.5,
+    b = 3) at 1e-3 and 2e-3, D2 (subband 1, a = 1, s = 0.35, b = 3) at 3e-3,
+    D3 (subband 0, a = 1, s = 1, b = 3) at 3e-3 and E (subband 1, a = 1,
+    s = 0.1, b = 5) at LAMBDA 0.
+    """
+    base = workload(count=2)
+    subbands = []
+    for index, source, factor, copy, words in ((0, 1, 0.5, 3, (0x242f23f, 0x246f23f)), (1, 1, 0.35, 3, (0x2479fc4,)),
+                                               (0, 1, 1.0, 3, (0x24a7d90,)), (1, 1, 0.1, 5, (0,))):
+        channels = base[index]["H"].copy()
+        channels[source] = quantize(channels[source] * factor)
+        channels[copy] = channels[source]
+        for word in words:
+            subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -265,4 +289,5 @@ CASES = {
     "lambda_limits": lambda_limits,
     "r12_dependent_users": dependent_users,
     "r12_absent_user": absent_users,
+    "r12_dependent_weak_users": dependent_weak_users,
 }

@@ -20,6 +20,8 @@ ELEMENTS = 8
 USERS = 8
 OUTPUT_NORM_LOG2 = 15
 PIVOT_FLOOR_LOG2 = 8      # a pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
+PIVOT_RESIDUE_LOG2 = 1    # nor one at or below 2 units of M16, a rounding residue at LAMBDA 0
+COPY_GATE_LOG2 = 3        # the copy bound counts while every earlier t_k is below 2^-3
 ONE_OVER_ROOT2 = scalar.from_value(0.7071067811865476)
 
 
@@ -369,8 +371,9 @@ class Subband:
         self.lambda_g = scalar_scale(lambda_s, -self.exponent_g)
         self.note("g", self.exponent_g)
         self.note("lambda_g", self.lambda_g)
-        # weak-pivot thresholds of section 7.4: M16_vv 2^-8 in the units of the pivot
-        self.pivot_floor = [scalar_scale(value, -self.exponent_g - PIVOT_FLOOR_LOG2) for value in diagonal_scalars]
+        # weak-pivot thresholds of section 7.4, in the units of the pivot
+        self.pivot_floor = self.pivot_thresholds(
+            [scalar_scale(value, -self.exponent_g - PIVOT_FLOOR_LOG2) for value in diagonal_scalars])
         for v, value in enumerate(self.pivot_floor):
             self.note(f"G.floor.{v}", value)
         self.gram_real[:] = 0
@@ -391,6 +394,28 @@ class Subband:
     # ------------------------------------------------------------------
     # Phase C: Cholesky, inverse and output scale
     # ------------------------------------------------------------------
+
+    def pivot_thresholds(self, floors):
+        """Thresholds f'_j of section 7.4 from the floors f_j = M16_jj 2^-8.
+
+        t_k = lambda_g / (M16_kk + lambda_g) bounds the pivot of a copy of user k
+        relative to its own diagonal entry. While every earlier t_k is below
+        2^-3, f_j is raised to sqrt(2) max_k t_k M16_jj. Every threshold is at
+        least two units of M16. The scalar commands are those of the schedule.
+        """
+        thresholds = []
+        largest = scalar.ZERO                                            # max of t_k over k < j
+        for j, floor in enumerate(floors):
+            gate = scalar.sub(scalar.ONE, scalar_scale(largest, COPY_GATE_LOG2))
+            factor = scalar_scale(scalar.mul(largest, ONE_OVER_ROOT2), PIVOT_FLOOR_LOG2 + 1)
+            factor = scalar.maximum(scalar.pick(factor, scalar.ZERO, gate), scalar.ONE)
+            if j < USERS - 1:
+                diagonal = scalar_scale(floor, PIVOT_FLOOR_LOG2)
+                bound = scalar.mul(self.lambda_g, scalar.recip(scalar.add(diagonal, self.lambda_g)))
+                largest = scalar.maximum(largest, scalar.pick(bound, scalar.ZERO, floor))
+            thresholds.append(scalar.mul(floor, factor))
+        residue = scalar_scale(scalar.ONE, PIVOT_RESIDUE_LOG2)
+        return [scalar.maximum(value, residue) for value in thresholds]
 
     def gram_hermitian(self, row, column):
         if row >= column:
@@ -413,7 +438,7 @@ class Subband:
             check_accumulator(pivot)
             pivot_scalar = scalar.to_float(int(pivot), -16)
             value = scalar.add(pivot_scalar, self.lambda_g)
-            # section 7.4: a pivot at or below 2^-8 of its diagonal entry gives r_j = 0
+            # section 7.4: a pivot at or below its threshold gives r_j = 0
             margin = scalar.sub(pivot_scalar, self.pivot_floor[j])
             root = scalar.pick(scalar.rsqrt(value), scalar.ZERO, margin)
             inverse_roots.append(root)

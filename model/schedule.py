@@ -41,6 +41,8 @@ SHIFT_TWICE = 1 << 2
 SHIFT_FOUR = 2 << 2
 SHIFT_HALF = 3 << 2
 PIVOT_FLOOR_LOG2 = 8
+PIVOT_RESIDUE_LOG2 = 1
+COPY_GATE_LOG2 = 3
 CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
 
 
@@ -489,6 +491,7 @@ def schedule(lanes=4):
     for v, (converted, _) in enumerate(diagonal):
         engine.command(f"G.floor.{v}", "scale", f"F{8 + v}", converted, "G.neg", immediate=-PIVOT_FLOOR_LOG2,
                        after=["g.fixed"])
+    pivot_thresholds(engine)
     step_pass(engine, "G.F", [[engine.place_of(v)[1]] for v in range(8)], [[]] * 8, needs=["g.fixed"],
               gram_writes=[[(v, v)] for v in range(8)], bus="g.fixed")
     for u in range(7):
@@ -528,6 +531,42 @@ def schedule(lanes=4):
     engine.check_commands()
     engine.check_bus()
     return engine
+
+
+def pivot_thresholds(engine):
+    """Thresholds of section 7.4 in F8..F15, as model/nsp_model.py pivot_thresholds.
+
+    F5 keeps the largest t_k = lambda_g / (M16_kk + lambda_g) of the users
+    so far, F6 the factor of user j and F7 the rest. Each command waits for
+    the one before, so that the three registers are reused in order.
+    """
+    chain = [f"G.floor.{v}" for v in range(8)]
+
+    def issue(name, *arguments, **keywords):
+        engine.command(name, *arguments, after=[chain[-1]], **keywords)
+        chain.append(name)
+
+    for j in range(8):
+        if j > 0:
+            issue(f"G.gs.{j}", "scale", "F7", f"G.tmax.{j - 1}", "izero", immediate=COPY_GATE_LOG2)
+            issue(f"G.gate.{j}", "sub", "F7", "one", f"G.gs.{j}")
+            issue(f"G.fm.{j}", "mul", "F6", f"G.tmax.{j - 1}", "root2")
+            issue(f"G.fs.{j}", "scale", "F6", f"G.fm.{j}", "izero", immediate=PIVOT_FLOOR_LOG2 + 1)
+            issue(f"G.fp.{j}", "pick", "F6", f"G.fs.{j}", "zero", f"G.gate.{j}")
+            issue(f"G.fac.{j}", "max", "F6", f"G.fp.{j}", "one")
+        if j < 7:
+            issue(f"G.d.{j}", "scale", "F7", f"G.floor.{j}", "izero", immediate=PIVOT_FLOOR_LOG2)
+            issue(f"G.dl.{j}", "add", "F7", f"G.d.{j}", "lambda_g")
+            issue(f"G.dr.{j}", "recip", "F7", f"G.dl.{j}")
+            issue(f"G.t.{j}", "mul", "F7", "lambda_g", f"G.dr.{j}")
+            issue(f"G.tz.{j}", "pick", "F7", f"G.t.{j}", "zero", f"G.floor.{j}")
+            issue(f"G.tmax.{j}", "max", "F5", f"G.tz.{j}" if j == 0 else f"G.tmax.{j - 1}",
+                  "zero" if j == 0 else f"G.tz.{j}")
+        if j > 0:
+            issue(f"G.thr.{j}", "mul", f"F{8 + j}", f"G.floor.{j}", f"G.fac.{j}")
+    issue("G.res", "scale", "F7", "one", "izero", immediate=PIVOT_RESIDUE_LOG2)
+    for v in range(8):
+        issue(f"G.min.{v}", "max", f"F{8 + v}", f"G.thr.{v}" if v else "G.floor.0", "G.res")
 
 
 def block_exponent(engine, prefix, target, ready, registers, largest_register):
@@ -628,7 +667,7 @@ def cholesky(engine):
         engine.command(f"p.{j}", "convert", "F5", source=engine.source_acc(j), immediate=-16, reads_lanes=True,
                        earliest=engine.values[f"pivot.{j}"])
         engine.command(f"pl.{j}", "add", "F5", f"p.{j}", "lambda_g")
-        engine.command(f"pm.{j}", "sub", "F7", f"p.{j}", f"G.floor.{j}")
+        engine.command(f"pm.{j}", "sub", "F7", f"p.{j}", f"G.min.{j}")
         engine.command(f"rs.{j}", "rsqrt", "F5", f"pl.{j}")
         below = list(range(j + 1, 8))
         if below:
