@@ -126,55 +126,34 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # detailed routing of the nets that it changed, and an extraction of its
 # result; then the cells of the paths that still miss setup on that
 # extraction take their SLVT twins, which keep outline and pins, so that
-# nothing is routed again (eco_swap.tcl).
-# Steps, from run 012's sign-off and the own clock report: repeat (a buffer
-# halfway along a clock net whose far loads see more than ECO_REPEAT_SLEW
-# ps, for the detoured leaf net below u_hbuf1's write gate), regclk (reg_clk's
-# root delay buffers out while reg_clk's mean lies over 15 ps after clk's),
-# sram (delay buffers at the clock gate's input of each SRAM that leads the
-# clk mean by more than 75 ps, and for one that leads by less than 45 ps
-# the gate's input on an earlier tree net within 40 um), sinks (a flip-flop that the tree builder
-# left on a branch net moves to the nearest leaf below it; run 031's
-# derivative read 94.2 ps of clock slew at one), hold (at ECO_HOLD_MARGIN
+# nothing is routed again (eco_swap.tcl). After the routing of its changes
+# the ECO repairs hold and judges the SRAM clock leads again on the
+# extraction of the routed result (at most two rounds).
+# Steps: repeat (a buffer halfway along a clock net whose far loads see more
+# than ECO_REPEAT_SLEW), regclk (reg_clk's root delay buffers out while
+# reg_clk's mean lies over 15 ps after clk's), sram (delay buffers at the
+# clock gate's input of each SRAM that leads the clk mean by more than
+# 75 ps, and for one that leads by less than 45 ps the gate's input on an
+# earlier tree net within 40 um), sinks (a flip-flop left on a branch net
+# moves to the nearest leaf below it), split (the slow loads of a signal
+# net behind a buffer, see ECO_SPLIT_SLEW), clock (port registers more than
+# 25 ps from the clk mean: a late one's clock gate input, or its own clock
+# pin if ungated, moves to an earlier tree net, and an early one gets a
+# delay buffer), design (slew and capacitance), hold (at ECO_HOLD_MARGIN
 # ps), reset (shift-mode reset hold) and ports (a buffer on each input port
 # that reaches logic directly).
-# Run 014 (signed off) ran repeat, hold, reset and ports; regclk and sram
-# were added after it (run 015). design (slew and capacitance, only pins
-# over their limits) and clock (port registers more than 25 ps from the clk
-# mean: the clock input of a late one's clock gate, or of the register if
-# ungated, moves to an earlier tree net; an early one gets a delay buffer)
-# were added after run 017, whose final layout kept one pin at 345.6 ps
-# against the 320 ps limit and the port register
-# u_hbuf1.ram_write_data[61] 47.2 ps after the clk mean, against 47.05 ps.
-# After the routing of its changes, the ECO repairs hold again on the
-# extraction of the routed result and routes the new cells (at most two
-# rounds): run 018 (these steps, without that round) missed hold at FF by
-# 1.66 ps at u_cbuf1's SRAM write data.
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
-# split (a buffer at the centroid of a signal net's slow loads, see
-# ECO_SPLIT_SLEW) was added after run 055.
 export ECO_STEPS        ?= repeat regclk sram sinks split clock design hold reset ports
-# A scan-enable net that a BUFx24 drives to 42 flip-flops read 319.0 ps at
-# SS, 325.0 ps at TT and 342.2 ps at FF in run 053's sign-off (limit 320 at
-# every corner), and the margin was raised from 0 to 10% for it. In run 055
-# the design step still repaired no net: repair_design finds no estimated
-# parasitics on the routed database (EST-0027) and works on wire-load
-# models, so the step does not see routed slews and the margin has no
-# effect there.
+# repair_design finds no estimated parasitics on the routed database
+# (EST-0027) and works on wire-load models there, so the design step keeps
+# capacitance in check and the split step repairs routed slew.
 export ECO_SLEW_MARGIN  ?= 10
 export ECO_CAP_MARGIN   ?= 0
 export ECO_HOLD_MARGIN  ?= 3
-# ECO_REPEAT_SLEW was 250 ps, set for run 012's signal-slew miss; at 90 ps
-# (SS, on the extraction) it also catches clock pins over sign-off's 60 ps
-# at TT (run 046: 111.8 ps at three lanes[0] flip-flops, 117.7 ps at SS;
-# run 051: 43.0 ps after six repeaters). At 90 it missed a leaf below
-# u_hbuf1's write gate that reaches two registers 58 um east of its buffer
-# (run 053: 72.3 ps at TT), so it now stands at sign-off's 60 ps, which at
-# SS keeps about 5% in hand at TT.
+# ECO_REPEAT_SLEW is sign-off's clock slew limit (60 ps at TT), read at SS
+# on the extraction, which keeps about 5% in hand at TT.
 export ECO_REPEAT_SLEW  ?= 60
 # ECO_SPLIT_SLEW (ps, on the extraction, at SS and FF): a signal net with a
-# load over it gets its slow loads behind a buffer (split). 280 ps keeps
-# 12.5% in hand under sign-off's 320 ps at every corner; run 055's
-# scan-enable net read 342.1 ps at FF and the base outline's like net
-# (run 054) 313.5 ps.
+# load over it gets its slow loads behind a buffer. 280 ps keeps 12.5% in
+# hand under sign-off's 320 ps at every corner.
 export ECO_SPLIT_SLEW   ?= 280
