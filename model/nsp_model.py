@@ -20,8 +20,10 @@ ELEMENTS = 8
 USERS = 8
 OUTPUT_NORM_LOG2 = 15
 PIVOT_FLOOR_LOG2 = 8      # a pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
-PIVOT_RESIDUE_LOG2 = 1    # nor one at or below 2 units of M16, a rounding residue at LAMBDA 0
-COPY_GATE_LOG2 = 3        # the copy bound counts while every earlier t_k is below 2^-3
+PIVOT_RESIDUE_LOG2 = 1    # residue allowance 2 (1 - lambda_g / 16) units of M16
+RESIDUE_LAMBDA_LOG2 = 4
+COPY_SHARE_LOG2 = 3       # a copy bound t_k counts below 2^-3
+COPY_LAMBDA_LOG2 = 8      # and while lambda_g is below 256 units
 ONE_OVER_ROOT2 = scalar.from_value(0.7071067811865476)
 
 
@@ -398,24 +400,24 @@ class Subband:
     def pivot_thresholds(self, floors):
         """Thresholds f'_j of section 7.4 from the floors f_j = M16_jj 2^-8.
 
-        t_k = lambda_g / (M16_kk + lambda_g) bounds the pivot of a copy of user k
-        relative to its own diagonal entry. While every earlier t_k is below
-        2^-3, f_j is raised to sqrt(2) max_k t_k M16_jj. Every threshold is at
-        least two units of M16. The scalar commands are those of the schedule.
+        The scalar commands are those of the schedule, in the same order.
         """
         thresholds = []
-        largest = scalar.ZERO                                            # max of t_k over k < j
+        largest = scalar.ZERO
+        lambda_part = scalar_scale(self.lambda_g, -COPY_LAMBDA_LOG2 - COPY_SHARE_LOG2)
+        residue = scalar_scale(scalar.sub(scalar.ONE, scalar_scale(self.lambda_g, -RESIDUE_LAMBDA_LOG2)),
+                               PIVOT_RESIDUE_LOG2)
         for j, floor in enumerate(floors):
-            gate = scalar.sub(scalar.ONE, scalar_scale(largest, COPY_GATE_LOG2))
-            factor = scalar_scale(scalar.mul(largest, ONE_OVER_ROOT2), PIVOT_FLOOR_LOG2 + 1)
-            factor = scalar.maximum(scalar.pick(factor, scalar.ZERO, gate), scalar.ONE)
+            bound = scalar_scale(scalar.mul(largest, ONE_OVER_ROOT2), PIVOT_FLOOR_LOG2 + 1)
             if j < USERS - 1:
                 diagonal = scalar_scale(floor, PIVOT_FLOOR_LOG2)
-                bound = scalar.mul(self.lambda_g, scalar.recip(scalar.add(diagonal, self.lambda_g)))
-                largest = scalar.maximum(largest, scalar.pick(bound, scalar.ZERO, floor))
-            thresholds.append(scalar.mul(floor, factor))
-        residue = scalar_scale(scalar.ONE, PIVOT_RESIDUE_LOG2)
-        return [scalar.maximum(value, residue) for value in thresholds]
+                share = scalar.mul(self.lambda_g, scalar.recip(scalar.add(diagonal, self.lambda_g)))
+                test = scalar_scale(scalar.maximum(share, lambda_part), COPY_SHARE_LOG2)
+                counted = scalar.pick(share, scalar.ZERO, scalar.sub(scalar.ONE, test))
+                largest = scalar.maximum(largest, counted)
+            copy = scalar.add(scalar.mul(floor, bound), residue)
+            thresholds.append(scalar.maximum(floor, copy))
+        return thresholds
 
     def gram_hermitian(self, row, column):
         if row >= column:

@@ -42,7 +42,9 @@ SHIFT_FOUR = 2 << 2
 SHIFT_HALF = 3 << 2
 PIVOT_FLOOR_LOG2 = 8
 PIVOT_RESIDUE_LOG2 = 1
-COPY_GATE_LOG2 = 3
+RESIDUE_LAMBDA_LOG2 = 4
+COPY_SHARE_LOG2 = 3
+COPY_LAMBDA_LOG2 = 8
 CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
 
 
@@ -536,9 +538,9 @@ def schedule(lanes=4):
 def pivot_thresholds(engine):
     """Thresholds of section 7.4 in F8..F15, as model/nsp_model.py pivot_thresholds.
 
-    F5 keeps the largest t_k = lambda_g / (M16_kk + lambda_g) of the users
-    so far, F6 the factor of user j and F7 the rest. Each command waits for
-    the one before, so that the three registers are reused in order.
+    F5 keeps the largest counted copy bound t_k so far, and F6 and F7 hold
+    the rest. Each command waits for the one before, so that the three
+    registers are reused in order.
     """
     chain = [f"G.floor.{v}" for v in range(8)]
 
@@ -547,26 +549,30 @@ def pivot_thresholds(engine):
         chain.append(name)
 
     for j in range(8):
-        if j > 0:
-            issue(f"G.gs.{j}", "scale", "F7", f"G.tmax.{j - 1}", "izero", immediate=COPY_GATE_LOG2)
-            issue(f"G.gate.{j}", "sub", "F7", "one", f"G.gs.{j}")
-            issue(f"G.fm.{j}", "mul", "F6", f"G.tmax.{j - 1}", "root2")
-            issue(f"G.fs.{j}", "scale", "F6", f"G.fm.{j}", "izero", immediate=PIVOT_FLOOR_LOG2 + 1)
-            issue(f"G.fp.{j}", "pick", "F6", f"G.fs.{j}", "zero", f"G.gate.{j}")
-            issue(f"G.fac.{j}", "max", "F6", f"G.fp.{j}", "one")
+        floor = f"G.floor.{j}"
         if j < 7:
-            issue(f"G.d.{j}", "scale", "F7", f"G.floor.{j}", "izero", immediate=PIVOT_FLOOR_LOG2)
+            issue(f"G.d.{j}", "scale", "F7", floor, "izero", immediate=PIVOT_FLOOR_LOG2)
             issue(f"G.dl.{j}", "add", "F7", f"G.d.{j}", "lambda_g")
             issue(f"G.dr.{j}", "recip", "F7", f"G.dl.{j}")
             issue(f"G.t.{j}", "mul", "F7", "lambda_g", f"G.dr.{j}")
-            issue(f"G.tz.{j}", "pick", "F7", f"G.t.{j}", "zero", f"G.floor.{j}")
-            issue(f"G.tmax.{j}", "max", "F5", f"G.tz.{j}" if j == 0 else f"G.tmax.{j - 1}",
-                  "zero" if j == 0 else f"G.tz.{j}")
+            issue(f"G.lp.{j}", "scale", "F6", "lambda_g", "izero", immediate=-COPY_LAMBDA_LOG2 - COPY_SHARE_LOG2)
+            issue(f"G.tm.{j}", "max", "F6", f"G.t.{j}", f"G.lp.{j}")
+            issue(f"G.ts.{j}", "scale", "F6", f"G.tm.{j}", "izero", immediate=COPY_SHARE_LOG2)
+            issue(f"G.tc.{j}", "sub", "F6", "one", f"G.ts.{j}")
+            issue(f"G.tz.{j}", "pick", "F7", f"G.t.{j}", "zero", f"G.tc.{j}")
         if j > 0:
-            issue(f"G.thr.{j}", "mul", f"F{8 + j}", f"G.floor.{j}", f"G.fac.{j}")
-    issue("G.res", "scale", "F7", "one", "izero", immediate=PIVOT_RESIDUE_LOG2)
-    for v in range(8):
-        issue(f"G.min.{v}", "max", f"F{8 + v}", f"G.thr.{v}" if v else "G.floor.0", "G.res")
+            issue(f"G.bm.{j}", "mul", "F6", f"G.max.{j - 1}", "root2")
+            issue(f"G.bs.{j}", "scale", "F6", f"G.bm.{j}", "izero", immediate=PIVOT_FLOOR_LOG2 + 1)
+        if j < 7:
+            issue(f"G.max.{j}", "max", "F5", "zero" if j == 0 else f"G.max.{j - 1}", f"G.tz.{j}")
+        if j > 0:
+            issue(f"G.fb.{j}", "mul", "F7", floor, f"G.bs.{j}")
+        issue(f"G.r1.{j}", "scale", "F6", "lambda_g", "izero", immediate=-RESIDUE_LAMBDA_LOG2)
+        issue(f"G.r2.{j}", "sub", "F6", "one", f"G.r1.{j}")
+        issue(f"G.r3.{j}", "scale", "F6", f"G.r2.{j}", "izero", immediate=PIVOT_RESIDUE_LOG2)
+        if j > 0:
+            issue(f"G.cp.{j}", "add", "F7", f"G.fb.{j}", f"G.r3.{j}")
+        issue(f"G.min.{j}", "max", f"F{8 + j}", floor, f"G.cp.{j}" if j else f"G.r3.{j}")
 
 
 def block_exponent(engine, prefix, target, ready, registers, largest_register):
