@@ -93,8 +93,9 @@ first.
      - serious
      - Column-norm pass sets the exponents; rsqrt and reciprocal of zero are
        zero; sign of zero is +1; zero norm gives an identity reflector; a
-       pivot at or below 2^-8 of its diagonal entry gives zero weights for
-       that user at any LAMBDA.
+       pivot at or below its threshold (2^-8 of its diagonal entry, at
+       least 2 units of M16, raised with LAMBDA to the pivot of a copy)
+       gives zero weights for that user.
      - bench ``edge_cases`` (cases ``r9_*`` and ``r12_*``); model edge-case
        and weak-pivot tests
    * - R10

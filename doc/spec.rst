@@ -346,7 +346,7 @@ G.u      M_vu = sum P_iu conj(P_iv), v > u  8..63   2/1    GRM, v = u+1..7
 =======  =================================  ======  =====  ===================
 
 G.u runs for u = 0..6, with 2 slots for u <= 2 and 1 slot for u >= 3. After
-G.D the scalar unit sets g (section 7.3) and the pivot floors (section 7.4),
+G.D the scalar unit sets g (section 7.3) and the pivot thresholds (section 7.4),
 and the diagonal is written as M16_vv = round(M_vv / 2^g), one entry a cycle
 (pass G.F). Every G.u writes M16_vu = round(M_vu / 2^g) into G(v, u).
 
@@ -359,8 +359,8 @@ The Gram scratch is overwritten in place, in the order below.
    M16_ij 2^16 less the products L16_ik conj(L16_jk), k < j, and writes
    num16_ij = round(num / 2^16) into R. Row j gives the pivot p_j, which the
    scalar unit reads from the accumulator. The scalar unit computes
-   r_j = rsqrt(p_j + lambda_g), or r_j = 0 when p_j is at or below its floor
-   f_j (section 7.4). SCL writes L16_ij = round(num16_ij r_j 2^8) into
+   r_j = rsqrt(p_j + lambda_g), or r_j = 0 when p_j is at or below its
+   threshold f'_j (section 7.4). SCL writes L16_ij = round(num16_ij r_j 2^8) into
    G(i, j).
 2. Diagonal of T: the scalar unit scales r_i by 2^eT and puts it on the bus
    (normalized), and ONE writes T16_ii = round(M 2^E) into G(i, i).
@@ -473,17 +473,65 @@ lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
 7.4 Cholesky turnaround
 -----------------------
 
-After G.D the scalar unit keeps every diagonal entry as the pivot floor
-f_v = M_vv 2^(-g-8), which is M16_vv 2^-8 in the units of the pivot, in the
-float register of r_v (F8 to F15). The scalar sequence of pivot j is listed
-below, with c0 the cycle in which the pivot is read.
+A pivot at or below its threshold f'_j gives r_j = 0. After G.D the scalar
+unit forms every threshold from the diagonal of M and lambda_g, and keeps it
+in the float register of r_v (F8 to F15). In units of M16,
+
+    f'_j = max(f_j, sqrt(2) T_j M16_jj + e),
+
+with three terms:
+
+* the floor f_j = M_jj 2^(-g-8), which is M16_jj 2^-8,
+* the copy bound T_j, the largest t_k = lambda_g / (M16_kk + lambda_g) of the
+  users k < j with t_k < 2^-3, while lambda_g is below 256 units (T_j = 0
+  otherwise),
+* the residue allowance e = 2 (1 - lambda_g / 16) units while lambda_g is
+  below 16 units, and 0 above.
+
+The floor takes effect at LAMBDA 0 for a nearly dependent user. Its pivot is
+then M16_jj times sin^2 of the angle between its projected channel and the
+span of users 0 to j-1, so the floor drops it when that angle is about 3.6
+degrees or less (sin^2 at most 2^-8).
+
+The copy bound covers a copy with LAMBDA > 0, whose pivot is not zero. For a
+user j that repeats user k's channel at any scale, the pivot is lambda_g x^H
+A (A + lambda_g I)^-1 x, with A the leading block of M16 and x the scale at
+position k, and this is at most t_k M16_jj. The factor sqrt(2) leaves room
+for rounding. A kept copy would put an eigenvalue near lambda_g under the
+others, and its 1 / lambda_g in B would cancel in the norm identity of
+section 8 (all-zero weights, or 16 times the norm with saturated parts). The
+bound counts a source only while M16_kk lies above 7 lambda_g and lambda_g
+below 256 units, about 1/32 of the largest diagonal entry. Beyond either
+limit the regularization carries the pair, a kept copy is as accurate as a
+nearly dependent pair at that lambda (section 12), and an independent user
+close to an earlier one keeps its weights.
+
+The residue allowance covers a copy at small LAMBDA. M16 and L16 carry one
+block exponent, set by the strongest user, so the pivot of a copy is a
+rounding residue of up to about one unit on top of its lambda_g part. Over
+575 copies of workload users at LAMBDA 0 (four pairs, six scales from 1 to
+0.03, 24 subbands) it lay between -1.23 and +1.29 units, which passes the
+floor of a user below 256 units. With the allowance an independent user
+falls to its threshold at LAMBDA 0 only when its pivot is below 2 units,
+some 36 dB below the largest diagonal entry.
+
+An independent user falls to the copy bound only when its pivot is within
+sqrt(2) of that of a copy, that is when the energy of its channel outside
+the span of the earlier users is below about 0.4 lambda_g at equal user
+powers. An absent user (M_jj = 0) has a zero pivot and gets r_j = 0 at any
+LAMBDA, and its t_k of 1 is not counted. With r_j = 0, column j of L, row
+and column j of T and of B, and the weights of user j are zero, and eT and
+sB are set from the other users alone.
+
+The scalar sequence of pivot j is listed below, with c0 the cycle in which
+the pivot is read.
 
 =====  ============================  ==========================================
 cycle  command                       result
 =====  ============================  ==========================================
 c0     P  = convert(acc, -16)        pivot p_j
 c2     S  = add(P, lambda_g)         p_j + lambda_g
-c3     m  = sub(P, f_j)              margin m_j, zero when p_j <= f_j
+c3     m  = sub(P, f'_j)             margin m_j, zero when p_j <= f'_j
 c4     R  = rsqrt(S)
 c8     fixed(R), zero flag on m      r_j on the bus, zero when m_j = 0
 c9     r  = pick(R, zero, m)         r_j into F8+j, zero when m_j = 0
@@ -491,17 +539,9 @@ c9     r  = pick(R, zero, m)         r_j into F8+j, zero when m_j = 0
 
 The fixed command in c8 serves the SCL ops of column j issued from c8, so the
 turnaround is 10 cycles. Its zero flag (flag bit 1) puts zero on the bus when
-the third operand is zero. The margin is formed while the rsqrt runs, so the
-floor adds no cycle.
-
-A pivot at or below its floor gives r_j = 0 for any LAMBDA, because the pivot
-is compared without lambda_g. At LAMBDA 0 the pivot is M16_jj times sin^2 of
-the angle between user j's projected channel and the span of users 0 to j-1,
-so the floor takes effect when that angle is about 3.6 degrees or less (sin^2
-at most 2^-8). An absent user (M_jj = 0) has a zero pivot and a zero floor,
-and gets r_j = 0 at any LAMBDA. With r_j = 0, column j of L, row and column j
-of T and of B, and the weights of user j are zero, and eT and sB are set from
-the other users alone.
+the third operand is zero. The margin is formed while the rsqrt runs, and
+the thresholds take 130 commands in phase G while the G.u passes run, so
+neither adds a cycle.
 
 8. Output scale
 ===============
@@ -528,7 +568,10 @@ sum) - (diagonal sum) of step 6:
 where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
 B'16 = round(B16 kappa) stays below 2^14, and the weights pass shifts by w.
 A user with r_j = 0 (section 7.4) has a zero row and column in B, so the norm
-is set from the other users alone. With zero weights (every r_j zero) nu is
+is set from the other users alone. The copy bound of section 7.4 keeps a
+dependent user out of B while lambda_g is far below the other users'
+diagonal entries, where its eigenvalue of about lambda_g would give trace B
+and lambda_g ||B||_F^2 a common part of 1 / lambda_g that cancels. With zero weights (every r_j zero) nu is
 zero, kappa is zero and the output is zero. The norm error grows when
 M + lambda I is ill-conditioned, because B16 holds the inverse with one block
 exponent, and when lambda is far above the eigenvalues of M, because the
@@ -738,6 +781,7 @@ r9_zero_user              -78.2         -54.7 (1)   3.9e-5
 r11_complex_coupling      -69.4         -62.1       4.1e-5
 r12_dependent_users       -78.2         -54.5 (1)   2.7e-5
 r12_absent_user           -79.7         -54.9 (1)   1.2e-4
+r12_dependent_weak_users  -77.9         -40.9 (1)   1.1e-3
 ========================  ============  ==========  ================
 
 (1) Against the reference of the users that keep weights. The weights of a
@@ -746,52 +790,90 @@ zero or copied user are exactly zero.
 The testbench limits follow from these figures. Every output must equal the
 expected beats of tests/cases bit for bit. The model tests hold the leakage
 below -70 dB (-65 dB for the single complex direction of r11), the RZF error
-below -45 dB and the norm error below 1e-3.
+below -45 dB and the norm error below 1e-3. Subband E of
+r12_dependent_weak_users misses the last two (-40.9 dB, 1.13e-3). Its
+remaining users include the copied user's source, 20 dB below the others,
+and its output equals bit for bit that of the same subband with the copy's
+channel set to zero, so the figures are those of the weak source.
 
 The limits hold for full-rank coupling, user powers within 10 dB of each
-other, an eigenvalue ratio of M + lambda I below 100, and lambda up to 10
-times the mean eigenvalue of M. With 16-bit matrices and one block exponent
-each, the accuracy falls with the condition of M + lambda I, with the spread
-of user powers and with lambda far above the eigenvalues. The table below
+other, an eigenvalue ratio of M + lambda I below 100 (below 30 where two
+users are nearly dependent), and lambda up to 10 times the mean eigenvalue
+of M. With 16-bit matrices and one block exponent each, the accuracy falls
+with the condition of M + lambda I, with the spread of user powers and with
+lambda far above the eigenvalues. The table below
 gives the range over 16 subbands of realistic coupling for each class of
-input, with LAMBDA 0 unless stated. The classes of eigenvalue ratio have equal
-user powers, and the user powers of a spread are evenly spaced in dB. No
-output part saturates, and the leakage is -74.9 dB or lower in every class.
+input, with LAMBDA 0 unless stated. Each class of eigenvalue ratio holds 16
+subbands with equal user powers and a spectrum spaced evenly in log scale,
+and 16 in which one user lies close to a lower user's channel (a nearly
+dependent pair, ratio within 5%). The user powers of a spread are evenly
+spaced in dB. No output part saturates, and the leakage is -74.6 dB or lower
+in every class.
 
 ======================================  ==============  ==================
 input                                   error (dB)      norm error, worst
 ======================================  ==============  ==================
-eigenvalue ratio of M 90                -45.8 to -50.3  3.0e-4
-eigenvalue ratio of M 500               -38.3 to -41.6  2.5e-3
-eigenvalue ratio of M 5,000 (2)         -24.9 to -33.9  2.0e-2
+eigenvalue ratio of M 30 (pair only)    -45.9 to -50.7  4.1e-4
+eigenvalue ratio of M 90                -41.7 to -50.3  2.7e-3
+eigenvalue ratio of M 500               -31.0 to -41.6  7.4e-3
+eigenvalue ratio of M 5,000 (2)         -24.9 to -56.0  2.0e-2
 user power spread 10 dB                 -50.8 to -51.9  1.1e-4
 user power spread 20 dB                 -39.9 to -42.4  1.3e-3
 user power spread 30 dB                 -23.3 to -29.2  1.7e-2
 lambda 10 x the mean eigenvalue of M    -55.6 to -57.1  3.2e-4
 lambda 100 x                            -45.7 to -57.0  4.9e-3
-lambda 1,000 x                          -26.3 to -52.0  4.8e-2
-lambda 10^4 x (3)                       0 to -51.2      1
-copied user, lambda 0 or 1e-3 x (1)     -53.0 to -56.7  1.4e-4
-copied user, lambda 1e-2 x              -21.5 to -31.1  5.0e-2
+lambda 1,000 x (3)                      -18.9 to -56.7  0.11
+lambda 10^4 x (3)                       +12.2 to -56.3  4.1 (||W||_F up to
+                                                        5.1 x 2^15), or
+                                                        every weight zero
+copied user, lambda 0 to 1e-2 x (1)     -53.0 to -56.7  1.4e-4
+copied user, lambda 3e-2 x (4)          -39.6 to -56.4  1.8e-3
+copied user, lambda 5e-2 x              -39.4 to -48.4  2.8e-3
+copied user, lambda 0.1 x               -49.8 to -53.3  6.0e-4
+copied user, lambda 1 x                 -54.7 to -56.5  1.6e-4
+copy 6 dB down, 1e-3 and 1e-2 x (1)     -48.7 to -54.6  3.1e-4
+copy 6 dB down, 0.1 x                   -48.9 to -53.2  8.2e-4
 absent user (1)                         -53.5 to -57.2  2.1e-4
 ======================================  ==============  ==================
 
-(2) In 4 of the 16 subbands one nearly dependent user falls to its pivot floor
-(section 7.4) and gets zero weights. The other seven users are then within
--30.4 to -33.9 dB of the RZF of those seven, with norm errors of 3.6e-3 to
-5.5e-3. Against the RZF of all eight users the error is -0.7 to -2.1 dB,
-because that precoder gives the dropped user 20% to 30% of its power and
-nulls it at the other users.
+From lambda 10^5 times the mean eigenvalue every weight is zero.
 
-(3) A user whose M16 diagonal entry rounds to zero has a zero pivot and gets
-zero weights (9 of the 16 subbands), and every weight is zero in 4 of the 16.
+(2) In 4 of the 16 subbands with an even spectrum one nearly dependent user
+falls to its pivot floor (section 7.4) and gets zero weights. The other
+seven users are then within -30.4 to -33.9 dB of the RZF of those seven,
+with norm errors of 3.6e-3 to 5.5e-3. Against the RZF of all eight users the
+error is -0.7 to -2.1 dB, because that precoder gives the dropped user 20%
+to 30% of its power and nulls it at the other users. Every nearly dependent
+pair at 5,000 falls to its floor, and the other seven users are within
+-53.9 to -56.0 dB of their RZF.
 
-A copied user repeats the channel of a lower user, and an absent user has a
-zero channel. The pivot of the copy is a rounding residue at LAMBDA 0 and
-about lambda otherwise, so the copy falls to its floor at LAMBDA 0 and at 1e-3
-of the mean eigenvalue. At 1e-2 it keeps weights, and the eigenvalue ratio of
-M + lambda I is 180 to 340. The row of the absent user covers LAMBDA 0, 1e-3
-and 1e-2 of the mean eigenvalue and the LAMBDA of the workload.
+(3) The rows cover 16 realistic subbands, the 24 subbands of the workload
+and 200 subbands with complex Gaussian coupling and channels and user powers
+within 3 dB, and the worst figures grow with the number of subbands. The
+workload gives at most 6.3e-2 at 1,000 times (subband 23), and at 10^4 times
+a median norm error of 0.34 and at most 2.7 (||W||_F up to 3.7 x 2^15,
+subband 14). At 10^4 times a user whose M16 diagonal entry rounds to zero
+has a zero pivot and gets zero weights, and every weight is zero in 4 of the
+16 realistic subbands, 3 of the 24 workload subbands and 42 of the 200
+Gaussian ones. Such a lambda lies 30 to 40 dB above the mean eigenvalue of
+M, and the norm is lost in the subtraction of section 8 while the leakage
+stays at -74.6 dB or below and no part saturates.
+
+(4) The copy falls to its threshold in 15 of the 16 subbands. The one that
+keeps weights gives -39.6 dB and 1.8e-3.
+
+A copied user repeats the channel of a lower user at the same scale, and an
+absent user has a zero channel. The pivot of the copy is a rounding residue
+at LAMBDA 0 and about lambda otherwise. The copy falls to its threshold from
+LAMBDA 0 up to 1e-2 of the mean eigenvalue and mostly at 3e-2, and it keeps
+weights from lambda_g of 256 units on (5e-2 and above). Its eigenvalue ratio
+of M + lambda I is then 36.5 to 68.3 at 5e-2 and 18.7 to 34.7 at 0.1. At 5e-2
+the kept copy is about 2 dB less accurate than the row for a ratio of 90,
+and like a nearly dependent pair at that lambda. A copy 6 dB down repeats a
+lower user scaled by 0.5, and keeps weights at 0.1. The row of the absent
+user covers LAMBDA 0, 1e-3 and 1e-2 of the mean eigenvalue and the LAMBDA of
+the workload. The copy pivots were measured by model/accuracy_sweep.py as
+well.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.
@@ -822,23 +904,25 @@ The cases are listed in the table below. Subbands of one case are meant to be
 offered back to back, with each LAMBDA value written before the last beat of
 its subband.
 
-======================  ========  =============================================
-case                    subbands  purpose
-======================  ========  =============================================
-workload                24        realistic coupling and channels, throughput
-r1_backtoback           2         consecutive subbands with different data
-r3_scale                2         one subband at full scale and 12 dB lower
-r9_zero_coupling        1         G = 0
-r9_rank1_fullscale      1         eight copies of one full-scale direction
-r9_correlated           1         strongly correlated coupling rows
-r9_zero_user            1         one user with zero channel, LAMBDA = 0
-r11_complex_coupling    1         one direction g = (1, j, -1, -j, ...) 20,000
-pivot_reciprocal        1         reflector 0's reciprocal next to a boundary
-single_path             2         one user on one antenna, saturating parts
-lambda_limits           4         LAMBDA near both ends of its range
-r12_dependent_users     3         a user that copies another user's channel
-r12_absent_user         3         one or four users with zero channel
-======================  ========  =============================================
+========================  ========  =============================================
+case                      subbands  purpose
+========================  ========  =============================================
+workload                  24        realistic coupling and channels, throughput
+r1_backtoback             2         consecutive subbands with different data
+r3_scale                  2         one subband at full scale and 12 dB lower
+r9_zero_coupling          1         G = 0
+r9_rank1_fullscale        1         eight copies of one full-scale direction
+r9_correlated             1         strongly correlated coupling rows
+r9_zero_user              1         one user with zero channel, LAMBDA = 0
+r11_complex_coupling      1         one direction g = (1, j, -1, -j, ...) 20,000
+pivot_reciprocal          1         reflector 0's reciprocal next to a boundary
+single_path               2         one user on one antenna, saturating parts
+lambda_limits             4         LAMBDA near both ends of its range
+r12_dependent_users       3         a user that copies another user's channel
+r12_absent_user           3         one or four users with zero channel
+r12_dependent_weak_users  5         a scaled user and its copy, LAMBDA 0 to 3e-3
+                                    of the mean eigenvalue
+========================  ========  =============================================
 
 The two subbands of r3_scale give identical output beats. Every output beat
 of every case is checked for equality, and the first weight beat of each

@@ -305,3 +305,47 @@ input                            change                                        f
 ``relocate_second_pass.patch``   second pass put back, in a copy of the flow   ``moved across u_ram from east_reg_0``
 ``relocate_same_side.tcl``       both flip-flops beside their own leaf         ``east_reg_0 was not handed``
 ===============================  ============================================  ==========================================
+
+6. Model tests
+==============
+
+The model tests under ``model/tests`` run with ``make model-test``.
+``test_dependent_weak_users.py`` checks users that repeat the channel of a
+scaled lower user and independent users far below the others, against the
+limits of the specification, section 12. Every test prints its figure as a
+``FIGURE`` line. The groups of the file are listed below.
+
+=====================================  =========================================  ========================================
+tests                                  inputs                                     checks
+=====================================  =========================================  ========================================
+``test_case_list_holds_the_copies``    the five subbands of                       G, H and LAMBDA rebuilt from the
+                                       ``r12_dependent_weak_users``               workload equal the case list
+copied weak users (5 tests)            D1 at two LAMBDA, D2, D3 and E             only the copy has zero weights, norm
+                                                                                  error, saturation, leakage, RZF error
+                                                                                  of the other users
+``test_weak_copy_equals_absent_user``  E with user 5 at zero instead of copied    output beats equal bit for bit
+``test_weak_user_*`` (4 tests)         user 4 of workload subbands 0 to 3 at 10,  output not all zero, saturation,
+                                       20 and 30 dB down, LAMBDA 0 and 1e-3 to    leakage, user 4 keeps weights
+                                       10 times the mean eigenvalue of M (72)
+``test_sweep_*`` (4 tests)             user 1 of workload subbands 0 to 7 scaled  user 3 has zero weights, norm error,
+                                       by 1, 0.5, 0.35 and 0.25 and copied into   saturation, leakage
+                                       user 3, LAMBDA 6e-4 to 5e-3 of the mean
+                                       eigenvalue (160)
+=====================================  =========================================  ========================================
+
+At commit ``0ff66ce`` the file gives 953 passed and 5 expected failures of
+958 tests in about 7 s. Three copies have a source 12 dB or more below the
+other users, outside the power spread for which the accuracy limits hold:
+user 1 of E (20 dB down, norm error 1.13e-3, RZF error -40.9 dB) and user 1
+at 0.25 in workload subband 3 (norm errors 1.04e-3, 1.05e-3 and 1.19e-3 at
+LAMBDA 1e-3, 3e-3 and 5e-3 of the mean eigenvalue). These figures are marked
+as expected failures, strictly, so that a pass is reported as well. Each of
+these outputs equals bit for bit that of the same subband with the copy's
+channel set to zero (``test_weak_copy_equals_absent_user`` and
+``test_sweep_weak_copy_equals_absent_user``).
+
+The same file run against the model before the pivot thresholds (commit
+``c0b68a7``) gives 745 passed, 208 failed and 5 expected failures. There D1
+gives all-zero output, the copies of D2, D3 and E keep weights, D2 gives a
+norm 16.3 times too large with 21 saturated parts, and 190 tests of the
+LAMBDA sweep fail. Every test of the weak independent users passes there.

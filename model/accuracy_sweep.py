@@ -23,7 +23,8 @@ STRONGEST_RMS = 2800.0
 SUBBANDS = 16
 WORKERS = 4
 TABLE_CASES = ("workload", "r1_backtoback", "r3_scale", "r9_zero_coupling", "r9_rank1_fullscale",
-               "r9_correlated", "r9_zero_user", "r11_complex_coupling", "r12_dependent_users", "r12_absent_user")
+               "r9_correlated", "r9_zero_user", "r11_complex_coupling", "r12_dependent_users", "r12_absent_user",
+               "r12_dependent_weak_users")
 
 
 # ----------------------------------------------------------------------------
@@ -115,6 +116,58 @@ def dependent(generator, fraction):
     return with_lambda(copied, fraction * mean_eigenvalue(copied))
 
 
+def nearly_dependent(generator, ratio):
+    """A realistic subband in which one user lies close to a lower user's channel.
+
+    The copy keeps a part of its own direction, set by bisection so that the
+    eigenvalue ratio of M comes within 5% of the target.
+    """
+    base = cases.realistic(generator)
+    source, copy = sorted(generator.choice(8, size=2, replace=False))
+    own = complex_normal(generator, 64) * np.sqrt(np.mean(np.abs(base["H"][source]) ** 2))
+    low, high = 0.0, 1.0
+    for _ in range(40):
+        share = (low + high) / 2
+        channels = base["H"].copy()
+        channels[copy] = cases.quantize(np.sqrt(1 - share) * base["H"][source] + np.sqrt(share) * own)
+        trial = cases.subband(base["G"], channels, 0)
+        eigenvalues = np.linalg.eigvalsh(gram_of(trial, range(8)))
+        measured = eigenvalues[-1] / eigenvalues[0]
+        if abs(measured / ratio - 1) < 0.05:
+            break
+        if measured > ratio:
+            low = share
+        else:
+            high = share
+    return trial
+
+
+def copied_weak(generator, fraction):
+    """As dependent, with the source user and its copy 6 dB down."""
+    base = cases.realistic(generator)
+    source, copy = sorted(generator.choice(8, size=2, replace=False))
+    channels = base["H"].copy()
+    channels[source] = cases.quantize(channels[source] * 0.5)
+    channels[copy] = channels[source]
+    copied = cases.subband(base["G"], channels, 0)
+    return with_lambda(copied, fraction * mean_eigenvalue(copied))
+
+
+def workload_lambda(position, multiple):
+    """Workload subband number position at a multiple of its mean eigenvalue."""
+    base = cases.workload()[position]
+    return with_lambda(base, multiple * mean_eigenvalue(base))
+
+
+def gaussian(generator, multiple):
+    """Complex Gaussian coupling and channels, user powers within 3 dB."""
+    coupling = complex_normal(generator, (8, 64)) * 3000.0
+    gains = 10 ** (generator.uniform(-1.5, 1.5, size=8) / 20)
+    channels = complex_normal(generator, (8, 64)) * CHANNEL_RMS * gains[:, None]
+    base = cases.subband(coupling, channels, 0)
+    return with_lambda(base, multiple * mean_eigenvalue(base))
+
+
 def absent(generator, fraction):
     """A realistic subband with one zero user; fraction None keeps its own LAMBDA."""
     base = cases.realistic(generator)
@@ -130,6 +183,10 @@ CLASSES = [
     ("eigenvalue ratio 90", conditioned, 90, 301),
     ("eigenvalue ratio 500", conditioned, 500, 302),
     ("eigenvalue ratio 5,000", conditioned, 5000, 303),
+    ("nearly dependent, 30", nearly_dependent, 30, 308),
+    ("nearly dependent, 90", nearly_dependent, 90, 304),
+    ("nearly dependent, 500", nearly_dependent, 500, 305),
+    ("nearly dependent, 5,000", nearly_dependent, 5000, 306),
     ("power spread 10 dB", power_spread, 10, 311),
     ("power spread 20 dB", power_spread, 20, 312),
     ("power spread 30 dB", power_spread, 30, 313),
@@ -137,9 +194,23 @@ CLASSES = [
     ("lambda 100 x mean", regularized, 100, 322),
     ("lambda 1,000 x mean", regularized, 1000, 323),
     ("lambda 10^4 x mean", regularized, 1e4, 324),
+    ("lambda 10^5 x mean", regularized, 1e5, 325),
+    ("workload, 1,000 x", workload_lambda, 1000, None),
+    ("workload, 10^4 x", workload_lambda, 1e4, None),
+    ("workload, 10^5 x", workload_lambda, 1e5, None),
+    ("Gaussian, 1,000 x", gaussian, 1000, 327, 200),
+    ("Gaussian, 10^4 x", gaussian, 1e4, 327, 200),
+    ("Gaussian, 10^5 x", gaussian, 1e5, 327, 200),
     ("copied user, lambda 0", dependent, 0, 331),
     ("copied user, 1e-3 x mean", dependent, 1e-3, 331),
     ("copied user, 1e-2 x mean", dependent, 1e-2, 331),
+    ("copied user, 3e-2 x mean", dependent, 3e-2, 331),
+    ("copied user, 5e-2 x mean", dependent, 5e-2, 331),
+    ("copied user, 0.1 x mean", dependent, 0.1, 331),
+    ("copied user, 1 x mean", dependent, 1.0, 331),
+    ("copy 6 dB down, 1e-3 x", copied_weak, 1e-3, 332),
+    ("copy 6 dB down, 1e-2 x", copied_weak, 1e-2, 332),
+    ("copy 6 dB down, 0.1 x", copied_weak, 0.1, 332),
     ("absent user, lambda 0", absent, 0, 341),
     ("absent user, 1e-3 x mean", absent, 1e-3, 341),
     ("absent user, 1e-2 x mean", absent, 1e-2, 341),
@@ -190,12 +261,19 @@ def measure(subband):
     }
 
 
+def class_size(index, subbands):
+    """Subbands of a class: the 24 of the workload, its own count, or the count asked for."""
+    if CLASSES[index][3] is None:
+        return 24
+    return CLASSES[index][4] if len(CLASSES[index]) > 4 else subbands
+
+
 def class_task(task):
     index, position = task
-    label, make, argument, seed = CLASSES[index]
-    generator = np.random.default_rng([seed, position])
+    label, make, argument, seed = CLASSES[index][:4]
+    source = position if seed is None else np.random.default_rng([seed, position])
     try:
-        return index, position, measure(make(generator, argument)), None
+        return index, position, measure(make(source, argument)), None
     except Exception as error:
         return index, position, None, f"{label}, subband {position}: {type(error).__name__}: {error}"
 
@@ -223,18 +301,20 @@ def ratio_text(value):
 
 def print_classes(results, subbands):
     print(f"{'class':26s} {'ratio of M + lambda I':>22s} {'dropped':>8s} {'leakage dB':>11s} "
-          f"{'RZF kept dB':>16s} {'RZF all dB':>16s} {'norm error':>20s} {'saturated':>9s}")
-    for index, (label, _, _, _) in enumerate(CLASSES):
-        figures = [results[(index, position)] for position in range(subbands)]
+          f"{'RZF kept dB':>16s} {'RZF all dB':>16s} {'norm error':>20s} {'saturated':>9s} {'zero':>4s}")
+    for index, (label, *_) in enumerate(CLASSES):
+        count = class_size(index, subbands)
+        figures = [results[(index, position)] for position in range(count)]
         ratios = [figure["ratio"] for figure in figures]
         ratio = ratio_text(min(ratios)) + " to " + ratio_text(max(ratios))
         dropped = sum(1 for figure in figures if figure["dropped"])
-        print(f"{label:26s} {ratio:>22s} {dropped:>4d}/{subbands:<3d} "
+        print(f"{label:26s} {ratio:>22s} {dropped:>4d}/{count:<3d} "
               f"{max(figure['leakage'] for figure in figures):11.1f} "
               f"{span([figure['kept'] for figure in figures], '.1f'):>16s} "
               f"{span([figure['all'] for figure in figures], '.1f'):>16s} "
               f"{span([figure['norm_error'] for figure in figures], '.1e'):>20s} "
-              f"{sum(figure['saturated'] for figure in figures):9d}")
+              f"{sum(figure['saturated'] for figure in figures):9d} "
+              f"{sum(1 for figure in figures if figure['norm'] == 0):4d}")
 
 
 def print_cases(results, names):
@@ -245,6 +325,25 @@ def print_cases(results, names):
         print(f"{name:22s} {position:7d} {figure['dropped']:7d} {figure['leakage']:11.1f} "
               f"{figure['kept']:12.1f} {figure['all']:11.1f} {figure['norm']:9.0f} "
               f"{figure['norm_error']:10.1e} {figure['saturated']:9d}")
+
+
+RESIDUE_PAIRS = ((0, 1), (1, 5), (2, 7), (3, 4))
+RESIDUE_SCALES = (1.0, 0.5, 0.18, 0.1, 0.056, 0.03)
+
+
+def residue_task(task):
+    """Pivot of a copy at LAMBDA 0 in units of M16, None where its source has no weights."""
+    position, (source, copy), factor = task
+    base = cases.workload()[position]
+    channels = base["H"].copy()
+    channels[source] = cases.quantize(channels[source] * factor)
+    channels[copy] = channels[source]
+    beats = nsp_model.subband_to_beats(base["G"].real.astype(int), base["G"].imag.astype(int),
+                                       channels.real.astype(int), channels.imag.astype(int))
+    _, state = nsp_model.run_subband(beats, 0)
+    if state.info[f"C.{source}.r"][0] == 0:
+        return None
+    return state.info[f"C.{copy}.pivot"] / 2.0 ** 16
 
 
 def run_all(function, tasks, workers):
@@ -265,7 +364,8 @@ def main():
     arguments = parser.parse_args()
 
     names = list(TABLE_CASES)
-    class_tasks = [(index, position) for index in range(len(CLASSES)) for position in range(arguments.subbands)]
+    class_tasks = [(index, position) for index in range(len(CLASSES))
+                   for position in range(class_size(index, arguments.subbands))]
     case_tasks = [(name, position) for name in names for position in range(len(cases.CASES[name]()))]
     class_results, class_failures = run_all(class_task, class_tasks, arguments.workers)
     case_results, case_failures = run_all(case_task, case_tasks, arguments.workers)
@@ -278,6 +378,15 @@ def main():
         print()
     if not case_failures:
         print_cases(case_results, names)
+    residue_tasks = [(position, pair, factor) for position in range(24) for pair in RESIDUE_PAIRS
+                     for factor in RESIDUE_SCALES]
+    with multiprocessing.Pool(arguments.workers) as pool:
+        pivots = pool.map(residue_task, residue_tasks)
+    residues = [pivot for pivot in pivots if pivot is not None]
+    print()
+    print(f"copy pivots at LAMBDA 0 ({len(residues)} copies of workload users whose source keeps weights, "
+          f"{len(pivots) - len(residues)} whose source falls to its threshold): "
+          f"{min(residues):+.3f} to {max(residues):+.3f} units of M16")
     failures = class_failures + case_failures
     for failure in failures:
         print(f"FAILED {failure}")
