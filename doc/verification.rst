@@ -333,7 +333,8 @@ copied weak users (5 tests)            D1 at two LAMBDA, D2, D3 and E           
                                        eigenvalue (160)
 =====================================  =========================================  ========================================
 
-At commit ``0ff66ce`` the file gives 953 passed and 5 expected failures of
+Run alone (``python3 -m pytest model/tests/test_dependent_weak_users.py``),
+the file gives 953 passed and 5 expected failures of
 958 tests in about 7 s. Three copies have a source 12 dB or more below the
 other users, outside the power spread for which the accuracy limits hold:
 user 1 of E (20 dB down, norm error 1.13e-3, RZF error -40.9 dB) and user 1

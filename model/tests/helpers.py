@@ -22,3 +22,13 @@ def run(case, stale=None):
 
 def reference_of(case):
     return reference.rzf_weights(case["G"], case["H"], cases.lambda_value(case["lambda"]))
+
+
+def rzf_of_users(case, users):
+    """RZF weights of the given users only, norm 2^15, as reference.rzf_weights."""
+    basis = reference.null_space_basis(case["G"])
+    effective = case["H"][users] @ basis
+    gram = effective @ effective.conj().T
+    regularization = cases.lambda_value(case["lambda"]) * np.eye(len(users))
+    weights = basis @ effective.conj().T @ np.linalg.pinv(gram + regularization, hermitian=True)
+    return weights * (reference.OUTPUT_NORM / np.linalg.norm(weights))

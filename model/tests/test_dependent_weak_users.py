@@ -7,7 +7,7 @@ import pytest
 
 import cases
 import reference
-from helpers import run
+from helpers import run, rzf_of_users
 
 # name       subband  source  scale  copy  LAMBDA
 COPIES = (
@@ -67,15 +67,6 @@ def norm_error(weights):
 def saturated_parts(weights):
     parts = np.concatenate([weights.real.ravel(), weights.imag.ravel()])
     return int(np.isin(parts, (-32768, 32767)).sum())
-
-
-def rzf_of_users(case, users):
-    basis = reference.null_space_basis(case["G"])
-    effective = case["H"][users] @ basis
-    gram = effective @ effective.conj().T
-    regularization = cases.lambda_value(case["lambda"]) * np.eye(len(users))
-    weights = basis @ effective.conj().T @ np.linalg.pinv(gram + regularization, hermitian=True)
-    return weights * (reference.OUTPUT_NORM / np.linalg.norm(weights))
 
 
 def parametrize(subbands, marks=None):
@@ -145,7 +136,7 @@ def test_only_the_copy_gets_zero_weights(name, case):
     assert zero == [COPY_OF[name]]
 
 
-@parametrize(COPIED, E_NORM)
+@parametrize(COPIED + SWEEP, {**E_NORM, **SWEEP_NORM})
 def test_output_norm(name, case):
     weights, _ = result(name, case)
     error = norm_error(weights)
@@ -153,7 +144,7 @@ def test_output_norm(name, case):
     assert error < 1e-3
 
 
-@parametrize(COPIED)
+@parametrize(COPIED + SWEEP)
 def test_no_part_at_the_limits(name, case):
     weights, _ = result(name, case)
     saturated = saturated_parts(weights)
@@ -161,7 +152,7 @@ def test_no_part_at_the_limits(name, case):
     assert saturated == 0
 
 
-@parametrize(COPIED)
+@parametrize(COPIED + SWEEP)
 def test_leakage(name, case):
     weights, _ = result(name, case)
     leakage = reference.leakage_db(case["G"], weights)
@@ -232,30 +223,6 @@ def test_sweep_copy_gets_zero_weights(name, case):
     zero = zero_columns(weights)
     print(f"FIGURE {name} zero_columns {zero}")
     assert SWEEP_COPY in zero
-
-
-@parametrize(SWEEP, SWEEP_NORM)
-def test_sweep_output_norm(name, case):
-    weights, _ = result(name, case)
-    error = norm_error(weights)
-    print(f"FIGURE {name} norm_error {error:.2e}")
-    assert error < 1e-3
-
-
-@parametrize(SWEEP)
-def test_sweep_no_part_at_the_limits(name, case):
-    weights, _ = result(name, case)
-    saturated = saturated_parts(weights)
-    print(f"FIGURE {name} saturated_parts {saturated}")
-    assert saturated == 0
-
-
-@parametrize(SWEEP)
-def test_sweep_leakage(name, case):
-    weights, _ = result(name, case)
-    leakage = reference.leakage_db(case["G"], weights)
-    print(f"FIGURE {name} leakage_db {leakage:.1f}")
-    assert leakage < -70.0
 
 
 @pytest.mark.parametrize("name", sorted(SWEEP_NORM))

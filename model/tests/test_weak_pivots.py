@@ -7,7 +7,7 @@ import pytest
 
 import cases
 import reference
-from helpers import run
+from helpers import run, rzf_of_users
 
 DEPENDENT = list(zip(("copy_lambda_0", "copy_lambda_1e-3", "gaussian_copy"), cases.dependent_users()))
 ABSENT = list(zip(("user_5_lambda_1e-3", "user_5_lambda_1e-2", "four_users_lambda_1e-4"), cases.absent_users()))
@@ -32,16 +32,6 @@ def weak_users(case):
         elif any(np.array_equal(channels[user], channels[lower]) for lower in range(user)):
             weak.append(user)
     return weak
-
-
-def rzf_of_users(case, users):
-    """RZF weights of the given users only, norm 2^15, as reference.rzf_weights."""
-    basis = reference.null_space_basis(case["G"])
-    effective = case["H"][users] @ basis
-    gram = effective @ effective.conj().T
-    regularization = cases.lambda_value(case["lambda"]) * np.eye(len(users))
-    weights = basis @ effective.conj().T @ np.linalg.pinv(gram + regularization, hermitian=True)
-    return weights * (reference.OUTPUT_NORM / np.linalg.norm(weights))
 
 
 def parametrize(subbands):
