@@ -552,6 +552,66 @@ proc net_load_slews {net} {
   return [list $driver $loads]
 }
 # The mean location of some pins, in database units.
+# repair_timing -hold puts its buffers at the driver. One whose loads stand
+# far away drives the long wire with its own small output (run 058: a BUFx2
+# at 72 um from its inverter, 351.8 ps at SS, limit 320); beside its loads,
+# the wire hangs on the original driver instead, if that drives at least as
+# strongly. Cells that are not in names count as new.
+proc hold_buffers_to_loads {block names dbu} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$input eq "" || $output eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend loads $iterm
+      }
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {![llength $loads] || $driver eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set far 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set far [expr {max($far, (abs($x - $inst_x) + abs($y - $inst_y)) / $dbu)}]
+    }
+    regexp {x(\d+)} [[$inst getMaster] getName] -> own_drive
+    if {$far <= 40.0 || ![regexp {x(\d+)} [[[$driver getInst] getMaster] getName] -> driver_drive] || \
+        $driver_drive < $own_drive} {
+      continue
+    }
+    lassign [iterm_centroid $loads] x y
+    lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    touch [$input getNet] [$output getNet]
+    utl::info FLW 1035 [format "ECO: %s %.1f um from its loads, moved beside them to (%.1f, %.1f)" \
+      [$inst getName] $far $x $y]
+    incr moved
+  }
+  return $moved
+}
+
 proc iterm_centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -636,6 +696,7 @@ utl::info FLW 998 "ECO: $repeaters clock repeaters"
 # below); more than 24 slow loads are split across the wider side of their
 # extent into two groups, each with its own buffer.
 set split_slew [expr {[info exists ::env(ECO_SPLIT_SLEW)] ? $::env(ECO_SPLIT_SLEW) : 280.0}]
+set split_offset 10.0
 set splits 0
 if {[eco_step split]} {
   set slow_nets {}
@@ -704,7 +765,17 @@ if {[eco_step split]} {
       set toward [expr {$distance > 0.0 ? 0.5 * max(0.0, 1.0 - $extent / $distance) : 0.0}]
       set x [expr {$x + $toward * ($driver_x / $dbu - $x)}]
       set y [expr {$y + $toward * ($driver_y / $dbu - $y)}]
-      lassign [free_point $block $x $y $dbu] x y
+      # A buffer pushed off an SRAM to its far edge cuts no wire and only
+      # adds its input capacitance to the long one (run 058: 291 ps before,
+      # 350 ps after), so such a group stays on its net.
+      lassign [free_point $block $x $y $dbu] free_x free_y
+      if {abs($free_x - $x) + abs($free_y - $y) > $split_offset} {
+        utl::info FLW 1034 [format "ECO: %s worst load slew %.1f ps, a macro holds the point (%.1f, %.1f); not split" \
+          [$net getName] $worst $x $y]
+        continue
+      }
+      set x $free_x
+      set y $free_y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $group {iterm_pin $iterm}] \
         -location [list $x $y] \
         -buffer_name "eco_split_$splits" -net_name "eco_split_net_$splits"
@@ -1144,7 +1215,12 @@ if {[eco_step setup]} {
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 if {[eco_step hold]} {
   utl::info FLW 999 "ECO: hold margin $hold_margin ps"
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  hold_buffers_to_loads $block $names $dbu
   update_parasitics
 }
 
@@ -1419,6 +1495,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
+    hold_buffers_to_loads $block $names $dbu
     incr changes
   }
   if {!$changes} {
