@@ -239,8 +239,9 @@ proc touch {args} {
 }
 
 # The tree net whose driver arrival comes nearest the target, counting
-# 0.2 ps for each um from the pin; the net the pin is on is left out.
-proc nearest_tree_net {candidates current target iterm dbu} {
+# 0.2 ps for each um from the pin; the net the pin is on, and nets beyond
+# reach (um), are left out.
+proc nearest_tree_net {candidates current target iterm dbu {reach 1e9}} {
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set choice ""
   foreach candidate $candidates {
@@ -249,6 +250,9 @@ proc nearest_tree_net {candidates current target iterm dbu} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {$distance > $reach} {
+      continue
+    }
     set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
     if {$choice eq "" || $cost < [lindex $choice 0]} {
       set choice [list $cost $net $arrival]
@@ -1091,9 +1095,14 @@ for {set round 0} {$round < 4} {incr round} {
     if {$driver_arrival eq ""} {
       continue
     }
+    # The move is timed before its wire is routed. Run 058 moved two
+    # u_ubuf address registers, 43.9 ps late, to a leaf net farther away,
+    # and routed they read 133.9 ps of clock slew at TT (limit 60) and lay
+    # 59.1 ps after the clk mean at SS (limit 47.05), so a register moves
+    # only to a tree net within 20 um.
     set late [expr {$arrival - $register_mean}]
     set target [expr {$driver_arrival - $late}]
-    set choice [nearest_tree_net $candidates $old_net $target $clock_input $dbu]
+    set choice [nearest_tree_net $candidates $old_net $target $clock_input $dbu 20.0]
     if {$choice eq ""} {
       continue
     }
