@@ -701,6 +701,7 @@ utl::info FLW 998 "ECO: $repeaters clock repeaters"
 # extent into two groups, each with its own buffer.
 set split_slew [expr {[info exists ::env(ECO_SPLIT_SLEW)] ? $::env(ECO_SPLIT_SLEW) : 280.0}]
 set split_offset 10.0
+set split_obstructed [expr {[info exists ::env(ECO_SPLIT_OBSTRUCTED_SLEW)] ? $::env(ECO_SPLIT_OBSTRUCTED_SLEW) : 304.0}]
 set splits 0
 if {[eco_step split]} {
   set slow_nets {}
@@ -769,11 +770,14 @@ if {[eco_step split]} {
       set toward [expr {$distance > 0.0 ? 0.5 * max(0.0, 1.0 - $extent / $distance) : 0.0}]
       set x [expr {$x + $toward * ($driver_x / $dbu - $x)}]
       set y [expr {$y + $toward * ($driver_y / $dbu - $y)}]
-      # A buffer pushed off an SRAM to its far edge cuts no wire and only
-      # adds its input capacitance to the long one (run 058: 291 ps before,
-      # 350 ps after), so such a group stays on its net.
+      # Where an SRAM holds that point, the buffer goes to the nearest free
+      # point on its edge, and whether that cuts the routed wire depends on
+      # the way round. Run 058's split of net25393 (291 ps) went to the
+      # SRAM's far edge and read 350 ps at its own input, while splits of
+      # nets at 350 and 367 ps on another edge held. So a net takes such a
+      # buffer only when it reads ECO_SPLIT_OBSTRUCTED_SLEW or more.
       lassign [free_point $block $x $y $dbu] free_x free_y
-      if {abs($free_x - $x) + abs($free_y - $y) > $split_offset} {
+      if {abs($free_x - $x) + abs($free_y - $y) > $split_offset && $worst < $split_obstructed} {
         utl::info FLW 1034 [format "ECO: %s worst load slew %.1f ps, a macro holds the point (%.1f, %.1f); not split" \
           [$net getName] $worst $x $y]
         continue
