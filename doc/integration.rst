@@ -924,3 +924,25 @@ its clock energy (1.345 pJ on each edge), the 3 mW budget for each SRAM,
 and so every figure of this section that includes them, is an estimate.
 The SRAM clock gate changes when the macro sees a clock edge, not what
 the view charges for one.
+
+17. Pivot thresholds
+====================
+
+The pivot thresholds of the specification, section 7.4, change only the
+sequencer's scalar command table (RTL commit ``0ff66ce``). Ports,
+registers, latency, outline, pins, straps, clocks and resets stay those of
+sections 2 to 10, 15 and 16.
+
+The derivative outline with the thresholds is run 059 (``make
+NSP_VARIANT=small signoff`` from an empty folder at ``0ff66ce``). It ended
+``SIGNOFF PASS nsp-small: 28 passed`` at 57.74 mW, and its views pass
+``make views-check``. Its smallest margins are setup +1.81 ps at SS and
+hold +3.47 ps at FF, its port registers lie within 31.7 ps of the ``clk``
+mean at SS, and its ``clk`` insertion delay at TT is 242.3 to 356.0 ps
+(mean 304.0 ps) on the block. Its static drop is 6.18 mV on ``VDD``
+(0.88%) and 5.87 mV on ``VSS`` (0.84%).
+
+The base outline with the thresholds (run 058) is not signed off: three
+pins over the slew limit and two port registers over the skew limit,
+from steps of the closing ECO (``runs/058_pivot_thresholds.rst``). For
+the base outline, release 1.2 (section 16) is the signed-off layout.

@@ -506,3 +506,23 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``056_eco_split.rst``
+   * - 058
+     - ``0ff66ce``
+     - sign-off from an empty folder; ``SIGNOFF FAIL nsp: 26 passed; failed: clocks, electrical`` (3 slew pins at up to 351.8 ps, two moved port registers)
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``058_pivot_thresholds.rst``
+   * - 059
+     - ``0ff66ce``
+     - sign-off from an empty folder; ``SIGNOFF PASS nsp-small: 28 passed``, every own script passes
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``058_pivot_thresholds.rst``

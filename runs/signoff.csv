@@ -14,16 +14,16 @@ nsp,synth_cells,79808
 nsp,timed_endpoints,52250
 nsp,wire_length_um,880808
 nsp-small,bench_subband_cycles,8691
-nsp-small,cell_area_um2,12672
+nsp-small,cell_area_um2,12981.8
 nsp-small,core_area_um2,33706.7
 nsp-small,die_area_um2,34520.7
 nsp-small,excepted_endpoints,8
 nsp-small,exceptions,7
-nsp-small,hold_slack_ns,0.004933
+nsp-small,hold_slack_ns,0.003467
 nsp-small,max_delays_ns,2.823
 nsp-small,period_ns,0.941
-nsp-small,power_mw,56.7588
-nsp-small,setup_slack_ns,0.0006
-nsp-small,synth_cells,79808
-nsp-small,timed_endpoints,52252
-nsp-small,wire_length_um,824069
+nsp-small,power_mw,57.7351
+nsp-small,setup_slack_ns,0.001809
+nsp-small,synth_cells,80612
+nsp-small,timed_endpoints,52292
+nsp-small,wire_length_um,842071

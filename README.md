@@ -8,72 +8,136 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 056](doc/images/layout_route.png)
+![Routed layout of run 059](doc/images/layout_route.png)
 
-*The routed base outline of run 056 (`make signoff` at commit `313fc8b`,
-its stages up to the detailed route built from an empty folder at `0747ea4`
-in run 052): SRAMs red, M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7
-orange; made by `make flow-picture` from `6_final.odb`.*
+*The routed derivative outline of run 059 (`make NSP_VARIANT=small
+signoff` at commit `0ff66ce` from an empty build folder): SRAMs red, M2
+green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make
+flow-picture` from `6_final.odb`.*
 
 ## Status
 
-**Release 1.2 is signed off at its release commit `a9db540`, both
-outlines.** It adds the pivot floor of the specification, section 7.4, to
-release 1.2's SRAM clock gating. The floor gives a dependent or absent
-user zero weights at any LAMBDA (RTL commit `0747ea4`). The clock gating
-stops each SRAM's clock between accesses, so that the workload power is
-at most 60 mW. Both outlines were built from empty folders at `0747ea4`,
-each in a clone of its own (runs 052 and 053). Both then went through the
-closing ECO of `313fc8b` and sign-off, from their own detailed routes
-(runs 056 and 057, `runs/056_eco_split.rst`).
+**The pivot thresholds are signed off on the derivative outline; the base
+outline is open.** Commit `0ff66ce` replaces the pivot floor of release
+1.2 by the pivot thresholds of the specification, section 7.4, so that a
+user that repeats a lower user's channel gets zero weights at every
+LAMBDA where keeping it would cancel the output norm, and an independent
+user keeps its weights. Before it, such inputs gave all-zero weights, or
+16 times the norm with saturated parts. The change lies in the
+sequencer's scalar command table (130 commands in phase G). Latency (8,562
+cycles), 8,691 cycles a subband, the Cholesky turnaround and every earlier
+test vector are unchanged. Both outlines were built from empty folders at
+`0ff66ce`, each in a clone of its own (runs 058 and 059,
+`runs/058_pivot_thresholds.rst`).
 
-* **Base outline, closed:** run 056 ended `SIGNOFF PASS nsp: 28 passed;
-  not applicable: frozen, antenna, rebuilt, levels, faults, record` at
-  **56.29 mW**. Every own script passed on its final database, and `make
-  views-check` passed on its views.
-* **Derivative outline, closed:** run 057 ended `SIGNOFF PASS nsp-small:
+* **Derivative outline, closed:** run 059 ended `SIGNOFF PASS nsp-small:
   28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-  record` at **56.76 mW**. Every own script passed on its final database,
-  and `make views-check` passed on its views.
-* The `--record` rows of both runs are in `runs/signoff.csv`.
-* At commit `a9db540`, on the builds of runs 056 and 057, `signoff run
-  signoff/nsp.toml --release` ended `SIGNOFF PASS nsp: 29 passed; not
-  applicable: frozen, antenna, rebuilt, levels, faults`, and the same with
-  `-D variant=small -D suffix=-small -D flow=build/flow-small` ended
-  `SIGNOFF PASS nsp-small: 29 passed`. In both, the record check found
-  all 16 recorded figures within 2%. Releases 1.0.1 and 1.1 stay signed
-  off at their release commits (see Earlier releases).
+  record` at **57.74 mW**, and every own script passed on its final
+  database.
+* **Base outline, open:** run 058 ended `SIGNOFF FAIL` on two checks.
+  `electrical` found three pins over the 320 ps slew limit (351.8 ps at
+  SS), behind two hold buffers and one split buffer that the closing ECO
+  put at the far side of an SRAM from their loads. `clocks` found two
+  u_ubuf address registers whose clock pins the ECO had moved to a tree
+  net farther away (133.9 ps of clock slew at TT, 59.1 ps after the clk
+  mean at SS). Every other check of `signoff` passed. Commits `1403bb6`,
+  `d8b5fa7` and `4439fd1` mend the three ECO steps, and run 060 takes run
+  058's detailed route through the mended ECO. Its result is not in this
+  commit.
+* The `--record` rows of run 059 are the `nsp-small` rows of
+  `runs/signoff.csv`. The `nsp` rows are still those of release 1.2 (run
+  056), and `signoff run --release` has not run on either build.
 
-Run 055 (the ECO of `4cdfad3`) had left two misses in the derivative, and
-`313fc8b` mends both:
-
-* **A scan-enable net at 342.1 ps at FF (limit 320 ps).** The ECO's
-  repair_design times with wire-load models on a routed database
-  (EST-0027), so it saw no routed slew. A new ECO step, `split`, puts the
-  slow loads of each signal net over 280 ps on the extraction behind a
-  buffer. The worst slew is now 287.6 ps in the base and 285.7 ps in the
-  derivative, both at SS.
-* **An SRAM 23.9 ps ahead of the clk mean (window 40 to 80 ps).** A clock
-  repeater's new net had no wires when the ECO timed that SRAM. Such an
-  SRAM is now left to the ECO's routed rounds, which judge every SRAM lead
-  on the extraction of the routed result.
-
-The pivot floor changes only the scalar command table and the scalar
-unit's fixed command (a zero flag). Latency (8,562 cycles), 8,691 cycles a
-subband and every pass start are unchanged, and every earlier test vector
-is bit-equal. A copied user at LAMBDA 0 or 1e-3 of the mean eigenvalue now
-gives a norm of 2^15 with no saturated part. Leakage is -78.7 and -79.8 dB,
-and the weights are -54.6 and -54.5 dB from the RZF of the independent
-users. The earlier RTL gave 7.7 x 2^15 with saturation, or all-zero
-weights. The specification's section 12 gives the accuracy over classes
-of input (`model/accuracy_sweep.py`).
+Release 1.2 (pivot floor and SRAM clock gating) stays signed off at its
+release commit `a9db540`, both outlines (see Earlier releases).
 
 ## Targets and results
 
-The table gives the targets against run 056 (base) and run 057
-(derivative). Both ran the ECO of commit `313fc8b` on stages up to the
-detailed route from runs 052 and 053 at `0747ea4`. Figures that rest on
-the SRAM's typical-only view are marked as estimates.
+The table gives the targets against run 058 (base) and run 059
+(derivative), both built at `0ff66ce`. Figures that rest on the SRAM's
+typical-only view are marked as estimates.
+
+| target | limit | base, run 058 | derivative, run 059 | state |
+|---|---|---|---|---|
+| throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
+| bench runs on RTL (`signoff` bench), weak-pivot cases included | all pass | 14 of 14 items | 14 of 14 items | met |
+| bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | 20 of 20 items | met |
+| final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass | pass | met |
+| mutants caught, all / control | 85% / 70% | 96.7% / 90.0%; survivors 17, 90 and 101, settled at their units (`make mutant-proofs`, `mutant-tests`) | 96.7% / 90.0% | met |
+| line / branch coverage | 90% / 90% | 99.3% / 99.0% | 99.3% / 99.0% | met |
+| setup at SS, TT and FF, both modes | no violation | +1.79 ps at SS, +98.5 ps at TT, +143.8 ps at FF | +1.81 ps at SS, +141.9 ps at TT, +204.3 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | +19.0 ps at SS, +8.59 ps at TT, +2.20 ps at FF | +6.59 ps at SS, +5.80 ps at TT, +3.47 ps at FF | met (estimate as above) |
+| port registers near the clk mean | 47.05 ps | 59.1 ps at SS; 3 of 291 over | 31.7 ps at SS; 0 of 292 over | base open |
+| clock slew (`signoff` clocks) | 60 ps at TT | 133.9 ps, 2 pins over | 54.0 ps | base open |
+| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 351.8 ps at SS, 3 pins over | worst slew 278.5 ps at SS, 251 ps at FF; capacitance 13.9 fF (limit 23.04) | base open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 56.7 to 70.6 ps | 42.1 to 60.5 ps | met (estimate) |
+| reg_clk balanced to clk (own clock report) | under 30 ps | 0.1 ps before the clk mean | 3.1 ps before the clk mean | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 900,572 um | 0 violations, opens and shorts; 842,071 um | met |
+| DRC (`signoff` drc) | clean | pass, 258 rules | pass, 258 rules | met, as judged by the command |
+| layout against netlist (`signoff` lvs) | matched | pass (traced; the kit has no LVS deck) | pass (traced) | met |
+| workload power at TT (`signoff` power, goal) | at most 60 mW | 57.04 mW | 57.74 mW | met (estimate: SRAM views typical only) |
+| static IR drop | at most 2% per rail | VDD 0.79%, VSS 0.66% | VDD 0.88%, VSS 0.84% | met (estimate) |
+| scan shift, 16 chains | `SCAN SHIFT PASS` | pass | pass | met |
+| four-state reset simulation | no unknown output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
+| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 2.3% of cells | pass; SLVT 2.1% of cells | met |
+| clock nets of the global route (`make check-clock-route`) | at most twice the Steiner length plus 20 um | pass | pass | met |
+| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | not run | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | met |
+| outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
+| size | at most 100,000 cells | 80,612 synthesized | 80,612 synthesized | met |
+| clk register spread at SS (aim, not a bar) | 60 ps | 226.3 ps (the two moved registers) | 103.5 ps | aim missed |
+
+What is closed: the derivative outline with the pivot thresholds, in
+every check of `signoff` and every own script, and the RTL checks of both
+(bench with the new weak-pivot case, mutants, coverage, gate-level
+simulation and equivalence). Release 1.2 stays closed on both outlines.
+
+What is open or unchecked:
+
+* The base outline with the pivot thresholds (run 058: `electrical` and
+  `clocks`, above). Run 060 with the mended ECO had not ended at this
+  commit.
+* Accuracy below the model limits for some dependent users, as
+  the specification's section 12 states and the model tests list as
+  strict expected failures: a copy whose source lies 12 dB or more below
+  the other users keeps the norm error of that weak source (1.04e-3 to
+  1.19e-3 against 1e-3, -40.9 dB against -45 dB for a source 20 dB down),
+  and a copy kept at 5e-2 of the mean eigenvalue is about 2 dB less
+  accurate (-39.4 dB, 2.8e-3) than the row for an eigenvalue ratio of 90.
+  A nearly dependent user whose own direction carries less than about
+  0.4 lambda falls to its threshold at small LAMBDA and gets zero weights.
+* The margins are thin: setup +1.81 ps at SS and hold +3.47 ps at FF in
+  the derivative. The clk register spread (103.5 ps in the derivative) is
+  above the 60 ps that the clock design aims at.
+* The closing ECO's slew step (`design`) repairs nothing on the routed
+  database, because repair_design there works on wire-load models
+  (EST-0027). The `split` step does its slew work. The derivative's ECO
+  router ended with 479 markers; sign-off's routing and DRC checks find
+  none in the final layout. DER_MARKERS
+* The idle power and the power by unit (`make idle-power`, `make
+  power-groups`) were not run on runs 058 and 059. Datasheet section 16.2
+  gives them for release 1.2.
+* The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
+  killed only by unit benches.
+* Listed, not done: a clock gate on the sequencer's rarely written
+  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`), and an
+  own workload activity of the final netlist (Verilator 5.046 stopped with
+  an internal error). The base's clock-route detour of run 046 was never
+  explained.
+
+Each run is listed in `runs/runs.rst`.
+
+## Earlier releases
+
+### Release 1.2
+
+Release 1.2 adds the pivot floor and the SRAM clock gating to release
+1.1's RTL and is signed off at its release commit `a9db540` (layout files
+of `313fc8b`), both outlines: run 056 (base) ended `SIGNOFF PASS nsp: 28
+passed` at 56.29 mW and run 057 (derivative) `SIGNOFF PASS nsp-small: 28
+passed` at 56.76 mW, built from runs 052 and 053 at `0747ea4`
+(`runs/056_eco_split.rst`). At `a9db540`, `signoff run --release` passed
+on both builds (29 passed each, all 16 recorded figures within 2%). Its
+figures:
 
 | target | limit | base, run 056 | derivative, run 057 | state |
 |---|---|---|---|---|
@@ -103,48 +167,6 @@ the SRAM's typical-only view are marked as estimates.
 | outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
 | size | at most 100,000 cells | 79,808 synthesized | 79,808 synthesized | met |
 | clk register spread at SS (aim, not a bar) | 60 ps | 99.6 ps | 73.8 ps | aim missed |
-
-What is closed: both outlines of release 1.2, in every check of `signoff`,
-every own script and the views check. So are the RTL checks of both: the
-bench with the weak-pivot cases, mutants with the three survivors settled
-at their units, coverage, gate-level simulation and equivalence.
-
-What is open or unchecked:
-
-* The margins are thin: setup +0.60 ps at SS in the derivative and
-  +4.54 ps in the base, and hold +2.72 ps at FF in the base. The clk
-  register spread (99.6 ps in the base) is above the 60 ps that the clock
-  design aims at.
-* The closing ECO's slew step (`design`) still repairs nothing on the
-  routed database, because repair_design there works on wire-load models
-  (EST-0027). The `split` step now does its slew work. The step stays for
-  capacitance, but has not been seen to repair a net on a routed block.
-* The derivative's ECO router ended with 263 markers, kept after its
-  first call stopped on DRT-1231. Sign-off's routing and DRC checks do not
-  find them in the final layout, and `make NSP_VARIANT=small eco-markers`
-  on run 057 ended `ECO MARKERS PASS: none of 263 markers is real` and
-  `ECO MARKERS GDS PASS`. The base's ECO router ended at 0.
-* The base's own clock route check failed on run 046's global route
-  (`lanes[0]`, 0.5 um over its bound) and passes on run 052's. The cause
-  of that detour was not found.
-* The idle power and the power by unit (`make idle-power`, `make
-  power-groups`) are own scripts, not sign-off. Datasheet section 16.2
-  gives their figures for runs 056 and 057.
-* The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
-  killed only by unit benches.
-* At eigenvalue ratios of M near 5,000, the pivot floor can give one
-  nearly dependent user zero weights (4 of 16 subbands in the sweep). At
-  lambda 10^4 times the mean eigenvalue, a user whose Gram diagonal rounds
-  to zero gets zero weights. Both cases lie outside the limits of the
-  specification's section 12, which states them.
-* Listed, not done: a clock gate on the sequencer's rarely written
-  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`), and an
-  own workload activity of the final netlist (Verilator 5.046 stopped with
-  an internal error).
-
-Each run is listed in `runs/runs.rst`.
-
-## Earlier releases
 
 Releases 1.0.1 (base outline) and 1.1 (derivative) are signed off with
 the RTL of commit `b4d9f4e`, before the SRAM clock gates and the pivot
@@ -265,22 +287,29 @@ integration datasheet: outline, pins, blockages, power grid and IR budget,
 clocks and insertion delay, resets, port budgets, timing views, scan, the
 two-instance rules, the SRAM model and what is not signed off; its
 section 15 gives release 1.1's outline, pins, straps, insertion delay and
-two-instance rules, and section 16 release 1.2's power and sign-off
-state. `make NSP_VARIANT=small signoff` writes the derivative's views
+two-instance rules, section 16 release 1.2's power and sign-off state,
+and section 17 that of the pivot thresholds. `make NSP_VARIANT=small
+signoff` writes the derivative's views
 under `build/views-small`.
 
-The head of this repository builds release 1.2, whose release commit is
-`a9db540` (its layout's files are those of `313fc8b`). To repeat the base
-build of runs 052 and 056, run `make signoff FLOW_ROUTE_CORES=7` in a clean clone
-with `build/` empty, and `make NSP_VARIANT=small signoff
-FLOW_ROUTE_CORES=7` for the derivative (runs 053 and 057). With the two
-side by side, run 052 reached its views in about 3 h 5 min, and runs 056
-and 057 took 1 h 41 min and 1 h 50 min from the ECO to the end of
-sign-off; the flow's default of 14 routing threads gives other routes.
-`make views-check` (with `NSP_VARIANT=small` for the derivative) then
-checks the views, and `signoff run signoff/nsp.toml --release` (with `-D
-variant=small -D suffix=-small -D flow=build/flow-small` for the
-derivative) runs the release bars.
+The head of this repository builds the pivot thresholds (RTL of
+`0ff66ce`) with the closing ECO of `4439fd1`. The signed-off derivative of
+run 059 was built with the ECO of `0ff66ce`, before `1403bb6`, `d8b5fa7`
+and `4439fd1`: to repeat it, check out `0ff66ce` in a clean clone and, with
+`build/` empty, run `make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`
+(4 h 6 min beside the base run), then `make NSP_VARIANT=small
+views-check`. The base of run 058 comes from `make signoff
+FLOW_ROUTE_CORES=7` at the same commit.
+
+Release 1.2's release commit is `a9db540` (its layout's files are those of
+`313fc8b`). To repeat its base build (runs 052 and 056), run `make
+signoff FLOW_ROUTE_CORES=7` there in a clean clone with `build/` empty,
+and `make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7` for the
+derivative (runs 053 and 057). With the two side by side, run 052 reached
+its views in about 3 h 5 min. `make views-check` (with `NSP_VARIANT=small`
+for the derivative) then checks the views, and `signoff run
+signoff/nsp.toml --release` (with `-D variant=small -D suffix=-small -D
+flow=build/flow-small` for the derivative) runs the release bars.
 
 To rebuild release 1.1, check out its release commit `1d6f4d3` (its
 layout's files are those of `b55d746`) in a clean clone and, with the
