@@ -935,8 +935,9 @@ sections 2 to 10, 15 and 16.
 
 The derivative outline with the thresholds is run 059 (``make
 NSP_VARIANT=small signoff`` from an empty folder at ``0ff66ce``). It ended
-``SIGNOFF PASS nsp-small: 28 passed`` at 57.74 mW, and its views pass
-``make views-check``. Its smallest margins are setup +1.81 ps at SS and
+``SIGNOFF PASS nsp-small: 28 passed`` at 57.74 mW, its views pass ``make
+views-check``, and at commit ``ce04951`` the release bars (``signoff run
+--release``) passed on its build, 29 checks. Its smallest margins are setup +1.81 ps at SS and
 hold +3.47 ps at FF, its port registers lie within 31.7 ps of the ``clk``
 mean at SS, and its ``clk`` insertion delay at TT is 242.3 to 356.0 ps
 (mean 304.0 ps) on the block. Its static drop is 6.18 mV on ``VDD``

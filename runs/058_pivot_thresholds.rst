@@ -127,13 +127,21 @@ rule goes by the net's own slew: ``net25393`` (291.3 ps) stays whole.
 copy of run 058's build folder, so that the stage stamps redo the closing
 ECO and what follows it from run 058's detailed route. Two earlier starts
 at ``1403bb6`` and ``d8b5fa7`` were stopped within their first ECO steps.
-It started at 16:05 UTC, and its result is not part of this record.
+It started at 16:05 UTC and was stopped in its closing ECO, so it has no
+result. Its log showed the mended steps at work: 12 nets left whole with
+their buffer point on an SRAM (``net25393`` among them, at 291.3 ps) and
+115 hold buffers moved beside their loads, whose drivers now take the
+long wires.
 
 5. Not done
 ===========
 
-* ``signoff run --release`` did not run on either build, and the ``nsp``
-  rows of ``runs/signoff.csv`` are still run 056's.
+* At ``ce04951``, on run 059's build, ``signoff run --release`` (with the
+  derivative's ``-D`` options) ended ``SIGNOFF PASS nsp-small: 29
+  passed``, all 16 recorded figures within 2%. It did not run on the base,
+  whose ``nsp`` rows of ``runs/signoff.csv`` are still run 056's.
+* ``make NSP_VARIANT=small eco-markers`` on run 059 ended ``ECO MARKERS
+  PASS: none of 479 markers is real`` and ``ECO MARKERS GDS PASS``.
 * ``make idle-power`` and ``make power-groups`` did not run on runs 058
   and 059. ``make views-check`` ran on run 059's views only (``VIEWS
   PASS``, ``VIEW PASS SS``, ``VIEW PASS FF``).

@@ -45,8 +45,12 @@ test vector are unchanged. Both outlines were built from empty folders at
   058's detailed route through the mended ECO. Its result is not in this
   commit.
 * The `--record` rows of run 059 are the `nsp-small` rows of
-  `runs/signoff.csv`. The `nsp` rows are still those of release 1.2 (run
-  056), and `signoff run --release` has not run on either build.
+  `runs/signoff.csv`. At commit `ce04951`, on run 059's build, `signoff
+  run signoff/nsp.toml -D variant=small -D suffix=-small -D
+  flow=build/flow-small --release` ended `SIGNOFF PASS nsp-small: 29
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
+  all 16 recorded figures within 2%. The `nsp` rows are still those of
+  release 1.2 (run 056).
 
 Release 1.2 (pivot floor and SRAM clock gating) stays signed off at its
 release commit `a9db540`, both outlines (see Earlier releases).
@@ -95,7 +99,9 @@ What is open or unchecked:
 
 * The base outline with the pivot thresholds (run 058: `electrical` and
   `clocks`, above). Run 060 with the mended ECO had not ended at this
-  commit.
+  commit and was stopped. Its hold pass moved 115 hold buffers beside
+  their loads, so their drivers now take the long wires; whether that
+  holds the slew limit has not been measured.
 * Accuracy below the model limits for some dependent users, as
   the specification's section 12 states and the model tests list as
   strict expected failures: a copy whose source lies 12 dB or more below
@@ -112,7 +118,9 @@ What is open or unchecked:
   database, because repair_design there works on wire-load models
   (EST-0027). The `split` step does its slew work. The derivative's ECO
   router ended with 479 markers; sign-off's routing and DRC checks find
-  none in the final layout. DER_MARKERS
+  none in the final layout, and `make NSP_VARIANT=small eco-markers` on
+  run 059 ended `ECO MARKERS PASS: none of 479 markers is real` and `ECO
+  MARKERS GDS PASS`.
 * The idle power and the power by unit (`make idle-power`, `make
   power-groups`) were not run on runs 058 and 059. Datasheet section 16.2
   gives them for release 1.2.
@@ -355,8 +363,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `538ee04` in 11 minutes
-57 seconds, at `a9db540` (release 1.2) in 15 minutes 20 seconds, beside
+fresh clone passed with an empty HOME at commit `ce04951` (runs 058 and
+059's documents) in 8 minutes 51 seconds, beside the ECO of run 060; at
+`538ee04` in 11 minutes 57 seconds, at `a9db540` (release 1.2) in 15 minutes 20 seconds, beside
 two release runs; at `75e613f` in 13
 minutes 37 seconds, at `4cdfad3` (the flow of
 runs 054 and 055) in 13 minutes 10 seconds, beside two sign-off runs, and
