@@ -555,12 +555,17 @@ proc net_load_slews {net} {
   }
   return [list $driver $loads]
 }
-# The mean location of some pins, in database units.
 # repair_timing -hold puts its buffers at the driver. One whose loads stand
 # far away drives the long wire with its own small output (run 058: a BUFx2
-# at 72 um from its inverter, 351.8 ps at SS, limit 320); beside its loads,
-# the wire hangs on the original driver instead, if that drives at least as
-# strongly. Cells that are not in names count as new.
+# at 72 um from its inverter, 351.8 ps at SS, limit 320). Moved beside its
+# loads, as in run 061, the whole wire hangs on the driver instead: there a
+# chain of two hold buffers moved one after the other left a BUFx3 driving
+# 96.5 um (398.0 ps at SS), and another BUFx3 105 um (336.4 ps). So a new
+# hold buffer more than 40 um from its loads goes to the free point nearest
+# halfway between its driver and its loads, if that shortens the longer of
+# its two wires by 5 um or more and the driver drives at least as strongly.
+# A chain is taken buffer by buffer, each against where the last one went.
+# Cells that are not in names count as new.
 proc hold_buffers_to_loads {block names dbu} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -595,27 +600,58 @@ proc hold_buffers_to_loads {block names dbu} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
-    set far 0.0
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] ok x y
-      set far [expr {max($far, (abs($x - $inst_x) + abs($y - $inst_y)) / $dbu)}]
-    }
-    regexp {x(\d+)} [[$inst getMaster] getName] -> own_drive
-    if {$far <= 40.0 || ![regexp {x(\d+)} [[[$driver getInst] getMaster] getName] -> driver_drive] || \
-        $driver_drive < $own_drive} {
+    set far [pins_reach $loads $inst_x $inst_y $dbu]
+    if {$far <= 40.0 || ![regexp {x(\d+)} [[$inst getMaster] getName] -> own_drive]} {
       continue
     }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set before [expr {max($far, [pins_reach [list $driver] $inst_x $inst_y $dbu])}]
     lassign [iterm_centroid $loads] x y
-    lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    touch [$input getNet] [$output getNet]
-    utl::info FLW 1035 [format "ECO: %s %.1f um from its loads, moved beside them to (%.1f, %.1f)" \
-      [$inst getName] $far $x $y]
-    incr moved
+    lassign [free_point $block [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] $dbu] x y
+    set new_x [expr {round($x * $dbu)}]
+    set new_y [expr {round($y * $dbu)}]
+    set after [expr {max([pins_reach $loads $new_x $new_y $dbu], [pins_reach [list $driver] $new_x $new_y $dbu])}]
+    if {![regexp {x(\d+)} [[[$driver getInst] getMaster] getName] -> driver_drive] || $driver_drive < $own_drive} {
+      utl::info FLW 1036 [format "ECO: %s %.1f um from its loads; its driver is weaker, not moved" [$inst getName] $far]
+    } elseif {$after > $before - 5.0} {
+      utl::info FLW 1036 [format "ECO: %s %.1f um from its loads; halfway leaves %.1f um, not moved" \
+        [$inst getName] $far $after]
+    } else {
+      $inst setLocation $new_x $new_y
+      touch [$input getNet] [$output getNet]
+      utl::info FLW 1035 [format "ECO: %s %.1f um from its loads, moved halfway to (%.1f, %.1f), longest wire %.1f um" \
+        [$inst getName] $far $x $y $after]
+      incr moved
+    }
+    # Where an SRAM holds the halfway point, the buffer lands on its edge
+    # and still drives 55 to 68 um (a trial of this step on run 058's final
+    # database, in 35 of its 95 moves). A buffer whose own wire stays over
+    # 40 um drives it as a BUFx4.
+    lassign [$inst getLocation] inst_x inst_y
+    set own [pins_reach $loads $inst_x $inst_y $dbu]
+    if {$own > 40.0 && $own_drive < 4} {
+      set master [[ord::get_db] findMaster [regsub {^BUFx\d+} [[$inst getMaster] getName] BUFx4]]
+      if {$master ne "NULL"} {
+        $inst swapMaster $master
+        touch [$input getNet] [$output getNet]
+        utl::info FLW 1037 [format "ECO: %s drives %.1f um, now %s" [$inst getName] $own [$master getName]]
+      }
+    }
   }
   return $moved
 }
 
+# The farthest of some pins from a point (database units), in um
+proc pins_reach {iterms x y dbu} {
+  set far 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set far [expr {max($far, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
+  }
+  return $far
+}
+
+# The mean location of some pins, in database units.
 proc iterm_centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -996,6 +1032,105 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 1007 "ECO: $::sram_delays SRAM clock delay buffers, $::sram_moves SRAM clock gate inputs moved"
 
+# Port registers that arrive more than threshold ps after the register
+# mean: those below a clock gate by gate (a list of arrivals), the others by
+# register.
+proc late_port_registers {port_pins register_mean threshold} {
+  set gates [dict create]
+  set ungated [dict create]
+  foreach pin $port_pins {
+    set arrival [clock_arrival_ps $pin]
+    if {$arrival eq "" || $arrival <= $register_mean + $threshold} {
+      continue
+    }
+    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
+    if {$gate ne ""} {
+      dict lappend gates [$gate getName] $arrival
+    } else {
+      dict set ungated [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+    }
+  }
+  return [list $gates $ungated]
+}
+
+# A late register outside any clock gate. Each move is timed before its
+# wire is routed. Run 058 moved two u_ubuf address registers, 43.9 ps
+# late, to a leaf net farther away, and routed they read 133.9 ps of clock
+# slew at TT (limit 60) and lay 59.1 ps after the clk mean at SS (limit
+# 47.05). Run 061 let them move only within 20 um, where no tree net
+# arrived earlier: they moved between two leaf nets that arrived with
+# their own (480.0 against 479.5 ps), and routed lay 79.3 ps after the
+# mean; u_output.port_valid, 47.3 ps after, found no net at all. So the
+# register's clock pin moves to a tree net within 20 um only if that
+# arrives 10 ps or more before its own driver; else its leaf buffer's input
+# moves to the tree net within 80 um whose arrival comes nearest the
+# input's arrival less the lateness, again only 10 ps or more earlier. A
+# strong tree buffer then drives the longer wire, and the register keeps
+# its short one. A leaf moves once a call, for its latest register.
+proc late_register_moves {block ungated register_mean candidates dbu} {
+  set moves 0
+  set leaves [dict create]
+  dict for {inst_name arrival} $ungated {
+    set clock_input [[$block findInst $inst_name] findITerm CLK]
+    set old_net [$clock_input getNet]
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::info FLW 1038 "ECO: $inst_name late, its clock net has no driving cell; not moved"
+      continue
+    }
+    set driver_arrival [clock_arrival_ps [iterm_pin $driver]]
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    set late [expr {$arrival - $register_mean}]
+    set target [expr {$driver_arrival - $late}]
+    set choice [nearest_tree_net $candidates $old_net $target $clock_input $dbu 20.0]
+    if {$choice ne "" && [lindex $choice 2] <= $driver_arrival - 10.0} {
+      lassign $choice cost net net_arrival
+      move_clock_input $clock_input $net
+      utl::info FLW 983 [format "%s: %.1f ps late, clock moved to %s at %.1f ps (target %.1f)" \
+        $inst_name $late [$net getName] $net_arrival $target]
+      incr moves
+      continue
+    }
+    set leaf [$driver getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      utl::info FLW 1038 [format "ECO: %s %.1f ps late below %s, no earlier net within 20 um; not moved" \
+        $inst_name $late [$leaf getName]]
+      continue
+    }
+    if {![dict exists $leaves [$leaf getName]] || $late > [lindex [dict get $leaves [$leaf getName]] 0]} {
+      dict set leaves [$leaf getName] [list $late $inst_name]
+    }
+  }
+  dict for {leaf_name entry} $leaves {
+    lassign $entry late inst_name
+    set leaf_input [[$block findInst $leaf_name] findITerm A]
+    set input_arrival [clock_arrival_ps [iterm_pin $leaf_input]]
+    if {$input_arrival eq ""} {
+      continue
+    }
+    set target [expr {$input_arrival - $late}]
+    set choice [nearest_tree_net $candidates [$leaf_input getNet] $target $leaf_input $dbu 80.0]
+    if {$choice eq "" || [lindex $choice 2] > $input_arrival - 10.0} {
+      utl::info FLW 1038 [format "ECO: %s %.1f ps late, no tree net within 80 um of %s arrives earlier; not moved" \
+        $inst_name $late $leaf_name]
+      continue
+    }
+    lassign $choice cost net net_arrival
+    move_clock_input $leaf_input $net
+    utl::info FLW 1040 [format "ECO: %s %.1f ps late, input of %s moved to %s at %.1f ps (input at %.1f, target %.1f)" \
+      $inst_name $late $leaf_name [$net getName] $net_arrival $input_arrival $target]
+    incr moves
+  }
+  return $moves
+}
+
 # ============================================================================
 # Flip-flops on branch nets of the tree
 # ============================================================================
@@ -1066,55 +1201,12 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   set register_mean [mean_clock_arrival clk slow]
-  set gates [dict create]
-  set ungated [dict create]
-  foreach pin $port_pins {
-    set arrival [clock_arrival_ps $pin]
-    if {$arrival eq "" || $arrival <= $register_mean + 25.0} {
-      continue
-    }
-    set gate [clock_gate_above [sta::sta_to_db_pin $pin]]
-    if {$gate ne ""} {
-      dict lappend gates [$gate getName] $arrival
-    } else {
-      dict set ungated [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
-    }
-  }
+  lassign [late_port_registers $port_pins $register_mean 25.0] gates ungated
   if {![dict size $gates] && ![dict size $ungated]} {
     break
   }
   set candidates [clk_tree_candidates $block]
-
-  # A late register outside any clock gate moves to the ungated tree net
-  # whose driver arrives as much earlier as the register is late.
-  dict for {inst_name arrival} $ungated {
-    set clock_input [[$block findInst $inst_name] findITerm CLK]
-    set old_net [$clock_input getNet]
-    set driver_arrival ""
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver_arrival [clock_arrival_ps [iterm_pin $iterm]]
-      }
-    }
-    if {$driver_arrival eq ""} {
-      continue
-    }
-    # The move is timed before its wire is routed. Run 058 moved two
-    # u_ubuf address registers, 43.9 ps late, to a leaf net farther away,
-    # and routed they read 133.9 ps of clock slew at TT (limit 60) and lay
-    # 59.1 ps after the clk mean at SS (limit 47.05), so a register moves
-    # only to a tree net within 20 um.
-    set late [expr {$arrival - $register_mean}]
-    set target [expr {$driver_arrival - $late}]
-    set choice [nearest_tree_net $candidates $old_net $target $clock_input $dbu 20.0]
-    if {$choice eq ""} {
-      continue
-    }
-    lassign $choice cost net net_arrival
-    move_clock_input $clock_input $net
-    utl::info FLW 983 [format "%s: %.1f ps late, clock moved to %s at %.1f ps (target %.1f)" \
-      $inst_name $late [$net getName] $net_arrival $target]
-  }
+  late_register_moves $block $ungated $register_mean $candidates $dbu
   dict for {gate_name arrivals} $gates {
     set gate [$block findInst $gate_name]
     set clock_input [$gate findITerm CLK]
@@ -1487,12 +1579,32 @@ proc sram_leads_outside {low high} {
   }
   return $outside
 }
+# Late port registers as well, at 40 ps (7 ps inside sign-off's 47.05):
+# in run 061 u_output.port_valid read 47.3 ps at sign-off, and no step
+# before routing had moved it.
+proc late_ports_routed {port_pins} {
+  set register_mean [mean_clock_arrival clk slow]
+  lassign [late_port_registers $port_pins $register_mean 40.0] gates ungated
+  set worst -1e9
+  foreach pin $port_pins {
+    set arrival [clock_arrival_ps $pin]
+    if {$arrival ne ""} {
+      set worst [expr {max($worst, $arrival - $register_mean)}]
+    }
+  }
+  return [list $register_mean $gates $ungated $worst]
+}
 for {set round 0} {$round < 2} {incr round} {
   set worst [sta::worst_slack -min]
   set sram_outside [expr {[eco_step sram] ? [sram_leads_outside 42.0 78.0] : 0}]
-  utl::info FLW 1020 [format "ECO: routed round %d, worst hold %.2f ps, %d SRAM clock leads outside 42 to 78 ps" \
-    $round $worst $sram_outside]
-  if {$worst >= 0.0 && !$sram_outside} {
+  set late_ungated [dict create]
+  set latest 0.0
+  if {[eco_step clock]} {
+    lassign [late_ports_routed $port_pins] register_mean late_gates late_ungated latest
+  }
+  utl::info FLW 1020 [format "ECO: routed round %d, worst hold %.2f ps, %d SRAM clock leads outside 42 to 78 ps, %d ungated port registers over 40 ps late (latest %.1f ps)" \
+    $round $worst $sram_outside [dict size $late_ungated] $latest]
+  if {$worst >= 0.0 && !$sram_outside && ![dict size $late_ungated]} {
     break
   }
   set names [dict create]
@@ -1504,6 +1616,10 @@ for {set round 0} {$round < 2} {incr round} {
   set changes 0
   if {$sram_outside} {
     set changes [sram_round 42.0 78.0 1]
+    update_parasitics
+  }
+  if {[dict size $late_ungated]} {
+    incr changes [late_register_moves $block $late_ungated $register_mean [clk_tree_candidates $block] $dbu]
     update_parasitics
   }
   if {[sta::worst_slack -min] < 0.0} {
@@ -1550,6 +1666,11 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -end_incremental
   eco_detailed_route $block
   update_parasitics 1
+}
+if {[eco_step clock]} {
+  lassign [late_ports_routed $port_pins] register_mean late_gates late_ungated latest
+  utl::info FLW 1039 [format "ECO: routed, worst hold %.2f ps, latest port register %.1f ps after the clk mean" \
+    [sta::worst_slack -min] $latest]
 }
 report_tns
 report_wns
