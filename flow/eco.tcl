@@ -115,16 +115,25 @@ proc nets_by_name {nets} {
   return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
+# On the output side every register in the ports' fanin counts, not only
+# the start of each port's worst path: run 061 left u_output.port_valid
+# out, which drives m_axis_tvalid behind another register's worse path, and
+# sign-off read it 47.3 ps after the clk mean (limit 47.05).
 proc port_register_pins {ports direction} {
   if {$direction eq "in"} {
-    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set ends {}
+    foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
   } else {
-    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    set ends [get_fanin -to $ports -startpoints_only -flat]
   }
   set clock_pins {}
-  foreach path $paths {
-    set end [expr {$direction eq "in" ? "endpoint" : "startpoint"}]
-    set cell [get_cells -of_objects [get_property $path $end]]
+  foreach end $ends {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $end]
     if {[string match ICG* [get_property $cell ref_name]]} {
       continue
     }
