@@ -567,30 +567,26 @@ proc net_load_slews {net} {
 # repair_timing -hold puts its buffers at the driver. One whose loads stand
 # far away drives the long wire with its own small output (run 058: a BUFx2
 # at 72 um from its inverter, 351.8 ps at SS, limit 320). Moved beside its
-# loads, as in run 061, the whole wire hangs on the driver instead: there a
-# chain of two hold buffers moved one after the other left a BUFx3 driving
-# 96.5 um (398.0 ps at SS), and another BUFx3 105 um (336.4 ps). So a new
-# hold buffer more than 40 um from its loads goes to the free point nearest
-# halfway between its driver and its loads, if that shortens the longer of
-# its two wires by 5 um or more and the driver drives at least as strongly.
-# A chain is taken buffer by buffer, each against where the last one went.
-# Cells that are not in names count as new.
-proc hold_buffers_to_loads {block names dbu} {
-  set moved 0
+# loads (run 061), the wire hung on the driver instead: after a chain of
+# two moves a BUFx3 drove 96.5 um (398.0 ps). Moved halfway (run 063), 95
+# of them crowded two points beside an SRAM, and the router's detours
+# there took a BUFx2's 91 um net from 268.7 to 320.1 ps. So a new hold
+# buffer stays where repair put it, and one that drives more than 40 um
+# to its farthest load becomes a BUFx4. Cells that are not in names count
+# as new.
+proc size_far_hold_buffers {block names dbu} {
+  set sized 0
   foreach inst [$block getInsts] {
     if {[dict exists $names [$inst getName]] || ![string match hold* [$inst getName]]} {
       continue
     }
-    set input ""
     set output ""
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
-      } elseif {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal]} {
         set output $iterm
       }
     }
-    if {$input eq "" || $output eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+    if {$output eq "" || [$output getNet] eq "NULL"} {
       continue
     }
     set loads {}
@@ -599,55 +595,24 @@ proc hold_buffers_to_loads {block names dbu} {
         lappend loads $iterm
       }
     }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {![llength $loads] || $driver eq ""} {
+    if {![llength $loads] || ![regexp {^BUFx(\d+)_} [[$inst getMaster] getName] -> own_drive] || $own_drive >= 4} {
       continue
     }
-    lassign [$inst getLocation] inst_x inst_y
-    set far [pins_reach $loads $inst_x $inst_y $dbu]
-    if {$far <= 40.0 || ![regexp {x(\d+)} [[$inst getMaster] getName] -> own_drive]} {
-      continue
-    }
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    set before [expr {max($far, [pins_reach [list $driver] $inst_x $inst_y $dbu])}]
-    lassign [iterm_centroid $loads] x y
-    lassign [free_point $block [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}] $dbu] x y
-    set new_x [expr {round($x * $dbu)}]
-    set new_y [expr {round($y * $dbu)}]
-    set after [expr {max([pins_reach $loads $new_x $new_y $dbu], [pins_reach [list $driver] $new_x $new_y $dbu])}]
-    if {![regexp {x(\d+)} [[[$driver getInst] getMaster] getName] -> driver_drive] || $driver_drive < $own_drive} {
-      utl::info FLW 1036 [format "ECO: %s %.1f um from its loads; its driver is weaker, not moved" [$inst getName] $far]
-    } elseif {$after > $before - 5.0} {
-      utl::info FLW 1036 [format "ECO: %s %.1f um from its loads; halfway leaves %.1f um, not moved" \
-        [$inst getName] $far $after]
-    } else {
-      $inst setLocation $new_x $new_y
-      touch [$input getNet] [$output getNet]
-      utl::info FLW 1035 [format "ECO: %s %.1f um from its loads, moved halfway to (%.1f, %.1f), longest wire %.1f um" \
-        [$inst getName] $far $x $y $after]
-      incr moved
-    }
-    # Where an SRAM holds the halfway point, the buffer lands on its edge
-    # and still drives 55 to 68 um (a trial of this step on run 058's final
-    # database, in 35 of its 95 moves). A buffer whose own wire stays over
-    # 40 um drives it as a BUFx4.
     lassign [$inst getLocation] inst_x inst_y
     set own [pins_reach $loads $inst_x $inst_y $dbu]
-    if {$own > 40.0 && $own_drive < 4} {
-      set master [[ord::get_db] findMaster [regsub {^BUFx\d+} [[$inst getMaster] getName] BUFx4]]
-      if {$master ne "NULL"} {
-        $inst swapMaster $master
-        touch [$input getNet] [$output getNet]
-        utl::info FLW 1037 [format "ECO: %s drives %.1f um, now %s" [$inst getName] $own [$master getName]]
-      }
+    if {$own <= 40.0} {
+      continue
     }
+    set master [[ord::get_db] findMaster [regsub {^BUFx\d+} [[$inst getMaster] getName] BUFx4]]
+    if {$master eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $master
+    touch [$output getNet]
+    utl::info FLW 1037 [format "ECO: %s drives %.1f um, now %s" [$inst getName] $own [$master getName]]
+    incr sized
   }
-  return $moved
+  return $sized
 }
 
 # The farthest of some pins from a point (database units), in um
@@ -1334,7 +1299,7 @@ if {[eco_step hold]} {
     dict set names [$inst getName] 1
   }
   repair_timing -hold -hold_margin $hold_margin -verbose
-  hold_buffers_to_loads $block $names $dbu
+  size_far_hold_buffers $block $names $dbu
   update_parasitics
 }
 
@@ -1633,7 +1598,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   if {[sta::worst_slack -min] < 0.0} {
     repair_timing -hold -hold_margin $hold_margin -verbose
-    hold_buffers_to_loads $block $names $dbu
+    size_far_hold_buffers $block $names $dbu
     incr changes
   }
   if {!$changes} {
