@@ -933,17 +933,19 @@ sequencer's scalar command table (RTL commit ``0ff66ce``). Ports,
 registers, latency, outline, pins, straps, clocks and resets stay those of
 sections 2 to 10, 15 and 16.
 
-The derivative outline with the thresholds is run 059 (``make
-NSP_VARIANT=small signoff`` from an empty folder at ``0ff66ce``). It ended
-``SIGNOFF PASS nsp-small: 28 passed`` at 57.74 mW, its views pass ``make
-views-check``, and at commit ``ce04951`` the release bars (``signoff run
---release``) passed on its build, 29 checks. Its smallest margins are setup +1.81 ps at SS and
-hold +3.47 ps at FF, its port registers lie within 31.7 ps of the ``clk``
-mean at SS, and its ``clk`` insertion delay at TT is 242.3 to 356.0 ps
-(mean 304.0 ps) on the block. Its static drop is 6.18 mV on ``VDD``
-(0.88%) and 5.87 mV on ``VSS`` (0.84%).
+The derivative outline with the thresholds is run 066: run 059's
+detailed route (``make NSP_VARIANT=small signoff`` from an empty folder at
+``0ff66ce``) through the closing ECO of ``b7731e7``. It ended ``SIGNOFF
+PASS nsp-small: 28 passed`` at 57.74 mW with every recorded figure of run
+059, and its views pass ``make NSP_VARIANT=small views-check``. Its
+smallest margins are setup +1.81 ps at SS and hold +3.47 ps at FF, its
+port registers lie within 31.7 ps of the ``clk`` mean at SS, and its
+``clk`` insertion delay at TT is 242.3 to 356.0 ps (mean 304.0 ps) on the
+block. Its static drop is 6.18 mV on ``VDD`` (0.88%) and 5.87 mV on
+``VSS`` (0.84%).
 
-The base outline with the thresholds (run 058) is not signed off: three
-pins over the slew limit and two port registers over the skew limit,
-from steps of the closing ECO (``runs/058_pivot_thresholds.rst``). For
-the base outline, release 1.2 (section 16) is the signed-off layout.
+The base outline with the thresholds (run 065, run 058's detailed route
+through the same ECO) is not signed off: two pins of one net read 322.6
+ps at SS against the slew limit of 320 ps
+(``runs/061_eco_mended.rst``). For the base outline, release 1.2
+(section 16) is the signed-off layout.

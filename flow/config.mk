@@ -127,8 +127,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # result; then the cells of the paths that still miss setup on that
 # extraction take their SLVT twins, which keep outline and pins, so that
 # nothing is routed again (eco_swap.tcl). After the routing of its changes
-# the ECO repairs hold and judges the SRAM clock leads again on the
-# extraction of the routed result (at most two rounds).
+# the ECO repairs hold and judges the SRAM clock leads and the late port
+# registers again on the extraction of the routed result (at most two
+# rounds).
 # Steps: repeat (a buffer halfway along a clock net whose far loads see more
 # than ECO_REPEAT_SLEW), regclk (reg_clk's root delay buffers out while
 # reg_clk's mean lies over 15 ps after clk's), sram (delay buffers at the
@@ -137,11 +138,13 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # earlier tree net within 40 um), sinks (a flip-flop left on a branch net
 # moves to the nearest leaf below it), split (the slow loads of a signal
 # net behind a buffer, see ECO_SPLIT_SLEW), clock (port registers more than
-# 25 ps from the clk mean: a late one's clock gate input, or its own clock
-# pin if ungated, moves to an earlier tree net, and an early one gets a
-# delay buffer), design (slew and capacitance), hold (at ECO_HOLD_MARGIN
-# ps), reset (shift-mode reset hold) and ports (a buffer on each input port
-# that reaches logic directly).
+# 25 ps from the clk mean: a late one's clock gate input moves to an
+# earlier tree net; an ungated one's clock pin moves to a tree net within
+# 20 um that arrives 10 ps earlier, or else its leaf buffer's input to one
+# within 80 um; an early one gets a delay buffer), design (slew and
+# capacitance), hold (at ECO_HOLD_MARGIN ps; a new hold buffer that drives
+# more than 40 um becomes a BUFx4), reset (shift-mode reset hold) and ports
+# (a buffer on each input port that reaches logic directly).
 export PRE_FILLCELL_TCL ?= $(NSP_FLOW_DIR)/eco_close.tcl
 export ECO_STEPS        ?= repeat regclk sram sinks split clock design hold reset ports
 # repair_design finds no estimated parasitics on the routed database

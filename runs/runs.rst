@@ -526,3 +526,73 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``058_pivot_thresholds.rst``
+   * - 060
+     - ``0ff66ce``
+     - run 058's detailed route through the ECO of ``4439fd1``; stopped in its closing ECO, no result
+     -
+     -
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``058_pivot_thresholds.rst``
+   * - 061
+     - ``0ff66ce``
+     - run 058's detailed route through the ECO of ``f722aa4``; ``SIGNOFF FAIL nsp: 26 passed; failed: electrical, clocks`` (2 pins behind moved hold buffers, up to 398.0 ps; port registers up to 79.3 ps late)
+     - +1.0 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``061_eco_mended.rst``
+   * - 062
+     - ``0ff66ce``
+     - run 059's detailed route through the ECO of ``f722aa4``; ``SIGNOFF PASS nsp-small: 28 passed``, run 059's figures
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``061_eco_mended.rst``
+   * - 063
+     - ``0ff66ce``
+     - run 058's detailed route through the ECO of ``594aebb``; ``SIGNOFF FAIL nsp: 27 passed; failed: electrical`` (2 pins at 320.1 ps)
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``061_eco_mended.rst``
+   * - 064
+     - ``0ff66ce``
+     - run 059's detailed route through the ECO of ``594aebb``; ``SIGNOFF PASS nsp-small: 28 passed``, run 059's figures
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``061_eco_mended.rst``
+   * - 065
+     - ``0ff66ce``
+     - run 058's detailed route through the ECO of ``b7731e7``; ``SIGNOFF FAIL nsp: 27 passed; failed: electrical`` (2 pins of ``net32386`` at 322.6 ps); every own script passes
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``061_eco_mended.rst``
+   * - 066
+     - ``0ff66ce``
+     - run 059's detailed route through the ECO of ``b7731e7``; ``SIGNOFF PASS nsp-small: 28 passed``, run 059's figures, every own script and the views check pass
+     - +1.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``061_eco_mended.rst``

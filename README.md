@@ -13,55 +13,60 @@ to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 *The routed derivative outline of run 059 (`make NSP_VARIANT=small
 signoff` at commit `0ff66ce` from an empty build folder): SRAMs red, M2
 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make
-flow-picture` from `6_final.odb`.*
+flow-picture` from `6_final.odb`. Run 066, at the head's layout files,
+gave the same sign-off figures.*
 
 ## Status
 
 **The pivot thresholds are signed off on the derivative outline; the base
-outline is open.** Commit `0ff66ce` replaces the pivot floor of release
-1.2 by the pivot thresholds of the specification, section 7.4, so that a
-user that repeats a lower user's channel gets zero weights at every
-LAMBDA where keeping it would cancel the output norm, and an independent
-user keeps its weights. Before it, such inputs gave all-zero weights, or
-16 times the norm with saturated parts. The change lies in the
-sequencer's scalar command table (130 commands in phase G). Latency (8,562
-cycles), 8,691 cycles a subband, the Cholesky turnaround and every earlier
-test vector are unchanged. Both outlines were built from empty folders at
-`0ff66ce`, each in a clone of its own (runs 058 and 059,
-`runs/058_pivot_thresholds.rst`).
+outline is open, by 2.6 ps of slew on one net.** Commit `0ff66ce`
+replaces the pivot floor of release 1.2 by the pivot thresholds of the
+specification, section 7.4, so that a user that repeats a lower user's
+channel gets zero weights at every LAMBDA where keeping it would cancel
+the output norm, and an independent user keeps its weights. Before it,
+such inputs gave all-zero weights, or 16 times the norm with saturated
+parts. The change lies in the sequencer's scalar command table (130
+commands in phase G). Latency (8,562 cycles), 8,691 cycles a subband, the
+Cholesky turnaround and every earlier test vector are unchanged. Both
+outlines were built from empty folders at `0ff66ce` (runs 058 and 059,
+`runs/058_pivot_thresholds.rst`), and their detailed routes then went
+through the mended closing ECO (runs 061 to 066,
+`runs/061_eco_mended.rst`). Runs 065 and 066 are those of commit
+`b7731e7`, whose layout files this head keeps; since then only documents
+and the ECO section's comments in `flow/config.mk` changed.
 
-* **Derivative outline, closed:** run 059 ended `SIGNOFF PASS nsp-small:
-  28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-  record` at **57.74 mW**, and every own script passed on its final
-  database.
-* **Base outline, open:** run 058 ended `SIGNOFF FAIL` on two checks.
-  `electrical` found three pins over the 320 ps slew limit (351.8 ps at
-  SS), behind two hold buffers and one split buffer that the closing ECO
-  put at the far side of an SRAM from their loads. `clocks` found two
-  u_ubuf address registers whose clock pins the ECO had moved to a tree
-  net farther away (133.9 ps of clock slew at TT, 59.1 ps after the clk
-  mean at SS). Every other check of `signoff` passed. Commits `1403bb6`,
-  `d8b5fa7` and `4439fd1` mend the three ECO steps, and run 060 takes run
-  058's detailed route through the mended ECO. Its result is not in this
-  commit.
-* The `--record` rows of run 059 are the `nsp-small` rows of
-  `runs/signoff.csv`. At commit `ce04951`, on run 059's build, `signoff
-  run signoff/nsp.toml -D variant=small -D suffix=-small -D
-  flow=build/flow-small --release` ended `SIGNOFF PASS nsp-small: 29
-  passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with
-  all 16 recorded figures within 2%. The `nsp` rows are still those of
-  release 1.2 (run 056).
+* **Derivative outline, closed:** run 066 (run 059's detailed route
+  through the closing ECO of `b7731e7`) ended `SIGNOFF PASS nsp-small: 28
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record` at **57.74 mW**, every own script passed on its final database,
+  and `make NSP_VARIANT=small views-check` ended `VIEWS PASS`, `VIEW PASS
+  SS` and `VIEW PASS FF`. Every recorded figure equals run 059's, as do
+  those of runs 062 and 064 at the two ECO commits before.
+* **Base outline, open:** run 065 (run 058's detailed route through the
+  same ECO) ended `SIGNOFF FAIL nsp (not signed off): 27 passed; failed:
+  electrical`. The two loads of `net32386`, 91 um of wire behind a BUFx2
+  of the flow's repair, read 322.6 ps at SS against the limit of 320 ps.
+  The net read 268.7 ps in run 061; its wire grew from 29.7 to 34.5 fF,
+  and what lengthened its route is not found. Every other check of
+  `signoff` passed, with the port registers within 35.9 ps of the clk
+  mean (limit 47.05), and every own script passed. Runs 061 and 063 had
+  failed on steps of the closing ECO, which commits `557f52e`, `594aebb`
+  and `b7731e7` mend.
+* The `--record` rows of the derivative (`nsp-small` in
+  `runs/signoff.csv`) are run 059's, and runs 062, 064 and 066 wrote the
+  same values. The `nsp` rows are still those of release 1.2 (run 056).
 
 Release 1.2 (pivot floor and SRAM clock gating) stays signed off at its
 release commit `a9db540`, both outlines (see Earlier releases).
 
 ## Targets and results
 
-The table gives the targets against run 058 (base) and run 059
-(derivative), both built at `0ff66ce`. Figures that rest on the SRAM's
+The table gives the targets against run 065 (base) and run 066
+(derivative), both at commit `b7731e7` from the detailed routes of runs
+058 and 059 (RTL of `0ff66ce`). Figures that rest on the SRAM's
 typical-only view are marked as estimates.
 
-| target | limit | base, run 058 | derivative, run 059 | state |
+| target | limit | base, run 065 | derivative, run 066 | state |
 |---|---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
 | bench runs on RTL (`signoff` bench), weak-pivot cases included | all pass | 14 of 14 items | 14 of 14 items | met |
@@ -69,39 +74,45 @@ typical-only view are marked as estimates.
 | final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass | pass | met |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0%; survivors 17, 90 and 101, settled at their units (`make mutant-proofs`, `mutant-tests`) | 96.7% / 90.0% | met |
 | line / branch coverage | 90% / 90% | 99.3% / 99.0% | 99.3% / 99.0% | met |
-| setup at SS, TT and FF, both modes | no violation | +1.79 ps at SS, +98.5 ps at TT, +143.8 ps at FF | +1.81 ps at SS, +141.9 ps at TT, +204.3 ps at FF | met (paths through the SRAMs: estimate) |
-| hold at SS, TT and FF, both modes | no violation | +19.0 ps at SS, +8.59 ps at TT, +2.20 ps at FF | +6.59 ps at SS, +5.80 ps at TT, +3.47 ps at FF | met (estimate as above) |
-| port registers near the clk mean | 47.05 ps | 59.1 ps at SS; 3 of 291 over | 31.7 ps at SS; 0 of 292 over | base open |
-| clock slew (`signoff` clocks) | 60 ps at TT | 133.9 ps, 2 pins over | 54.0 ps | base open |
-| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 351.8 ps at SS, 3 pins over | worst slew 278.5 ps at SS, 251 ps at FF; capacitance 13.9 fF (limit 23.04) | base open |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 56.7 to 70.6 ps | 42.1 to 60.5 ps | met (estimate) |
+| setup at SS, TT and FF, both modes | no violation | +1.77 ps at SS, +100.2 ps at TT, +153.4 ps at FF | +1.81 ps at SS, +141.9 ps at TT, +204.3 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | +13.5 ps at SS, +5.25 ps at TT, +2.70 ps at FF | +6.59 ps at SS, +5.80 ps at TT, +3.47 ps at FF | met (estimate as above) |
+| port registers near the clk mean | 47.05 ps | 35.9 ps at SS; 0 of 291 over | 31.7 ps at SS; 0 of 292 over | met |
+| clock slew (`signoff` clocks) | 60 ps at TT | 57.1 ps | 54.0 ps | met |
+| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 322.6 ps at SS, 2 pins over (`net32386`); 298.6 ps at TT, 289.9 ps at FF; capacitance 22.66 fF (limit 23.04) | worst slew 278.5 ps at SS, 251 ps at FF; capacitance 13.9 fF | base open |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 48.2 to 70.7 ps | 42.1 to 60.5 ps | met (estimate) |
 | reg_clk balanced to clk (own clock report) | under 30 ps | 0.1 ps before the clk mean | 3.1 ps before the clk mean | met |
-| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 900,572 um | 0 violations, opens and shorts; 842,071 um | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 899,874 um | 0 violations, opens and shorts; 842,071 um | met |
 | DRC (`signoff` drc) | clean | pass, 258 rules | pass, 258 rules | met, as judged by the command |
 | layout against netlist (`signoff` lvs) | matched | pass (traced; the kit has no LVS deck) | pass (traced) | met |
-| workload power at TT (`signoff` power, goal) | at most 60 mW | 57.04 mW | 57.74 mW | met (estimate: SRAM views typical only) |
+| workload power at TT (`signoff` power, goal) | at most 60 mW | 57.03 mW | 57.74 mW | met (estimate: SRAM views typical only) |
 | static IR drop | at most 2% per rail | VDD 0.79%, VSS 0.66% | VDD 0.88%, VSS 0.84% | met (estimate) |
 | scan shift, 16 chains | `SCAN SHIFT PASS` | pass | pass | met |
 | four-state reset simulation | no unknown output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
 | stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 2.3% of cells | pass; SLVT 2.1% of cells | met |
 | clock nets of the global route (`make check-clock-route`) | at most twice the Steiner length plus 20 um | pass | pass | met |
-| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | not run | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | met |
+| hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | met |
 | outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
 | size | at most 100,000 cells | 80,612 synthesized | 80,612 synthesized | met |
-| clk register spread at SS (aim, not a bar) | 60 ps | 226.3 ps (the two moved registers) | 103.5 ps | aim missed |
+| clk register spread at SS (aim, not a bar) | 60 ps | 227.8 ps | 103.5 ps | aim missed |
 
 What is closed: the derivative outline with the pivot thresholds, in
-every check of `signoff` and every own script, and the RTL checks of both
+every check of `signoff`, every own script and the views check, and the
+RTL checks of both
 (bench with the new weak-pivot case, mutants, coverage, gate-level
 simulation and equivalence). Release 1.2 stays closed on both outlines.
 
 What is open or unchecked:
 
-* The base outline with the pivot thresholds (run 058: `electrical` and
-  `clocks`, above). Run 060 with the mended ECO had not ended at this
-  commit and was stopped. Its hold pass moved 115 hold buffers beside
-  their loads, so their drivers now take the long wires; whether that
-  holds the slew limit has not been measured.
+* The base outline with the pivot thresholds: run 065 misses the slew
+  limit at the two loads of `net32386` (322.6 ps at SS, limit 320). The
+  next steps, not taken: compare that net's route in runs 061 and 065
+  with what the ECO changed along it, and let the closing ECO's routed
+  rounds judge signal slew over 300 ps as they judge hold, SRAM leads
+  and port registers.
+* The base's clock tree after the ECO: clock slew 57.1 ps at TT against
+  60, and a clk register spread of 227.8 ps at SS (330.3 to 558.1 ps, own
+  clock report), against 103.5 ps in the derivative. Which registers set
+  its ends was not read.
 * Accuracy below the model limits for some dependent users, as
   the specification's section 12 states and the model tests list as
   strict expected failures: a copy whose source lies 12 dB or more below
@@ -112,7 +123,7 @@ What is open or unchecked:
   A nearly dependent user whose own direction carries less than about
   0.4 lambda falls to its threshold at small LAMBDA and gets zero weights.
 * The margins are thin: setup +1.81 ps at SS and hold +3.47 ps at FF in
-  the derivative. The clk register spread (103.5 ps in the derivative) is
+  the derivative, +1.77 and +2.70 ps in the base. The clk register spread (103.5 ps in the derivative) is
   above the 60 ps that the clock design aims at.
 * The closing ECO's slew step (`design`) repairs nothing on the routed
   database, because repair_design there works on wire-load models
@@ -120,9 +131,9 @@ What is open or unchecked:
   router ended with 479 markers; sign-off's routing and DRC checks find
   none in the final layout, and `make NSP_VARIANT=small eco-markers` on
   run 059 ended `ECO MARKERS PASS: none of 479 markers is real` and `ECO
-  MARKERS GDS PASS`.
+  MARKERS GDS PASS`. MARKERS066
 * The idle power and the power by unit (`make idle-power`, `make
-  power-groups`) were not run on runs 058 and 059. Datasheet section 16.2
+  power-groups`) were not run on runs 058 to 066. Datasheet section 16.2
   gives them for release 1.2.
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
@@ -301,13 +312,18 @@ signoff` writes the derivative's views
 under `build/views-small`.
 
 The head of this repository builds the pivot thresholds (RTL of
-`0ff66ce`) with the closing ECO of `4439fd1`. The signed-off derivative of
-run 059 was built with the ECO of `0ff66ce`, before `1403bb6`, `d8b5fa7`
-and `4439fd1`: to repeat it, check out `0ff66ce` in a clean clone and, with
-`build/` empty, run `make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`
-(4 h 6 min beside the base run), then `make NSP_VARIANT=small
-views-check`. The base of run 058 comes from `make signoff
-FLOW_ROUTE_CORES=7` at the same commit.
+`0ff66ce`) with the closing ECO of `b7731e7`. Runs 065 and 066 took the
+detailed routes of runs 058 and 059 (both from empty folders at
+`0ff66ce`) through that ECO: to repeat them, run `make signoff
+FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
+FLOW_ROUTE_CORES=7` at `0ff66ce` in two clean clones with `build/` empty
+(runs 058 and 059, 4 h 20 min and 4 h 6 min side by side), then check
+out `b7731e7` in each and run the same commands again: the stage stamps
+redo the closing ECO and what follows it (about 1 h 25 min each). At the
+head the ECO's stamp differs again, since the ECO section's comments in
+`flow/config.mk` changed after `b7731e7`; a build at the head was not
+run. `make views-check` (with `NSP_VARIANT=small` for the derivative)
+then checks the views.
 
 Release 1.2's release commit is `a9db540` (its layout's files are those of
 `313fc8b`). To repeat its base build (runs 052 and 056), run `make
