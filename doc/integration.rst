@@ -937,7 +937,9 @@ The derivative outline with the thresholds is run 066: run 059's
 detailed route (``make NSP_VARIANT=small signoff`` from an empty folder at
 ``0ff66ce``) through the closing ECO of ``b7731e7``. It ended ``SIGNOFF
 PASS nsp-small: 28 passed`` at 57.74 mW with every recorded figure of run
-059, and its views pass ``make NSP_VARIANT=small views-check``. Its
+059, its views pass ``make NSP_VARIANT=small views-check``, and at
+commit ``ba1676e`` the release bars (``signoff run --release``) passed on
+its build, 29 checks. Its
 smallest margins are setup +1.81 ps at SS and hold +3.47 ps at FF, its
 port registers lie within 31.7 ps of the ``clk`` mean at SS, and its
 ``clk`` insertion delay at TT is 242.3 to 356.0 ps (mean 304.0 ps) on the

@@ -126,7 +126,10 @@ new hold buffers to BUFx4 and moved none.
 The two pins are the loads of ``net32386`` once more. With sign-off's
 extraction at SS its wire is 34.5 fF, as in run 063, against 29.7 fF in
 run 061, so the halfway moves of run 063 were not the cause. What makes the route longer is not
-found: its wire holds 643 entries in run 065 against 607 in run 061. One
+found. Read from the two final databases by a short odb script, its route
+runs round the SRAMs between driver and loads (91 um
+apart): 155.4 um on M2 to M7 in run 061 (16.7 um on M7), 175.2 um on M2
+to M6 in run 065, more of it on M5 and M6. One
 change that runs 063 and 065 share and run 061 lacks was read and ruled
 out: the clock step moved the input of ``clkbuf_leaf_186_clk_regs`` to
 an earlier tree net, but that buffer stands at (199.9, 10.0) um and its
@@ -140,7 +143,20 @@ Run 066 ended ``SIGNOFF PASS nsp-small: 28 passed`` with run 059's
 figures, and every own script passed. On its views ``make
 NSP_VARIANT=small views-check`` ended ``VIEWS PASS``, ``VIEW PASS SS``
 and ``VIEW PASS FF``. Its ``--record`` rows equal run 059's, so
-``runs/signoff.csv`` is unchanged.
+``runs/signoff.csv`` is unchanged. ``make NSP_VARIANT=small
+eco-markers`` ended ``ECO MARKERS PASS: none of 479 markers is real`` and
+``ECO MARKERS GDS PASS``. At commit ``ba1676e``, on its build,
+``signoff run signoff/nsp.toml -D variant=small -D suffix=-small -D
+flow=build/flow-small --release`` ended ``SIGNOFF PASS nsp-small: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+all 16 recorded figures within 2%.
+
+On run 066's final netlist ``make idle-power`` (with ``POWER_SIGNOFF`` and
+``POWER_NETLIST`` of the derivative's build) gave 7.857 mW from cells and
+SRAM views at TT, 28.857 mW with the 21 mW SRAM budget, 1.97% of the pins
+without idle activity (run 057: 28.70 mW); ``make power-groups`` ended
+``result PASS``, its sum agreeing with sign-off's 57.735 mW. Neither ran on
+the base.
 
 5. Not done
 ===========
@@ -153,5 +169,6 @@ and ``VIEW PASS FF``. Its ``--record`` rows equal run 059's, so
   registers.
 * ``signoff run --release`` did not run on the base, whose ``nsp`` rows
   of ``runs/signoff.csv`` are still run 056's (release 1.2).
-* ``make idle-power`` and ``make power-groups`` did not run on runs 061
-  to 066.
+* ``make idle-power`` and ``make power-groups`` did not run on the base
+  runs.
+* ``make eco-markers`` did not run on the base runs.

@@ -41,7 +41,12 @@ and the ECO section's comments in `flow/config.mk` changed.
   record` at **57.74 mW**, every own script passed on its final database,
   and `make NSP_VARIANT=small views-check` ended `VIEWS PASS`, `VIEW PASS
   SS` and `VIEW PASS FF`. Every recorded figure equals run 059's, as do
-  those of runs 062 and 064 at the two ECO commits before.
+  those of runs 062 and 064 at the two ECO commits before. At commit
+  `ba1676e`, on run 066's build, `signoff run signoff/nsp.toml -D
+  variant=small -D suffix=-small -D flow=build/flow-small --release`
+  ended `SIGNOFF PASS nsp-small: 29 passed; not applicable: frozen,
+  antenna, rebuilt, levels, faults`, with all 16 recorded figures within
+  2%.
 * **Base outline, open:** run 065 (run 058's detailed route through the
   same ECO) ended `SIGNOFF FAIL nsp (not signed off): 27 passed; failed:
   electrical`. The two loads of `net32386`, 91 um of wire behind a BUFx2
@@ -131,10 +136,16 @@ What is open or unchecked:
   router ended with 479 markers; sign-off's routing and DRC checks find
   none in the final layout, and `make NSP_VARIANT=small eco-markers` on
   run 059 ended `ECO MARKERS PASS: none of 479 markers is real` and `ECO
-  MARKERS GDS PASS`. MARKERS066
-* The idle power and the power by unit (`make idle-power`, `make
-  power-groups`) were not run on runs 058 to 066. Datasheet section 16.2
-  gives them for release 1.2.
+  MARKERS GDS PASS`.
+  On run 066 it ended the same, `none of 479 markers is real` and `ECO
+  MARKERS GDS PASS`; it was not run on the base.
+* The idle power and the power by unit ran on run 066 only (`make
+  idle-power` and `make power-groups` with `POWER_SIGNOFF` and
+  `POWER_NETLIST` of the derivative's build): idle 7.86 mW from cells and
+  SRAM views at TT, 28.86 mW with the 21 mW SRAM budget (1.97% of the pins
+  without idle activity), and the power by unit ended `result PASS`,
+  agreeing with sign-off's 57.735 mW. Not run on the base. Datasheet
+  section 16.2 gives release 1.2's figures.
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
 * Listed, not done: a clock gate on the sequencer's rarely written
@@ -379,8 +390,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `ce04951` (runs 058 and
-059's documents) in 8 minutes 51 seconds, beside the ECO of run 060; at
+fresh clone passed with an empty HOME at commit `ba1676e` (runs 061 to
+066's documents) in 9 minutes 34 seconds, beside a release run; at
+`ce04951` in 8 minutes 51 seconds, beside the ECO of run 060; at
 `538ee04` in 11 minutes 57 seconds, at `a9db540` (release 1.2) in 15 minutes 20 seconds, beside
 two release runs; at `75e613f` in 13
 minutes 37 seconds, at `4cdfad3` (the flow of
