@@ -275,6 +275,62 @@ def dependent_weak_users():
     return subbands
 
 
+
+def combined_users():
+    """A user that is the difference of two correlated users.
+
+    User 2 is first made a mix of users 1 and 2 with correlation rho, and
+    user 5 then carries user 1 less user 2, so its channel lies along the
+    weak direction of the pair. The LAMBDA words are fractions of the mean
+    eigenvalue of M of the changed subband: A1 (workload subband 1,
+    rho 0.7) at 3e-3, A2 (subband 3, rho 0.9) at 1e-3, A3 (subband 9,
+    rho 0.5) at 3e-3 and A4 (subband 1, rho 0.9) at 3e-4.
+    """
+    base = workload(count=10)
+    subbands = []
+    for index, rho, word in ((1, 0.7, 0x24a96ca), (3, 0.9, 0x24261a9), (9, 0.5, 0x24b16ce), (1, 0.9, 0x23e10bb)):
+        channels = base[index]["H"].copy()
+        channels[2] = quantize(rho * channels[1] + np.sqrt(1 - rho ** 2) * channels[2])
+        channels[5] = quantize(channels[1] - channels[2])
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
+
+def weak_copies():
+    """A copy of a user scaled down by s, source a and copy b.
+
+    B1 (workload subband 7, a = 6, s = 0.1, b = 2) at 1e-3 of the mean
+    eigenvalue of M, B2 (subband 0, a = 1, s = 0.1, b = 3) at 3e-3 and
+    B3 (subband 2, a = 6, s = 0.18, b = 2) at 3e-3.
+    """
+    base = workload(count=8)
+    subbands = []
+    for index, source, factor, copy, word in ((7, 6, 0.1, 2, 0x242a984), (0, 1, 0.1, 3, 0x24a1eaf),
+                                              (2, 6, 0.18, 2, 0x24a5f97)):
+        channels = base[index]["H"].copy()
+        channels[source] = quantize(channels[source] * factor)
+        channels[copy] = channels[source]
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
+
+def correlated_users():
+    """An independent user correlated with another, after a weak earlier user.
+
+    User 0 is scaled by s and user 5 is mixed with user 2 at a power share
+    of rho2 = 0.7. LAMBDA is M_00 / 7.2, with M_00 user 0's diagonal entry
+    of M: C1 (workload subband 0, s = 0.45), C2 (subband 5, s = 0.35) and
+    C3 (subband 13, s = 0.35).
+    """
+    base = workload(count=14)
+    subbands = []
+    for index, factor, word in ((0, 0.45, 0x257d8f4), (5, 0.35, 0x25799d3), (13, 0.35, 0x256cf83)):
+        channels = base[index]["H"].copy()
+        channels[0] = quantize(channels[0] * factor)
+        channels[5] = quantize(np.sqrt(0.7) * channels[2] + np.sqrt(0.3) * channels[5])
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -290,4 +346,7 @@ CASES = {
     "r12_dependent_users": dependent_users,
     "r12_absent_user": absent_users,
     "r12_dependent_weak_users": dependent_weak_users,
+    "r12_combined_users": combined_users,
+    "r12_weak_copies": weak_copies,
+    "r12_correlated_users": correlated_users,
 }

@@ -22,8 +22,7 @@ OUTPUT_NORM_LOG2 = 15
 PIVOT_FLOOR_LOG2 = 8      # a pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
 PIVOT_RESIDUE_LOG2 = 1    # residue allowance 2 (1 - lambda_g / 16) units of M16
 RESIDUE_LAMBDA_LOG2 = 4
-COPY_SHARE_LOG2 = 3       # a copy bound t_k counts below 2^-3
-COPY_LAMBDA_LOG2 = 8      # and while lambda_g is below 256 units
+CAP_RATIO_LOG2 = 5        # no threshold above (M16_max + lambda_g) / 32 - lambda_g
 ONE_OVER_ROOT2 = scalar.from_value(0.7071067811865476)
 
 
@@ -402,21 +401,25 @@ class Subband:
 
         The scalar commands are those of the schedule, in the same order.
         """
-        thresholds = []
-        largest = scalar.ZERO
-        lambda_part = scalar_scale(self.lambda_g, -COPY_LAMBDA_LOG2 - COPY_SHARE_LOG2)
+        largest = floors[0]
+        for floor in floors[1:]:
+            largest = scalar.maximum(largest, floor)
+        cap = scalar_scale(largest, PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
+        cap = scalar.sub(cap, scalar.sub(self.lambda_g, scalar_scale(self.lambda_g, -CAP_RATIO_LOG2)))
         residue = scalar_scale(scalar.sub(scalar.ONE, scalar_scale(self.lambda_g, -RESIDUE_LAMBDA_LOG2)),
                                PIVOT_RESIDUE_LOG2)
-        for j, floor in enumerate(floors):
-            bound = scalar_scale(scalar.mul(largest, ONE_OVER_ROOT2), PIVOT_FLOOR_LOG2 + 1)
-            if j < USERS - 1:
-                diagonal = scalar_scale(floor, PIVOT_FLOOR_LOG2)
-                share = scalar.mul(self.lambda_g, scalar.recip(scalar.add(diagonal, self.lambda_g)))
-                test = scalar_scale(scalar.maximum(share, lambda_part), COPY_SHARE_LOG2)
-                counted = scalar.pick(share, scalar.ZERO, scalar.sub(scalar.ONE, test))
-                largest = scalar.maximum(largest, counted)
-            copy = scalar.add(scalar.mul(floor, bound), residue)
-            thresholds.append(scalar.maximum(floor, copy))
+        bound_lambda = scalar_scale(scalar.mul(scalar.add(self.lambda_g, residue), ONE_OVER_ROOT2), 2)
+        weight = scalar.ZERO
+        thresholds = []
+        for floor in floors:
+            diagonal = scalar_scale(floor, PIVOT_FLOOR_LOG2)
+            share = scalar.mul(scalar.recip(scalar.sub(diagonal, bound_lambda)), bound_lambda)
+            weight = scalar.maximum(weight, share)
+            bound = scalar.maximum(scalar.mul(weight, diagonal), bound_lambda)
+            span = scalar.mul(diagonal, ONE_OVER_ROOT2)
+            bound = scalar.sub(span, scalar.sub(span, bound))
+            bound = scalar.maximum(bound, scalar_scale(scalar.mul(span, ONE_OVER_ROOT2), 1 - PIVOT_FLOOR_LOG2))
+            thresholds.append(scalar.sub(cap, scalar.sub(cap, bound)))
         return thresholds
 
     def gram_hermitian(self, row, column):

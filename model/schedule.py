@@ -43,8 +43,7 @@ SHIFT_HALF = 3 << 2
 PIVOT_FLOOR_LOG2 = 8
 PIVOT_RESIDUE_LOG2 = 1
 RESIDUE_LAMBDA_LOG2 = 4
-COPY_SHARE_LOG2 = 3
-COPY_LAMBDA_LOG2 = 8
+CAP_RATIO_LOG2 = 5
 CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
 
 
@@ -486,7 +485,7 @@ def schedule(lanes=4):
     engine.command("G.E14", "iadd", "I7", "G.E", "izero", immediate=-14)
     engine.command("G.g", "ilimit", "I7", "G.E14", immediate=0)
     engine.command("G.neg", "iadd", "I3", "izero", "G.g", flags=FLAG_NEGATE)
-    engine.command("lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
+    engine.command("G.lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
     engine.command("g.fixed", "fixed", None, second="G.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
 
     # pivot floors of section 7.4, M16_vv 2^-8, in the registers of r_v
@@ -538,9 +537,9 @@ def schedule(lanes=4):
 def pivot_thresholds(engine):
     """Thresholds of section 7.4 in F8..F15, as model/nsp_model.py pivot_thresholds.
 
-    F5 keeps the largest counted copy bound t_k so far, and F6 and F7 hold
-    the rest. Each command waits for the one before, so that the three
-    registers are reused in order.
+    F4 holds the lambda bound while they are formed and lambda_g again at
+    the end, F5 the cap and F6 the source weight. Each command waits for
+    the one before, so that the registers are reused in order.
     """
     chain = [f"G.floor.{v}" for v in range(8)]
 
@@ -548,31 +547,48 @@ def pivot_thresholds(engine):
         engine.command(name, *arguments, after=[chain[-1]], **keywords)
         chain.append(name)
 
-    for j in range(8):
-        floor = f"G.floor.{j}"
-        if j < 7:
-            issue(f"G.d.{j}", "scale", "F7", floor, "izero", immediate=PIVOT_FLOOR_LOG2)
-            issue(f"G.dl.{j}", "add", "F7", f"G.d.{j}", "lambda_g")
-            issue(f"G.dr.{j}", "recip", "F7", f"G.dl.{j}")
-            issue(f"G.t.{j}", "mul", "F7", "lambda_g", f"G.dr.{j}")
-            issue(f"G.lp.{j}", "scale", "F6", "lambda_g", "izero", immediate=-COPY_LAMBDA_LOG2 - COPY_SHARE_LOG2)
-            issue(f"G.tm.{j}", "max", "F6", f"G.t.{j}", f"G.lp.{j}")
-            issue(f"G.ts.{j}", "scale", "F6", f"G.tm.{j}", "izero", immediate=COPY_SHARE_LOG2)
-            issue(f"G.tc.{j}", "sub", "F6", "one", f"G.ts.{j}")
-            issue(f"G.tz.{j}", "pick", "F7", f"G.t.{j}", "zero", f"G.tc.{j}")
-        if j > 0:
-            issue(f"G.bm.{j}", "mul", "F6", f"G.max.{j - 1}", "root2")
-            issue(f"G.bs.{j}", "scale", "F6", f"G.bm.{j}", "izero", immediate=PIVOT_FLOOR_LOG2 + 1)
-        if j < 7:
-            issue(f"G.max.{j}", "max", "F5", "zero" if j == 0 else f"G.max.{j - 1}", f"G.tz.{j}")
-        if j > 0:
-            issue(f"G.fb.{j}", "mul", "F7", floor, f"G.bs.{j}")
-        issue(f"G.r1.{j}", "scale", "F6", "lambda_g", "izero", immediate=-RESIDUE_LAMBDA_LOG2)
-        issue(f"G.r2.{j}", "sub", "F6", "one", f"G.r1.{j}")
-        issue(f"G.r3.{j}", "scale", "F6", f"G.r2.{j}", "izero", immediate=PIVOT_RESIDUE_LOG2)
-        if j > 0:
-            issue(f"G.cp.{j}", "add", "F7", f"G.fb.{j}", f"G.r3.{j}")
-        issue(f"G.min.{j}", "max", f"F{8 + j}", floor, f"G.cp.{j}" if j else f"G.r3.{j}")
+    # cap from the largest floor
+    largest = "G.floor.0"
+    for v in range(1, 8):
+        issue(f"G.fmax.{v}", "max", "F5", largest, f"G.floor.{v}")
+        largest = f"G.fmax.{v}"
+    issue("G.cap.m", "scale", "F5", largest, "izero", immediate=PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
+    issue("G.cap.l", "scale", "F7", "G.lambda_g", "izero", immediate=-CAP_RATIO_LOG2)
+    issue("G.cap.s", "sub", "F7", "G.lambda_g", "G.cap.l")
+    issue("G.cap", "sub", "F5", "G.cap.m", "G.cap.s")
+
+    # lambda bound 2 sqrt(2) (lambda_g + e)
+    issue("G.e1", "scale", "F7", "G.lambda_g", "izero", immediate=-RESIDUE_LAMBDA_LOG2)
+    issue("G.e2", "sub", "F7", "one", "G.e1")
+    issue("G.e", "scale", "F7", "G.e2", "izero", immediate=PIVOT_RESIDUE_LOG2)
+    issue("G.le", "add", "F4", "G.lambda_g", "G.e")
+    issue("G.lr", "mul", "F4", "G.le", "root2")
+    issue("G.lb", "scale", "F4", "G.lr", "izero", immediate=2)
+
+    weight = "zero"
+    for v in range(8):
+        register = f"F{8 + v}"
+        issue(f"G.d.{v}", "scale", "F7", f"G.floor.{v}", "izero", immediate=PIVOT_FLOOR_LOG2)
+        issue(f"G.z.{v}", "sub", register, f"G.d.{v}", "G.lb")
+        issue(f"G.rz.{v}", "recip", register, f"G.z.{v}")
+        issue(f"G.s.{v}", "mul", register, f"G.rz.{v}", "G.lb")
+        issue(f"G.w.{v}", "max", "F6", weight, f"G.s.{v}")
+        weight = f"G.w.{v}"
+        issue(f"G.wd.{v}", "mul", register, weight, f"G.d.{v}")
+        issue(f"G.bl.{v}", "max", register, f"G.wd.{v}", "G.lb")
+        issue(f"G.sp.{v}", "mul", "F7", f"G.d.{v}", "root2")
+        issue(f"G.sd.{v}", "sub", register, f"G.sp.{v}", f"G.bl.{v}")
+        issue(f"G.sm.{v}", "sub", register, f"G.sp.{v}", f"G.sd.{v}")
+        issue(f"G.h.{v}", "mul", "F7", f"G.sp.{v}", "root2")
+        issue(f"G.f.{v}", "scale", "F7", f"G.h.{v}", "izero", immediate=1 - PIVOT_FLOOR_LOG2)
+        issue(f"G.bf.{v}", "max", register, f"G.sm.{v}", f"G.f.{v}")
+        issue(f"G.cd.{v}", "sub", "F7", "G.cap", f"G.bf.{v}")
+        issue(f"G.min.{v}", "sub", register, "G.cap", f"G.cd.{v}")
+
+    # lambda_g again for phase C
+    issue("G.m2sC.again", "iadd", "I4", "izero", "sC.neg", flags=SHIFT_TWICE)
+    issue("G.lambda_s.again", "scale", "F4", "lambda", "G.m2sC.again")
+    issue("lambda_g", "scale", "F4", "G.lambda_s.again", "G.neg")
 
 
 def block_exponent(engine, prefix, target, ready, registers, largest_register):
