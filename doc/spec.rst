@@ -475,53 +475,79 @@ lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
 
 A pivot at or below its threshold f'_j gives r_j = 0. After G.D the scalar
 unit forms every threshold from the diagonal of M and lambda_g, and keeps it
-in the float register of r_v (F8 to F15). In units of M16,
+in the float register of r_v (F8 to F15). In units of M16, with
+d_j = M16_jj,
 
-    f'_j = max(f_j, sqrt(2) T_j M16_jj + e),
+    f'_j = min(max(f_j, min(max(W_j d_j, b), d_j / sqrt(2))), c)
 
-with three terms:
+with the terms below.
 
-* the floor f_j = M_jj 2^(-g-8), which is M16_jj 2^-8,
-* the copy bound T_j, the largest t_k = lambda_g / (M16_kk + lambda_g) of the
-  users k < j with t_k < 2^-3, while lambda_g is below 256 units (T_j = 0
-  otherwise),
-* the residue allowance e = 2 (1 - lambda_g / 16) units while lambda_g is
-  below 16 units, and 0 above.
+==================  =========================================================
+term                value
+==================  =========================================================
+floor f_j           d_j 2^-8, formed as (d_j / sqrt(2)) / sqrt(2) 2^-7
+residue e           2 (1 - lambda_g / 16) units while lambda_g is below 16
+                    units, 0 above
+lambda bound b      2 sqrt(2) (lambda_g + e)
+source weight W_j   the largest b / (d_k - b) of the users k <= j with
+                    d_k > b, 0 when there is none
+span limit          d_j / sqrt(2)
+cap c               (M16_max + lambda_g) / 32 - lambda_g, with M16_max the
+                    largest d_k, or 0 when that is negative
+==================  =========================================================
 
-The floor takes effect at LAMBDA 0 for a nearly dependent user. Its pivot is
-then M16_jj times sin^2 of the angle between its projected channel and the
-span of users 0 to j-1, so the floor drops it when that angle is about 3.6
-degrees or less (sin^2 at most 2^-8).
+The pivot of user j is p_j = s_j + lambda_g g_j. Here s_j is the energy of
+its projected channel outside the span of users 0 to j-1, and
+g_j = x^H A (A + lambda_g I)^-1 x for the combination x of the earlier
+users' channels that comes closest to it, with A the leading block of M16.
+A user that depends on the earlier users has s_j = 0, so M has an
+eigenvalue of zero. Kept, such a user would put an eigenvalue of about
+lambda_g into M + lambda I, and its 1 / lambda_g in B would cancel in the
+norm identity of section 8 (all-zero weights, or many times the norm with
+saturated parts, at small lambda).
 
-The copy bound covers a copy with LAMBDA > 0, whose pivot is not zero. For a
-user j that repeats user k's channel at any scale, the pivot is lambda_g x^H
-A (A + lambda_g I)^-1 x, with A the leading block of M16 and x the scale at
-position k, and this is at most t_k M16_jj. The factor sqrt(2) leaves room
-for rounding. A kept copy would put an eigenvalue near lambda_g under the
-others, and its 1 / lambda_g in B would cancel in the norm identity of
-section 8 (all-zero weights, or 16 times the norm with saturated parts). The
-bound counts a source only while M16_kk lies above 7 lambda_g and lambda_g
-below 256 units, about 1/32 of the largest diagonal entry. Beyond either
-limit the regularization carries the pair, a kept copy is as accurate as a
-nearly dependent pair at that lambda (section 12), and an independent user
-close to an earlier one keeps its weights.
+* The floor takes effect at LAMBDA 0 for a nearly dependent user. Its pivot
+  is then d_j times sin^2 of the angle between its projected channel and the
+  span of users 0 to j-1, so the floor drops it when that angle is about 3.6
+  degrees or less.
+* The lambda bound covers a dependent user with g_j up to about 2.8, such as
+  the difference of two users (g_j below 2) or a copy of one user at up to
+  1.7 times its amplitude. The residue allowance in it covers the rounding
+  residue of such a pivot at small LAMBDA. M16 and L16 carry one block
+  exponent set by the strongest user, so the pivot of a copy at LAMBDA 0 is a
+  residue of about one unit (-1.23 to +1.29 units over 576 copies of
+  workload users at six scales from 1 to 0.03).
+* The source bound covers a copy of user k at any scale, whose pivot is
+  d_j lambda_g / (d_k + lambda_g) at most, and combinations of strong users.
+  A source counts only with d_k above b, so that an absent or very weak user
+  does not raise the thresholds of the users after it. W_j takes in user j's
+  own share, which matters only for d_j close to b, where the span limit
+  holds the threshold.
+* The span limit keeps every user whose energy outside the span of the
+  earlier users is more than 71% of its diagonal entry, so a weak user
+  that is not correlated with the earlier users keeps its weights at every
+  LAMBDA, even with d_j close to b.
+* The cap bounds every threshold. A user that falls has s_j <= p_j <= c, and
+  M has an eigenvalue of at most s_j, so a user falls only where the
+  eigenvalue ratio of M + lambda I is at least
+  (M16_max + lambda_g) / (c + lambda_g) = 32. Its regularization then carries
+  a dependent user whose pivot lies above the cap, which keeps its weights
+  with the accuracy of section 12.
 
-The residue allowance covers a copy at small LAMBDA. M16 and L16 carry one
-block exponent, set by the strongest user, so the pivot of a copy is a
-rounding residue of up to about one unit on top of its lambda_g part. Over
-575 copies of workload users at LAMBDA 0 (four pairs, six scales from 1 to
-0.03, 24 subbands) it lay between -1.23 and +1.29 units, which passes the
-floor of a user below 256 units. With the allowance an independent user
-falls to its threshold at LAMBDA 0 only when its pivot is below 2 units,
-some 36 dB below the largest diagonal entry.
+A copy of one user at its own scale has a pivot of about lambda_g and falls
+while lambda_g is below about M16_max / 63, the difference of two users
+while lambda_g is below about M16_max / 95. The eigenvalue ratio of
+M + lambda I is then at least 64 and 96. An absent user (M_jj = 0) has a zero pivot and
+gets r_j = 0 at any LAMBDA. With r_j = 0, column j of L, row and column j of
+T and of B, and the weights of user j are zero, and eT and sB are set from
+the other users alone.
 
-An independent user falls to the copy bound only when its pivot is within
-sqrt(2) of that of a copy, that is when the energy of its channel outside
-the span of the earlier users is below about 0.4 lambda_g at equal user
-powers. An absent user (M_jj = 0) has a zero pivot and gets r_j = 0 at any
-LAMBDA, and its t_k of 1 is not counted. With r_j = 0, column j of L, row
-and column j of T and of B, and the weights of user j are zero, and eT and
-sB are set from the other users alone.
+The source weight is formed from the diagonal entries, not from the pivots
+of the earlier users, so it does not see how close the earlier users are to
+each other. A combination of users along the weak direction of correlated
+earlier users, at coefficients above about one, can have a pivot above
+W_j d_j and below the cap. It then keeps its weights while lambda_g is small,
+and its norm error can be large (section 12).
 
 The scalar sequence of pivot j is listed below, with c0 the cycle in which
 the pivot is read.
@@ -540,8 +566,9 @@ c9     r  = pick(R, zero, m)         r_j into F8+j, zero when m_j = 0
 The fixed command in c8 serves the SCL ops of column j issued from c8, so the
 turnaround is 10 cycles. Its zero flag (flag bit 1) puts zero on the bus when
 the third operand is zero. The margin is formed while the rsqrt runs, and
-the thresholds take 130 commands in phase G while the G.u passes run, so
-neither adds a cycle.
+the thresholds take 140 commands in phase G while the G.u passes run, so
+neither adds a cycle. F4 holds the lambda bound while the thresholds are
+formed, and lambda_g again, from LAMBDA, sC and g, when they are done.
 
 8. Output scale
 ===============
@@ -568,10 +595,14 @@ sum) - (diagonal sum) of step 6:
 where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
 B'16 = round(B16 kappa) stays below 2^14, and the weights pass shifts by w.
 A user with r_j = 0 (section 7.4) has a zero row and column in B, so the norm
-is set from the other users alone. The copy bound of section 7.4 keeps a
-dependent user out of B while lambda_g is far below the other users'
-diagonal entries, where its eigenvalue of about lambda_g would give trace B
-and lambda_g ||B||_F^2 a common part of 1 / lambda_g that cancels. With zero weights (every r_j zero) nu is
+is set from the other users alone. The thresholds of section 7.4 keep a
+dependent user out of B up to the cap, where its eigenvalue of about
+lambda_g would give trace B and lambda_g ||B||_F^2 a common part of
+1 / lambda_g that cancels. Above the cap a dependent user keeps its weights.
+Its eigenvalue of M16, zero but for the rounding of M16 (a fraction of a
+unit), then adds about that fraction over lambda_g^2 to nu, which is why a
+kept dependent user is less accurate than an independent pair at the same
+eigenvalue ratio (section 12). With zero weights (every r_j zero) nu is
 zero, kappa is zero and the output is zero. The norm error grows when
 M + lambda I is ill-conditioned, because B16 holds the inverse with one block
 exponent, and when lambda is far above the eigenvalues of M, because the
@@ -782,6 +813,9 @@ r11_complex_coupling      -69.4         -62.1       4.1e-5
 r12_dependent_users       -78.2         -54.5 (1)   2.7e-5
 r12_absent_user           -79.7         -54.9 (1)   1.2e-4
 r12_dependent_weak_users  -77.9         -40.9 (1)   1.1e-3
+r12_combined_users        -77.8         -44.7 (1)   4.1e-4
+r12_weak_copies           -78.1         -35.4 (1)   4.3e-3
+r12_correlated_users      -78.2         -50.0       1.8e-4
 ========================  ============  ==========  ================
 
 (1) Against the reference of the users that keep weights. The weights of a
@@ -794,12 +828,25 @@ below -45 dB and the norm error below 1e-3. Subband E of
 r12_dependent_weak_users misses the last two (-40.9 dB, 1.13e-3). Its
 remaining users include the copied user's source, 20 dB below the others,
 and its output equals bit for bit that of the same subband with the copy's
-channel set to zero, so the figures are those of the weak source.
+channel set to zero, so the figures are those of the weak source. The other
+users of r12_combined_users are held within -44.4 dB of their own RZF
+precoder and 1e-3, those of r12_weak_copies within -34.0 dB and 6.4e-3, and
+the cases of r12_correlated_users, which lie inside the limits below, to
+-45 dB and 1e-3 with every user kept. Subband A2 reads -44.7 dB, because
+its other users hold the pair correlated at 0.9, and the weak copies keep
+their sources 20 dB below the other users. The model tests hold the sweeps
+of these cases over the workload (288, 192 and 864 subbands) to the same
+figures.
 
 The limits hold for full-rank coupling, user powers within 10 dB of each
 other, an eigenvalue ratio of M + lambda I below 100 (below 30 where two
 users are nearly dependent), and lambda up to 10 times the mean eigenvalue
-of M. With 16-bit matrices and one block exponent each, the accuracy falls
+of M. A user falls to its threshold above its floor only at a ratio of 32
+or more, and only with at least 29% of its energy in the span of the
+earlier users (section 7.4). Inside these limits that leaves such a user at
+a ratio of 32 to 100, and in the sweeps below every user that falls there
+shares 80% or more of its power with another, as a nearly dependent pair.
+With 16-bit matrices and one block exponent each, the accuracy falls
 with the condition of M + lambda I, with the spread of user powers and with
 lambda far above the eigenvalues. The table below
 gives the range over 16 subbands of realistic coupling for each class of
@@ -827,12 +874,18 @@ lambda 10^4 x (3)                       +12.2 to -56.3  4.1 (||W||_F up to
                                                         5.1 x 2^15), or
                                                         every weight zero
 copied user, lambda 0 to 1e-2 x (1)     -53.0 to -56.7  1.4e-4
-copied user, lambda 3e-2 x (4)          -39.6 to -56.4  1.8e-3
+copied user, lambda 3e-2 x (4)          -38.3 to -54.0  5.2e-3
 copied user, lambda 5e-2 x              -39.4 to -48.4  2.8e-3
 copied user, lambda 0.1 x               -49.8 to -53.3  6.0e-4
 copied user, lambda 1 x                 -54.7 to -56.5  1.6e-4
 copy 6 dB down, 1e-3 and 1e-2 x (1)     -48.7 to -54.6  3.1e-4
 copy 6 dB down, 0.1 x                   -48.9 to -53.2  8.2e-4
+copy 6 dB up, lambda 0 to 1e-2 x (1)    -48.2 to -55.3  3.4e-4
+copy 6 dB up, lambda 0.1 x              -42.3 to -48.0  1.6e-3
+combined user, lambda 0 to 1e-2 x (1)   -45.6 to -52.6  6.5e-4
+combined user, lambda 3e-2 x (5)        -36.5 to -50.8  6.7e-3
+combined user, lambda 0.1 x             -45.3 to -48.1  8.4e-4
+after a weak user (6)                   -45.8 to -52.8  4.9e-4
 absent user (1)                         -53.5 to -57.2  2.1e-4
 ======================================  ==============  ==================
 
@@ -859,21 +912,60 @@ Gaussian ones. Such a lambda lies 30 to 40 dB above the mean eigenvalue of
 M, and the norm is lost in the subtraction of section 8 while the leakage
 stays at -74.6 dB or below and no part saturates.
 
-(4) The copy falls to its threshold in 15 of the 16 subbands. The one that
-keeps weights gives -39.6 dB and 1.8e-3.
+(4) The copy falls to its threshold in 1 of the 16 subbands (ratio 79). The
+others keep weights, at ratios of 60.2 to 113.
 
-A copied user repeats the channel of a lower user at the same scale, and an
-absent user has a zero channel. The pivot of the copy is a rounding residue
-at LAMBDA 0 and about lambda otherwise. The copy falls to its threshold from
-LAMBDA 0 up to 1e-2 of the mean eigenvalue and mostly at 3e-2, and it keeps
-weights from lambda_g of 256 units on (5e-2 and above). Its eigenvalue ratio
-of M + lambda I is then 36.5 to 68.3 at 5e-2 and 18.7 to 34.7 at 0.1. At 5e-2
-the kept copy is about 2 dB less accurate than the row for a ratio of 90,
-and like a nearly dependent pair at that lambda. A copy 6 dB down repeats a
-lower user scaled by 0.5, and keeps weights at 0.1. The row of the absent
-user covers LAMBDA 0, 1e-3 and 1e-2 of the mean eigenvalue and the LAMBDA of
-the workload. The copy pivots were measured by model/accuracy_sweep.py as
-well.
+(5) The combined user falls in 1 of the 16 subbands (ratio 98). The others
+keep weights, at ratios of 71.2 to 122.
+
+(6) User 0 is scaled by 0.45 or by 0.35 (one row each, with the same
+figures), and a higher user is mixed with another at a power share of 0.7,
+with LAMBDA at M_00 / 7.2, as in the cases of r12_correlated_users. No user
+falls, at ratios of 10.1 to 44.3.
+
+A copied user repeats the channel of a lower user at the same scale, a copy
+6 dB down repeats a lower user scaled by 0.5 at that scale, and a copy 6 dB
+up repeats a lower user at twice its amplitude. A combined user is the
+difference of two lower users correlated at 0.9, and an absent user has a
+zero channel. The pivot of a copy or a combined user is a rounding residue at
+LAMBDA 0 and about lambda_g times g_j otherwise (section 7.4). Such a user
+falls to its threshold from LAMBDA 0 up to 1e-2 of the mean eigenvalue,
+where the eigenvalue ratio of M + lambda I is 178 or more, and keeps
+weights from 5e-2 on. Where it keeps weights it is a few dB less accurate
+than the rows of the same eigenvalue ratio (section 8), and most so at
+ratios of 100 to 120 (3e-2). The row of the absent user covers LAMBDA 0,
+1e-3 and 1e-2 of the mean eigenvalue and the LAMBDA of the workload. The
+copy pivots were measured by model/accuracy_sweep.py as well.
+
+A user falls to its threshold above its floor only where the eigenvalue
+ratio of M + lambda I is 32 or more (section 7.4). The table below gives the
+sweeps of model/dependent_sweep.py over workload subbands (LAMBDA as
+fractions of the mean eigenvalue of M from 0 to 1, ten values). A
+combination puts user 6 on one to four of users 0 to 3, at coefficient
+scales of 0.3 to 3, with users 1 to 3 chained at a correlation of 0, 0.7 or
+0.95. A scaled copy puts user 4 on user 1 at 0.1 to 4 times its amplitude,
+with user 1 scaled by 0.1, 0.3 or 1. A mixed user shares 50% to 98% of its
+power with another user, at its own power or 10 dB down, at LAMBDA 0 to
+3e-2. No output is all zero or saturates, and the leakage is -74.8 dB or
+lower. The last columns count the kept dependent or mixed users by their
+norm error.
+
+==============  ========  =======  ==========  ===========  ===========
+sweep           subbands  dropped  kept        above 1e-2   worst
+==============  ========  =======  ==========  ===========  ===========
+combinations    2,880     1,646    1,234       96           0.735
+scaled copies   1,200     735      465         27           0.184
+mixed users     4,320     1,059    3,261       54           0.062
+==============  ========  =======  ==========  ===========  ===========
+
+Of the 1,762 mixed users inside a ratio of 100 and a spread of 10 dB, 22
+fall, all with 80% or more of their power on the other user and at ratios of
+49.5 or more. The largest norm errors of kept dependent users come from
+combinations along the weak direction of users correlated at 0.95, with
+coefficients of 1 to 3 and LAMBDA of 1e-3 to 1e-2 of the mean eigenvalue
+(0.735 at most), and from copies at 4 times a user 20 dB down (0.184 at
+most). Their pivots lie above the source bound of section 7.4, whose source
+weight is formed from the diagonal entries.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.
@@ -922,6 +1014,11 @@ r12_dependent_users       3         a user that copies another user's channel
 r12_absent_user           3         one or four users with zero channel
 r12_dependent_weak_users  5         a scaled user and its copy, LAMBDA 0 to 3e-3
                                     of the mean eigenvalue
+r12_combined_users        4         a user that is the difference of two
+                                    correlated users, LAMBDA 3e-4 to 3e-3
+r12_weak_copies           3         a user 20 or 15 dB down and its copy
+r12_correlated_users      3         a user mixed with another after a weak
+                                    user, LAMBDA M_00 / 7.2
 ========================  ========  =============================================
 
 The two subbands of r3_scale give identical output beats. Every output beat

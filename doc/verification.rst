@@ -350,3 +350,48 @@ The same file run against the model before the pivot thresholds (commit
 gives all-zero output, the copies of D2, D3 and E keep weights, D2 gives a
 norm 16.3 times too large with 21 saturated parts, and 190 tests of the
 LAMBDA sweep fail. Every test of the weak independent users passes there.
+
+``test_dependent_combinations.py`` checks users that lie in the span of
+other users and independent users after a weak user, against the limits of
+the specification, section 12, for the cases of ``r12_combined_users``,
+``r12_weak_copies`` and ``r12_correlated_users`` and for sweeps of the same
+kinds over the workload. A dependent user passes with zero weights and the
+other users within the figures that section 12 states for them, or with
+weights inside the section 12 row of its eigenvalue ratio and power spread.
+
+=========================================  ==========================================  ========================================
+tests                                      inputs                                      checks
+=========================================  ==========================================  ========================================
+three input checks                         the ten cases                               user 5 of A1 to A4 is user 1 less user
+                                                                                       2, the copies of B1 to B3 repeat a lower
+                                                                                       user, C1 to C3 lie inside the limits
+``test_combined_user`` (4)                 A1 to A4                                    output not all zero, saturation,
+                                                                                       leakage, user 5 zero and the others
+                                                                                       within -44.4 dB and 1e-3, or kept
+                                                                                       within its section 12 row
+``test_weak_copy`` (3)                     B1 to B3                                    as above, others within -34.0 dB and
+                                                                                       6.4e-3
+``test_correlated_user_keeps_weights``     C1 to C3                                    every user kept, RZF error below
+(3)                                                                                    -45 dB, norm error below 1e-3
+``test_combined_sweep``                    workload subbands 0 to 23, rho 0.5, 0.7     as ``test_combined_user``
+                                           and 0.9, LAMBDA 3e-4 to 1e-2 (288)
+``test_weak_copy_sweep``                   subbands 0 to 7, users 6 and 1 scaled by    as ``test_weak_copy``
+                                           0.25, 0.18 and 0.1 and copied into 2 and
+                                           3, LAMBDA 1e-3 to 2e-2 (192)
+``test_correlated_sweep``                  subbands 0 to 23, user 0 scaled by 0.35     inside the limits: user kept, -45 dB,
+                                           to 0.45, user 5 on 2 or 7 on 3 at a power   1e-3 (324 subbands); every subband:
+                                           share of 0.6 to 0.8, LAMBDA M_00 / 7.2 or   not all zero, saturation, leakage
+                                           M_00 / 9 (864)
+=========================================  ==========================================  ========================================
+
+The file gives 16 passed in about 17 s. Run against the model of commit
+``1d42ed1``, before these thresholds, it gives 3 passed and 13 failed:
+A1 and A2 give all-zero weights, A3 a norm 17.1 times too large with 20
+parts at the limits, B1 to B3 keep the copies with norm errors of 0.105 to
+0.18, C1 to C3 drop user 5, and the three sweeps miss in 128 of 288, 36
+of 192 and 24 of 864 subbands.
+``model/dependent_sweep.py`` gives the wider sweeps of section 12
+(combinations of up to four users, scaled copies and mixed users), which no
+test holds to a limit, because their kept dependent users with norm errors
+up to 0.735 are listed there as a known weakness of the thresholds.
+

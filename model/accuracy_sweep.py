@@ -24,7 +24,7 @@ SUBBANDS = 16
 WORKERS = 4
 TABLE_CASES = ("workload", "r1_backtoback", "r3_scale", "r9_zero_coupling", "r9_rank1_fullscale",
                "r9_correlated", "r9_zero_user", "r11_complex_coupling", "r12_dependent_users", "r12_absent_user",
-               "r12_dependent_weak_users")
+               "r12_dependent_weak_users", "r12_combined_users", "r12_weak_copies", "r12_correlated_users")
 
 
 # ----------------------------------------------------------------------------
@@ -153,6 +153,41 @@ def copied_weak(generator, fraction):
     return with_lambda(copied, fraction * mean_eigenvalue(copied))
 
 
+def combined(generator, fraction):
+    """A user that is the difference of two lower users correlated at 0.9."""
+    base = cases.realistic(generator)
+    first, second, third = sorted(generator.choice(8, size=3, replace=False))
+    channels = base["H"].copy()
+    channels[second] = cases.quantize(0.9 * channels[first] + np.sqrt(1 - 0.81) * channels[second])
+    channels[third] = cases.quantize(channels[first] - channels[second])
+    combination = cases.subband(base["G"], channels, 0)
+    return with_lambda(combination, fraction * mean_eigenvalue(combination))
+
+
+def copied_strong(generator, fraction):
+    """As dependent, with the copy 6 dB above its source."""
+    base = cases.realistic(generator)
+    source, copy = sorted(generator.choice(8, size=2, replace=False))
+    channels = base["H"].copy()
+    channels[copy] = cases.quantize(channels[source] * 2.0)
+    copied = cases.subband(base["G"], channels, 0)
+    return with_lambda(copied, fraction * mean_eigenvalue(copied))
+
+
+def after_weak_user(generator, factor):
+    """A user mixed with another at a power share of 0.7, after user 0 scaled by factor.
+
+    LAMBDA is M_00 / 7.2, with M_00 user 0's diagonal entry of M.
+    """
+    base = cases.realistic(generator)
+    source, user = sorted(generator.choice(np.arange(1, 8), size=2, replace=False))
+    channels = base["H"].copy()
+    channels[0] = cases.quantize(channels[0] * factor)
+    channels[user] = cases.quantize(np.sqrt(0.7) * channels[source] + np.sqrt(0.3) * channels[user])
+    mixed = cases.subband(base["G"], channels, 0)
+    return with_lambda(mixed, float(np.real(gram_of(mixed, [0])[0, 0])) / 7.2)
+
+
 def workload_lambda(position, multiple):
     """Workload subband number position at a multiple of its mean eigenvalue."""
     base = cases.workload()[position]
@@ -211,6 +246,17 @@ CLASSES = [
     ("copy 6 dB down, 1e-3 x", copied_weak, 1e-3, 332),
     ("copy 6 dB down, 1e-2 x", copied_weak, 1e-2, 332),
     ("copy 6 dB down, 0.1 x", copied_weak, 0.1, 332),
+    ("combined user, lambda 0", combined, 0, 351),
+    ("combined user, 1e-3 x mean", combined, 1e-3, 351),
+    ("combined user, 1e-2 x mean", combined, 1e-2, 351),
+    ("combined user, 3e-2 x mean", combined, 3e-2, 351),
+    ("combined user, 0.1 x mean", combined, 0.1, 351),
+    ("copy 6 dB up, lambda 0", copied_strong, 0, 352),
+    ("copy 6 dB up, 1e-3 x", copied_strong, 1e-3, 352),
+    ("copy 6 dB up, 1e-2 x", copied_strong, 1e-2, 352),
+    ("copy 6 dB up, 0.1 x", copied_strong, 0.1, 352),
+    ("after a weak user, 0.45", after_weak_user, 0.45, 353),
+    ("after a weak user, 0.35", after_weak_user, 0.35, 353),
     ("absent user, lambda 0", absent, 0, 341),
     ("absent user, 1e-3 x mean", absent, 1e-3, 341),
     ("absent user, 1e-2 x mean", absent, 1e-2, 341),
