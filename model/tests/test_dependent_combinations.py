@@ -86,8 +86,7 @@ def within_limits(case):
     return ratio < 30.0 and spread <= 10.0 and cases.lambda_value(case["lambda"]) <= 10 * mean
 
 
-def dependent_misses(case, weights, dependent, stated):
-    """What the output of an input with a dependent user misses, as text."""
+def output_misses(case, weights):
     misses = []
     if not np.any(weights):
         misses.append("all weights zero")
@@ -96,6 +95,12 @@ def dependent_misses(case, weights, dependent, stated):
     leakage = reference.leakage_db(case["G"], weights)
     if leakage >= -70.0:
         misses.append(f"leakage {leakage:.1f} dB")
+    return misses
+
+
+def dependent_misses(case, weights, dependent, stated):
+    """What the output of an input with a dependent user misses, as text."""
+    misses = output_misses(case, weights)
     zero = zero_columns(weights)
     if dependent in zero:
         users = [user for user in range(8) if user not in zero]
@@ -115,14 +120,7 @@ def dependent_misses(case, weights, dependent, stated):
 
 
 def correlated_misses(case, weights, user):
-    misses = []
-    if not np.any(weights):
-        misses.append("all weights zero")
-    if saturated_parts(weights):
-        misses.append(f"{saturated_parts(weights)} parts at the limits")
-    leakage = reference.leakage_db(case["G"], weights)
-    if leakage >= -70.0:
-        misses.append(f"leakage {leakage:.1f} dB")
+    misses = output_misses(case, weights)
     if within_limits(case):
         if user in zero_columns(weights):
             misses.append(f"user {user} has zero weights")
