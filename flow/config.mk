@@ -127,9 +127,9 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # result; then the cells of the paths that still miss setup on that
 # extraction take their SLVT twins, which keep outline and pins, so that
 # nothing is routed again (eco_swap.tcl). After the routing of its changes
-# the ECO repairs hold and judges the SRAM clock leads and the late port
-# registers again on the extraction of the routed result (at most two
-# rounds).
+# the ECO repairs hold, judges the SRAM clock leads and the late port
+# registers and splits slow signal nets again on the extraction of the
+# routed result (at most two rounds, and a third for signal slew alone).
 # Steps: repeat (a buffer halfway along a clock net whose far loads see more
 # than ECO_REPEAT_SLEW), regclk (reg_clk's root delay buffers out while
 # reg_clk's mean lies over 15 ps after clk's), sram (delay buffers at the
@@ -160,3 +160,5 @@ export ECO_REPEAT_SLEW  ?= 60
 # load over it gets its slow loads behind a buffer. 280 ps keeps 12.5% in
 # hand under sign-off's 320 ps at every corner.
 export ECO_SPLIT_SLEW   ?= 280
+# ECO_ROUTED_SLEW (ps): the split step's test in each routed round.
+export ECO_ROUTED_SLEW  ?= 300

@@ -5,7 +5,7 @@
 # the clk mean, repairs what setup and hold the extraction shows, and
 # routes the changed nets again. Hold is then repaired once more on the
 # extraction of that routed result, and its new cells routed (at most two
-# rounds).
+# rounds, and a third for signal slew alone).
 
 set block [ord::get_db_block]
 
@@ -708,13 +708,19 @@ utl::info FLW 998 "ECO: $repeaters clock repeaters"
 # at the ECO's corners) and puts its slow loads (over three quarters of
 # that figure) behind a buffer between their centroid and the driver (see
 # below); more than 24 slow loads are split across the wider side of their
-# extent into two groups, each with its own buffer.
+# extent into two groups, each with its own buffer. The routed rounds at the
+# end split nets in the same way at ECO_ROUTED_SLEW.
 set split_slew [expr {[info exists ::env(ECO_SPLIT_SLEW)] ? $::env(ECO_SPLIT_SLEW) : 280.0}]
-set split_offset 10.0
-set split_obstructed [expr {[info exists ::env(ECO_SPLIT_OBSTRUCTED_SLEW)] ? $::env(ECO_SPLIT_OBSTRUCTED_SLEW) : 304.0}]
-set splits 0
-if {[eco_step split]} {
+set ::split_offset 10.0
+set ::split_obstructed [expr {[info exists ::env(ECO_SPLIT_OBSTRUCTED_SLEW)] ? $::env(ECO_SPLIT_OBSTRUCTED_SLEW) : 304.0}]
+set ::splits 0
+
+# Signal nets with a driving cell and a load over threshold (ps), then the
+# worst load slew of any signal net and its pin
+proc slow_signal_nets {block threshold} {
   set slow_nets {}
+  set worst_slew 0.0
+  set worst_iterm ""
   foreach net [nets_by_name [$block getNets]] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
@@ -722,18 +728,31 @@ if {[eco_step split]} {
     lassign [net_load_slews $net] driver loads
     set worst 0.0
     foreach load $loads {
-      set worst [expr {max($worst, [lindex $load 1])}]
+      lassign $load iterm slew
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_iterm $iterm
+      }
     }
-    if {$driver ne "" && $worst > $split_slew} {
+    if {$driver ne "" && $worst > $threshold} {
       lappend slow_nets [list $net $driver $loads $worst]
     }
   }
+  set worst_pin [expr {$worst_iterm eq "" ? "none" : [get_full_name [iterm_pin $worst_iterm]]}]
+  return [list $slow_nets $worst_slew $worst_pin]
+}
+
+# The slow loads of each net behind buffers, logged as split_id (a buffer)
+# or skip_id (a macro holds the point). Returns the count of buffers.
+proc split_slow_nets {block slow_nets threshold dbu split_id skip_id} {
+  set added 0
   foreach entry $slow_nets {
     lassign $entry net driver loads worst
     set far {}
     foreach load $loads {
       lassign $load iterm slew
-      if {$slew > 0.75 * $split_slew} {
+      if {$slew > 0.75 * $threshold} {
         lappend far $iterm
       }
     }
@@ -787,8 +806,8 @@ if {[eco_step split]} {
       # nets at 350 and 367 ps on another edge held. So a net takes such a
       # buffer only when it reads ECO_SPLIT_OBSTRUCTED_SLEW or more.
       lassign [free_point $block $x $y $dbu] free_x free_y
-      if {abs($free_x - $x) + abs($free_y - $y) > $split_offset && $worst < $split_obstructed} {
-        utl::info FLW 1034 [format "ECO: %s worst load slew %.1f ps, a macro holds the point (%.1f, %.1f); not split" \
+      if {abs($free_x - $x) + abs($free_y - $y) > $::split_offset && $worst < $::split_obstructed} {
+        utl::info FLW $skip_id [format "ECO: %s worst load slew %.1f ps, a macro holds the point (%.1f, %.1f); not split" \
           [$net getName] $worst $x $y]
         continue
       }
@@ -796,18 +815,24 @@ if {[eco_step split]} {
       set y $free_y
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $group {iterm_pin $iterm}] \
         -location [list $x $y] \
-        -buffer_name "eco_split_$splits" -net_name "eco_split_net_$splits"
-      utl::info FLW 1030 [format "ECO: %s worst load slew %.1f ps, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
-        [$net getName] $worst [llength $group] $load_count $splits $x $y]
-      incr splits
+        -buffer_name "eco_split_$::splits" -net_name "eco_split_net_$::splits"
+      utl::info FLW $split_id [format "ECO: %s worst load slew %.1f ps, %d of %d loads behind eco_split_%d at (%.1f, %.1f)" \
+        [$net getName] $worst [llength $group] $load_count $::splits $x $y]
+      incr ::splits
+      incr added
     }
     touch $net
   }
-  if {$splits} {
+  return $added
+}
+
+if {[eco_step split]} {
+  set slow_nets [lindex [slow_signal_nets $block $split_slew] 0]
+  if {[split_slow_nets $block $slow_nets $split_slew $dbu 1030 1034]} {
     update_parasitics
   }
 }
-utl::info FLW 1031 "ECO: $splits signal net buffers"
+utl::info FLW 1031 "ECO: $::splits signal net buffers"
 
 # ============================================================================
 # reg_clk's root chain
@@ -1568,7 +1593,17 @@ proc late_ports_routed {port_pins} {
   }
   return [list $register_mean $gates $ungated $worst]
 }
-for {set round 0} {$round < 2} {incr round} {
+# Signal load slew as well, at ECO_ROUTED_SLEW on the extraction, with the
+# split step's selection and buffer placement. In run 065 the split step
+# left net21328 alone (an SRAM held its point), the design step's
+# repair_design then put the BUFx2 wire32387 on it, and the new net32386,
+# with its two OA21x2 loads 91 um west across the south SRAMs, read
+# 322.6 ps at SS once routed round them (limit 320). The split comes first
+# in a round because it reads the extraction, and the round's other
+# changes leave their nets without wires. When only slew misses after the
+# second round, a third round splits and routes once more.
+set routed_slew [expr {[info exists ::env(ECO_ROUTED_SLEW)] ? $::env(ECO_ROUTED_SLEW) : 300.0}]
+for {set round 0} {$round < 3} {incr round} {
   set worst [sta::worst_slack -min]
   set sram_outside [expr {[eco_step sram] ? [sram_leads_outside 42.0 78.0] : 0}]
   set late_ungated [dict create]
@@ -1578,7 +1613,17 @@ for {set round 0} {$round < 2} {incr round} {
   }
   utl::info FLW 1020 [format "ECO: routed round %d, worst hold %.2f ps, %d SRAM clock leads outside 42 to 78 ps, %d ungated port registers over 40 ps late (latest %.1f ps)" \
     $round $worst $sram_outside [dict size $late_ungated] $latest]
-  if {$worst >= 0.0 && !$sram_outside && ![dict size $late_ungated]} {
+  set slow_nets {}
+  if {[eco_step split]} {
+    lassign [slow_signal_nets $block $routed_slew] slow_nets worst_slew worst_pin
+    utl::info FLW 1041 [format "ECO: routed round %d, %d signal nets with a load over %.0f ps (worst %.1f ps at %s)" \
+      $round [llength $slow_nets] $routed_slew $worst_slew $worst_pin]
+  }
+  set timing_met [expr {$worst >= 0.0 && !$sram_outside && ![dict size $late_ungated]}]
+  if {$timing_met && ![llength $slow_nets]} {
+    break
+  }
+  if {$round == 2 && !$timing_met} {
     break
   }
   set names [dict create]
@@ -1587,9 +1632,12 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set ::touched_nets {}
   global_route -start_incremental
-  set changes 0
+  set changes [split_slow_nets $block $slow_nets $routed_slew $dbu 1042 1043]
+  if {$changes} {
+    update_parasitics
+  }
   if {$sram_outside} {
-    set changes [sram_round 42.0 78.0 1]
+    incr changes [sram_round 42.0 78.0 1]
     update_parasitics
   }
   if {[dict size $late_ungated]} {
@@ -1646,6 +1694,9 @@ if {[eco_step clock]} {
   utl::info FLW 1039 [format "ECO: routed, worst hold %.2f ps, latest port register %.1f ps after the clk mean" \
     [sta::worst_slack -min] $latest]
 }
+lassign [slow_signal_nets $block $routed_slew] slow_nets worst_slew worst_pin
+utl::info FLW 1044 [format "ECO: routed, worst signal load slew %.1f ps at %s, %d signal nets over %.0f ps" \
+  $worst_slew $worst_pin [llength $slow_nets] $routed_slew]
 report_tns
 report_wns
 report_worst_slack -min
