@@ -48,9 +48,9 @@ proc update_parasitics {{extract 0}} {
   if {[info exists ::env(ECO_TRIAL)]} {
     estimate_parasitics -placement
   } elseif {$extract} {
-    # In a session of its own, on a copy of the database as it stands:
-    # extract_parasitics drops the router's patch wires from the database
-    # it runs in (run 009, flow/eco_swap.tcl).
+    # In a session of its own, on a copy of the database as it stands,
+    # because extract_parasitics drops the router's patch wires from the
+    # database it runs in.
     set copy $::env(RESULTS_DIR)/eco_extract.odb
     write_db $copy
     set script $::env(RESULTS_DIR)/eco_extract.tcl
@@ -62,8 +62,8 @@ proc update_parasitics {{extract 0}} {
     close $stream
     file delete -force $::env(RESULTS_DIR)/eco.spef
     exec openroad -no_init -exit $script >@ stdout 2>@ stderr
-    # One read for each corner: a single read left the fast corner's hold
-    # off sign-off's on other blocks.
+    # One read for each corner. With a single read the fast corner's hold
+    # differs from sign-off's.
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
     }
@@ -86,20 +86,16 @@ proc iterm_pin {iterm} {
 # ============================================================================
 # Late port registers
 # ============================================================================
-# The stream input registers sit behind their own clock gate. In run 005
-# the clock-tree stage took that gate for an early port register and put
-# three delay buffers in front of it, so that its 128 registers came out
-# 65 ps after the clk mean, beyond sign-off's port window. The gate's clock
-# input moves to the tree net that brings them back to the mean, and the
-# delay buffers left without loads are taken out. Clock gates are not port
-# registers here.
-# Pins and nets are ordered by name. Tcl's handles to them name their
-# addresses, which differ from one session to the next: sorted by handle,
-# the port registers' clock pins came in another order in runs 019 and 020
-# on the same routed database, so that the step's delay buffers took other
-# names (eco_clock_delay_0 drove the core reset synchronizer in run 020 and
-# u_cbuf1.ram_write_data[250] in run 019), and the routing and the final
-# slack of the two runs parted.
+# The stream input registers sit behind their own clock gate. The
+# clock-tree stage can take that gate for an early port register and delay
+# it, which puts its 128 registers beyond sign-off's port window. The gate's
+# clock input moves to the tree net that brings them back to the mean, and
+# the delay buffers left without loads are taken out. Clock gates are not
+# port registers here.
+# Pins and nets are ordered by name, not by handle. Tcl's handles name
+# addresses, which differ from one session to the next, and an order by
+# handle gives the delay buffers other names and the routing and final
+# slack other results on the same database.
 proc pins_by_name {pins} {
   set by_name [dict create]
   foreach pin $pins {
@@ -116,9 +112,8 @@ proc nets_by_name {nets} {
 }
 
 # On the output side every register in the ports' fanin counts, not only
-# the start of each port's worst path: run 061 left u_output.port_valid
-# out, which drives m_axis_tvalid behind another register's worse path, and
-# sign-off read it 47.3 ps after the clk mean (limit 47.05).
+# the start of each port's worst path, because a register behind another
+# register's worse path is still held to the port window.
 proc port_register_pins {ports direction} {
   if {$direction eq "in"} {
     set ends {}
@@ -219,14 +214,11 @@ foreach inst [$block getInsts] {
 update_parasitics 1
 source $::env(NSP_FLOW_DIR)/route_pre.tcl
 global_route -start_incremental
-# Every register on a path from or to a port of the clk domain. Run 008's
-# routed block had 13 of them beyond sign-off's 47.05 ps at SS, on the
-# output side as well as the input side.
-# Every port with a budget counts, the reset ports among them: the core
-# reset synchronizer came out 87 ps after the mean in run 009, which cost
-# 90.8 ps of shift-mode hold from rst_n. scan_en and test_mode are left
-# out, since the flow's constraints leave them free and they would bring
-# in every scan flip-flop.
+# Port registers of clk
+# Every port with a budget counts, the reset ports among them, because a
+# late reset synchronizer costs shift-mode hold from rst_n. scan_en and
+# test_mode are left out, since the flow's constraints leave them free and
+# they would bring in every scan flip-flop.
 set budget_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {scan_en test_mode}} {
@@ -299,20 +291,17 @@ proc move_clock_input {input net} {
 # ============================================================================
 # Clock groups to the clk mean
 # ============================================================================
-# The tree builder balances gated branches coarsely. On run 009's routed
-# block every group of registers below one clock gate lay within a few ps,
-# but the groups' means ranged from 75 ps before to 65 ps after the clk
-# mean, the ungated registers at +64.7 ps behind five delay buffers. Each
-# group is brought toward the mean at one pin: a gate's clock input, or for
-# ungated registers the input of the leaf buffer that drives them. A late
-# group's pin moves to the tree net that arrives as much earlier; an early
-# group's pin gets delay buffers. SRAM clock gates then move to the tree
-# net that gives them 60 ps of lead on the new mean.
-# The step is left out of the flow's default steps. In a trial on run
-# 009's routed block it made about 200 moves, some onto other groups' leaf
-# nets, and then ran for over an hour on one core without ending; a target
-# net must now arrive earlier than the pin it takes, which rules out a loop
-# of moves, but the step has not been run again.
+# The tree builder balances gated branches coarsely. The registers below
+# one clock gate lie within a few ps, but the groups' means can lie tens of
+# ps before or after the clk mean. Each group is brought toward the mean at
+# one pin: a gate's clock input, or for ungated registers the input of the
+# leaf buffer that drives them. A late group's pin moves to the tree net
+# that arrives as much earlier; an early group's pin gets delay buffers.
+# SRAM clock gates then move to the tree net that gives them 60 ps of lead
+# on the new mean.
+# The step is not in the flow's steps and is unproven on the routed block.
+# A target net must arrive earlier than the pin it takes, which rules out a
+# loop of moves.
 proc leaf_driver {iterm} {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} {
@@ -430,9 +419,9 @@ if {[eco_step balance]} {
         $kind $name [llength $clocks] $offset $count]
     }
   }
-  # Buffers left without loads go once every move is made: taking one out
-  # destroys a net that the candidate list still holds, and connecting to
-  # it crashed the session in a trial.
+  # Buffers left without loads go once every move is made, because taking
+  # one out destroys a net that the candidate list still holds, and
+  # connecting to that net crashes the session.
   foreach net_name [lsort -unique $balance_emptied] {
     set net [$block findNet $net_name]
     if {$net ne "NULL"} {
@@ -564,16 +553,13 @@ proc net_load_slews {net} {
   }
   return [list $driver $loads]
 }
-# repair_timing -hold puts its buffers at the driver. One whose loads stand
-# far away drives the long wire with its own small output (run 058: a BUFx2
-# at 72 um from its inverter, 351.8 ps at SS, limit 320). Moved beside its
-# loads (run 061), the wire hung on the driver instead: after a chain of
-# two moves a BUFx3 drove 96.5 um (398.0 ps). Moved halfway (run 063), 95
-# of them crowded two points beside an SRAM, and the router's detours
-# there took a BUFx2's 91 um net from 268.7 to 320.1 ps. So a new hold
-# buffer stays where repair put it, and one that drives more than 40 um
-# to its farthest load becomes a BUFx4. Cells that are not in names count
-# as new.
+# repair_timing -hold puts its buffers at the driver, and one whose loads
+# stand far away drives the long wire with its own small output. Moving it
+# toward its loads hangs the wire on the driver instead, and crowds the
+# moved buffers beside the SRAMs, where the router's detours add slew. A
+# new hold buffer therefore stays where repair put it, and one that drives
+# more than 40 um to its farthest load becomes a BUFx4. Cells that are not
+# in names count as new.
 proc size_far_hold_buffers {block names dbu} {
   set sized 0
   foreach inst [$block getInsts] {
@@ -640,13 +626,10 @@ proc iterm_centroid {iterms} {
 # ============================================================================
 # Clock nets with a slow far end
 # ============================================================================
-# Run 012's routed block had one leaf net below u_hbuf1's write gate whose
-# driver stood west of the two south SRAMs and three of whose nine loads
-# stood east of them. Global route took it round to the north, 339 um
-# against 150 um of Steiner length: those three leaf buffers saw 342.6 ps
-# of slew at SS (limit 320) and their registers arrived 125 ps after the
-# rest of the group, 130.4 ps after the clk mean (limit 47.05). The step
-# (repeat) gives each clock net's loads whose slew on the extraction
+# A clock net whose driver and loads lie on opposite sides of the SRAMs can
+# be routed round them at over twice its Steiner length. Its far loads then
+# see slew over the limit and arrive well after the rest of their group.
+# The step (repeat) gives each clock net's loads whose slew on the extraction
 # exceeds ECO_REPEAT_SLEW (ps) a buffer of the tree's own size, halfway
 # between the driver and their centroid, so that each wire is about half as
 # long and the far loads come back toward their group.
@@ -676,8 +659,8 @@ if {[eco_step repeat]} {
     lassign [iterm_centroid $far] far_x far_y
     set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
     set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
-    # A point on an SRAM goes to the nearest point 1 um outside every SRAM
-    # (run 012's midpoint lay on u_hbuf1's array, and u_hbuf0 abuts it).
+    # A point on an SRAM goes to the nearest point 1 um outside every SRAM,
+    # because some SRAMs abut.
     lassign [free_point $block $x $y $dbu] x y
     set load_count [expr {[llength [$net getITerms]] - 1}]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $far {iterm_pin $iterm}] \
@@ -697,13 +680,11 @@ utl::info FLW 998 "ECO: $repeaters clock repeaters"
 # ============================================================================
 # Signal nets with a slow far end
 # ============================================================================
-# Run 053's routed derivative had a scan-enable net that a BUFx24 drives to
-# 42 flip-flops over an area of 32 by 25 um: 19.9 ps of slew at the driver
-# and 342.1 ps at the far flip-flops at FF on the extraction (limit 320 at
-# every corner); the base outline's like net (run 052) read 313.5 ps. The
-# resistance of the wires on the lower layers makes the slew, not the
-# driver, and repair_design does not see it here (EST-0027: it reads
-# wire-load models on the routed database). The step (split) takes each
+# On a wide signal net such as a scan enable, the resistance of the wires
+# on the lower layers makes the slew, not the driver, and the far loads can
+# exceed the 320 ps limit at any corner with a strong driver.
+# repair_design does not see it here, because it reads wire-load models on
+# the routed database (EST-0027). The step (split) takes each
 # signal net that has a load over ECO_SPLIT_SLEW (ps, on the extraction,
 # at the ECO's corners) and puts its slow loads (over three quarters of
 # that figure) behind a buffer between their centroid and the driver (see
@@ -801,10 +782,9 @@ proc split_slow_nets {block slow_nets threshold dbu split_id skip_id} {
       set y [expr {$y + $toward * ($driver_y / $dbu - $y)}]
       # Where an SRAM holds that point, the buffer goes to the nearest free
       # point on its edge, and whether that cuts the routed wire depends on
-      # the way round. Run 058's split of net25393 (291 ps) went to the
-      # SRAM's far edge and read 350 ps at its own input, while splits of
-      # nets at 350 and 367 ps on another edge held. So a net takes such a
-      # buffer only when it reads ECO_SPLIT_OBSTRUCTED_SLEW or more.
+      # the way round. A buffer on the SRAM's far edge can read more slew
+      # at its own input than it saves, so a net takes such a buffer only
+      # when it reads ECO_SPLIT_OBSTRUCTED_SLEW or more.
       lassign [free_point $block $x $y $dbu] free_x free_y
       if {abs($free_x - $x) + abs($free_y - $y) > $::split_offset && $worst < $::split_obstructed} {
         utl::info FLW $skip_id [format "ECO: %s worst load slew %.1f ps, a macro holds the point (%.1f, %.1f); not split" \
@@ -838,9 +818,9 @@ utl::info FLW 1031 "ECO: $::splits signal net buffers"
 # reg_clk's root chain
 # ============================================================================
 # The tree stage brings reg_clk's mean within 15 ps of clk's on the
-# estimate with BUFx4 delay buffers at its root (flow/cts_post.tcl). On run
-# 012's extraction its registers came 35.8 ps after the clk mean, against a
-# limit of 30 ps, with the clk mean 48 ps earlier than on the estimate. The
+# estimate with BUFx4 delay buffers at its root (flow/cts_post.tcl). The
+# extraction puts the clk mean earlier than the estimate does, which can
+# leave reg_clk's registers more than the limit of 30 ps after it. The
 # step (regclk) takes the chain's first buffer out, one a round, while the
 # gap exceeds 15 ps, and stops before it would turn past -15 ps.
 set regclk_removed 0
@@ -896,21 +876,18 @@ utl::info FLW 1005 "ECO: $regclk_removed reg_clk root buffers taken out"
 # SRAM clock lead
 # ============================================================================
 # The tree stage sets each SRAM's clock 50 to 70 ps ahead of the clk mean
-# on the estimate (flow/cts_post.tcl). On run 012's extraction five of the
-# seven led by 85.8 to 98.9 ps, against 40 to 80. The step (sram) delays
-# each SRAM that leads by more than 75 ps with BUFx4 buffers at its clock
-# gate's input, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
-# (run 031, the derivative: u_hbuf0 at 39.3 ps, its clock buffer behind
-# one of the tree stage's delay buffers) has the clock input of its clock
-# gate moved to the tree net that arrives earlier by the lead that it lacks
-# to 60 ps, as the port step moves a late gate, if that net arrives earlier
-# than the gate's own.
+# on the estimate (flow/cts_post.tcl), and on the extraction the lead can
+# fall outside the window of 40 to 80 ps. The step (sram) delays each SRAM
+# that leads by more than 75 ps with BUFx4 buffers at its clock gate's
+# input, one a round, toward 60 ps. An SRAM that leads by less than 45 ps
+# has the clock input of its clock gate moved to the tree net that arrives
+# earlier by the lead that it lacks to 60 ps, as the port step moves a late
+# gate, if that net arrives earlier than the gate's own.
 # On the first pass the step leaves alone an SRAM whose clock gate's input
-# net has no wires yet: run 055's repeat step put a repeater in front of
-# u_hbuf1's clock gate, whose new net counts as unrouted here, the lead read
-# 79.6 ps, a delay buffer took it to 49.0 ps, and once routed it stood at
-# 23.9 ps. Such an SRAM, and any other, is judged again on the extraction
-# of the routed result (sram_round below, after routing).
+# net has no wires yet (a repeater's new net, for example), because an
+# unrouted net's lead can move by tens of ps once routed. Such an SRAM,
+# and any other, is judged again on the extraction of the routed result
+# (sram_round below, after routing).
 set ::sram_delays 0
 set ::sram_moves 0
 set ::sram_removed 0
@@ -940,8 +917,8 @@ proc sram_round {low high routed} {
     }
 
     # The gate's input moves or is delayed, never that of a delay buffer
-    # below the gate: that buffer fed from the tree would bypass the gate
-    # (run 043, u_cbuf0).
+    # below the gate, because that buffer fed from the tree would bypass
+    # the gate.
     set gate [clock_gate_above $clock_iterm]
     if {$gate eq "" || [llength [[[$gate findITerm GCLK] getNet] getITerms]] != 2} {
       utl::warn FLW 1023 "ECO: [$inst getName] has no clock gate of its own, lead left as it is"
@@ -981,9 +958,9 @@ proc sram_round {low high routed} {
       }
       # Only a tree net that drives from within 40 um of the gate, and that
       # takes no other SRAM gate. The moved pin has no wire until the
-      # router runs, so a far net looks as early as a near one: in run 046
-      # u_pbuf and u_ubuf, 160 um apart, both went to one net, and after
-      # routing both led by 29.5 ps.
+      # router runs, so a far net looks as early as a near one, and two
+      # gates far apart could take one net and both lead too little once
+      # routed.
       lassign [$input getAvgXY] ok gate_x gate_y
       set near {}
       foreach candidate [clk_tree_candidates $block] {
@@ -1009,10 +986,9 @@ proc sram_round {low high routed} {
       continue
     }
 
-    # A delay buffer at the gate's clock input, where it drives one pin: a
-    # step of about 15 ps at SS, where one at the SRAM's 25 fF clock pin
-    # took 38 ps and overshot the window (run 046: u_pbuf from 80.4 to
-    # 42.3 ps).
+    # A delay buffer at the gate's clock input, where it drives one pin,
+    # gives a step of about 15 ps at SS. One at the SRAM's 25 fF clock pin
+    # gives about 38 ps and overshoots the window.
     lassign [$input getAvgXY] ok x y
     lassign [free_point $block [expr {$x / $dbu}] [expr {$y / $dbu}] $dbu] x y
     touch [$input getNet]
@@ -1053,15 +1029,11 @@ proc late_port_registers {port_pins register_mean threshold} {
 }
 
 # A late register outside any clock gate. Each move is timed before its
-# wire is routed. Run 058 moved two u_ubuf address registers, 43.9 ps
-# late, to a leaf net farther away, and routed they read 133.9 ps of clock
-# slew at TT (limit 60) and lay 59.1 ps after the clk mean at SS (limit
-# 47.05). Run 061 let them move only within 20 um, where no tree net
-# arrived earlier: they moved between two leaf nets that arrived with
-# their own (480.0 against 479.5 ps), and routed lay 79.3 ps after the
-# mean; u_output.port_valid, 47.3 ps after, found no net at all. So the
-# register's clock pin moves to a tree net within 20 um only if that
-# arrives 10 ps or more before its own driver; else its leaf buffer's input
+# wire is routed, so a register moved to a far leaf net routes with clock
+# slew over the 60 ps limit and ends up late again, and a move between
+# near leaf nets that arrive together gains nothing. The register's clock
+# pin therefore moves to a tree net within 20 um only if that arrives
+# 10 ps or more before its own driver; else its leaf buffer's input
 # moves to the tree net within 80 um whose arrival comes nearest the
 # input's arrival less the lateness, again only 10 ps or more earlier. A
 # strong tree buffer then drives the longer wire, and the register keeps
@@ -1134,14 +1106,11 @@ proc late_register_moves {block ungated register_mean candidates dbu} {
 # Flip-flops on branch nets of the tree
 # ============================================================================
 # The tree builder can leave a flip-flop on a branch net, beside the leaf
-# buffers that the net drives. On run 031's routed derivative
-# lanes[1].u_lane.stage1_addend[13] hung on a level-2 net of 11 leaf
-# buffers and over 60 um of wire, and sign-off read 94.2 ps of clock slew at
-# its pin at TT (limit 60). The step (sinks) moves each such flip-flop's
-# clock pin to the leaf net whose buffer, among those that the branch net
-# drives, stands nearest; it then sits one buffer level lower, as the
-# flip-flops around it do. Release 1.0's routed block (run 021) has no such
-# flip-flop.
+# buffers that the net drives, where the long branch wire can give its pin
+# clock slew over the 60 ps limit at TT. The step (sinks) moves each such
+# flip-flop's clock pin to the leaf net whose buffer, among those that the
+# branch net drives, stands nearest. It then sits one buffer level lower,
+# as the flip-flops around it do.
 set sink_moves 0
 if {[eco_step sinks]} {
   foreach net [$block getNets] {
@@ -1289,16 +1258,14 @@ utl::info FLW 977 "ECO: [llength $drc_nets] nets with routing violations to rout
 # ============================================================================
 # Slew, capacitance, setup and hold on the extraction
 # ============================================================================
-# Slew and capacitance first: run 008 left 94 pins over the 320 ps limit at
-# SS on its routed wires. Setup repair takes every failing endpoint, with
+# Slew and capacitance first, since routed wires can leave pins over the
+# 320 ps limit. Setup repair takes every failing endpoint, with
 # the move bound of global route (flow/grt_pre.tcl); hold keeps the flow's
 # margin of 10 ps. ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, 10 and 5
 # unless set) bound the slew and capacitance step. The flow sets the slew
 # margin to 10% and the capacitance margin to 0 (config.mk, section ECO).
 # repair_design reads wire-load models here, not the extraction (EST-0027),
-# so in run 055 the step repaired no net, and the scan-enable pins that
-# exceed the limit at TT and FF stayed (run 017 had left wire26842/A at
-# 345.6 ps, behind a BUFx3 that drives a BUFx12f 77 um away).
+# so it does not repair routed slew, which is left to the split step.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set cap_margin  [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 5}]
 if {[eco_step design]} {
@@ -1306,16 +1273,15 @@ if {[eco_step design]} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
   update_parasitics
 }
-# No buffer removal: merging the routes of two nets fails (GRT-0703, seen in
-# a trial) where one of them is new and has no route yet.
+# No buffer removal, because merging the routes of two nets fails
+# (GRT-0703) where one of them is new and has no route yet.
 if {[eco_step setup]} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1500 -skip_buffer_removal -verbose
   update_parasitics
 }
-# ECO_HOLD_MARGIN (ps) bounds the hold step: run 013's trial at the flow's
-# 10 ps on both corners took 374 endpoints and 1,048 buffers where sign-off
-# had found 4 failing endpoints, and the router's second pass on those
-# changes stopped.
+# ECO_HOLD_MARGIN (ps) bounds the hold step. The flow's 10 ps on both
+# corners takes hundreds of endpoints that sign-off does not fail, and the
+# router's second pass on that many changes can stop.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10.0}]
 if {[eco_step hold]} {
   utl::info FLW 999 "ECO: hold margin $hold_margin ps"
@@ -1335,10 +1301,9 @@ if {[eco_step hold]} {
 # delay of 0 at the mean register arrival (flow/nsp_shift.sdc), and hold is
 # timed at the reset synchronizers' reset pins; the flow repairs only the
 # functional constraints, which do not time it (the second stage resolves
-# any capture). Run 008 missed it by 90.8 ps at SS. Delay buffers go in
-# front of each reset pin that misses, one a round at every such pin,
-# until both corners hold 10 ps. The functional wire bound from the reset
-# ports is 941 ps.
+# any capture). Delay buffers go in front of each reset pin that misses,
+# one a round at every such pin, until both corners hold 10 ps. The
+# functional wire bound from the reset ports is 941 ps.
 proc reset_hold_misses {margin} {
   set misses {}
   foreach path [find_timing_paths -from [get_ports {rst_n reg_rst_n}] -path_delay min \
@@ -1367,8 +1332,8 @@ for {set round 0} {$round < 20} {incr round} {
   if {![llength $misses]} {
     break
   }
-  # Run 008 missed at the core synchronizer only; a wide miss is not what
-  # this section is for, and is left to the sign-off run to show.
+  # A wide miss is not what this section is for, and is left to sign-off
+  # to show.
   if {[llength $misses] > 20} {
     utl::warn FLW 984 "ECO: [llength $misses] reset pins miss shift-mode hold; none delayed"
     break
@@ -1394,11 +1359,11 @@ source $::env(NSP_FLOW_DIR)/nsp_flow.sdc
 # ============================================================================
 # Input ports without a buffer
 # ============================================================================
-# Scan chains are stitched after the ports were buffered, so some scan
-# inputs reach a scan flip-flop directly (run 008: scan_in[6], [9], [11]
-# and [12]). Each input port whose net feeds anything but buffers and
-# inverters gets a buffer beside its pin. Clock ports are left to the tree,
-# and test_mode and scan_en, which hold one value in each mode, as they are.
+# Scan chains are stitched after the ports are buffered, so some scan
+# inputs reach a scan flip-flop directly. Each input port whose net feeds
+# anything but buffers and inverters gets a buffer beside its pin. Clock
+# ports are left to the tree, and test_mode and scan_en, which hold one
+# value in each mode, as they are.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![eco_step ports]} {
@@ -1434,13 +1399,11 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 980 "ECO: $port_buffers input ports buffered"
 
 # A cell of the same footprint stays where it is, and only the nets of its
-# pins that changed net (the old net and the new) are routed again. Runs 013
-# and 014 routed every net of a changed cell, so that a hold buffer at one
-# pin of a scan flip-flop took its scan-enable and clock nets along (run
-# 014: 122 nets; with this rule, 71 in a trial of run 015's steps). It did
-# not avoid DRT-1231 at u_hbuf0.read_data[4]$_DFF_P_/SE, which run 015 met
-# as well (see the recovery below). New and resized cells may move, so all
-# their nets are routed again.
+# pins that changed net (the old net and the new) are routed again, so a
+# hold buffer at one pin of a scan flip-flop does not take its scan-enable
+# and clock nets along. This does not avoid DRT-1231 (see the recovery
+# below). New and resized cells may move, so all their nets are routed
+# again.
 set fixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -1493,8 +1456,8 @@ if {[info exists ::env(ECO_TRIAL)] || [info exists ::env(ECO_NO_ROUTE)]} {
 # In the detailed router's own session (flow/route_eco.tcl) the router keeps
 # its wires in memory, follows every cell and connection change, and routes
 # again only what changed. A fresh session on a routed block instead routes
-# every net once more: on run 009 that first pass took 28 minutes and left
-# 1,160 violations for a change of 10 cells, and the next pass took as long.
+# every net once more, which takes about half an hour a pass and leaves over
+# a thousand violations even for a change of a few cells.
 if {![info exists ::nsp_eco_in_router]} {
   foreach net_name [lsort -unique $::touched_nets] {
     set net [$block findNet $net_name]
@@ -1556,14 +1519,14 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
   check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 }
 update_parasitics 1
-# Hold after the ECO's routing: the hold step above times its new nets
-# without wires, and run 018 (from the steps' routed result) missed hold at
-# FF by 1.66 ps at one SRAM's write data. On the extraction of the routed result, hold is
-# repaired again at the same margin, the new cells are legalized and their
-# nets routed, and the result extracted again, for at most two rounds.
+# Hold after the ECO's routing, because the hold step above times its new
+# nets without wires and can miss by a few ps once they are routed. On the
+# extraction of the routed result, hold is repaired again at the same
+# margin, the new cells are legalized and their nets routed, and the result
+# extracted again, for at most two rounds.
 # The SRAM clock leads are judged there too (sram_round at 42 to 78 ps, 2
-# ps inside sign-off's window): in run 055 a lead that the first pass took
-# to 49.0 ps on unrouted new nets came out at 23.9 ps once routed.
+# ps inside sign-off's window), since a lead set on unrouted new nets can
+# move by tens of ps once routed.
 proc sram_leads_outside {low high} {
   set block [ord::get_db_block]
   set register_mean [mean_clock_arrival clk slow]
@@ -1578,9 +1541,8 @@ proc sram_leads_outside {low high} {
   }
   return $outside
 }
-# Late port registers as well, at 40 ps (7 ps inside sign-off's 47.05):
-# in run 061 u_output.port_valid read 47.3 ps at sign-off, and no step
-# before routing had moved it.
+# Late port registers as well, at 40 ps (7 ps inside sign-off's 47.05),
+# because routing can make a register late that no earlier step moves.
 proc late_ports_routed {port_pins} {
   set register_mean [mean_clock_arrival clk slow]
   lassign [late_port_registers $port_pins $register_mean 40.0] gates ungated
@@ -1594,14 +1556,13 @@ proc late_ports_routed {port_pins} {
   return [list $register_mean $gates $ungated $worst]
 }
 # Signal load slew as well, at ECO_ROUTED_SLEW on the extraction, with the
-# split step's selection and buffer placement. In run 065 the split step
-# left net21328 alone (an SRAM held its point), the design step's
-# repair_design then put the BUFx2 wire32387 on it, and the new net32386,
-# with its two OA21x2 loads 91 um west across the south SRAMs, read
-# 322.6 ps at SS once routed round them (limit 320). The split comes first
-# in a round because it reads the extraction, and the round's other
-# changes leave their nets without wires. When only slew misses after the
-# second round, a third round splits and routes once more.
+# split step's selection and buffer placement. A net that the split step
+# leaves alone (a macro holds its point) can take a buffer from
+# repair_design whose new net routes round the SRAMs and exceeds the
+# 320 ps limit. The split comes first in a round because it reads the
+# extraction, and the round's other changes leave their nets without
+# wires. When only slew misses after the second round, a third round
+# splits and routes once more.
 set routed_slew [expr {[info exists ::env(ECO_ROUTED_SLEW)] ? $::env(ECO_ROUTED_SLEW) : 300.0}]
 for {set round 0} {$round < 3} {incr round} {
   set worst [sta::worst_slack -min]
