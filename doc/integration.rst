@@ -929,25 +929,24 @@ the view charges for one.
 ====================
 
 The pivot thresholds of the specification, section 7.4, change only the
-sequencer's scalar command table (RTL commit ``0ff66ce``). Ports,
-registers, latency, outline, pins, straps, clocks and resets stay those of
-sections 2 to 10, 15 and 16.
+sequencer's scalar command table (RTL commit ``217abe1``, 140 commands in
+phase G). Ports, registers, latency, outline, pins, straps, clocks and
+resets stay those of sections 2 to 10, 15 and 16.
 
-The derivative outline with the thresholds is run 066: run 059's
-detailed route (``make NSP_VARIANT=small signoff`` from an empty folder at
-``0ff66ce``) through the closing ECO of ``b7731e7``. It ended ``SIGNOFF
-PASS nsp-small: 28 passed`` at 57.74 mW with every recorded figure of run
-059, its views pass ``make NSP_VARIANT=small views-check``, and at
-commit ``ba1676e`` the release bars (``signoff run --release``) passed on
-its build, 29 checks. Its
-smallest margins are setup +1.81 ps at SS and hold +3.47 ps at FF, its
-port registers lie within 31.7 ps of the ``clk`` mean at SS, and its
-``clk`` insertion delay at TT is 242.3 to 356.0 ps (mean 304.0 ps) on the
-block. Its static drop is 6.18 mV on ``VDD`` (0.88%) and 5.87 mV on
-``VSS`` (0.84%).
+Both outlines with these thresholds are signed off at the layout files of
+commit ``d456374`` (runs 068 and 069, from empty build folders), as the
+table below gives. The clk insertion delay is the mean register arrival
+at TT on the block.
 
-The base outline with the thresholds (run 065, run 058's detailed route
-through the same ECO) is not signed off: two pins of one net read 322.6
-ps at SS against the slew limit of 320 ps
-(``runs/061_eco_mended.rst``). For the base outline, release 1.2
-(section 16) is the signed-off layout.
+===============================  ==================  ==================
+figure                           base, run 068       derivative, run 069
+===============================  ==================  ==================
+verdict                          SIGNOFF PASS nsp    SIGNOFF PASS
+                                                     nsp-small
+workload power at TT             57.50 mW            58.23 mW
+setup at SS                      +0.81 ps            +0.53 ps
+hold at FF                       +2.29 ps            +3.04 ps
+port registers from clk mean     22.0 ps             21.6 ps
+clk insertion delay at TT        327.4 ps            328.6 ps
+static drop VDD / VSS            5.65 / 4.77 mV      5.65 / 5.98 mV
+===============================  ==================  ==================

@@ -596,3 +596,33 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``061_eco_mended.rst``
+   * - 067
+     - ``0ff66ce``
+     - run 058's detailed route through the ECO of ``44350e5`` (routed rounds split slow signal nets); ``SIGNOFF FAIL nsp: 27 passed; failed: lock`` (the testbench before ``217abe1``), electrical passes (297.9 ps at SS)
+     - +1.3 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``067_dependent_users.rst``
+   * - 068
+     - ``217abe1``
+     - ``make signoff`` from empty, ECO of ``d456374``; ``SIGNOFF PASS nsp: 28 passed``, every own script passes
+     - +0.8 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``067_dependent_users.rst``
+   * - 069
+     - ``217abe1``
+     - ``make NSP_VARIANT=small signoff`` from empty, ECO of ``d456374``; ``SIGNOFF PASS nsp-small: 28 passed``, every own script passes
+     - +0.5 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``067_dependent_users.rst``

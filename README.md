@@ -8,144 +8,118 @@ channels into it, computes regularized zero-forcing weights and maps them back
 to 64 antennas. It is one flat ASAP7 block, `nsp`, at 1.0625 GHz with seven
 64x256 SRAMs.
 
-![Routed layout of run 059](doc/images/layout_route.png)
+![Routed layout of run 068](doc/images/layout_route.png)
 
-*The routed derivative outline of run 059 (`make NSP_VARIANT=small
-signoff` at commit `0ff66ce` from an empty build folder): SRAMs red, M2
-green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make
-flow-picture` from `6_final.odb`. Run 066, at the head's layout files,
-gave the same sign-off figures.*
+*The routed base outline of run 068 (`make signoff FLOW_ROUTE_CORES=7`
+from an empty build folder, layout files of commit `d456374`): SRAMs red,
+M2 green, M3 ochre, M4 cyan, M5 pink, M6 violet, M7 orange; made by `make
+flow-picture` from `6_final.odb`.*
 
 ## Status
 
-**The pivot thresholds are signed off on the derivative outline; the base
-outline is open, by 2.6 ps of slew on one net.** Commit `0ff66ce`
-replaces the pivot floor of release 1.2 by the pivot thresholds of the
-specification, section 7.4, so that a user that repeats a lower user's
-channel gets zero weights at every LAMBDA where keeping it would cancel
-the output norm, and an independent user keeps its weights. Before it,
-such inputs gave all-zero weights, or 16 times the norm with saturated
-parts. The change lies in the sequencer's scalar command table (130
-commands in phase G). Latency (8,562 cycles), 8,691 cycles a subband, the
-Cholesky turnaround and every earlier test vector are unchanged. Both
-outlines were built from empty folders at `0ff66ce` (runs 058 and 059,
-`runs/058_pivot_thresholds.rst`), and their detailed routes then went
-through the mended closing ECO (runs 061 to 066,
-`runs/061_eco_mended.rst`). Runs 065 and 066 are those of commit
-`b7731e7`, whose layout files this head keeps; since then only documents
-and the ECO section's comments in `flow/config.mk` changed.
+**Both outlines are signed off with the pivot thresholds of commit
+`217abe1`.** Run 068 (base) ended `SIGNOFF PASS nsp: 28 passed` at 57.50
+mW and run 069 (derivative) `SIGNOFF PASS nsp-small: 28 passed` at 58.23
+mW, both from empty build folders, with every own script passing on the
+final databases. Their layout files are those of commit `d456374`: the
+RTL, the model and every flow stage up to the detailed route are those of
+`217abe1`, and the closing ECO is that of `d456374`
+(`runs/067_dependent_users.rst`). No file that a stage reads has changed
+since, so a build of the head is a build of that commit.
 
-* **Derivative outline, closed:** run 066 (run 059's detailed route
-  through the closing ECO of `b7731e7`) ended `SIGNOFF PASS nsp-small: 28
-  passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-  record` at **57.74 mW**, every own script passed on its final database,
-  and `make NSP_VARIANT=small views-check` ended `VIEWS PASS`, `VIEW PASS
-  SS` and `VIEW PASS FF`. Every recorded figure equals run 059's, as do
-  those of runs 062 and 064 at the two ECO commits before. At commit
-  `ba1676e`, on run 066's build, `signoff run signoff/nsp.toml -D
-  variant=small -D suffix=-small -D flow=build/flow-small --release`
-  ended `SIGNOFF PASS nsp-small: 29 passed; not applicable: frozen,
-  antenna, rebuilt, levels, faults`, with all 16 recorded figures within
-  2%.
-* **Base outline, open:** run 065 (run 058's detailed route through the
-  same ECO) ended `SIGNOFF FAIL nsp (not signed off): 27 passed; failed:
-  electrical`. The two loads of `net32386`, 91 um of wire behind a BUFx2
-  of the flow's repair, read 322.6 ps at SS against the limit of 320 ps.
-  The net read 268.7 ps in run 061; its wire grew from 29.7 to 34.5 fF,
-  and what lengthened its route is not found. Every other check of
-  `signoff` passed, with the port registers within 35.9 ps of the clk
-  mean (limit 47.05), and every own script passed. Runs 061 and 063 had
-  failed on steps of the closing ECO, which commits `557f52e`, `594aebb`
-  and `b7731e7` mend.
-* The `--record` rows of the derivative (`nsp-small` in
-  `runs/signoff.csv`) are run 059's, and runs 062, 064 and 066 wrote the
-  same values. The `nsp` rows are still those of release 1.2 (run 056).
+The thresholds (specification, section 7.4) give a user that lies in the
+span of the earlier users zero weights up to a cap, and a user falls only
+where the eigenvalue ratio of M + lambda I is 32 or more. In the cases and
+sweeps of the specification, section 12, no output is then all zero or
+saturated, but some combinations along correlated users still keep their
+weights with large norm errors (listed below). They take 140 scalar commands in phase G. The latency (8,562
+cycles), the 8,691 cycles a subband, the Cholesky turnaround and every
+earlier test vector are unchanged. The bench runs the cases
+`r12_combined_users`, `r12_weak_copies` and `r12_correlated_users`, which
+the RTL before `217abe1` fails (all-zero weights in the first subband).
 
-Release 1.2 (pivot floor and SRAM clock gating) stays signed off at its
-release commit `a9db540`, both outlines (see Earlier releases).
+* The `--record` rows of both outlines in `runs/signoff.csv` are those of
+  runs 068 and 069.
+* On their builds, at `d456374`, `signoff run --release` ended `SIGNOFF
+  PASS nsp: 29 passed` and `SIGNOFF PASS nsp-small: 29 passed` (all 16
+  recorded figures within 2% each), and `make views-check` ended `VIEWS
+  PASS`, `VIEW PASS SS` and `VIEW PASS FF` for both outlines.
 
 ## Targets and results
 
-The table gives the targets against run 065 (base) and run 066
-(derivative), both at commit `b7731e7` from the detailed routes of runs
-058 and 059 (RTL of `0ff66ce`). Figures that rest on the SRAM's
+The table gives the targets against run 068 (base) and run 069
+(derivative), both at the layout files of commit `d456374` (RTL of
+`217abe1`), from empty build folders. Figures that rest on the SRAM's
 typical-only view are marked as estimates.
 
-| target | limit | base, run 065 | derivative, run 066 | state |
+| target | limit | base, run 068 | derivative, run 069 | state |
 |---|---|---|---|---|
 | throughput, cycles a subband (bench `workload`) | at most 10,000 | 8,691 | 8,691 | met |
-| bench runs on RTL (`signoff` bench), weak-pivot cases included | all pass | 14 of 14 items | 14 of 14 items | met |
+| bench runs on RTL (`signoff` bench), dependent-user cases included | all pass | 14 of 14 items | 14 of 14 items | met |
 | bench on the final netlist (`signoff` gatesim) | all pass, four starts | 20 of 20 items | 20 of 20 items | met |
 | final netlist against the RTL (`signoff` equiv, rtl) | equivalent | pass | pass | met |
 | mutants caught, all / control | 85% / 70% | 96.7% / 90.0%; survivors 17, 90 and 101, settled at their units (`make mutant-proofs`, `mutant-tests`) | 96.7% / 90.0% | met |
 | line / branch coverage | 90% / 90% | 99.3% / 99.0% | 99.3% / 99.0% | met |
-| setup at SS, TT and FF, both modes | no violation | +1.77 ps at SS, +100.2 ps at TT, +153.4 ps at FF | +1.81 ps at SS, +141.9 ps at TT, +204.3 ps at FF | met (paths through the SRAMs: estimate) |
-| hold at SS, TT and FF, both modes | no violation | +13.5 ps at SS, +5.25 ps at TT, +2.70 ps at FF | +6.59 ps at SS, +5.80 ps at TT, +3.47 ps at FF | met (estimate as above) |
-| port registers near the clk mean | 47.05 ps | 35.9 ps at SS; 0 of 291 over | 31.7 ps at SS; 0 of 292 over | met |
-| clock slew (`signoff` clocks) | 60 ps at TT | 57.1 ps | 54.0 ps | met |
-| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 322.6 ps at SS, 2 pins over (`net32386`); 298.6 ps at TT, 289.9 ps at FF; capacitance 22.66 fF (limit 23.04) | worst slew 278.5 ps at SS, 251 ps at FF; capacitance 13.9 fF | base open |
-| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 48.2 to 70.7 ps | 42.1 to 60.5 ps | met (estimate) |
-| reg_clk balanced to clk (own clock report) | under 30 ps | 0.1 ps before the clk mean | 3.1 ps before the clk mean | met |
-| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 899,874 um | 0 violations, opens and shorts; 842,071 um | met |
+| setup at SS, TT and FF, both modes | no violation | +0.81 ps at SS, +166.0 ps at TT, +217.7 ps at FF | +0.53 ps at SS, +140.2 ps at TT, +197.5 ps at FF | met (paths through the SRAMs: estimate) |
+| hold at SS, TT and FF, both modes | no violation | +4.47 ps at SS, +2.98 ps at TT, +2.29 ps at FF | +14.2 ps at SS, +6.37 ps at TT, +3.04 ps at FF | met (estimate as above) |
+| port registers near the clk mean | 47.05 ps | 22.0 ps at SS; 0 of 291 over | 21.6 ps at SS; 0 of 292 over | met |
+| clock slew (`signoff` clocks) | 60 ps at TT | 43.4 ps | 40.7 ps | met |
+| slew and capacitance (`signoff` electrical) | 320 ps, Liberty capacitance | worst slew 300.7 ps at SS, 294.9 ps at TT, 292.9 ps at FF; capacitance 17.49 fF (limit 23.04) | worst slew 280.2 ps at SS, 256.0 ps at FF; capacitance 14.34 fF | met |
+| SRAM clock lead on the clk mean (own clock report) | 40 to 80 ps | 44.8 to 68.4 ps | 46.7 to 71.5 ps | met (estimate) |
+| reg_clk balanced to clk (own clock report) | under 30 ps | 14.2 ps after the clk mean | 16.3 ps before the clk mean | met |
+| detailed routing (`signoff` routing) | no violation | 0 violations, opens and shorts; 902,832 um | 0 violations, opens and shorts; 853,926 um | met |
 | DRC (`signoff` drc) | clean | pass, 258 rules | pass, 258 rules | met, as judged by the command |
 | layout against netlist (`signoff` lvs) | matched | pass (traced; the kit has no LVS deck) | pass (traced) | met |
-| workload power at TT (`signoff` power, goal) | at most 60 mW | 57.03 mW | 57.74 mW | met (estimate: SRAM views typical only) |
-| static IR drop | at most 2% per rail | VDD 0.79%, VSS 0.66% | VDD 0.88%, VSS 0.84% | met (estimate) |
+| workload power at TT (`signoff` power, goal) | at most 60 mW | 57.50 mW | 58.23 mW | met (estimate: SRAM views typical only) |
+| static IR drop | at most 2% per rail | VDD 0.81%, VSS 0.68% | VDD 0.81%, VSS 0.85% | met (estimate) |
 | scan shift, 16 chains | `SCAN SHIFT PASS` | pass | pass | met |
 | four-state reset simulation | no unknown output | `RESET XSIM PASS` | `RESET XSIM PASS` | met |
-| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 2.3% of cells | pass; SLVT 2.1% of cells | met |
+| stage rule, fanout, SLVT share, floorplan | own checks | pass; SLVT 2.6% of cells | pass; SLVT 3.4% of cells | met |
 | clock nets of the global route (`make check-clock-route`) | at most twice the Steiner length plus 20 um | pass | pass | met |
 | hand-off views against the block (`make views-check`) | 2 ps better, 8 ps worse | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | `VIEWS PASS`, `VIEW PASS SS`, `VIEW PASS FF` | met |
+| release bars (`signoff run --release`) | every bar, records within 2% | `SIGNOFF PASS nsp: 29 passed`, record 16 of 16 | `SIGNOFF PASS nsp-small: 29 passed`, record 16 of 16 | met |
 | outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
-| size | at most 100,000 cells | 80,612 synthesized | 80,612 synthesized | met |
-| clk register spread at SS (aim, not a bar) | 60 ps | 227.8 ps | 103.5 ps | aim missed |
+| size | at most 100,000 cells | 81,066 synthesized | 81,066 synthesized | met |
+| clk register spread at SS (aim, not a bar) | 60 ps | 105.0 ps (391.7 to 496.7 ps) | 128.0 ps (363.5 to 491.5 ps) | aim missed |
 
-What is closed: the derivative outline with the pivot thresholds, in
-every check of `signoff`, every own script and the views check, and the
-RTL checks of both
-(bench with the new weak-pivot case, mutants, coverage, gate-level
-simulation and equivalence). Release 1.2 stays closed on both outlines.
+What is closed: both outlines with the pivot thresholds of `217abe1`, in
+every check of `signoff` and every own script, and the RTL checks (bench
+with the dependent-user cases, mutants, coverage, gate-level simulation
+and equivalence).
 
 What is open or unchecked:
 
-* The base outline with the pivot thresholds: run 065 misses the slew
-  limit at the two loads of `net32386` (322.6 ps at SS, limit 320). The
-  next steps, not taken: compare that net's route in runs 061 and 065
-  with what the ECO changed along it, and let the closing ECO's routed
-  rounds judge signal slew over 300 ps as they judge hold, SRAM leads
-  and port registers.
-* The base's clock tree after the ECO: clock slew 57.1 ps at TT against
-  60, and a clk register spread of 227.8 ps at SS (330.3 to 558.1 ps, own
-  clock report), against 103.5 ps in the derivative. Which registers set
-  its ends was not read.
-* Accuracy below the model limits for some dependent users, as
-  the specification's section 12 states and the model tests list as
-  strict expected failures: a copy whose source lies 12 dB or more below
-  the other users keeps the norm error of that weak source (1.04e-3 to
-  1.19e-3 against 1e-3, -40.9 dB against -45 dB for a source 20 dB down),
-  and a copy kept at 5e-2 of the mean eigenvalue is about 2 dB less
-  accurate (-39.4 dB, 2.8e-3) than the row for an eigenvalue ratio of 90.
-  A nearly dependent user whose own direction carries less than about
-  0.4 lambda falls to its threshold at small LAMBDA and gets zero weights.
-* The margins are thin: setup +1.81 ps at SS and hold +3.47 ps at FF in
-  the derivative, +1.77 and +2.70 ps in the base. The clk register spread (103.5 ps in the derivative) is
-  above the 60 ps that the clock design aims at.
+* Kept dependent users with large norm errors. The thresholds form the
+  source weight from the diagonal entries of M, not from the earlier
+  users' pivots, so a combination along the weak direction of correlated
+  users, with coefficients of 1 to 3, keeps its weights at small LAMBDA.
+  `model/dependent_sweep.py` finds norm errors above 1e-2 in 96 of 1,234
+  kept combinations (up to 0.735) and in 27 of 465 kept scaled copies (up
+  to 0.184, copies at 4 times a user 20 dB down). Section 12 of the
+  specification lists them, and no test holds them to a limit.
+* A user falls only at an eigenvalue ratio of 32 or more, and only with
+  29% or more of its energy in the span of the earlier users. Between a
+  ratio of 32 and 100 that can drop a user that is not a nearly dependent
+  pair in the sense of the limits. The sweeps found none (every user that
+  fell there shares 80% or more of its power with another), but the rule
+  does not exclude it.
+* A kept dependent user is a few dB less accurate than an independent
+  pair at the same eigenvalue ratio (section 12: a combined user at 3e-2 of
+  the mean eigenvalue, ratios of 71 to 122, -36.5 dB and 6.7e-3). Copies
+  whose source lies 12 dB or more below the other users keep the norm
+  error of that weak source (strict expected failures of the model
+  tests).
+* The margins are thin: setup +0.81 ps at SS in the base and +0.53 ps in
+  the derivative, hold +2.29 and +3.04 ps at FF. The clk register spread
+  (105.0 and 128.0 ps) is above the 60 ps that the clock design aims at.
 * The closing ECO's slew step (`design`) repairs nothing on the routed
   database, because repair_design there works on wire-load models
-  (EST-0027). The `split` step does its slew work. The derivative's ECO
-  router ended with 479 markers; sign-off's routing and DRC checks find
-  none in the final layout, and `make NSP_VARIANT=small eco-markers` on
-  run 059 ended `ECO MARKERS PASS: none of 479 markers is real` and `ECO
-  MARKERS GDS PASS`.
-  On run 066 it ended the same, `none of 479 markers is real` and `ECO
-  MARKERS GDS PASS`; it was not run on the base.
-* The idle power and the power by unit ran on run 066 only (`make
-  idle-power` and `make power-groups` with `POWER_SIGNOFF` and
-  `POWER_NETLIST` of the derivative's build): idle 7.86 mW from cells and
-  SRAM views at TT, 28.86 mW with the 21 mW SRAM budget (1.97% of the pins
-  without idle activity), and the power by unit ended `result PASS`,
-  agreeing with sign-off's 57.735 mW. Not run on the base. Datasheet
-  section 16.2 gives release 1.2's figures.
+  (EST-0027). The `split` step and the routed rounds do the slew work. In
+  run 068 one net (300.7 ps at SS) stays over the routed rounds' 300 ps,
+  because an SRAM holds its buffer point.
+* Not run on runs 068 and 069: `make eco-markers`, `make idle-power` and
+  `make power-groups`. Datasheet sections 16.2 and 17 give the figures of
+  earlier builds.
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
 * Listed, not done: a clock gate on the sequencer's rarely written
@@ -322,19 +296,14 @@ and section 17 that of the pivot thresholds. `make NSP_VARIANT=small
 signoff` writes the derivative's views
 under `build/views-small`.
 
-The head of this repository builds the pivot thresholds (RTL of
-`0ff66ce`) with the closing ECO of `b7731e7`. Runs 065 and 066 took the
-detailed routes of runs 058 and 059 (both from empty folders at
-`0ff66ce`) through that ECO: to repeat them, run `make signoff
-FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
-FLOW_ROUTE_CORES=7` at `0ff66ce` in two clean clones with `build/` empty
-(runs 058 and 059, 4 h 20 min and 4 h 6 min side by side), then check
-out `b7731e7` in each and run the same commands again: the stage stamps
-redo the closing ECO and what follows it (about 1 h 25 min each). At the
-head the ECO's stamp differs again, since the ECO section's comments in
-`flow/config.mk` changed after `b7731e7`; a build at the head was not
-run. `make views-check` (with `NSP_VARIANT=small` for the derivative)
-then checks the views.
+The head of this repository builds the pivot thresholds of `217abe1`
+with the closing ECO of `d456374`, as runs 068 and 069 did: run `make
+signoff FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
+FLOW_ROUTE_CORES=7` in two clean clones with `build/` empty (3 h 16 min
+and 2 h 57 min side by side). `make views-check` (with `NSP_VARIANT=small`
+for the derivative) then checks the views, and `signoff run
+signoff/nsp.toml --release` (with `-D variant=small -D suffix=-small -D
+flow=build/flow-small` for the derivative) runs the release bars.
 
 Release 1.2's release commit is `a9db540` (its layout's files are those of
 `313fc8b`). To repeat its base build (runs 052 and 056), run `make
@@ -390,8 +359,9 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `ba1676e` (runs 061 to
-066's documents) in 9 minutes 34 seconds, beside a release run; at
+fresh clone passed with an empty HOME at commit `d456374` (the layout
+files of runs 068 and 069) in 10 minutes 43 seconds, beside their closing
+ECOs; at `ba1676e` in 9 minutes 34 seconds, beside a release run; at
 `ce04951` in 8 minutes 51 seconds, beside the ECO of run 060; at
 `538ee04` in 11 minutes 57 seconds, at `a9db540` (release 1.2) in 15 minutes 20 seconds, beside
 two release runs; at `75e613f` in 13
