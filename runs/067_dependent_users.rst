@@ -144,11 +144,13 @@ PASS nsp: 29 passed`` and ``SIGNOFF PASS nsp-small: 29 passed``, with all
 ``NSP_VARIANT=small`` for the derivative) ended ``VIEWS PASS``, ``VIEW PASS
 SS`` and ``VIEW PASS FF`` for each.
 
-4. Not run or not settled
-=========================
+4. Own scripts and what is not settled
+======================================
 
-* ``make eco-markers``, ``make idle-power`` and ``make power-groups`` did
-  not run on runs 068 and 069.
+* ``make power-groups`` ended ``result PASS`` on both builds, ``make
+  idle-power`` gave 8.14 mW (base) and 8.13 mW (derivative) from cells and
+  SRAM views at TT, and ``make eco-markers`` found no router marker in
+  either closing ECO.
 * Setup is +0.81 ps (base) and +0.53 ps (derivative) at SS, thinner than
   in runs 065 and 066. The ECO's SLVT swap took 1,372 cells in run 069
   (WNS 0.5 ps on its extraction).

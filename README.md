@@ -117,9 +117,13 @@ What is open or unchecked:
   (EST-0027). The `split` step and the routed rounds do the slew work. In
   run 068 one net (300.7 ps at SS) stays over the routed rounds' 300 ps,
   because an SRAM holds its buffer point.
-* Not run on runs 068 and 069: `make eco-markers`, `make idle-power` and
-  `make power-groups`. Datasheet sections 16.2 and 17 give the figures of
-  earlier builds.
+* The own power scripts ran on both builds: `make power-groups` ended
+  `result PASS` (the kinds and units agree with sign-off's power), and
+  `make idle-power` gave 8.14 mW (base) and 8.13 mW (derivative) from
+  cells and SRAM views at TT, 29.1 mW each with the 21 mW SRAM budget, with
+  1.95% and 1.98% of the pins without idle activity. `make eco-markers`
+  found no router marker in either closing ECO (`ECO MARKERS PASS`,
+  `ECO MARKERS GDS PASS`).
 * The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
   killed only by unit benches.
 * Listed, not done: a clock gate on the sequencer's rarely written
@@ -359,7 +363,8 @@ the own report scripts, the leaf relocation fixture and the power breakdown
 on their bad inputs, places the design through global
 placement with the constraint and floorplan checks, and runs
 `signoff run --early` on the placed database. A clean run of `.ci/run` in a
-fresh clone passed with an empty HOME at commit `d456374` (the layout
+fresh clone passed with an empty HOME at commit `09bae98` (runs 067 to
+069's documents) in 8 minutes 33 seconds; at `d456374` (the layout
 files of runs 068 and 069) in 10 minutes 43 seconds, beside their closing
 ECOs; at `ba1676e` in 9 minutes 34 seconds, beside a release run; at
 `ce04951` in 8 minutes 51 seconds, beside the ECO of run 060; at
