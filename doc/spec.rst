@@ -530,9 +530,14 @@ saturated parts, at small lambda).
 * The cap bounds every threshold. A user that falls has s_j <= p_j <= c, and
   M has an eigenvalue of at most s_j, so a user falls only where the
   eigenvalue ratio of M + lambda I is at least
-  (M16_max + lambda_g) / (c + lambda_g) = 32. Its regularization then carries
-  a dependent user whose pivot lies above the cap, which keeps its weights
-  with the accuracy of section 12.
+  (M16_max + lambda_g) / (c + lambda_g) = 32. A dependent user whose pivot
+  lies above the cap keeps its weights. Its eigenvalue of M + lambda I is
+  about lambda_g whatever its pivot, so the eigenvalue ratio is about
+  M16_max / lambda_g. The rounding of M16 leaves it an eigenvalue of M16
+  of a fraction of a unit (section 8), so its norm error grows as
+  lambda_g falls in units of M16. A combination with large coefficients is
+  the strongest user and sets the block exponent of M16, which leaves
+  lambda_g few units of M16 at small LAMBDA (section 12).
 
 A copy of one user at its own scale has a pivot of about lambda_g and falls
 while lambda_g is below about M16_max / 63, the difference of two users
@@ -542,12 +547,23 @@ gets r_j = 0 at any LAMBDA. With r_j = 0, column j of L, row and column j of
 T and of B, and the weights of user j are zero, and eT and sB are set from
 the other users alone.
 
-The source weight is formed from the diagonal entries, not from the pivots
-of the earlier users, so it does not see how close the earlier users are to
-each other. A combination of users along the weak direction of correlated
-earlier users, at coefficients above about one, can have a pivot above
-W_j d_j and below the cap. It then keeps its weights while lambda_g is small,
-and its norm error can be large (section 12).
+A dependent user therefore keeps its weights in two ways, and its norm
+error can then be large (section 12):
+
+* above the cap, when lambda_g g_j exceeds (M16_max + lambda_g) / 32 -
+  lambda_g, as for a combination with coefficients of 1 to 3 or a copy at
+  2 to 4 times its source, at LAMBDA of 1e-2 to 3e-2 of the mean
+  eigenvalue;
+* between W_j d_j and the cap, because the source weight is formed from the
+  diagonal entries. It does not see how close the earlier users are to each
+  other, so a combination along the weak direction of correlated earlier
+  users keeps its weights, and it does not count a source with d_k at or
+  below b, so a copy of a weak source keeps its weights.
+
+Neither the pivot nor the diagonal entries tell such a user from an
+independent user with the same pivot. The projection of its channel on
+each earlier user's direction, weighted by that user's pivot, does
+(section 12).
 
 The scalar sequence of pivot j is listed below, with c0 the cycle in which
 the pivot is read.
@@ -960,12 +976,66 @@ mixed users     4,320     1,059    3,261       54           0.062
 
 Of the 1,762 mixed users inside a ratio of 100 and a spread of 10 dB, 22
 fall, all with 80% or more of their power on the other user and at ratios of
-49.5 or more. The largest norm errors of kept dependent users come from
-combinations along the weak direction of users correlated at 0.95, with
-coefficients of 1 to 3 and LAMBDA of 1e-3 to 1e-2 of the mean eigenvalue
-(0.735 at most), and from copies at 4 times a user 20 dB down (0.184 at
-most). Their pivots lie above the source bound of section 7.4, whose source
-weight is formed from the diagonal entries.
+49.5 or more. The kept users with norm errors above 1e-2 keep their
+weights in the two ways of section 7.4:
+
+* Threshold at the cap: 88 of the 96 combinations (coefficients of 1 to 3,
+  at every correlation, LAMBDA of 1e-2 to 3e-2 of the mean eigenvalue,
+  ratios of 114 to 739, 0.114 at most) and 16 of the 27 copies (copies at 2
+  and 4 times their source, 0.039 at most).
+* Pivot between W_j d_j and the cap: the other 8 combinations, along the
+  weak direction of users correlated at 0.95 at LAMBDA of 1e-3 and 3e-3
+  (0.735 at most), and the other 11 copies of a source 20 dB down: 8 at 4
+  times the source, which the source weight does not count (d_k below b,
+  0.184 at most), and 3 at 0.1 times it, whose diagonal entry is below one
+  unit of M16 and whose pivot, a rounding residue, lies above the span
+  limit (0.078 at most).
+
+model/threshold_study.py runs the sweeps above and the correlated-user
+sweep of the model tests (864 subbands, as r12_correlated_users) with the
+thresholds replaced, in double precision and read when column j takes its
+threshold, by other rules. The rest of each subband is bit-exact. Its
+figures are listed below. "Kept" and "above 1e-2" count the kept dependent
+users and those with a norm error above 1e-2, "falls below 100" the mixed
+users that fall at a ratio below 100 and a spread of 10 dB or less, and
+"correlated" the correlated users that fall.
+
+=====================  ==================  ================  ==================  ==========
+rule                   combinations:       scaled copies:    mixed users:        correlated
+                       kept, above         kept, above       falls, below
+                       1e-2, worst         1e-2, worst       100, lowest
+=====================  ==================  ================  ==================  ==========
+section 7.4            1,234, 96, 0.735    465, 27, 0.184    1,059, 22, 39.0     0 of 864
+section 7.4, no cap    89, 9, 0.735        216, 10, 0.184    1,459, 307, 13.0    813 of 864
+earlier pivots         1,246, 95, 0.114    455, 23, 0.078    1,059, 22, 39.0     0 of 864
+pivot row, 2           120, 7, 0.453       184, 3, 0.078     1,143, 104, 39.0    0 of 864
+pivot row, 3           79, 0, 0.003        183, 2, 0.078     1,207, 167, 36.9    0 of 864
+=====================  ==================  ================  ==================  ==========
+
+Without the cap the source weight of a weak earlier user drops the
+correlated users (813 of 864) and mixed users at ratios down to 13.
+"Earlier pivots" raises each threshold to 2 lambda_g d_j max r_k^2 over the
+earlier users, within the span limit and the cap; inside the cap it mends
+the weak direction but not the combinations at the cap. "Pivot row, a"
+raises each threshold to a lambda_g sum_k abs(L_jk)^2 / p_k over the
+earlier users, within the span limit and without the cap, with L_jk the
+entries of row j of L16 and p_k the earlier pivots: an estimate of
+lambda_g g_j that is exact when the earlier users are orthogonal. At a = 3
+it leaves no kept combination above 1e-2 and 2 copies, drops no correlated
+user, and every mixed user that falls below a ratio of 100 shares 80% or
+more of its power with another, at ratios of 36.9 or more.
+
+The pivot row is not in the design. Its sum needs one weighted square for
+each pair k < j, 28 in a subband, where the Cholesky of section 6.5 forms
+abs(L16_jk)^2 only inside the unweighted pivot sum. In the lanes the
+accumulator of row j holds its numerator in every column k < j, so the
+sum has no accumulator of its own. In the scalar unit a convert, a
+multiply and an add for each pair (84 commands, and a weight for each
+earlier user) would have to issue between the first column's bus load and
+the last pivot's margin, where 74 command cycles are free, in the three
+temporary float registers that the pivots already use. Either way the
+change is one of the lane or scalar-unit architecture, not of the
+threshold commands.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.

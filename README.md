@@ -31,8 +31,8 @@ The thresholds (specification, section 7.4) give a user that lies in the
 span of the earlier users zero weights up to a cap, and a user falls only
 where the eigenvalue ratio of M + lambda I is 32 or more. In the cases and
 sweeps of the specification, section 12, no output is then all zero or
-saturated, but some combinations along correlated users still keep their
-weights with large norm errors (listed below). They take 140 scalar commands in phase G. The latency (8,562
+saturated, but some dependent users still keep their weights with large
+norm errors (listed below). They take 140 scalar commands in phase G. The latency (8,562
 cycles), the 8,691 cycles a subband, the Cholesky turnaround and every
 earlier test vector are unchanged. The bench runs the cases
 `r12_combined_users`, `r12_weak_copies` and `r12_correlated_users`, which
@@ -89,14 +89,25 @@ and equivalence).
 
 What is open or unchecked:
 
-* Kept dependent users with large norm errors. The thresholds form the
-  source weight from the diagonal entries of M, not from the earlier
-  users' pivots, so a combination along the weak direction of correlated
-  users, with coefficients of 1 to 3, keeps its weights at small LAMBDA.
-  `model/dependent_sweep.py` finds norm errors above 1e-2 in 96 of 1,234
-  kept combinations (up to 0.735) and in 27 of 465 kept scaled copies (up
-  to 0.184, copies at 4 times a user 20 dB down). Section 12 of the
-  specification lists them, and no test holds them to a limit.
+* Kept dependent users with large norm errors. `model/dependent_sweep.py`
+  finds norm errors above 1e-2 in 96 of 1,234 kept combinations (up to
+  0.735) and in 27 of 465 kept scaled copies (up to 0.184). Section 12 of
+  the specification lists them, and no test holds them to a limit. They
+  keep their weights in two ways: 88 combinations and 16 copies because
+  their pivot lies above the cap (coefficients of 1 to 3, copies at 2 and
+  4 times their source, LAMBDA of 1e-2 to 3e-2 of the mean eigenvalue),
+  the others because the source weight is formed from the diagonal
+  entries of M (combinations along the weak direction of users correlated
+  at 0.95, copies of a source 20 dB down). `model/threshold_study.py`
+  shows, in double precision on the model, that a threshold from the row
+  of L weighted by the earlier pivots (specification, section 12: "pivot
+  row, 3") leaves no combination and 2 copies above 1e-2 and drops no
+  correlated user, while a weight from the earlier pivots alone does not
+  reach the combinations at the cap. That sum needs a weighted square for
+  each of 28 pairs of users, which the lanes have no accumulator for and
+  the scalar unit has no command cycles for (84 commands against 74 free)
+  inside the fixed latency: a change of the lane or scalar-unit
+  architecture, not made here.
 * A user falls only at an eigenvalue ratio of 32 or more, and only with
   29% or more of its energy in the span of the earlier users. Between a
   ratio of 32 and 100 that can drop a user that is not a nearly dependent
