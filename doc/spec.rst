@@ -535,9 +535,9 @@ saturated parts, at small lambda).
   about lambda_g whatever its pivot, so the eigenvalue ratio is about
   M16_max / lambda_g. The rounding of M16 leaves it an eigenvalue of M16
   of a fraction of a unit (section 8), so its norm error grows as
-  lambda_g falls in units of M16. A combination with large coefficients is
-  the strongest user and sets the block exponent of M16, which leaves
-  lambda_g few units of M16 at small LAMBDA (section 12).
+  lambda_g falls in units of M16. A combination with large coefficients
+  can be the strongest user and then sets the block exponent of M16, which
+  leaves lambda_g few units of M16 at small LAMBDA (section 12).
 
 A copy of one user at its own scale has a pivot of about lambda_g and falls
 while lambda_g is below about M16_max / 63, the difference of two users
@@ -560,10 +560,10 @@ error can then be large (section 12):
   users keeps its weights, and it does not count a source with d_k at or
   below b, so a copy of a weak source keeps its weights.
 
-Neither the pivot nor the diagonal entries tell such a user from an
+The pivot and the diagonal entries alone do not tell such a user from an
 independent user with the same pivot. The projection of its channel on
-each earlier user's direction, weighted by that user's pivot, does
-(section 12).
+each earlier user's direction, weighted by that user's pivot, does, as the
+study of section 12 shows.
 
 The scalar sequence of pivot j is listed below, with c0 the cycle in which
 the pivot is read.
