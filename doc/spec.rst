@@ -551,7 +551,7 @@ A dependent user therefore keeps its weights in two ways, and its norm
 error can then be large (section 12):
 
 * above the cap, when lambda_g g_j exceeds (M16_max + lambda_g) / 32 -
-  lambda_g, as for a combination with coefficients of 1 to 3 or a copy at
+  lambda_g, as for a combination at coefficient scales of 1 and 3 or a copy at
   2 to 4 times its source, at LAMBDA of 1e-2 to 3e-2 of the mean
   eigenvalue;
 * between W_j d_j and the cap, because the source weight is formed from the
@@ -561,9 +561,11 @@ error can then be large (section 12):
   below b, so a copy of a weak source keeps its weights.
 
 The pivot and the diagonal entries alone do not tell such a user from an
-independent user with the same pivot. The projection of its channel on
-each earlier user's direction, weighted by that user's pivot, does, as the
-study of section 12 shows.
+independent user with the same pivot. That takes lambda_g g_j itself, which
+for orthogonal earlier users equals lambda_g times the sum over k < j of
+abs(L_jk)^2 / p_k, with L_jk the entries of row j of L16 and p_k the
+earlier pivots. The Cholesky of section 6.5 forms the squares of that row
+only inside the unweighted pivot sum, so the thresholds cannot use it.
 
 The scalar sequence of pivot j is listed below, with c0 the cycle in which
 the pivot is read.
@@ -977,65 +979,21 @@ mixed users     4,320     1,059    3,261       54           0.062
 Of the 1,762 mixed users inside a ratio of 100 and a spread of 10 dB, 22
 fall, all with 80% or more of their power on the other user and at ratios of
 49.5 or more. The kept users with norm errors above 1e-2 keep their
-weights in the two ways of section 7.4:
+weights in the two ways of section 7.4, as model/dependent_sweep.py
+reports:
 
-* Threshold at the cap: 88 of the 96 combinations (coefficients of 1 to 3,
-  at every correlation, LAMBDA of 1e-2 to 3e-2 of the mean eigenvalue,
-  ratios of 114 to 739, 0.114 at most) and 16 of the 27 copies (copies at 2
-  and 4 times their source, 0.039 at most).
+* Threshold at the cap: 88 of the 96 combinations (coefficient scales of 1
+  and 3, at every correlation, LAMBDA of 1e-2 to 3e-2 of the mean
+  eigenvalue, ratios of 114 to 739, 0.114 at most) and 16 of the 27 copies
+  (copies at 2 and 4 times their source, LAMBDA of 1e-2 and 2e-2, ratios of
+  108 to 484, 0.039 at most).
 * Pivot between W_j d_j and the cap: the other 8 combinations, along the
   weak direction of users correlated at 0.95 at LAMBDA of 1e-3 and 3e-3
-  (0.735 at most), and the other 11 copies of a source 20 dB down: 8 at 4
-  times the source, which the source weight does not count (d_k below b,
-  0.184 at most), and 3 at 0.1 times it, whose diagonal entry is below one
-  unit of M16 and whose pivot, a rounding residue, lies above the span
-  limit (0.078 at most).
-
-model/threshold_study.py runs the sweeps above and the correlated-user
-sweep of the model tests (864 subbands, as r12_correlated_users) with the
-thresholds replaced, in double precision and read when column j takes its
-threshold, by other rules. The rest of each subband is bit-exact. Its
-figures are listed below. "Kept" and "above 1e-2" count the kept dependent
-users and those with a norm error above 1e-2, "falls below 100" the mixed
-users that fall at a ratio below 100 and a spread of 10 dB or less, and
-"correlated" the correlated users that fall.
-
-=====================  ==================  ================  ==================  ==========
-rule                   combinations:       scaled copies:    mixed users:        correlated
-                       kept, above         kept, above       falls, below
-                       1e-2, worst         1e-2, worst       100, lowest
-=====================  ==================  ================  ==================  ==========
-section 7.4            1,234, 96, 0.735    465, 27, 0.184    1,059, 22, 39.0     0 of 864
-section 7.4, no cap    89, 9, 0.735        216, 10, 0.184    1,459, 307, 13.0    813 of 864
-earlier pivots         1,246, 95, 0.114    455, 23, 0.078    1,059, 22, 39.0     0 of 864
-pivot row, 2           120, 7, 0.453       184, 3, 0.078     1,143, 104, 39.0    0 of 864
-pivot row, 3           79, 0, 0.003        183, 2, 0.078     1,207, 167, 36.9    0 of 864
-=====================  ==================  ================  ==================  ==========
-
-Without the cap the source weight of a weak earlier user drops the
-correlated users (813 of 864) and mixed users at ratios down to 13.
-"Earlier pivots" raises each threshold to 2 lambda_g d_j max r_k^2 over the
-earlier users, within the span limit and the cap; inside the cap it mends
-the weak direction but not the combinations at the cap. "Pivot row, a"
-raises each threshold to a lambda_g sum_k abs(L_jk)^2 / p_k over the
-earlier users, within the span limit and without the cap, with L_jk the
-entries of row j of L16 and p_k the earlier pivots: an estimate of
-lambda_g g_j that is exact when the earlier users are orthogonal. At a = 3
-it leaves no kept combination above 1e-2 and 2 copies, drops no correlated
-user, and every mixed user that falls below a ratio of 100 shares 80% or
-more of its power with another, at ratios of 36.9 or more.
-
-The pivot row is not in the design. Its sum needs one weighted square for
-each pair k < j, 28 in a subband, where the Cholesky of section 6.5 forms
-abs(L16_jk)^2 only inside the unweighted pivot sum. In the lanes the
-accumulator of row j holds its numerator in every column k < j, so the
-sum has no accumulator of its own. In the scalar unit a convert, a
-multiply and an add for each pair (84 commands, and a weight for each
-earlier user) would have to issue between the first column's bus load and
-the last pivot's margin, where 74 command cycles are free, in the three
-temporary float registers that the pivots already use. Either way the
-change is one of the lane or scalar-unit architecture, not of the
-threshold commands.
+  (0.735 at most), and the other 11 copies, all of a source 20 dB down, at
+  0.1 and 4 times it (0.184 at most). The source weight does not count a
+  source with d_k at or below b, and a copy at 0.1 times such a source has
+  a diagonal entry below one unit of M16, where the span limit holds its
+  threshold below its rounding residue.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.

@@ -394,7 +394,4 @@ of 192 and 24 of 864 subbands.
 (combinations of up to four users, scaled copies and mixed users), which no
 test holds to a limit, because their kept dependent users with norm errors
 up to 0.735 are listed there as a known weakness of the thresholds.
-``model/threshold_study.py`` runs the same sweeps with the thresholds
-replaced by other rules in double precision (section 12). It is a study,
-not a test: its figures are quoted in section 12 and no limit holds them.
 

@@ -71,6 +71,11 @@ def mixed(index, source, user, share, fraction, gain):
     return at_fraction(base["G"], channels, fraction), user
 
 
+SWEEP_FIELDS = {
+    "combinations": ("subband", "rho", "users", "coefficient scale", "LAMBDA fraction"),
+    "scaled copies": ("subband", "source scale", "copy scale", "LAMBDA fraction"),
+}
+
 SWEEPS = {
     "combinations": (combination, [(index, rho, count, scale, fraction) for index in range(0, 24, 3)
                                    for rho in (0.0, 0.7, 0.95) for count in (1, 2, 3, 4)
@@ -103,7 +108,7 @@ def figures(task):
     subband, user = SWEEPS[name][0](*arguments)
     beats = nsp_model.subband_to_beats(subband["G"].real.astype(int), subband["G"].imag.astype(int),
                                        subband["H"].real.astype(int), subband["H"].imag.astype(int))
-    output, _ = nsp_model.run_subband(beats, subband["lambda"])
+    output, state = nsp_model.run_subband(beats, subband["lambda"])
     weights = nsp_model.output_matrix(output)
     kept = [column for column in range(8) if np.any(weights[:, column])]
     effective = subband["H"] @ reference.null_space_basis(subband["G"])
@@ -121,6 +126,8 @@ def figures(task):
         "leakage": reference.leakage_db(subband["G"], weights),
         "error": reference.error_db(weights[:, kept], rzf_of_users(subband, kept)) if kept else np.inf,
         "norm_error": abs(np.linalg.norm(weights) / reference.OUTPUT_NORM - 1),
+        "at_cap": state.info[f"G.floor.{user}"] == state.info["G.cap"],
+        "arguments": arguments,
     }
 
 
@@ -143,6 +150,20 @@ def main():
               f"{sum(row['saturated'] > 0 for row in rows):9d} {max(row['leakage'] for row in rows):10.1f} "
               f"{len(kept):5d} {sum(row['norm_error'] > 1e-2 for row in kept):20d} "
               f"{sum(row['norm_error'] > 5e-2 for row in kept):9d} {worst:7.3f}")
+    print()
+    for name in ("combinations", "scaled copies"):
+        misses = [row for row in results if row["sweep"] == name and not row["dropped"] and row["norm_error"] > 1e-2]
+        capped = [row for row in misses if row["at_cap"]]
+        below = [row for row in misses if not row["at_cap"]]
+        print(f"{name}, kept above 1e-2: {len(capped)} with the threshold at the cap (ratios "
+              f"{min([row['ratio'] for row in capped] or [0]):.0f} to {max([row['ratio'] for row in capped] or [0]):.0f}, "
+              f"worst {max([row['norm_error'] for row in capped] or [0]):.3f}), {len(below)} below it "
+              f"(worst {max([row['norm_error'] for row in below] or [0]):.3f})")
+        fields = SWEEP_FIELDS[name]
+        for label, group in (("at the cap", capped), ("below it", below)):
+            values = [f"{field} {sorted({row['arguments'][position] for row in group})}"
+                      for position, field in enumerate(fields) if field != "subband"]
+            print(f"  {label}: {'; '.join(values)}")
     mixed_rows = [row for row in results if row["sweep"] == "mixed users"]
     inside = [row for row in mixed_rows if row["ratio"] < 100 and row["spread"] <= 10]
     falls = [row for row in inside if row["dropped"]]

@@ -406,6 +406,7 @@ class Subband:
             largest = scalar.maximum(largest, floor)
         cap = scalar_scale(largest, PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
         cap = scalar.sub(cap, scalar.sub(self.lambda_g, scalar_scale(self.lambda_g, -CAP_RATIO_LOG2)))
+        self.note("G.cap", cap)
         residue = scalar_scale(scalar.sub(scalar.ONE, scalar_scale(self.lambda_g, -RESIDUE_LAMBDA_LOG2)),
                                PIVOT_RESIDUE_LOG2)
         bound_lambda = scalar_scale(scalar.mul(scalar.add(self.lambda_g, residue), ONE_OVER_ROOT2), 2)

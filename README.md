@@ -94,20 +94,18 @@ What is open or unchecked:
   0.735) and in 27 of 465 kept scaled copies (up to 0.184). Section 12 of
   the specification lists them, and no test holds them to a limit. They
   keep their weights in two ways: 88 combinations and 16 copies because
-  their pivot lies above the cap (coefficients of 1 to 3, copies at 2 and
-  4 times their source, LAMBDA of 1e-2 to 3e-2 of the mean eigenvalue),
+  their threshold is held at the cap (coefficient scales of 1 and 3,
+  copies at 2 and 4 times their source, LAMBDA of 1e-2 to 3e-2 of the mean
+  eigenvalue),
   the others because the source weight is formed from the diagonal
   entries of M (combinations along the weak direction of users correlated
-  at 0.95, copies of a source 20 dB down). `model/threshold_study.py`
-  shows, in double precision on the model, that a threshold from the row
-  of L weighted by the earlier pivots (specification, section 12: "pivot
-  row, 3") leaves no combination and 2 copies above 1e-2 and drops no
-  correlated user, while a weight from the earlier pivots alone does not
-  reach the combinations at the cap. That sum needs a weighted square for
-  each of 28 pairs of users, which the lanes have no accumulator for and
-  the scalar unit has no command cycles for (84 commands against 74 free)
-  inside the fixed latency: a change of the lane or scalar-unit
-  architecture, not made here.
+  at 0.95, copies of a source 20 dB down). A threshold that tells such a
+  user from an independent one needs row j of L weighted by the earlier
+  pivots (specification, section 7.4). That needs a weighted square for
+  each pair of users. The lanes have no free accumulator for it, and the
+  scalar unit has no free command cycles for it inside the fixed latency,
+  so it is a change of the lane or scalar-unit architecture. It is not
+  made.
 * A user falls only at an eigenvalue ratio of 32 or more, and only with
   29% or more of its energy in the span of the earlier users. Between a
   ratio of 32 and 100 that can drop a user that is not a nearly dependent
