@@ -15,6 +15,7 @@
     "rtl/nsp_lane.sv",
     "rtl/nsp_gram.sv",
     "rtl/nsp_sequencer.sv",
+    "rtl/nsp_span.sv",
     "rtl/nsp.sv"
   ],
   "inc": [],

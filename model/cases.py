@@ -331,6 +331,55 @@ def correlated_users():
         subbands.append(subband(base[index]["G"], channels, word))
     return subbands
 
+
+def chained_users():
+    """A user along the weak direction of three chained users.
+
+    User 2 is mixed with user 1 at correlation rho, and user 3 then with
+    the new user 2. User 6 carries a1 h1 + a2 h2 + a3 h3, with the
+    coefficients of the eigenvector of the smallest eigenvalue of the Gram
+    matrix of the raw channels of users 1 to 3 (a1 real and positive),
+    scaled to 0.5, 1 or 2 times their mean power and rounded to four
+    decimals. The LAMBDA words are fractions of the mean eigenvalue of M of
+    the changed subband: D1 (workload subband 0, rho 0.9, 0.5 times) at
+    3e-3, D2 (subband 15, rho 0.95, 1 times) at 1e-3, D3 (subband 16,
+    rho 0.95, 1 times) at 1e-3 and D4 (subband 19, rho 0.95, 2 times) at
+    3e-3.
+    """
+    base = workload(count=20)
+    subbands = []
+    for index, rho, coefficients, word in ((0, 0.9, (0.4425, -1.4155 + 0.1261j, 1.1728 - 0.2051j), 0x247f70c),
+                                           (15, 0.95, (1.0526, -3.4538 + 0.8225j, 2.5967 - 1.0201j), 0x242d294),
+                                           (16, 0.95, (2.2393, -7.1712 + 0.9181j, 4.9421 - 1.0053j), 0x2463935),
+                                           (19, 0.95, (2.1112, -3.868 + 0.4816j, 1.8427 - 0.2352j), 0x24a4a00)):
+        channels = base[index]["H"].copy()
+        channels[2] = quantize(rho * channels[1] + np.sqrt(1 - rho ** 2) * channels[2])
+        channels[3] = quantize(rho * channels[2] + np.sqrt(1 - rho ** 2) * channels[3])
+        channels[6] = quantize(sum(weight * channels[user] for weight, user in zip(coefficients, (1, 2, 3))))
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
+
+def weak_correlated_users():
+    """A weak user correlated with another, after a weaker earlier user.
+
+    User 0 is scaled by s, and user 5 is mixed with user 2 at a power share
+    and then scaled by a gain. LAMBDA is M_00 / k, with M_00 user 0's
+    diagonal entry of M: E1 (workload subband 0, s = 0.2, share 0.4,
+    gain 0.3, k = 2.9), E2 (subband 9, s = 0.4, share 0.75, gain 0.36,
+    k = 6) and E3 (subband 11, s = 0.4, share 0.4, gain 0.3, k = 4).
+    """
+    base = workload(count=12)
+    subbands = []
+    for index, factor, share, gain, word in ((0, 0.2, 0.4, 0.3, 0x253c60f), (9, 0.4, 0.75, 0.36, 0x2573cb3),
+                                             (11, 0.4, 0.4, 0.3, 0x2567507)):
+        channels = base[index]["H"].copy()
+        channels[0] = quantize(channels[0] * factor)
+        channels[5] = quantize(gain * (np.sqrt(share) * channels[2] + np.sqrt(1 - share) * channels[5]))
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -349,4 +398,6 @@ CASES = {
     "r12_combined_users": combined_users,
     "r12_weak_copies": weak_copies,
     "r12_correlated_users": correlated_users,
+    "r12_chained_users": chained_users,
+    "r12_weak_correlated_users": weak_correlated_users,
 }

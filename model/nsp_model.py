@@ -19,10 +19,12 @@ WORDS = 64
 ELEMENTS = 8
 USERS = 8
 OUTPUT_NORM_LOG2 = 15
-PIVOT_FLOOR_LOG2 = 8      # a pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
-PIVOT_RESIDUE_LOG2 = 1    # residue allowance 2 (1 - lambda_g / 16) units of M16
-RESIDUE_LAMBDA_LOG2 = 4
-CAP_RATIO_LOG2 = 5        # no threshold above (M16_max + lambda_g) / 32 - lambda_g
+PIVOT_FLOOR_LOG2 = 8      # a span pivot at or below M16_jj 2^-8 is taken as zero (section 7.4)
+CAP_RATIO_LOG2 = 5        # no user falls above (M16_max + lambda_g) / 32 - lambda_g
+SPAN_COEFFICIENT_SHIFT = 14   # span coefficients u16 = u 2^8 from L16 (2^8) times T16 (2^14)
+SPAN_DIAGONAL_SHIFT = -14     # T16_jj = r_j 2^14
+SPAN_ROW_SHIFT = -6           # T16_jk = -r_j u16_jk 2^6
+SPAN_DROP_LOG2 = 9            # threshold 2 M16_jj of a user that falls
 ONE_OVER_ROOT2 = scalar.from_value(0.7071067811865476)
 
 
@@ -372,11 +374,14 @@ class Subband:
         self.lambda_g = scalar_scale(lambda_s, -self.exponent_g)
         self.note("g", self.exponent_g)
         self.note("lambda_g", self.lambda_g)
-        # weak-pivot thresholds of section 7.4, in the units of the pivot
-        self.pivot_floor = self.pivot_thresholds(
-            [scalar_scale(value, -self.exponent_g - PIVOT_FLOOR_LOG2) for value in diagonal_scalars])
-        for v, value in enumerate(self.pivot_floor):
+        # floors and cap of section 7.4, in units of M16
+        self.floors = [scalar_scale(value, -self.exponent_g - PIVOT_FLOOR_LOG2) for value in diagonal_scalars]
+        for v, value in enumerate(self.floors):
             self.note(f"G.floor.{v}", value)
+        largest = scalar_max(self.floors)
+        cap = scalar_scale(largest, PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
+        self.cap = scalar.sub(cap, scalar.sub(self.lambda_g, scalar_scale(self.lambda_g, -CAP_RATIO_LOG2)))
+        self.note("G.cap", self.cap)
         self.gram_real[:] = 0
         self.gram_imaginary[:] = 0
         real, _ = writeback(diagonal, np.zeros(USERS, dtype=np.int64), self.exponent_g)
@@ -392,36 +397,75 @@ class Subband:
             self.gram_real[v, u] = real
             self.gram_imaginary[v, u] = imaginary
 
+        self.span_decisions()
+
+    # ------------------------------------------------------------------
+    # Span unit: which users lie in the span of the earlier users
+    # ------------------------------------------------------------------
+
+    def span_decisions(self):
+        """Thresholds f'_j of section 7.4 from the Cholesky of M16 without lambda.
+
+        The span scratch holds L16 of M16 below the diagonal until row j is
+        replaced by row j of T16 = L^-1, and the coefficient buffer the
+        coefficients u16_jk of user j on the earlier users.
+        """
+        m_real, m_imaginary = self.gram_real, self.gram_imaginary
+        s_real = np.zeros((USERS, USERS), dtype=np.int64)
+        s_imaginary = np.zeros((USERS, USERS), dtype=np.int64)
+        self.pivot_floor = []
+        self.span_pivots = []
+        for j in range(USERS):
+            self.enter(f"S.{j}")
+            k = np.arange(j)
+
+            # coefficients of user j and their squares
+            u_real = np.zeros(j, dtype=np.int64)
+            u_imaginary = np.zeros(j, dtype=np.int64)
+            for column in range(j):
+                i = np.arange(column, j)
+                p_real, p_imaginary = complex_multiply(s_real[j, i], s_imaginary[j, i],
+                                                       s_real[i, column], s_imaginary[i, column])
+                u_real[column], u_imaginary[column] = writeback(p_real.sum(), p_imaginary.sum(),
+                                                                SPAN_COEFFICIENT_SHIFT)
+            squares = int((u_real ** 2 + u_imaginary ** 2).sum())
+            check_accumulator(squares)
+
+            # pivot of M16 without lambda
+            pivot = (m_real[j, j] << 16) - (s_real[j, k] ** 2 + s_imaginary[j, k] ** 2).sum()
+            check_accumulator(pivot)
+            pivot_scalar = scalar.to_float(int(pivot), -16)
+            allowance = scalar.add(scalar.to_float(squares, -15), scalar.ONE)
+            bound = scalar.maximum(allowance, self.floors[j])
+            margin = scalar.sub(pivot_scalar, bound)
+            keep = scalar.pick(scalar.sub(pivot_scalar, self.cap), margin, scalar.sub(pivot_scalar, self.cap))
+            threshold = scalar.pick(scalar.ZERO, scalar_scale(self.floors[j], SPAN_DROP_LOG2), keep)
+            self.pivot_floor.append(threshold)
+            self.span_pivots.append(pivot_scalar)
+            self.note(f"S.{j}.pivot", pivot_scalar)
+            self.note(f"S.{j}.allowance", allowance)
+            self.note(f"S.{j}.threshold", threshold)
+            if j == USERS - 1:
+                break
+
+            # column j of L16 and row j of T16
+            root = scalar.rsqrt(pivot_scalar)
+            mantissa, exponent = scalar.to_fixed(root, zero=margin[0] == 0)
+            rows = np.arange(j + 1, USERS)
+            p_real, p_imaginary = complex_multiply(s_real[np.ix_(rows, k)], s_imaginary[np.ix_(rows, k)],
+                                                   s_real[j, k][None, :], -s_imaginary[j, k][None, :])
+            n_real, n_imaginary = writeback((m_real[rows, j] << 16) - p_real.sum(axis=1),
+                                            (m_imaginary[rows, j] << 16) - p_imaginary.sum(axis=1), 16)
+            s_real[rows, j], s_imaginary[rows, j] = writeback(n_real * mantissa, n_imaginary * mantissa,
+                                                              bus_shift(-8, exponent))
+            diagonal, _ = writeback(np.array([mantissa]), np.array([0]), bus_shift(SPAN_DIAGONAL_SHIFT, exponent))
+            s_real[j, j], s_imaginary[j, j] = diagonal[0], 0
+            s_real[j, k], s_imaginary[j, k] = writeback(-u_real * mantissa, -u_imaginary * mantissa,
+                                                        bus_shift(SPAN_ROW_SHIFT, exponent))
+
     # ------------------------------------------------------------------
     # Phase C: Cholesky, inverse and output scale
     # ------------------------------------------------------------------
-
-    def pivot_thresholds(self, floors):
-        """Thresholds f'_j of section 7.4 from the floors f_j = M16_jj 2^-8.
-
-        The scalar commands are those of the schedule, in the same order.
-        """
-        largest = floors[0]
-        for floor in floors[1:]:
-            largest = scalar.maximum(largest, floor)
-        cap = scalar_scale(largest, PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
-        cap = scalar.sub(cap, scalar.sub(self.lambda_g, scalar_scale(self.lambda_g, -CAP_RATIO_LOG2)))
-        self.note("G.cap", cap)
-        residue = scalar_scale(scalar.sub(scalar.ONE, scalar_scale(self.lambda_g, -RESIDUE_LAMBDA_LOG2)),
-                               PIVOT_RESIDUE_LOG2)
-        bound_lambda = scalar_scale(scalar.mul(scalar.add(self.lambda_g, residue), ONE_OVER_ROOT2), 2)
-        weight = scalar.ZERO
-        thresholds = []
-        for floor in floors:
-            diagonal = scalar_scale(floor, PIVOT_FLOOR_LOG2)
-            share = scalar.mul(scalar.recip(scalar.sub(diagonal, bound_lambda)), bound_lambda)
-            weight = scalar.maximum(weight, share)
-            bound = scalar.maximum(scalar.mul(weight, diagonal), bound_lambda)
-            span = scalar.mul(diagonal, ONE_OVER_ROOT2)
-            bound = scalar.sub(span, scalar.sub(span, bound))
-            bound = scalar.maximum(bound, scalar_scale(scalar.mul(span, ONE_OVER_ROOT2), 1 - PIVOT_FLOOR_LOG2))
-            thresholds.append(scalar.sub(cap, scalar.sub(cap, bound)))
-        return thresholds
 
     def gram_hermitian(self, row, column):
         if row >= column:

@@ -41,9 +41,10 @@ SHIFT_TWICE = 1 << 2
 SHIFT_FOUR = 2 << 2
 SHIFT_HALF = 3 << 2
 PIVOT_FLOOR_LOG2 = 8
-PIVOT_RESIDUE_LOG2 = 1
-RESIDUE_LAMBDA_LOG2 = 4
 CAP_RATIO_LOG2 = 5
+SPAN_DROP_LOG2 = 9
+SPAN_BUS = "S1"           # destination of a fixed command that loads the span unit's bus
+SPAN_KINDS = {"PIVOT": 0, "CHOL": 1, "COEF": 2, "SQUARE": 3, "SCALE": 4, "DIAG": 5, "ROW": 6}
 CONSTANTS = {"zero": "F0", "one": "F1", "root2": "F2", "lambda": "F3", "izero": "I0"}
 
 
@@ -73,6 +74,11 @@ class Engine:
         self.command_busy = {}
         self.registers = {}
         self.bus_needs = []
+        self.reserved = set()
+        self.trial = False
+        self.span_busy = {}
+        self.span = Span()
+        self.gram_writes = []
 
     # ------------------------------------------------------------------
     # Lane geometry
@@ -109,12 +115,14 @@ class Engine:
         for operand in list(operands) + list(after):
             if operand is not None and operand not in CONSTANTS:
                 ready = max(ready, self.values[operand])
+        span = name.startswith("S.")
+        busy = self.span_busy if span and self.trial else self.command_busy
         cycle = ready
-        while cycle in self.command_busy:
+        while cycle in busy or (span and cycle in self.reserved):
             if exact:
                 raise RuntimeError(f"capture {name} missed its cycle {cycle}")
             cycle += 1
-        self.command_busy[cycle] = name
+        busy[cycle] = name
         if reads_lanes:
             self.last_lane_read = max(self.last_lane_read, cycle)
         fields = {"operation": operation, "destination": destination, "source": source,
@@ -159,7 +167,8 @@ class Engine:
 
     def check_bus(self):
         """Every op that takes the scalar bus sees the value it names."""
-        loads = sorted((cycle, name) for cycle, name, fields in self.commands if fields["operation"] == "fixed")
+        loads = sorted((cycle, name) for cycle, name, fields in self.commands
+                       if fields["operation"] == "fixed" and fields["destination"] != SPAN_BUS)
         for first, last, value in self.bus_needs:
             for cycle in range(first, last + 1):
                 current = None
@@ -218,6 +227,7 @@ class Engine:
             self.events.append((cycle, kind, memory, address, name))
         for cycle, entry in plan["gram_writes"]:
             self.gram_ready[entry] = cycle
+            self.gram_writes.append((cycle, entry))
         for value, cycle in plan["provides"].items():
             self.values[value] = cycle
         first = min(plan["ops"])
@@ -246,6 +256,153 @@ class Engine:
 def new_plan():
     return {"ops": [], "access": [], "gram_reads": [], "gram_writes": [], "needs": [], "provides": {},
             "beats": []}
+
+
+# ----------------------------------------------------------------------------
+# Span unit
+# ----------------------------------------------------------------------------
+
+class Span:
+    """Op stream of the span unit: one op a cycle, in program order.
+
+    Entries of the span scratch are (row, column) with row >= column. An op
+    reads its E and B entries and its M16 addend in its operand cycle, and a
+    write-back is readable RESULT_LATENCY cycles after the op.
+    """
+
+    def __init__(self):
+        self.ops = []
+        self.last = -1
+        self.ready = {}
+        self.acc_free = [0, 0]
+        self.acc_last = [-1, -1]
+        self.gram_reads = []
+        self.bus_ops = []
+        self.gram_written = 0
+
+    def op(self, engine, name, kind, first=False, last=False, e=None, b=None, m=None, write=None,
+           accumulator=0, earliest=0, bus=None):
+        cycle = max(self.last + 1, earliest)
+        for entry in (e, b):
+            if entry is not None:
+                cycle = max(cycle, self.ready.get(entry, 0))
+        if m is not None:
+            cycle = max(cycle, engine.gram_ready.get(m, 10 ** 9))
+        if first:
+            # a new sum must not overwrite the accumulator before the scalar unit read it
+            cycle = max(cycle, self.acc_free[accumulator] - 2)
+        if bus is not None:
+            cycle = max(cycle, engine.values[bus])
+        self.ops.append((cycle, kind, first, last, e, b, m, write, name))
+        self.last = cycle
+        self.acc_last[accumulator] = cycle
+        if write is not None:
+            self.ready[write] = cycle + RESULT_LATENCY
+        if m is not None:
+            self.gram_reads.append((cycle, m))
+        if bus is not None:
+            self.bus_ops.append((cycle, bus))
+        return cycle
+
+    def encoded(self):
+        rows = []
+        for cycle, kind, first, last, e, b, m, write, name in self.ops:
+            def pair(entry):
+                return (0, 0) if entry is None else entry
+            rows.append((cycle, SPAN_KINDS[kind], int(first), int(last), int(b is not None), *pair(e), *pair(b),
+                         *pair(write), *pair(m), name))
+        return rows
+
+    def check(self, engine):
+        """Each M16 read comes before phase C overwrites the entry, and each bus op sees its own load."""
+        for cycle, entry in self.gram_reads:
+            for written, written_entry in engine.gram_writes[self.gram_written:]:
+                if written_entry == entry:
+                    assert cycle < written - RESULT_LATENCY + 3, \
+                        f"span read of M16 {entry} at {cycle} after its overwrite at {written}"
+        loads = sorted((cycle, name) for cycle, name, fields in engine.commands
+                       if fields["operation"] == "fixed" and fields["destination"] == SPAN_BUS)
+        for cycle, value in self.bus_ops:
+            current = None
+            for issued, name in loads:
+                if issued <= cycle:
+                    current = name
+            assert current == value, f"span bus at {cycle} is {current}, not {value}"
+
+
+def span_chain(engine):
+    """Span decisions of section 7.4, as model/nsp_model.py span_decisions.
+
+    Column j forms the pivot of M16 without lambda, the coefficients of user
+    j on the earlier users and their squares, and from both the threshold
+    f'_j in F8+j. F16 holds the cap, F17 the pivot and its root, F18 the
+    allowance and margin, F19 the cap margin.
+    """
+    span = engine.span
+    span.gram_written = len(engine.gram_writes)
+    source_pivot = engine.lanes * (engine.slots + 1)
+    source_squares = source_pivot + 1
+    for j in range(8):
+        earlier = list(range(j))
+
+        # pivot row
+        steps = earlier or [None]
+        for index, k in enumerate(steps):
+            span.op(engine, f"S.{j}.pivot", "PIVOT", first=index == 0, last=index == len(steps) - 1,
+                    e=None if k is None else (j, k), b=None if k is None else (j, k),
+                    m=(j, j) if index == 0 else None)
+        pivot_read = span.last + ACC_LATENCY
+        span.acc_free[0] = pivot_read
+        engine.values[f"S.{j}.acc"] = pivot_read
+        engine.command(f"S.{j}.p", "convert", "F17", source=source_pivot, immediate=-16,
+                       after=[f"S.{j}.acc"] + ([f"S.{j - 1}.fixed"] if j else []))
+        span.acc_free[0] = max(span.acc_free[0], engine.values[f"S.{j}.p"] - LATENCY["convert"])
+
+        # numerators of column j
+        for i in range(j + 1, 8):
+            for index, k in enumerate(steps):
+                span.op(engine, f"S.{j}.chol", "CHOL", first=index == 0, last=index == len(steps) - 1,
+                        e=None if k is None else (j, k), b=None if k is None else (i, k),
+                        m=(i, j) if index == 0 else None, write=(i, j) if index == len(steps) - 1 else None)
+
+        # coefficients of user j and their squares
+        for column in earlier:
+            terms = list(range(column, j))
+            for index, i in enumerate(terms):
+                span.op(engine, f"S.{j}.coef", "COEF", first=index == 0, last=index == len(terms) - 1,
+                        e=(j, i), b=(i, column), write=(j, column) if index == len(terms) - 1 else None)
+        for column in earlier:
+            span.op(engine, f"S.{j}.square", "SQUARE", first=column == 0, last=column == j - 1, b=(j, column),
+                    accumulator=1)
+
+        # decision
+        if earlier:
+            engine.values[f"S.{j}.sq"] = span.last + ACC_LATENCY
+            engine.command(f"S.{j}.q", "convert", "F18", source=source_squares, immediate=-15,
+                           after=[f"S.{j}.sq"])
+            span.acc_free[1] = engine.values[f"S.{j}.q"] - LATENCY["convert"]
+            engine.command(f"S.{j}.a", "add", "F18", f"S.{j}.q", "one")
+            engine.command(f"S.{j}.b", "max", "F18", f"S.{j}.a", f"G.floor.{j}")
+        else:
+            engine.command(f"S.{j}.b", "max", "F18", "one", f"G.floor.{j}")
+        engine.command(f"S.{j}.m", "sub", "F18", f"S.{j}.p", f"S.{j}.b")
+        engine.command(f"S.{j}.c", "sub", "F19", f"S.{j}.p", "G.cap")
+        engine.command(f"S.{j}.k", "pick", "F19", f"S.{j}.c", f"S.{j}.m", f"S.{j}.c")
+        engine.command(f"S.{j}.d", "scale", f"F{8 + j}", f"G.floor.{j}", "izero", immediate=SPAN_DROP_LOG2,
+                       after=[f"S.{j}.b"])
+        engine.command(f"S.{j}.t", "pick", f"F{8 + j}", "zero", f"S.{j}.d", f"S.{j}.k")
+        if j == 7:
+            break
+
+        # column j of L16 and row j of T16
+        engine.command(f"S.{j}.r", "rsqrt", "F17", f"S.{j}.p", after=[f"S.{j}.m", f"S.{j}.c"])
+        engine.command(f"S.{j}.fixed", "fixed", SPAN_BUS, f"S.{j}.r", third=f"S.{j}.m", flags=FLAG_ZERO,
+                       after=[f"S.{j}.k"])
+        for i in range(j + 1, 8):
+            span.op(engine, f"S.{j}.scale", "SCALE", b=(i, j), write=(i, j), bus=f"S.{j}.fixed")
+        span.op(engine, f"S.{j}.diag", "DIAG", write=(j, j), bus=f"S.{j}.fixed")
+        for column in earlier:
+            span.op(engine, f"S.{j}.row", "ROW", b=(j, column), write=(j, column), bus=f"S.{j}.fixed")
 
 
 # ----------------------------------------------------------------------------
@@ -370,7 +527,26 @@ def reflector_chain(engine, k, source, after=()):
 # ----------------------------------------------------------------------------
 
 def schedule(lanes=4):
+    """The schedule, with the span unit's commands kept off the cycles of every other command.
+
+    A trial places the span commands beside the others without taking their
+    cycles, and the final placement reserves the cycles that the trial gave
+    the other commands.
+    """
+    trial = place_all(lanes, trial=True)
+    reserved = {cycle for cycle, name, _ in trial.commands if not name.startswith("S.")}
+    engine = place_all(lanes, reserved=reserved)
+    placed = {name: cycle for cycle, name, _ in engine.commands if not name.startswith("S.")}
+    for cycle, name, _ in trial.commands:
+        if not name.startswith("S."):
+            assert placed[name] == cycle, f"{name} moved from {cycle} to {placed[name]}"
+    return engine
+
+
+def place_all(lanes, trial=False, reserved=()):
     engine = Engine(lanes)
+    engine.trial = trial
+    engine.reserved = set(reserved)
     slots = engine.slots
     full = list(range(slots))
 
@@ -488,11 +664,18 @@ def schedule(lanes=4):
     engine.command("G.lambda_g", "scale", "F4", "G.lambda_s", "G.neg")
     engine.command("g.fixed", "fixed", None, second="G.neg", flags=FLAG_INTEGER, earliest=engine.last_op + 1)
 
-    # pivot floors of section 7.4, M16_vv 2^-8, in the registers of r_v
+    # floors and cap of section 7.4, the floors in the registers of r_v
     for v, (converted, _) in enumerate(diagonal):
         engine.command(f"G.floor.{v}", "scale", f"F{8 + v}", converted, "G.neg", immediate=-PIVOT_FLOOR_LOG2,
                        after=["g.fixed"])
-    pivot_thresholds(engine)
+    largest = "G.floor.0"
+    for v in range(1, 8):
+        engine.command(f"G.fmax.{v}", "max", "F16", largest, f"G.floor.{v}")
+        largest = f"G.fmax.{v}"
+    engine.command("G.cap.m", "scale", "F16", largest, "izero", immediate=PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
+    engine.command("G.cap.l", "scale", "F7", "G.lambda_g", "izero", immediate=-CAP_RATIO_LOG2)
+    engine.command("G.cap.s", "sub", "F7", "G.lambda_g", "G.cap.l")
+    engine.command("G.cap", "sub", "F16", "G.cap.m", "G.cap.s")
     step_pass(engine, "G.F", [[engine.place_of(v)[1]] for v in range(8)], [[]] * 8, needs=["g.fixed"],
               gram_writes=[[(v, v)] for v in range(8)], bus="g.fixed")
     for u in range(7):
@@ -502,6 +685,7 @@ def schedule(lanes=4):
             bus="g.fixed"))
         for v in range(u + 1, 8):
             engine.gram_ready[(v, u)] = plan["last"] + RESULT_LATENCY
+    span_chain(engine)
 
     # phase C
     cholesky(engine)
@@ -529,66 +713,11 @@ def schedule(lanes=4):
     engine.place("M0", lambda start: row_pass(
         engine, start, list(range(64)), max(2, slots), [("ubuf", word, 0), ("vbuf", lambda row: row // 8, 0)],
         full, needs=[(READ_LATENCY, "t.M0")], beats=True))
-    engine.check_commands()
-    engine.check_bus()
+    if not trial:
+        engine.check_commands()
+        engine.check_bus()
+        engine.span.check(engine)
     return engine
-
-
-def pivot_thresholds(engine):
-    """Thresholds of section 7.4 in F8..F15, as model/nsp_model.py pivot_thresholds.
-
-    F4 holds the lambda bound while they are formed and lambda_g again at
-    the end, F5 the cap and F6 the source weight. Each command waits for
-    the one before, so that the registers are reused in order.
-    """
-    chain = [f"G.floor.{v}" for v in range(8)]
-
-    def issue(name, *arguments, **keywords):
-        engine.command(name, *arguments, after=[chain[-1]], **keywords)
-        chain.append(name)
-
-    # cap from the largest floor
-    largest = "G.floor.0"
-    for v in range(1, 8):
-        issue(f"G.fmax.{v}", "max", "F5", largest, f"G.floor.{v}")
-        largest = f"G.fmax.{v}"
-    issue("G.cap.m", "scale", "F5", largest, "izero", immediate=PIVOT_FLOOR_LOG2 - CAP_RATIO_LOG2)
-    issue("G.cap.l", "scale", "F7", "G.lambda_g", "izero", immediate=-CAP_RATIO_LOG2)
-    issue("G.cap.s", "sub", "F7", "G.lambda_g", "G.cap.l")
-    issue("G.cap", "sub", "F5", "G.cap.m", "G.cap.s")
-
-    # lambda bound 2 sqrt(2) (lambda_g + e)
-    issue("G.e1", "scale", "F7", "G.lambda_g", "izero", immediate=-RESIDUE_LAMBDA_LOG2)
-    issue("G.e2", "sub", "F7", "one", "G.e1")
-    issue("G.e", "scale", "F7", "G.e2", "izero", immediate=PIVOT_RESIDUE_LOG2)
-    issue("G.le", "add", "F4", "G.lambda_g", "G.e")
-    issue("G.lr", "mul", "F4", "G.le", "root2")
-    issue("G.lb", "scale", "F4", "G.lr", "izero", immediate=2)
-
-    weight = "zero"
-    for v in range(8):
-        register = f"F{8 + v}"
-        issue(f"G.d.{v}", "scale", "F7", f"G.floor.{v}", "izero", immediate=PIVOT_FLOOR_LOG2)
-        issue(f"G.z.{v}", "sub", register, f"G.d.{v}", "G.lb")
-        issue(f"G.rz.{v}", "recip", register, f"G.z.{v}")
-        issue(f"G.s.{v}", "mul", register, f"G.rz.{v}", "G.lb")
-        issue(f"G.w.{v}", "max", "F6", weight, f"G.s.{v}")
-        weight = f"G.w.{v}"
-        issue(f"G.wd.{v}", "mul", register, weight, f"G.d.{v}")
-        issue(f"G.bl.{v}", "max", register, f"G.wd.{v}", "G.lb")
-        issue(f"G.sp.{v}", "mul", "F7", f"G.d.{v}", "root2")
-        issue(f"G.sd.{v}", "sub", register, f"G.sp.{v}", f"G.bl.{v}")
-        issue(f"G.sm.{v}", "sub", register, f"G.sp.{v}", f"G.sd.{v}")
-        issue(f"G.h.{v}", "mul", "F7", f"G.sp.{v}", "root2")
-        issue(f"G.f.{v}", "scale", "F7", f"G.h.{v}", "izero", immediate=1 - PIVOT_FLOOR_LOG2)
-        issue(f"G.bf.{v}", "max", register, f"G.sm.{v}", f"G.f.{v}")
-        issue(f"G.cd.{v}", "sub", "F7", "G.cap", f"G.bf.{v}")
-        issue(f"G.min.{v}", "sub", register, "G.cap", f"G.cd.{v}")
-
-    # lambda_g again for phase C
-    issue("G.m2sC.again", "iadd", "I4", "izero", "sC.neg", flags=SHIFT_TWICE)
-    issue("G.lambda_s.again", "scale", "F4", "lambda", "G.m2sC.again")
-    issue("lambda_g", "scale", "F4", "G.lambda_s.again", "G.neg")
 
 
 def block_exponent(engine, prefix, target, ready, registers, largest_register):
@@ -688,8 +817,8 @@ def cholesky(engine):
         engine.values[f"pivot.{j}"] = plan["last"] + ACC_LATENCY
         engine.command(f"p.{j}", "convert", "F5", source=engine.source_acc(j), immediate=-16, reads_lanes=True,
                        earliest=engine.values[f"pivot.{j}"])
-        engine.command(f"pl.{j}", "add", "F5", f"p.{j}", "lambda_g")
-        engine.command(f"pm.{j}", "sub", "F7", f"p.{j}", f"G.min.{j}")
+        engine.command(f"pl.{j}", "add", "F5", f"p.{j}", "G.lambda_g")
+        engine.command(f"pm.{j}", "sub", "F7", f"p.{j}", f"S.{j}.t")
         engine.command(f"rs.{j}", "rsqrt", "F5", f"pl.{j}")
         below = list(range(j + 1, 8))
         if below:
@@ -753,7 +882,7 @@ def cholesky(engine):
     engine.command("m4eT", "iadd", "I7", "izero", "eT", flags=FLAG_NEGATE | SHIFT_FOUR, after=["trb"])
     engine.command("sqexp", "iadd", "I7", "m4eT", "sB", flags=SHIFT_TWICE)
     engine.command("sqb", "scale", "F7", "sq", "sqexp")
-    engine.command("lsq", "mul", "F7", "lambda_g", "sqb")
+    engine.command("lsq", "mul", "F7", "G.lambda_g", "sqb")
     engine.command("nu", "sub", "F6", "trb", "lsq")
     engine.command("gpos", "iadd", "I6", "izero", "G.neg", flags=FLAG_NEGATE, after=["sB.fixed"])
     engine.command("yexp", "iadd", "I6", "gpos", "sqexp", flags=FLAG_NEGATE)
@@ -859,14 +988,28 @@ def rtl_tables(engine):
     lines.append("")
     lines.append("  // scalar command table: cycle, operation, destination, first, second, third,")
     lines.append("  // source, immediate, flags (model/schedule.py --rtl)")
-    lines.append("  function automatic logic [52:0] command_entry(input logic [8:0] index);")
+    lines.append("  function automatic logic [56:0] command_entry(input logic [8:0] index);")
     lines.append("    case (index)")
     for index, row in enumerate(engine.encoded()):
         cycle, operation, destination, first, second, third, source, immediate, flags, name = row
-        lines.append(f"      9'd{index:<3d}: command_entry = {{14'd{cycle}, 4'd{operation}, 4'd{destination}, "
-                     f"4'd{first}, 4'd{second}, 4'd{third}, 5'd{source}, 10'd{immediate}, 4'd{flags}}};"
+        lines.append(f"      9'd{index:<3d}: command_entry = {{14'd{cycle}, 4'd{operation}, 5'd{destination}, "
+                     f"5'd{first}, 5'd{second}, 5'd{third}, 5'd{source}, 10'd{immediate}, 4'd{flags}}};"
                      f"  // {name}")
-    lines.append("      default: command_entry = {14'h3fff, 39'd0};")
+    lines.append("      default: command_entry = {14'h3fff, 43'd0};")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // span unit op table: cycle, kind, first, last, product, E entry, B entry,")
+    lines.append("  // write entry, M16 entry (model/schedule.py --rtl)")
+    lines.append("  function automatic logic [43:0] span_entry(input logic [8:0] index);")
+    lines.append("    case (index)")
+    for index, row in enumerate(engine.span.encoded()):
+        cycle, kind, first, last, product, e_row, e_column, b_row, b_column, w_row, w_column, m_row, m_column, \
+            name = row
+        lines.append(f"      9'd{index:<3d}: span_entry = {{14'd{cycle}, 3'd{kind}, 1'd{first}, 1'd{last}, "
+                     f"1'd{product}, 3'd{e_row}, 3'd{e_column}, 3'd{b_row}, 3'd{b_column}, 3'd{w_row}, "
+                     f"3'd{w_column}, 3'd{m_row}, 3'd{m_column}}};  // {name}")
+    lines.append("      default: span_entry = {14'h3fff, 30'd0};")
     lines.append("    endcase")
     lines.append("  endfunction")
     return "\n".join(lines) + "\n"

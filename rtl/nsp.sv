@@ -44,7 +44,8 @@ module nsp #(
 
   localparam int SLOTS       = (8 + LANES - 1) / LANES;
   localparam int SLOT_BITS   = SLOTS > 1 ? $clog2(SLOTS) : 1;
-  localparam int SOURCES     = LANES * (SLOTS + 1);
+  localparam int SOURCES     = LANES * (SLOTS + 1) + 3;
+  localparam int FLOATS      = 20;
 
   // cycles from the last input beat to the first weight beat
   localparam int unsigned LATENCY = 8562;
@@ -206,12 +207,25 @@ module nsp #(
   logic                   op_gram_hermitian;
   logic [2:0]             gram_write_index;
   logic                   gram_write_orientation;
+  logic                   span_enable;
+  logic [2:0]             span_kind;
+  logic                   span_first;
+  logic                   span_last;
+  logic                   span_product;
+  logic [2:0]             span_e_row;
+  logic [2:0]             span_e_column;
+  logic [2:0]             span_b_row;
+  logic [2:0]             span_b_column;
+  logic [2:0]             span_write_row;
+  logic [2:0]             span_write_column;
+  logic [2:0]             span_gram_row;
+  logic [2:0]             span_gram_column;
   logic                   command_valid;
   logic [3:0]             command_operation;
-  logic [3:0]             command_destination;
-  logic [15:0]            command_first;
-  logic [15:0]            command_second;
-  logic [15:0]            command_third;
+  logic [4:0]             command_destination;
+  logic [FLOATS-1:0]      command_first;
+  logic [FLOATS-1:0]      command_second;
+  logic [FLOATS-1:0]      command_third;
   logic [SOURCES-1:0]     command_source;
   logic [9:0]             command_immediate;
   logic [3:0]             command_flags;
@@ -272,6 +286,19 @@ module nsp #(
     .op_gram_hermitian      (op_gram_hermitian),
     .gram_write_index       (gram_write_index),
     .gram_write_orientation (gram_write_orientation),
+    .span_enable            (span_enable),
+    .span_kind              (span_kind),
+    .span_first             (span_first),
+    .span_last              (span_last),
+    .span_product           (span_product),
+    .span_e_row             (span_e_row),
+    .span_e_column          (span_e_column),
+    .span_b_row             (span_b_row),
+    .span_b_column          (span_b_column),
+    .span_write_row         (span_write_row),
+    .span_write_column      (span_write_column),
+    .span_gram_row          (span_gram_row),
+    .span_gram_column       (span_gram_column),
     .command_valid          (command_valid),
     .command_operation      (command_operation),
     .command_destination    (command_destination),
@@ -455,6 +482,8 @@ module nsp #(
   logic [15:0]           scalar_mantissa;
   logic [9:0]            scalar_exponent;
   logic                  scalar_one;
+  logic [15:0]           span_mantissa;
+  logic [9:0]            span_exponent;
 
   nsp_scalar #(
     .LANES (LANES)
@@ -475,7 +504,9 @@ module nsp #(
     .lambda              (lambda),
     .fixed_mantissa      (scalar_mantissa),
     .fixed_exponent      (scalar_exponent),
-    .fixed_one           (scalar_one)
+    .fixed_one           (scalar_one),
+    .span_mantissa       (span_mantissa),
+    .span_exponent       (span_exponent)
   );
 
   // --------------------------------------------------------------------------
@@ -487,6 +518,7 @@ module nsp #(
   logic [7:0]      gram_read_conjugate;
   logic [7:0]      gram_write_enable;
   logic [8*32-1:0] gram_write_data;
+  logic [31:0]     span_gram_data;
 
   nsp_gram u_gram (
     .clk               (clk),
@@ -504,7 +536,35 @@ module nsp #(
     .write_enable      (gram_write_enable),
     .write_index       (gram_write_index),
     .write_orientation (gram_write_orientation),
-    .write_data        (gram_write_data)
+    .write_data        (gram_write_data),
+    .span_row          (span_gram_row),
+    .span_column       (span_gram_column),
+    .span_data         (span_gram_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Span unit
+  // --------------------------------------------------------------------------
+
+  nsp_span u_span (
+    .clk               (clk),
+    .rst               (rst),
+    .scan_enable       (scan_en),
+    .op_enable         (span_enable),
+    .op_kind           (span_kind),
+    .op_first          (span_first),
+    .op_last           (span_last),
+    .op_product        (span_product),
+    .op_e_row          (span_e_row),
+    .op_e_column       (span_e_column),
+    .op_b_row          (span_b_row),
+    .op_b_column       (span_b_column),
+    .op_write_row      (span_write_row),
+    .op_write_column   (span_write_column),
+    .gram_data         (span_gram_data),
+    .scalar_mantissa   (span_mantissa),
+    .scalar_exponent   (span_exponent),
+    .scalar_sources    (lane_registers[LANES*(SLOTS+1)*44 +: 3*44])
   );
 
   // --------------------------------------------------------------------------

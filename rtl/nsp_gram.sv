@@ -18,6 +18,10 @@ module nsp_gram (
   output logic [31:0]      element_data,
   output logic             element_conjugate,
 
+  input  logic [2:0]       span_row,
+  input  logic [2:0]       span_column,
+  output logic [31:0]      span_data,
+
   input  logic [7:0]       write_enable,
   input  logic [2:0]       write_index,
   input  logic             write_orientation,
@@ -108,5 +112,11 @@ module nsp_gram (
   assign entry_flat = entry;
   assign element_data = element_mirrored ? entry_flat[{element_column, element_row}*32 +: 32] : entry_flat[{element_row, element_column}*32 +: 32];
   assign element_conjugate = element_mirrored;
+
+  // --------------------------------------------------------------------------
+  // Span unit read port
+  // --------------------------------------------------------------------------
+
+  assign span_data = span_row < span_column ? '0 : entry_flat[{span_row, span_column}*32 +: 32];
 
 endmodule

@@ -5,7 +5,8 @@
 module nsp_scalar #(
   parameter int LANES   = 4,
   parameter int SLOTS   = (8 + LANES - 1) / LANES,
-  parameter int SOURCES = LANES * (SLOTS + 1)
+  parameter int SOURCES = LANES * (SLOTS + 1) + 3,
+  parameter int FLOATS  = 20
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -13,10 +14,10 @@ module nsp_scalar #(
 
   input  logic                  command_valid,
   input  logic [3:0]            command_operation,
-  input  logic [3:0]            command_destination,
-  input  logic [15:0]           command_first,
-  input  logic [15:0]           command_second,
-  input  logic [15:0]           command_third,
+  input  logic [4:0]            command_destination,
+  input  logic [FLOATS-1:0]     command_first,
+  input  logic [FLOATS-1:0]     command_second,
+  input  logic [FLOATS-1:0]     command_third,
   input  logic [SOURCES-1:0]    command_source,
   input  logic [9:0]            command_immediate,
   input  logic [3:0]            command_flags,
@@ -26,7 +27,10 @@ module nsp_scalar #(
 
   output logic [15:0]           fixed_mantissa,
   output logic [9:0]            fixed_exponent,
-  output logic                  fixed_one
+  output logic                  fixed_one,
+
+  output logic [15:0]           span_mantissa,
+  output logic [9:0]            span_exponent
 );
 
   // --------------------------------------------------------------------------
@@ -90,7 +94,7 @@ module nsp_scalar #(
   // Float entries 0 to 3 read as zero, one, 1/sqrt(2) and lambda, and
   // integer entry 0 reads as zero.
 
-  logic [15:0][25:0] float_file;
+  logic [FLOATS-1:0][25:0] float_file;
   logic [7:0][9:0]   integer_file;
   logic [25:0]       first;
   logic [25:0]       second;
@@ -105,10 +109,10 @@ module nsp_scalar #(
   assign integer_file[0] = '0;
 
   // Operand selects arrive one-hot, so a read is an AND-OR of the entries.
-  function automatic logic [25:0] read_float(logic [15:0] select);
+  function automatic logic [25:0] read_float(logic [FLOATS-1:0] select);
     logic [25:0] value;
     value = '0;
-    for (int entry = 0; entry < 16; entry++) begin
+    for (int entry = 0; entry < FLOATS; entry++) begin
       value = value | (float_file[entry] & {26{select[entry]}});
     end
     return value;
@@ -236,7 +240,7 @@ module nsp_scalar #(
   end
 
   logic        stage1_convert_valid;
-  logic [3:0]  stage1_convert_destination;
+  logic [4:0]  stage1_convert_destination;
   logic [42:0] stage1_convert_value;
   logic [5:0]  stage1_convert_zeros;
   logic [9:0]  stage1_convert_offset;
@@ -332,7 +336,7 @@ module nsp_scalar #(
   assign add_first_larger = ~add_first_ahead[8];
 
   logic        stage1_add_valid;
-  logic [3:0]  stage1_add_destination;
+  logic [4:0]  stage1_add_destination;
   logic [17:0] stage1_add_larger;
   logic [17:0] stage1_add_smaller;
   logic [7:0]  stage1_add_exponent;
@@ -438,7 +442,7 @@ module nsp_scalar #(
   end
 
   logic        stage1_sub_valid;
-  logic [3:0]  stage1_sub_destination;
+  logic [4:0]  stage1_sub_destination;
   logic [17:0] stage1_sub_minuend;
   logic [18:0] stage1_sub_aligned;
   logic        stage1_sub_sticky;
@@ -496,7 +500,7 @@ module nsp_scalar #(
   );
 
   logic        stage2_sub_valid;
-  logic [3:0]  stage2_sub_destination;
+  logic [4:0]  stage2_sub_destination;
   logic [18:0] stage2_sub_difference;
   logic [7:0]  stage2_sub_exponent;
   logic        stage2_sub_zero;
@@ -578,7 +582,7 @@ module nsp_scalar #(
   assign mul_exponent = {2'b00, first_exponent} + {2'b00, second_exponent} - 10'd127;
 
   logic            stage1_mul_valid;
-  logic [3:0]      stage1_mul_destination;
+  logic [4:0]      stage1_mul_destination;
   logic [17:0]     stage1_mul_multiplicand;
   logic [9:0][2:0] stage1_mul_digits;
   logic [9:0]      stage1_mul_exponent;
@@ -644,7 +648,7 @@ module nsp_scalar #(
   );
 
   logic             stage2_mul_valid;
-  logic [3:0]       stage2_mul_destination;
+  logic [4:0]       stage2_mul_destination;
   logic [1:0][35:0] stage2_mul_carry_save;
   logic [7:0]       stage2_mul_exponent;
   logic             stage2_mul_zero;
@@ -812,7 +816,7 @@ module nsp_scalar #(
   end
 
   logic        stage1_table_valid;
-  logic [3:0]  stage1_table_destination;
+  logic [4:0]  stage1_table_destination;
   logic [50:0] stage1_table_entry;
   logic [10:0] stage1_table_delta;
   logic [8:0]  stage1_table_exponent;
@@ -933,7 +937,7 @@ module nsp_scalar #(
   );
 
   logic             stage2_table_valid;
-  logic [3:0]       stage2_table_destination;
+  logic [4:0]       stage2_table_destination;
   logic [23:0]      stage2_table_c0;
   logic [9:0]       stage2_table_c2;
   logic [10:0]      stage2_table_square;
@@ -1015,7 +1019,7 @@ module nsp_scalar #(
   );
 
   logic             stage3_table_valid;
-  logic [3:0]       stage3_table_destination;
+  logic [4:0]       stage3_table_destination;
   logic [1:0][34:0] stage3_table_carry_save;
   logic [8:0]       stage3_table_exponent;
   logic             stage3_table_zero;
@@ -1091,10 +1095,10 @@ module nsp_scalar #(
   logic        write_one;
   logic [25:0] result_one;
   logic        write_two;
-  logic [3:0]  destination_two;
+  logic [4:0]  destination_two;
   logic [25:0] result_two;
   logic        write_three;
-  logic [3:0]  destination_three;
+  logic [4:0]  destination_three;
   logic [25:0] result_three;
 
   assign write_one = issue_pick | issue_scale | issue_max;
@@ -1106,7 +1110,7 @@ module nsp_scalar #(
   assign destination_three = stage2_sub_valid ? stage2_sub_destination : stage2_mul_destination;
   assign result_three = stage2_sub_valid ? sub_result : mul_result;
 
-  for (genvar entry = 4; entry < 16; entry++) begin : float_entry
+  for (genvar entry = 4; entry < FLOATS; entry++) begin : float_entry
     logic        hit_one;
     logic        hit_two;
     logic        hit_three;
@@ -1114,10 +1118,10 @@ module nsp_scalar #(
     logic        entry_clock;
     logic [25:0] scalar_register;
 
-    assign hit_one = write_one && command_destination == 4'(entry);
-    assign hit_two = write_two && destination_two == 4'(entry);
-    assign hit_three = write_three && destination_three == 4'(entry);
-    assign hit_four = stage3_table_valid && stage3_table_destination == 4'(entry);
+    assign hit_one = write_one && command_destination == 5'(entry);
+    assign hit_two = write_two && destination_two == 5'(entry);
+    assign hit_three = write_three && destination_three == 5'(entry);
+    assign hit_four = stage3_table_valid && stage3_table_destination == 5'(entry);
 
     nsp_clock_gate u_gate (
       .clk         (clk),
@@ -1156,7 +1160,7 @@ module nsp_scalar #(
     logic       entry_clock;
     logic [9:0] exponent_register;
 
-    assign hit = integer_write && command_destination == 4'(entry);
+    assign hit = integer_write && command_destination == 5'(entry);
 
     nsp_clock_gate u_gate (
       .clk         (clk),
@@ -1220,11 +1224,29 @@ module nsp_scalar #(
     end
   end
 
-  logic fixed_clock;
+  logic [15:0] fixed_next;
+  logic        lane_bus;
+  logic        span_bus;
+  logic        fixed_clock;
+  logic        span_clock;
+
+  // destination 1 loads the span unit's bus instead of the lanes' bus
+  assign lane_bus = issue_fixed && command_destination != 5'd1;
+  assign span_bus = issue_fixed && command_destination == 5'd1;
+
+  always_comb begin
+    if (fixed_zero || command_flags[FLAG_INTEGER]) begin
+      fixed_next = '0;
+    end else if (fixed_carry) begin
+      fixed_next = fixed_negate ? -16'sd16384 : 16'sd16384;
+    end else begin
+      fixed_next = fixed_value;
+    end
+  end
 
   nsp_clock_gate u_fixed_gate (
     .clk         (clk),
-    .enable      (issue_fixed | rst),
+    .enable      (lane_bus | rst),
     .test_enable (scan_enable),
     .gated_clk   (fixed_clock)
   );
@@ -1235,15 +1257,26 @@ module nsp_scalar #(
       fixed_exponent <= '0;
       fixed_one <= 1'b0;
     end else begin
+      fixed_mantissa <= fixed_next;
       fixed_exponent <= fixed_result_exponent;
       fixed_one <= command_flags[FLAG_TEST] && third[17:0] == '0;
-      if (fixed_zero || command_flags[FLAG_INTEGER]) begin
-        fixed_mantissa <= '0;
-      end else if (fixed_carry) begin
-        fixed_mantissa <= fixed_negate ? -16'sd16384 : 16'sd16384;
-      end else begin
-        fixed_mantissa <= fixed_value;
-      end
+    end
+  end
+
+  nsp_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (span_bus | rst),
+    .test_enable (scan_enable),
+    .gated_clk   (span_clock)
+  );
+
+  always_ff @(posedge span_clock) begin
+    if (rst) begin
+      span_mantissa <= '0;
+      span_exponent <= '0;
+    end else begin
+      span_mantissa <= fixed_next;
+      span_exponent <= fixed_result_exponent;
     end
   end
 

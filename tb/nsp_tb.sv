@@ -2157,14 +2157,15 @@ module nsp_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_edge_cases();
-    string names [0:15];
+    string names [0:17];
     int    first;
     int    count;
     int    total;
     names = '{"r1_backtoback", "r3_scale", "r9_zero_coupling", "r9_rank1_fullscale", "r9_correlated",
               "r9_zero_user", "r11_complex_coupling", "pivot_reciprocal", "single_path", "lambda_limits",
               "r12_dependent_users", "r12_absent_user", "r12_dependent_weak_users", "r12_combined_users",
-              "r12_weak_copies", "r12_correlated_users"};
+              "r12_weak_copies", "r12_correlated_users", "r12_chained_users",
+              "r12_weak_correlated_users"};
     total = 0;
     foreach (names[index]) begin
       load_case(names[index], first, count);

@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   rtl/nsp_clock_gate.sv rtl/nsp_reset_sync.sv rtl/nsp_adder.sv rtl/nsp_compressor.sv \
   rtl/nsp_booth_encoder.sv rtl/nsp_booth_rows.sv ${UNIT_RTL:-rtl/nsp_sram.sv} rtl/nsp_input.sv \
   rtl/nsp_output.sv rtl/nsp_regs.sv rtl/nsp_scalar.sv rtl/nsp_lane.sv rtl/nsp_gram.sv \
-  rtl/nsp_sequencer.sv rtl/nsp.sv $bench tests/unit/sram_clock_tb.sv > $out/build.log 2>&1
+  rtl/nsp_sequencer.sv rtl/nsp_span.sv rtl/nsp.sv $bench tests/unit/sram_clock_tb.sv > $out/build.log 2>&1
 if [ -z "$bench" ]; then
   $out/obj/$top "$@" | tee $out/run.log
   grep "^BENCH " $out/run.log | tail -1 | grep -q "^BENCH PASS$"

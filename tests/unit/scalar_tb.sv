@@ -5,7 +5,8 @@
 module scalar_tb;
 
   localparam int LANES   = 4;
-  localparam int SOURCES = 12;
+  localparam int SOURCES = 15;
+  localparam int FLOATS  = 20;
 
   localparam logic [3:0] CONVERT  = 4'd0;
   localparam logic [3:0] FIXED    = 4'd9;
@@ -17,10 +18,10 @@ module scalar_tb;
   logic                  rst = 1'b1;
   logic                  command_valid = 1'b0;
   logic [3:0]            command_operation = '0;
-  logic [3:0]            command_destination = '0;
-  logic [15:0]           command_first = '0;
-  logic [15:0]           command_second = '0;
-  logic [15:0]           command_third = '0;
+  logic [4:0]            command_destination = '0;
+  logic [FLOATS-1:0]     command_first = '0;
+  logic [FLOATS-1:0]     command_second = '0;
+  logic [FLOATS-1:0]     command_third = '0;
   logic [SOURCES-1:0]    command_source = '0;
   logic [9:0]            command_immediate = '0;
   logic [3:0]            command_flags = '0;
@@ -28,6 +29,8 @@ module scalar_tb;
   logic [15:0]           fixed_mantissa;
   logic [9:0]            fixed_exponent;
   logic                  fixed_one;
+  logic [15:0]           span_mantissa;
+  logic [9:0]            span_exponent;
 
   nsp_scalar #(
     .LANES (LANES)
@@ -48,21 +51,23 @@ module scalar_tb;
     .lambda              (26'h1234567),
     .fixed_mantissa      (fixed_mantissa),
     .fixed_exponent      (fixed_exponent),
-    .fixed_one           (fixed_one)
+    .fixed_one           (fixed_one),
+    .span_mantissa       (span_mantissa),
+    .span_exponent       (span_exponent)
   );
 
   always #5 clk = ~clk;
 
   // Commands change on the falling edge, away from the gated clocks.
-  task automatic issue(input logic [3:0] operation, input logic [3:0] destination,
-                       input logic [3:0] first, input logic [3:0] second, input logic [3:0] third,
+  task automatic issue(input logic [3:0] operation, input logic [4:0] destination,
+                       input logic [4:0] first, input logic [4:0] second, input logic [4:0] third,
                        input logic [9:0] immediate, input logic [3:0] flags);
     command_valid = 1'b1;
     command_operation = operation;
     command_destination = destination;
-    command_first = 16'd1 << first;
-    command_second = 16'd1 << second;
-    command_third = 16'd1 << third;
+    command_first = FLOATS'(1) << first;
+    command_second = FLOATS'(1) << second;
+    command_third = FLOATS'(1) << third;
     command_immediate = immediate;
     command_flags = flags;
     @(negedge clk);
@@ -70,7 +75,7 @@ module scalar_tb;
   endtask
 
   // A scalar (m, e) is loaded as the conversion of m with offset e - 144.
-  task automatic load_float(input logic [3:0] destination, input logic [25:0] value);
+  task automatic load_float(input logic [4:0] destination, input logic [25:0] value);
     lane_registers = '0;
     lane_registers[43:0] = 44'(value[17:0]);
     command_source = 1;
@@ -166,8 +171,8 @@ module scalar_tb;
     idle_bus = {fixed_one, fixed_exponent, fixed_mantissa};
     command_operation = 4'd2;
     command_destination = 4'd7;
-    command_first = 16'd1 << 4;
-    command_second = 16'd1 << 5;
+    command_first = FLOATS'(1) << 4;
+    command_second = FLOATS'(1) << 5;
     repeat (8) @(negedge clk);
     issue(FIXED, 4'd0, 4'd7, 4'd0, 4'd0, 10'd0, 4'd0);
     checked++;
@@ -177,6 +182,19 @@ module scalar_tb;
       $display("idle command changed register 7: %h, bus %h, expected %h, bus %h",
                dut.float_entry[7].scalar_register, {fixed_one, fixed_exponent, fixed_mantissa},
                {8'd127, 18'h20000}, idle_bus);
+    end
+
+    // A fixed command with destination 1 loads the span bus and leaves the
+    // lanes' bus as it was.
+    load_float(5'd19, {8'd127, 18'h20000});
+    repeat (2) @(negedge clk);
+    issue(FIXED, 5'd1, 5'd19, 5'd0, 5'd0, 10'd0, 4'd0);
+    checked++;
+    if (span_mantissa !== 16'd16384 || span_exponent !== -10'sd14
+        || {fixed_one, fixed_exponent, fixed_mantissa} !== idle_bus) begin
+      errors++;
+      $display("span bus %h %h, lanes' bus %h, expected 4000 3f2 and %h", span_mantissa, span_exponent,
+               {fixed_one, fixed_exponent, fixed_mantissa}, idle_bus);
     end
 
     $display("checked %0d vectors, %0d mismatches", checked, errors);

@@ -22,7 +22,7 @@ import scalar  # noqa: E402
 
 (CONVERT, ADD, SUB, MUL, RSQRT, RECIP, PICK, SCALE, MAX, FIXED, EXPONENT, IADD,
  ILIMIT) = range(13)
-SOURCES = 12
+SOURCES = 15
 
 
 def random_scalar(generator):
