@@ -126,7 +126,6 @@ def figures(task):
         "leakage": reference.leakage_db(subband["G"], weights),
         "error": reference.error_db(weights[:, kept], rzf_of_users(subband, kept)) if kept else np.inf,
         "norm_error": abs(np.linalg.norm(weights) / reference.OUTPUT_NORM - 1),
-        "at_cap": state.info[f"G.floor.{user}"] == state.info["G.cap"],
         "arguments": arguments,
     }
 
@@ -151,19 +150,13 @@ def main():
               f"{len(kept):5d} {sum(row['norm_error'] > 1e-2 for row in kept):20d} "
               f"{sum(row['norm_error'] > 5e-2 for row in kept):9d} {worst:7.3f}")
     print()
-    for name in ("combinations", "scaled copies"):
-        misses = [row for row in results if row["sweep"] == name and not row["dropped"] and row["norm_error"] > 1e-2]
-        capped = [row for row in misses if row["at_cap"]]
-        below = [row for row in misses if not row["at_cap"]]
-        print(f"{name}, kept above 1e-2: {len(capped)} with the threshold at the cap (ratios "
-              f"{min([row['ratio'] for row in capped] or [0]):.0f} to {max([row['ratio'] for row in capped] or [0]):.0f}, "
-              f"worst {max([row['norm_error'] for row in capped] or [0]):.3f}), {len(below)} below it "
-              f"(worst {max([row['norm_error'] for row in below] or [0]):.3f})")
-        fields = SWEEP_FIELDS[name]
-        for label, group in (("at the cap", capped), ("below it", below)):
-            values = [f"{field} {sorted({row['arguments'][position] for row in group})}"
-                      for position, field in enumerate(fields) if field != "subband"]
-            print(f"  {label}: {'; '.join(values)}")
+    for name in SWEEPS:
+        kept = [row for row in results if row["sweep"] == name and not row["dropped"]]
+        falls = [row for row in results if row["sweep"] == name and row["dropped"]]
+        print(f"{name}: kept at ratios of {min([row['ratio'] for row in kept] or [0]):.1f} to "
+              f"{max([row['ratio'] for row in kept] or [0]):.0f}, worst RZF error of a kept input "
+              f"{max([row['error'] for row in kept] or [-np.inf]):.1f} dB; lowest ratio of a drop "
+              f"{min([row['ratio'] for row in falls] or [0]):.1f}")
     mixed_rows = [row for row in results if row["sweep"] == "mixed users"]
     inside = [row for row in mixed_rows if row["ratio"] < 100 and row["spread"] <= 10]
     falls = [row for row in inside if row["dropped"]]

@@ -438,7 +438,9 @@ class Subband:
             allowance = scalar.add(scalar.to_float(squares, -15), scalar.ONE)
             bound = scalar.maximum(allowance, self.floors[j])
             margin = scalar.sub(pivot_scalar, bound)
-            keep = scalar.pick(scalar.sub(pivot_scalar, self.cap), margin, scalar.sub(pivot_scalar, self.cap))
+            # a zero cap keeps every user that is present
+            above_cap = scalar.pick(scalar.sub(pivot_scalar, self.cap), self.floors[j], self.cap)
+            keep = scalar.pick(above_cap, margin, above_cap)
             threshold = scalar.pick(scalar.ZERO, scalar_scale(self.floors[j], SPAN_DROP_LOG2), keep)
             self.pivot_floor.append(threshold)
             self.span_pivots.append(pivot_scalar)

@@ -336,7 +336,8 @@ def span_chain(engine):
     Column j forms the pivot of M16 without lambda, the coefficients of user
     j on the earlier users and their squares, and from both the threshold
     f'_j in F8+j. F16 holds the cap, F17 the pivot and its root, F18 the
-    allowance and margin, F19 the cap margin.
+    allowance and margin, F19 the cap margin. A zero cap keeps every user
+    that is present.
     """
     span = engine.span
     span.gram_written = len(engine.gram_writes)
@@ -387,9 +388,10 @@ def span_chain(engine):
             engine.command(f"S.{j}.b", "max", "F18", "one", f"G.floor.{j}")
         engine.command(f"S.{j}.m", "sub", "F18", f"S.{j}.p", f"S.{j}.b")
         engine.command(f"S.{j}.c", "sub", "F19", f"S.{j}.p", "G.cap")
-        engine.command(f"S.{j}.k", "pick", "F19", f"S.{j}.c", f"S.{j}.m", f"S.{j}.c")
+        engine.command(f"S.{j}.z", "pick", "F19", f"S.{j}.c", f"G.floor.{j}", "G.cap")
+        engine.command(f"S.{j}.k", "pick", "F19", f"S.{j}.z", f"S.{j}.m", f"S.{j}.z")
         engine.command(f"S.{j}.d", "scale", f"F{8 + j}", f"G.floor.{j}", "izero", immediate=SPAN_DROP_LOG2,
-                       after=[f"S.{j}.b"])
+                       after=[f"S.{j}.b", f"S.{j}.z"])
         engine.command(f"S.{j}.t", "pick", f"F{8 + j}", "zero", f"S.{j}.d", f"S.{j}.k")
         if j == 7:
             break
