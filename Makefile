@@ -20,6 +20,7 @@ unit-test:
 	sh tests/unit/run_lane.sh
 	sh tests/unit/run_input.sh
 	sh tests/unit/run_sram_clock.sh
+	sh tests/unit/run_span.sh
 
 # ---- Sign-off checks -------------------------------------------------------
 # Each --only run gets its own folder, because a run empties its folder first.

@@ -236,3 +236,62 @@ their reports and run records, and are closed in release 1.2.
        received flip-flops, and then moves the leaf back across the SRAM
        from them. It was taken out.
      - ``make relocate-selftest`` and ``relocate-selftest-bad``
+
+5. Findings on the pivot thresholds
+===================================
+
+The cases below were found on the pivot thresholds of release 1.2 and its
+successor, with inputs of users along the weak direction of chained users and
+weak users correlated with another. The fix is the span unit of the
+specification, sections 6.4 and 7.4, an addition to the units of the
+architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The thresholds were formed from the diagonal of M16 and lambda_g. The
+       pivot of M16 + lambda_g I of a user in the span of the earlier users
+       is lambda_g g_j, which no such threshold tells from the pivot of an
+       independent user: whole subbands gave zero or saturated weights, and
+       a weak correlated user fell after a weaker earlier user.
+     - serious
+     - A span unit (one lane, a 36-entry scratch, its own scalar bus) forms
+       the Cholesky factor of M16 without lambda and its inverse in phase G,
+       while the Gram passes run, and sets each threshold from the span pivot.
+       The turnaround, the latency and every earlier vector are unchanged.
+     - ``edge_cases`` (``r12_chained_users``, ``r12_weak_correlated_users``);
+       ``test_chained_users.py``
+   * - S2
+     - The rounding of M16 to integers leaves a user in the span of
+       correlated users a span pivot of tens of units (150 at most in the
+       chained sweep), far above the angle floor.
+     - serious
+     - The allowance 1 + 2 q_j from the user's coefficients on the earlier
+       users, formed from row j of the inverse factor.
+     - ``test_chained_sweep``; ``model/dependent_sweep.py``
+   * - S3
+     - With a zero cap a user whose span pivot rounded to zero or below still
+       fell, at eigenvalue ratios down to 2.9.
+     - moderate
+     - A zero cap keeps every user that is present.
+     - ``model/dependent_sweep.py``; ``test_dependent_combinations.py``
+   * - S4
+     - The span commands run beside the Cholesky of phase C, whose registers
+       fill F4 to F15.
+     - moderate
+     - Four float registers F16 to F19, and span commands only in cycles
+       that no other command takes, which the schedule generator checks.
+     - ``test_schedule.py``; scalar unit bench (``make unit-test``)
+   * - S5
+     - The span unit adds about 18,000 cells, 99,013 synthesized against the
+       ceiling of 100,000, at the outlines fixed at RTL freeze.
+     - moderate
+     - The outlines are kept, and both are laid out again.
+     - sign-off runs of both outlines

@@ -68,6 +68,9 @@ t             lane register  scale of the matrix being updated
 M16           Gram scratch   2^(2 sC + g)
 L16           Gram scratch   2^(sC + g/2 - 8)
 T16           Gram scratch   2^(-sC - g/2 - eT)
+L16 of M16    span scratch   as L16
+T16 of M16    span scratch   2^(-sC - g/2 - 14)
+u16           span scratch   2^-8 (coefficient on an earlier user)
 B16           Gram scratch   2^(-2 sC - g - 2 eT + sB)
 B'16          Gram scratch   chosen so that P16 B'16 / 2^w is the output scale
 W'            ubuf           output scale, ||W'||_F = 2^15
@@ -192,7 +195,9 @@ one element of a read word (any memory, optionally conjugated) or from one
 entry of the Gram scratch. The scalar bus S is the to_fixed result register of
 the scalar unit: a 16-bit signed mantissa M, an exponent E (10-bit two's
 complement, value M 2^E) and a flag `one`. A scalar bus value stays until the
-next to_fixed command. Operand A = S means the real value M.
+next to_fixed command. Operand A = S means the real value M. The span unit
+(section 6.4) has a scalar bus of its own, the span bus, with mantissa and
+exponent only.
 
 Operand B "element" is element e of the read word of the memory that the pass
 selects, "one" is 1 + 0j, and the REF op of section 6.2 takes the element when
@@ -224,7 +229,7 @@ v = l + L s and the op's common index j, as G(v, j) or G(j, v).
 ==============
 
 The scalar unit (``nsp_scalar``) follows the bit-exact model model/scalar.py.
-It holds 16 float registers, of which 0 to 3 read as zero, one, 1/sqrt(2)
+It holds 20 float registers, of which 0 to 3 read as zero, one, 1/sqrt(2)
 (truncated) and the captured LAMBDA, and 8 integer registers for exponents and
 shifts, of which 0 reads as zero. One command issues per cycle. The operations
 that the schedule uses and their latencies are listed below. A result can be
@@ -242,14 +247,16 @@ recip      4        reciprocal, recip(0) = 0
 pick       1        the second operand when the third is zero, else the first
 scale      1        exponent plus an integer register plus the immediate
 max        1        larger of two
-fixed      1        to_fixed onto the scalar bus, normalized or integer
+fixed      1        to_fixed onto the scalar bus (onto the span bus with
+                    destination 1), normalized or integer
 exponent   1        integer: immediate plus or minus a float's exponent field
 iadd       1        integer sum, the second term negated or shifted
 ilimit     1        integer clamp against the immediate
 =========  =======  ==========================================================
 
 A convert reads one lane register, numbered l (S + 1) + s for acc[s] of lane
-l and l (S + 1) + S for v of lane l (0 to 11 at four lanes). The commands,
+l and l (S + 1) + S for v of lane l (0 to 11 at four lanes), or L (S + 1) + a
+for accumulator a of the span unit (12 and 13 at four lanes). The commands,
 their registers and their cycles are fixed by the schedule generator
 (model/schedule.py), which checks that every operand is the value it names
 when it is read. The integer results reach the lanes through the bus exponent
@@ -346,9 +353,40 @@ G.u      M_vu = sum P_iu conj(P_iv), v > u  8..63   2/1    GRM, v = u+1..7
 =======  =================================  ======  =====  ===================
 
 G.u runs for u = 0..6, with 2 slots for u <= 2 and 1 slot for u >= 3. After
-G.D the scalar unit sets g (section 7.3) and the pivot thresholds (section 7.4),
-and the diagonal is written as M16_vv = round(M_vv / 2^g), one entry a cycle
-(pass G.F). Every G.u writes M16_vu = round(M_vu / 2^g) into G(v, u).
+G.D the scalar unit sets g (section 7.3), the floors and the cap (section
+7.4), and the diagonal is written as M16_vv = round(M_vv / 2^g), one entry a
+cycle (pass G.F). Every G.u writes M16_vu = round(M_vu / 2^g) into G(v, u).
+
+While the Gram passes run, the span unit (``nsp_span``) forms the Cholesky
+factor of M16 without lambda and from it the thresholds of section 7.4. It
+is one lane of section 3 with its own operand A register, its own scalar
+bus, a read port on the Gram scratch for M16, and a scratch of 36 entries
+S(r, c), r >= c, in flip-flops. It issues at most one op a cycle from a table
+of its own (260 ops at four lanes), independent of the lanes' passes. Column
+j starts when column j - 1 is done, and its numerators when G.j has written
+column j of M16. The ops of column j, in the order of the table below, read
+and write entries of S. Column j of S then holds column j of the factor L16
+of M16, and row j holds row j of its inverse T16.
+
+======  ======================  ==========  =============  ===================
+op      operand A x operand B   base        acc, shift     result
+======  ======================  ==========  =============  ===================
+PIVOT   conj(S(j,k)) S(j,k)     M16_jj 2^16 0, none        s_j, negated sum
+CHOL    conj(S(j,k)) S(i,k)     M16_ij 2^16 0, 16          S(i,j), i > j
+COEF    S(j,i) S(i,k)           0           0, 14          u16_jk in S(j,k)
+SQUARE  abs(S(j,k))^2           0           1, none        q_j 2^16
+SCALE   span bus x S(i,j)       0           b0 = -8        L16, S(i,j), i > j
+DIAG    span bus x 1            0           b0 = -14       T16_jj in S(j,j)
+ROW     span bus x S(j,k)       0, negated  b0 = -6        T16_jk in S(j,k)
+======  ======================  ==========  =============  ===================
+
+PIVOT and CHOL sum over k < j with the addend on the first product (an
+addend alone for j = 0), and COEF sums over i = k..j-1, one k after the
+other in ascending order, so that u16_jk replaces L16_jk only when no later
+sum of the row needs it. SQUARE sums over k < j. The scalar unit reads s_j
+and q_j, decides (section 7.4) and puts r_j = rsqrt(s_j), or zero for a user
+that the span unit drops, on the span bus, from which SCALE, DIAG and ROW
+take their shift (b = clamp(b0 - E, 0, 63)). Column 7 ends with its decision.
 
 6.5 Cholesky, inverse and output scale (phase C)
 ------------------------------------------------
@@ -470,105 +508,88 @@ X = max_v(M_vv) + lambda_s, and sets g = max(0, E(X) - 14), where E(X) is
 the bit length of the integer part of X. Every entry of M16 + lambda_g I then
 lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
 
-7.4 Cholesky turnaround
------------------------
+7.4 Cholesky turnaround and span decisions
+------------------------------------------
 
-A pivot at or below its threshold f'_j gives r_j = 0. After G.D the scalar
-unit forms every threshold from the diagonal of M and lambda_g, and keeps it
-in the float register of r_v (F8 to F15). In units of M16, with
-d_j = M16_jj,
+A pivot at or below its threshold f'_j gives r_j = 0. The span unit (section
+6.4) sets every threshold before the Cholesky of phase C reaches its user, in
+the float register of r_j (F8 to F15): f'_j = 2 M16_jj when user j falls, a
+value above any pivot of the user, and f'_j = 0 when it keeps its weights.
 
-    f'_j = min(max(f_j, min(max(W_j d_j, b), d_j / sqrt(2))), c)
+User j falls when its pivot s_j of M16 without lambda satisfies both
 
-with the terms below.
+    s_j <= max(f_j, 1 + 2 q_j)    and    s_j <= c,
+
+except that with c = 0 only a user with M16_jj = 0 falls. The terms, in units
+of M16 and with d_j = M16_jj, are listed below.
 
 ==================  =========================================================
 term                value
 ==================  =========================================================
-floor f_j           d_j 2^-8, formed as (d_j / sqrt(2)) / sqrt(2) 2^-7
-residue e           2 (1 - lambda_g / 16) units while lambda_g is below 16
-                    units, 0 above
-lambda bound b      2 sqrt(2) (lambda_g + e)
-source weight W_j   the largest b / (d_k - b) of the users k <= j with
-                    d_k > b, 0 when there is none
-span limit          d_j / sqrt(2)
+span pivot s_j      pivot of the Cholesky of M16 over the earlier users that
+                    the span unit keeps
+coefficients q_j    sum over k of abs(u_jk)^2, u_j = row j of L16 times T16
+floor f_j           d_j 2^-8
+allowance           1 + 2 q_j
 cap c               (M16_max + lambda_g) / 32 - lambda_g, with M16_max the
                     largest d_k, or 0 when that is negative
 ==================  =========================================================
 
-The pivot of user j is p_j = s_j + lambda_g g_j. Here s_j is the energy of
-its projected channel outside the span of users 0 to j-1, and
-g_j = x^H A (A + lambda_g I)^-1 x for the combination x of the earlier
-users' channels that comes closest to it, with A the leading block of M16.
-A user that depends on the earlier users has s_j = 0, so M has an
-eigenvalue of zero. Kept, such a user would put an eigenvalue of about
-lambda_g into M + lambda I, and its 1 / lambda_g in B would cancel in the
-norm identity of section 8 (all-zero weights, or many times the norm with
-saturated parts, at small lambda).
+The span pivot is the energy of user j's projected channel outside the span
+of the earlier users that the span unit keeps, and u_jk are the coefficients
+of the combination x of those users' channels that comes closest to it
+(q_j = abs(x)^2). The span unit drops user j from its own factor (column j
+of L16 and row j of T16 zero) when the first condition holds, whatever the
+cap. The Cholesky of phase C works on M16 + lambda_g I, where the pivot of a
+user in the span of the earlier users is lambda_g g_j (g_j as large as
+abs(x)^2), so it cannot tell such a user from an independent one. The span
+pivot can.
 
-* The floor takes effect at LAMBDA 0 for a nearly dependent user. Its pivot
-  is then d_j times sin^2 of the angle between its projected channel and the
-  span of users 0 to j-1, so the floor drops it when that angle is about 3.6
-  degrees or less.
-* The lambda bound covers a dependent user with g_j up to about 2.8, such as
-  the difference of two users (g_j below 2) or a copy of one user at up to
-  1.7 times its amplitude. The residue allowance in it covers the rounding
-  residue of such a pivot at small LAMBDA. M16 and L16 carry one block
-  exponent set by the strongest user, so the pivot of a copy at LAMBDA 0 is a
-  residue of about one unit (-1.23 to +1.29 units over 576 copies of
-  workload users at six scales from 1 to 0.03).
-* The source bound covers a copy of user k at any scale, whose pivot is
-  d_j lambda_g / (d_k + lambda_g) at most, and combinations of strong users.
-  A source counts only with d_k above b, so that an absent or very weak user
-  does not raise the thresholds of the users after it. W_j takes in user j's
-  own share, which matters only for d_j close to b, where the span limit
-  holds the threshold.
-* The span limit keeps every user whose energy outside the span of the
-  earlier users is more than 71% of its diagonal entry, so a weak user
-  that is not correlated with the earlier users keeps its weights at every
-  LAMBDA, even with d_j close to b.
-* The cap bounds every threshold. A user that falls has s_j <= p_j <= c, and
-  M has an eigenvalue of at most s_j, so a user falls only where the
-  eigenvalue ratio of M + lambda I is at least
-  (M16_max + lambda_g) / (c + lambda_g) = 32. A dependent user whose pivot
-  lies above the cap keeps its weights. Its eigenvalue of M + lambda I is
-  about lambda_g whatever its pivot, so the eigenvalue ratio is about
-  M16_max / lambda_g. The rounding of M16 leaves it an eigenvalue of M16
-  of a fraction of a unit (section 8), so its norm error grows as
-  lambda_g falls in units of M16. A combination with large coefficients
-  can be the strongest user and then sets the block exponent of M16, which
-  leaves lambda_g few units of M16 at small LAMBDA (section 12).
+* The floor drops a user whose projected channel lies within about 3.6
+  degrees of the span of the earlier users.
+* The allowance covers the rounding of M16 to integers, half a unit in each
+  entry. A user in the span of the earlier users has s_j = 0 in exact
+  arithmetic and a residue of about 0.3 (1 + abs(x)^2) units in M16, which
+  reaches tens of units along the weak direction of correlated users (27 at
+  most in the sweep of section 12, at q_j near 150). Since (-x, 1) gives
+  M16 a Rayleigh quotient of s_j / (1 + q_j), a user that falls by the
+  allowance leaves M16 an eigenvalue below 2 units, an eigenvalue ratio of
+  about 8,000 or more over the kept users.
+* The cap bounds both: a user falls only where the eigenvalue ratio of
+  M + lambda I is 32 or more, because its eigenvalue there is at most
+  s_j + lambda_g <= (M16_max + lambda_g) / 32. Above LAMBDA of about
+  M16_max / 31 the cap is zero and every user that is present keeps its
+  weights, a user in the span of the others included.
 
-A copy of one user at its own scale has a pivot of about lambda_g and falls
-while lambda_g is below about M16_max / 63, the difference of two users
-while lambda_g is below about M16_max / 95. The eigenvalue ratio of
-M + lambda I is then at least 64 and 96. An absent user (M_jj = 0) has a zero pivot and
-gets r_j = 0 at any LAMBDA. With r_j = 0, column j of L, row and column j of
-T and of B, and the weights of user j are zero, and eT and sB are set from
-the other users alone.
+An absent user (M_jj = 0) has s_j = 0 and falls at any LAMBDA. With r_j = 0,
+column j of L, row and column j of T and of B, and the weights of user j are
+zero, and eT and sB are set from the other users alone.
 
-A dependent user therefore keeps its weights in two ways, and its norm
-error can then be large (section 12):
+The scalar sequence of column j of the span unit is listed below, with c0
+the cycle in which the span pivot is read. F16 holds the cap, and F17 to F19
+the values of the column. The commands take cycles that no other command
+uses, and they end before the Cholesky of phase C reaches user j (5 cycles
+before it for user 7 at four lanes).
 
-* above the cap, when lambda_g g_j exceeds (M16_max + lambda_g) / 32 -
-  lambda_g, as for a combination at coefficient scales of 1 and 3 or a copy at
-  2 to 4 times its source, at LAMBDA of 1e-2 to 3e-2 of the mean
-  eigenvalue;
-* between W_j d_j and the cap, because the source weight is formed from the
-  diagonal entries. It does not see how close the earlier users are to each
-  other, so a combination along the weak direction of correlated earlier
-  users keeps its weights, and it does not count a source with d_k at or
-  below b, so a copy of a weak source keeps its weights.
+====================================  ========================================
+command                               result
+====================================  ========================================
+P = convert(span acc 0, -16)          s_j
+Q = convert(span acc 1, -15)          2 q_j (j >= 1)
+A = add(Q, one)                       allowance
+B = max(A, f_j)
+M = sub(P, B)                         span margin, zero when the unit drops j
+C = sub(P, c)
+Z = pick(C, f_j, c)                   f_j when c = 0
+K = pick(Z, M, Z)                     zero when user j falls
+D = scale(f_j, 9)                     2 d_j
+f'_j = pick(zero, D, K)               threshold, into F8+j
+R = rsqrt(P)
+fixed(R), zero flag on M              r_j onto the span bus (j <= 6)
+====================================  ========================================
 
-The pivot and the diagonal entries alone do not tell such a user from an
-independent user with the same pivot. That takes lambda_g g_j itself, which
-for orthogonal earlier users equals lambda_g times the sum over k < j of
-abs(L_jk)^2 / p_k, with L_jk the entries of row j of L16 and p_k the
-earlier pivots. The Cholesky of section 6.5 forms the squares of that row
-only inside the unweighted pivot sum, so the thresholds cannot use it.
-
-The scalar sequence of pivot j is listed below, with c0 the cycle in which
-the pivot is read.
+The scalar sequence of pivot j of phase C is listed below, with c0 the cycle
+in which the pivot is read.
 
 =====  ============================  ==========================================
 cycle  command                       result
@@ -583,10 +604,8 @@ c9     r  = pick(R, zero, m)         r_j into F8+j, zero when m_j = 0
 
 The fixed command in c8 serves the SCL ops of column j issued from c8, so the
 turnaround is 10 cycles. Its zero flag (flag bit 1) puts zero on the bus when
-the third operand is zero. The margin is formed while the rsqrt runs, and
-the thresholds take 140 commands in phase G while the G.u passes run, so
-neither adds a cycle. F4 holds the lambda bound while the thresholds are
-formed, and lambda_g again, from LAMBDA, sC and g, when they are done.
+the third operand is zero. The margin is formed while the rsqrt runs, so it
+adds no cycle. F4 holds lambda_g from phase G on.
 
 8. Output scale
 ===============
@@ -613,14 +632,13 @@ sum) - (diagonal sum) of step 6:
 where scale(x, n) adds n to the exponent. kappa lies in [1/2, 1) and
 B'16 = round(B16 kappa) stays below 2^14, and the weights pass shifts by w.
 A user with r_j = 0 (section 7.4) has a zero row and column in B, so the norm
-is set from the other users alone. The thresholds of section 7.4 keep a
-dependent user out of B up to the cap, where its eigenvalue of about
-lambda_g would give trace B and lambda_g ||B||_F^2 a common part of
-1 / lambda_g that cancels. Above the cap a dependent user keeps its weights.
-Its eigenvalue of M16, zero but for the rounding of M16 (a fraction of a
-unit), then adds about that fraction over lambda_g^2 to nu, which is why a
-kept dependent user is less accurate than an independent pair at the same
-eigenvalue ratio (section 12). With zero weights (every r_j zero) nu is
+is set from the other users alone. The span decisions of section 7.4 keep
+every user that lies in the span of the earlier users out of B up to the
+cap, where its eigenvalue of about lambda_g would give trace B and
+lambda_g ||B||_F^2 a common part of 1 / lambda_g that cancels. Above the cap
+such a user keeps its weights, and lambda_g is then at least about
+M16_max / 31, so that common part stays within a few times the rest of the
+trace. With zero weights (every r_j zero) nu is
 zero, kappa is zero and the output is zero. The norm error grows when
 M + lambda I is ill-conditioned, because B16 holds the inverse with one block
 exponent, and when lambda is far above the eigenvalues of M, because the
@@ -686,7 +704,7 @@ A core reset (``rst``) stops the engine in any cycle. The sequencer returns to
 idle, its requests, lane ops, scalar commands and beat strobes are zero from the
 first cycle of reset, and ``start_ready`` is 0 during reset and 1 from the
 first cycle after it. A subband that was being computed is lost and no further
-beat of it leaves. The lane, scalar and Gram registers are reset too, although
+beat of it leaves. The lane, scalar, Gram and span unit registers are reset too, although
 no result depends on their content. A register-domain reset alone does not
 affect the engine.
 
@@ -696,8 +714,8 @@ affect the engine.
 The sequencer (``nsp_sequencer``) drives every engine control in the operand
 cycle of the op or the cycle of the request, from registers. The signals are
 listed below by group. The top connects them to the lanes (``nsp_lane``), the
-Gram scratch (``nsp_gram``), the scalar unit (``nsp_scalar``), the memory
-wrappers and the output streamer.
+Gram scratch (``nsp_gram``), the scalar unit (``nsp_scalar``), the span unit
+(``nsp_span``), the memory wrappers and the output streamer.
 
 11.1 Start and status
 ---------------------
@@ -804,6 +822,32 @@ At four lanes a beat is exactly one slot (elements 4 s..4 s+3), and M0 issues
 its two slots on consecutive cycles, so the beats of a word are the O
 registers of slot 0 and then slot 1, each in the cycle in which it is written.
 
+11.6 Span unit ops
+------------------
+
+The span unit takes one op a cycle from its own table, in the operand cycle,
+with the entries of section 6.4.
+
+===========================  ===  ==============================================
+signal                       dir  function
+===========================  ===  ==============================================
+span_enable                  out  an op in this operand cycle
+span_kind [2:0]              out  0 PIVOT, 1 CHOL, 2 COEF, 3 SQUARE, 4 SCALE,
+                                  5 DIAG, 6 ROW
+span_first, span_last        out  first and last op of a sum
+span_product                 out  PIVOT and CHOL take a product (clear for j = 0)
+span_e_row, span_e_column    out  scratch entry of operand A, loaded into the
+                                  unit's operand register
+span_b_row, span_b_column    out  scratch entry of operand B
+span_write_row, _column      out  scratch entry of the write-back
+span_gram_row, _column       out  M16 entry of the addend, read from the Gram
+                                  scratch in the operand cycle
+===========================  ===  ==============================================
+
+The unit holds the write entry for three cycles, so that the write-back of
+stage 3 lands in it, and its scalar bus is loaded by the fixed commands with
+destination 1 (section 5).
+
 12. Accuracy
 ============
 
@@ -834,6 +878,8 @@ r12_dependent_weak_users  -77.9         -40.9 (1)   1.1e-3
 r12_combined_users        -77.8         -44.7 (1)   4.1e-4
 r12_weak_copies           -78.1         -35.4 (1)   4.3e-3
 r12_correlated_users      -78.2         -50.0       1.8e-4
+r12_chained_users         -77.8         -39.6 (1)   1.2e-3
+r12_weak_correlated_users -78.3         -41.9       1.7e-3
 ========================  ============  ==========  ================
 
 (1) Against the reference of the users that keep weights. The weights of a
@@ -854,17 +900,24 @@ the cases of r12_correlated_users, which lie inside the limits below, to
 its other users hold the pair correlated at 0.9, and the weak copies keep
 their sources 20 dB below the other users. The model tests hold the sweeps
 of these cases over the workload (288, 192 and 864 subbands) to the same
-figures.
+figures. In r12_chained_users user 6 falls, and the other users are held to
+the rows below for the eigenvalue ratio of those seven users (21.8, 90.9, 272
+and 39.6), where D2 reads -43.3 dB and 1.2e-3 and D3 -39.6 dB. Every user of
+r12_weak_correlated_users keeps its weights, within the rows for a ratio of
+90 and a spread of 20 dB (-39.9 dB and 2.7e-3, E2 at -41.9 dB against
+-41.7 dB). The model tests hold a third of the sweeps of both cases (every
+third workload subband, 144 and 864 subbands) to the same rows. In the sweep
+of the weak mixed user, nine kept users miss their row by up to 1 dB, eight
+at ratios of 72 to 98 and spreads of 13 to 19 dB and one at a ratio of 27.2
+(-44.0 dB), and that test is a strict expected failure.
 
 The limits hold for full-rank coupling, user powers within 10 dB of each
 other, an eigenvalue ratio of M + lambda I below 100 (below 30 where two
 users are nearly dependent), and lambda up to 10 times the mean eigenvalue
-of M. A user falls to its threshold above its floor only at a ratio of 32
-or more, and only with at least 29% of its energy in the span of the
-earlier users (section 7.4). Inside these limits that leaves such a user at
-a ratio of 32 to 100, and in the sweeps below every user that falls there
-shares 80% or more of its power with another, as a nearly dependent pair.
-With 16-bit matrices and one block exponent each, the accuracy falls
+of M. A user falls only at a ratio of 32 or more, and only within about 3.6
+degrees of the span of the earlier users or where M16 over the kept users
+has an eigenvalue below 2 units (section 7.4), so no independent user falls
+inside these limits. With 16-bit matrices and one block exponent each, the accuracy falls
 with the condition of M + lambda I, with the spread of user powers and with
 lambda far above the eigenvalues. The table below
 gives the range over 16 subbands of realistic coupling for each class of
@@ -891,17 +944,15 @@ lambda 1,000 x (3)                      -18.9 to -56.7  0.11
 lambda 10^4 x (3)                       +12.2 to -56.3  4.1 (||W||_F up to
                                                         5.1 x 2^15), or
                                                         every weight zero
-copied user, lambda 0 to 1e-2 x (1)     -53.0 to -56.7  1.4e-4
-copied user, lambda 3e-2 x (4)          -38.3 to -54.0  5.2e-3
-copied user, lambda 5e-2 x              -39.4 to -48.4  2.8e-3
+copied user, lambda 0 to 3e-2 x (1)     -53.0 to -56.7  1.4e-4
+copied user, lambda 5e-2 x (4)          -46.0 to -56.1  1.4e-3
 copied user, lambda 0.1 x               -49.8 to -53.3  6.0e-4
 copied user, lambda 1 x                 -54.7 to -56.5  1.6e-4
 copy 6 dB down, 1e-3 and 1e-2 x (1)     -48.7 to -54.6  3.1e-4
 copy 6 dB down, 0.1 x                   -48.9 to -53.2  8.2e-4
 copy 6 dB up, lambda 0 to 1e-2 x (1)    -48.2 to -55.3  3.4e-4
-copy 6 dB up, lambda 0.1 x              -42.3 to -48.0  1.6e-3
-combined user, lambda 0 to 1e-2 x (1)   -45.6 to -52.6  6.5e-4
-combined user, lambda 3e-2 x (5)        -36.5 to -50.8  6.7e-3
+copy 6 dB up, lambda 0.1 x (5)          -42.3 to -51.7  1.6e-3
+combined user, lambda 0 to 3e-2 x (1)   -45.6 to -53.0  6.5e-4
 combined user, lambda 0.1 x             -45.3 to -48.1  8.4e-4
 after a weak user (6)                   -45.8 to -52.8  4.9e-4
 absent user (1)                         -53.5 to -57.2  2.1e-4
@@ -930,11 +981,14 @@ Gaussian ones. Such a lambda lies 30 to 40 dB above the mean eigenvalue of
 M, and the norm is lost in the subtraction of section 8 while the leakage
 stays at -74.6 dB or below and no part saturates.
 
-(4) The copy falls to its threshold in 1 of the 16 subbands (ratio 79). The
-others keep weights, at ratios of 60.2 to 113.
+(4) The copy falls in 10 of the 16 subbands (ratios of 39.9 to 68.3), where
+the other users are within -53.3 to -56.1 dB of their own RZF precoder, and
+keeps its weights in 6 (ratios of 36.5 to 58.9, -46.0 to -46.6 dB against the
+RZF of all eight users).
 
-(5) The combined user falls in 1 of the 16 subbands (ratio 98). The others
-keep weights, at ratios of 71.2 to 122.
+(5) The copy falls in 5 of the 16 subbands (ratios of 42.8 to 51.9, the
+others within -49.3 to -51.7 dB of their own RZF precoder) and keeps its
+weights in 11 (ratios of 23.9 to 40.0, -42.3 to -48.0 dB).
 
 (6) User 0 is scaled by 0.45 or by 0.35 (one row each, with the same
 figures), and a higher user is mixed with another at a power share of 0.7,
@@ -945,55 +999,58 @@ A copied user repeats the channel of a lower user at the same scale, a copy
 6 dB down repeats a lower user scaled by 0.5 at that scale, and a copy 6 dB
 up repeats a lower user at twice its amplitude. A combined user is the
 difference of two lower users correlated at 0.9, and an absent user has a
-zero channel. The pivot of a copy or a combined user is a rounding residue at
-LAMBDA 0 and about lambda_g times g_j otherwise (section 7.4). Such a user
-falls to its threshold from LAMBDA 0 up to 1e-2 of the mean eigenvalue,
-where the eigenvalue ratio of M + lambda I is 178 or more, and keeps
-weights from 5e-2 on. Where it keeps weights it is a few dB less accurate
-than the rows of the same eigenvalue ratio (section 8), and most so at
-ratios of 100 to 120 (3e-2). The row of the absent user covers LAMBDA 0,
-1e-3 and 1e-2 of the mean eigenvalue and the LAMBDA of the workload. The
-copy pivots were measured by model/accuracy_sweep.py as well.
+zero channel. The span pivot of a copy or a combined user is a rounding
+residue (section 7.4). Such a user falls from LAMBDA 0 up to 3e-2 of the
+mean eigenvalue, in part of the subbands at 5e-2 and 0.1, where the cap
+decides, and keeps its weights from 0.1 on, where the eigenvalue ratio of
+M + lambda I is below 40. The row of the absent user covers LAMBDA 0, 1e-3
+and 1e-2 of the mean eigenvalue and the LAMBDA of the workload. The copy
+pivots at LAMBDA 0 were measured by model/accuracy_sweep.py as well, from
+-1.23 to +1.29 units over 576 copies of workload users at six scales from
+1 to 0.03.
 
-A user falls to its threshold above its floor only where the eigenvalue
-ratio of M + lambda I is 32 or more (section 7.4). The table below gives the
-sweeps of model/dependent_sweep.py over workload subbands (LAMBDA as
-fractions of the mean eigenvalue of M from 0 to 1, ten values). A
-combination puts user 6 on one to four of users 0 to 3, at coefficient
-scales of 0.3 to 3, with users 1 to 3 chained at a correlation of 0, 0.7 or
-0.95. A scaled copy puts user 4 on user 1 at 0.1 to 4 times its amplitude,
-with user 1 scaled by 0.1, 0.3 or 1. A mixed user shares 50% to 98% of its
-power with another user, at its own power or 10 dB down, at LAMBDA 0 to
-3e-2. No output is all zero or saturates, and the leakage is -74.8 dB or
-lower. The last columns count the kept dependent or mixed users by their
-norm error.
+A user falls only where the eigenvalue ratio of M + lambda I is 32 or more
+(section 7.4). The table below gives the sweeps of model/dependent_sweep.py
+over workload subbands. A combination puts user 6 on one to four of users 0
+to 3, at coefficient scales of 0.3 to 3, with users 1 to 3 chained at a
+correlation of 0, 0.7 or 0.95, and a scaled copy puts user 4 on user 1 at
+0.1 to 4 times its amplitude, with user 1 scaled by 0.1, 0.3 or 1, both at
+LAMBDA of 0 to 1 times the mean eigenvalue of M (ten values). A chained user
+puts user 6 along the weak direction of users 1 to 3 chained at 0.9 or 0.95,
+at 0.5 to 2 times their mean power and LAMBDA of 3e-4 to 3e-3, as in
+r12_chained_users. A weak mixed user is user 5 of r12_weak_correlated_users
+over its 2,592 settings. A mixed user shares 50% to 98% of its power with
+another user, at its own power or 10 dB down, at LAMBDA 0 to 3e-2. No output
+is all zero or saturates, and the leakage is -75.8 dB or lower. The last
+columns count the inputs whose user keeps weights by their norm error.
 
 ==============  ========  =======  ==========  ===========  ===========
 sweep           subbands  dropped  kept        above 1e-2   worst
 ==============  ========  =======  ==========  ===========  ===========
-combinations    2,880     1,646    1,234       96           0.735
-scaled copies   1,200     735      465         27           0.184
-mixed users     4,320     1,059    3,261       54           0.062
+combinations    2,880     2,342    538         0            3.8e-3
+scaled copies   1,200     970      230         0            1.6e-3
+chained users   432       432      0           0            -
+weak mixed      2,592     0        2,592       0            7.8e-3
+mixed users     4,320     0        4,320       174          0.087
 ==============  ========  =======  ==========  ===========  ===========
 
-Of the 1,762 mixed users inside a ratio of 100 and a spread of 10 dB, 22
-fall, all with 80% or more of their power on the other user and at ratios of
-49.5 or more. The kept users with norm errors above 1e-2 keep their
-weights in the two ways of section 7.4, as model/dependent_sweep.py
-reports:
+Every chained user falls, with span pivots of up to 150 units against an
+allowance of 308, and combinations and copies fall with span pivots of up to
+30 and 8.3 units. A combination falls at ratios of 39.6 or more and keeps its
+weights at ratios of 2.9 to 97 (-39.2 dB at worst). A copy of a source
+scaled to 0.1 at 0.1 of that source falls at LAMBDA of 0.1 and 1 of the mean
+eigenvalue, at ratios of 3.4 to 28.2, because its diagonal entry of M16
+(0.2 to 0.4 units) rounds to zero and its pivot in phase C is then zero or
+below.
 
-* Threshold at the cap: 88 of the 96 combinations (coefficient scales of 1
-  and 3, at every correlation, LAMBDA of 1e-2 to 3e-2 of the mean
-  eigenvalue, ratios of 114 to 739, 0.114 at most) and 16 of the 27 copies
-  (copies at 2 and 4 times their source, LAMBDA of 1e-2 and 2e-2, ratios of
-  108 to 484, 0.039 at most).
-* Pivot between W_j d_j and the cap: the other 8 combinations, along the
-  weak direction of users correlated at 0.95 at LAMBDA of 1e-3 and 3e-3
-  (0.735 at most), and the other 11 copies, all of a source 20 dB down, at
-  0.1 and 4 times it (0.184 at most). The source weight does not count a
-  source with d_k at or below b, and a copy at 0.1 times such a source has
-  a diagonal entry below one unit of M16, where the span limit holds its
-  threshold below its rounding residue.
+No mixed user falls. The rows above do not bound a user that shares 70% or
+more of its power with another: 480 of the 4,320 mixed inputs read worse
+than the looser of their ratio row and spread row, 268 at ratios below 100
+(up to 6.5 dB worse, -35.2 dB and 8.9e-3 at worst), 145 at 100 to 500
+(-24.7 dB, 4.5e-2) and 67 at 500 to 5,000 (-17.3 dB, 8.7e-2, all with a
+power share of 95% or more). Such a user is nearly dependent, and at 10 dB
+down its span pivot is a few units of M16, which the rounding of M16 moves by
+several percent.
 
 For a rank-deficient G the null space of G is larger than 56 dimensions, and
 the reflectors built from rounding residue pick one 56-dimensional part of it.

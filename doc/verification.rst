@@ -29,62 +29,76 @@ first_access     a register access and a beat in the first cycle after reset
 reset_edge       each reset asserted at a random point of a cycle (seed 3)
 registers        every register, strobes, AW/W orders, collisions, SLVERR
 framing          early and missing ``s_axis_tlast``, stalls, saturation
-edge_cases       R1, R3, R9, R11 and weak-pivot cases, saturation, LAMBDA limits
+edge_cases       R1, R3, R9, R11, weak-pivot and span cases, saturation, LAMBDA limits
 ===============  ============================================================
 
 2. Mutants
 ==========
 
-The last mutant run (``signoff --only mutants`` on commit ``b4d9f4e`` with the
-bench of ``51fa453``) caught 29 of 30 mutants drawn over all modules and 18 of
-20 in control logic, and two more were proved equivalent and replaced. Three
-survivors remain, because the tool's own proof did not finish in its time and
-the testbench, which drives the top, does not reach what they change. Each was
-traced in simulation with the mutant switched by a plusarg against an
-unchanged copy, over the ``edge_cases`` and ``framing`` runs, and every
-element-bus load, lane operand, scalar command, the scalar bus and ``m_axis``
-stayed identical. Each survivor is now settled at the unit that it changes,
-by a proof of equivalence or by a unit test that kills it, as listed below.
+The last mutant run (``signoff --only mutants`` on the RTL of the span unit,
+commit ``977fffa``) caught 28 of 30 mutants drawn over all modules and 16 of
+20 in control logic, with one more proved equivalent and replaced (93.3% and
+80.0%). Six survivors remain, because the testbench, which drives the top,
+does not reach what they change. Mutants 18, 90 and 100 are the changes that
+earlier draws numbered 17, 90 and 101, and each of those was traced in
+simulation with the mutant switched by a plusarg against an unchanged copy,
+over the ``edge_cases`` and ``framing`` runs, with every element-bus load,
+lane operand, scalar command, the scalar bus and ``m_axis`` identical. The
+other three change the span unit, which reaches the output only through the
+decisions of the specification, section 7.4, and a small error in its sums
+changes no decision of the bench's inputs. They were not traced. Each
+survivor is settled at the unit that it changes, by a proof of equivalence
+or by a unit test that kills it, as listed below.
 
 ======  =============  ========================================  ===========================
 mutant  unit           change                                    result
 ======  =============  ========================================  ===========================
-17      nsp_sequencer  ``token_late[31]`` stuck at 1 in one      proved equivalent
+18      nsp_sequencer  ``token_late[31]`` stuck at 1 in one      proved equivalent
                        ``KIND_FUSED`` compare of the op decode
+24      nsp_span       bit 4 of operand A of the b d product of  killed by ``span_tb``
+                       the span unit's lane stuck at 1
 90      nsp_input      ``dropping`` stuck at 0 in ``beat_kept``  killed by ``input_tb``
-101     nsp_scalar     ``command_valid`` stuck at 1 in           killed by the idle command
+100     nsp_scalar     ``command_valid`` stuck at 1 in           killed by the idle command
                        ``issue_sub``                             test of ``scalar_tb``
+107     nsp_span       write of scratch entry (0, 0) stuck at 0  killed by ``span_tb``
+109     nsp_span       clock gate of scratch entry (7, 6)        killed by ``span_tb``
+                       always open
 ======  =============  ========================================  ===========================
 
 The make targets below run these checks (``scripts/formal.mk``). The mutated
 copies are built at run time under ``build/formal``, by
-``tests/formal/mutate.py`` for the three survivors and by ``patch`` for
-mutant 29, and the RTL is not changed. The run times are wall-clock times on
-the build machine.
+``tests/formal/mutate.py`` for the six survivors and by ``patch`` for
+mutant 29, and the RTL is not changed. The span unit's bench
+(``tests/unit/span_tb.sv``) replays the schedule's 260 span ops on the unit
+for 48 subbands of the test vectors (the workload and the cases of
+``r9_zero_user`` and ``r12``) and compares the pivot and square sums that the
+scalar unit reads and the scratch after the last column with the model. It
+fails on a changed expected value. The run times are wall-clock times on the
+build machine.
 
 ======================  ===================================================  ========
 target                  content and expected outcome                         run time
 ======================  ===================================================  ========
-``mutant-proofs``       proof of mutant 17, must end in PASS                 19 s
+``mutant-proofs``       proof of mutant 18, must end in PASS                 19 s
 ``mutant-proofs-fail``  the same check on mutant 29, must end in FAIL        24 s
-``mutant-tests``        input and scalar benches, must pass on the design    26 s
-                        and fail on mutants 90 and 101
-``mutant-tests``        memory clock bench, must pass on the design and      16 s
-                        fail on ``sram_gate_open.patch`` (section 2.4)
-``unit-test``           scalar, lane and input benches on the design         19 s
-``unit-test``           memory clock bench on the design                     16 s
+``mutant-tests``        input, scalar and span benches, must pass on the     68 s
+                        design and fail on mutants 90, 100, 24, 107 and
+                        109; memory clock bench, must pass on the design
+                        and fail on ``sram_gate_open.patch`` (section 2.4)
+``unit-test``           scalar, lane, input, memory clock and span benches   23 s
+                        on the design
 ======================  ===================================================  ========
 
 The unit benches do not count in the sign-off mutant check, which runs the
-top-level testbench only, so the sign-off run still lists the three mutants
+top-level testbench only, so the sign-off run still lists the six mutants
 as survivors.
 
-2.1 Mutant 17
+2.1 Mutant 18
 -------------
 
 Yosys keeps one compare of ``token_late.kind`` with ``KIND_FUSED`` for each
 group of op fields that the case item of ``KIND_FUSED`` and ``KIND_LAST``
-(``rtl/nsp_sequencer.sv``, line 1355) assigns. The drawn compare selects
+(``rtl/nsp_sequencer.sv``, line 1781) assigns. The drawn compare selects
 ``op.enable`` and ``op.slot`` (op bits 64 to 60). With ``token_late[31]`` at 1
 it also matches ``KIND_VDOT``, and the mux tree that ``pmuxtree`` builds then
 gives a VDOT token the fused-pass value of these two fields. For positions 0
@@ -161,7 +175,7 @@ At the top the change is not visible. The pair reaches the engine only after
 count and ``s_axis_tready`` do not depend on the mutated signal. This rests on
 simulation traces and was not proved.
 
-2.3 Mutant 101
+2.3 Mutant 100
 --------------
 
 With the mutant a SUB opcode on the command port issues whether
@@ -390,8 +404,24 @@ A1 and A2 give all-zero weights, A3 a norm 17.1 times too large with 20
 parts at the limits, B1 to B3 keep the copies with norm errors of 0.105 to
 0.18, C1 to C3 drop user 5, and the three sweeps miss in 128 of 288, 36
 of 192 and 24 of 864 subbands.
+``test_chained_users.py`` checks the cases of ``r12_chained_users`` and
+``r12_weak_correlated_users`` and a third of their sweeps (every third
+workload subband). A chained user passes with zero weights and the other
+users inside the section 12 row of their own eigenvalue ratio and spread, or
+with weights inside the row of all eight users. A weak mixed user must keep
+its weights wherever a row covers its input, and there lie inside the looser
+of its ratio row and spread row. The file gives 12 passed and 1 strict
+expected failure in about 5 s. The expected failure is the accuracy of nine
+kept weak mixed users, up to 1 dB outside their rows, with outputs bit-equal
+to those of release 1.2. Run against the model before the span unit (commit
+``5b34187``), 9 of the 13 tests fail: D1 and D2 give all-zero weights, D3
+24 parts at the limits, D4 keeps user 6 at -10.6 dB and a norm error of
+0.279, E1 to E3 drop user 5, the chained sweep misses in 133 of 144
+subbands, and the weak mixed sweep drops user 5 in 245 of 864.
+
 ``model/dependent_sweep.py`` gives the wider sweeps of section 12
-(combinations of up to four users, scaled copies and mixed users), which no
-test holds to a limit, because their kept dependent users with norm errors
-up to 0.735 are listed there as a known weakness of the thresholds.
+(combinations of up to four users, scaled copies, chained users, weak mixed
+users and mixed users), which no test holds to a limit. Its mixed users that
+share 70% or more of their power with another are listed there as a known
+weakness.
 

@@ -17,6 +17,7 @@ import numpy as np
 import cases
 import nsp_model
 import reference
+import scalar
 
 FRACTIONS = (0, 1e-4, 1e-3, 3e-3, 1e-2, 2e-2, 3e-2, 5e-2, 0.1, 1.0)
 WORKLOAD = None
@@ -63,6 +64,32 @@ def scaled_copy(index, source_scale, copy_scale, fraction):
     return at_fraction(base["G"], channels, fraction), 4
 
 
+def chained(index, rho, power, fraction):
+    """User 6 along the weak direction of users 1 to 3 chained at rho, at power times their mean power."""
+    base = workload()[index]
+    channels = base["H"].copy()
+    channels[2] = cases.quantize(rho * channels[1] + np.sqrt(1 - rho ** 2) * channels[2])
+    channels[3] = cases.quantize(rho * channels[2] + np.sqrt(1 - rho ** 2) * channels[3])
+    gram = np.conj(channels[1:4]) @ channels[1:4].T
+    _, vectors = np.linalg.eigh(gram)
+    weights = vectors[:, 0] * (abs(vectors[0, 0]) / vectors[0, 0])
+    weights *= np.sqrt(power * np.mean(np.real(np.diag(gram))) / np.linalg.norm(weights @ channels[1:4]) ** 2)
+    weights = np.round(weights.real, 4) + 1j * np.round(weights.imag, 4)
+    channels[6] = cases.quantize(sum(weight * channels[1 + k] for k, weight in enumerate(weights)))
+    return at_fraction(base["G"], channels, fraction), 6
+
+
+def weak_correlated(index, factor, share, gain, divisor):
+    """User 0 scaled by factor, user 5 mixed with user 2 at a power share and scaled by gain, LAMBDA M_00 / divisor."""
+    base = workload()[index]
+    channels = base["H"].copy()
+    channels[0] = cases.quantize(factor * channels[0])
+    channels[5] = cases.quantize(gain * (np.sqrt(share) * channels[2] + np.sqrt(1 - share) * channels[5]))
+    effective = channels[0] @ reference.null_space_basis(base["G"])
+    diagonal = float(np.real(effective @ effective.conj()))
+    return cases.subband(base["G"], channels, cases.lambda_word(diagonal / divisor)), 5
+
+
 def mixed(index, source, user, share, fraction, gain):
     """User user mixed with user source at a power share, then scaled by gain."""
     base = workload()[index]
@@ -71,11 +98,6 @@ def mixed(index, source, user, share, fraction, gain):
     return at_fraction(base["G"], channels, fraction), user
 
 
-SWEEP_FIELDS = {
-    "combinations": ("subband", "rho", "users", "coefficient scale", "LAMBDA fraction"),
-    "scaled copies": ("subband", "source scale", "copy scale", "LAMBDA fraction"),
-}
-
 SWEEPS = {
     "combinations": (combination, [(index, rho, count, scale, fraction) for index in range(0, 24, 3)
                                    for rho in (0.0, 0.7, 0.95) for count in (1, 2, 3, 4)
@@ -83,6 +105,11 @@ SWEEPS = {
     "scaled copies": (scaled_copy, [(index, source_scale, copy_scale, fraction) for index in range(0, 24, 3)
                                     for source_scale in (0.1, 0.3, 1.0) for copy_scale in (0.1, 0.5, 1.0, 2.0, 4.0)
                                     for fraction in FRACTIONS]),
+    "chained users": (chained, [(index, rho, power, fraction) for index in range(24) for rho in (0.9, 0.95)
+                                for power in (0.5, 1.0, 2.0) for fraction in (3e-4, 1e-3, 3e-3)]),
+    "weak mixed": (weak_correlated, [(index, factor, share, gain, divisor) for index in range(24)
+                                     for factor in (0.15, 0.2, 0.3, 0.4) for share in (0.4, 0.6, 0.75)
+                                     for gain in (0.3, 0.36, 0.5) for divisor in (2.9, 4.0, 6.0)]),
     "mixed users": (mixed, [(index, source, user, share, fraction, gain) for index in range(24)
                             for source, user in ((1, 4), (0, 7), (2, 5))
                             for share in (0.5, 0.7, 0.8, 0.9, 0.95, 0.98)
@@ -126,6 +153,8 @@ def figures(task):
         "leakage": reference.leakage_db(subband["G"], weights),
         "error": reference.error_db(weights[:, kept], rzf_of_users(subband, kept)) if kept else np.inf,
         "norm_error": abs(np.linalg.norm(weights) / reference.OUTPUT_NORM - 1),
+        "span_pivot": float(scalar.value(state.info[f"S.{user}.pivot"])),
+        "allowance": float(scalar.value(state.info[f"S.{user}.allowance"])),
         "arguments": arguments,
     }
 
@@ -153,18 +182,26 @@ def main():
     for name in SWEEPS:
         kept = [row for row in results if row["sweep"] == name and not row["dropped"]]
         falls = [row for row in results if row["sweep"] == name and row["dropped"]]
-        print(f"{name}: kept at ratios of {min([row['ratio'] for row in kept] or [0]):.1f} to "
-              f"{max([row['ratio'] for row in kept] or [0]):.0f}, worst RZF error of a kept input "
-              f"{max([row['error'] for row in kept] or [-np.inf]):.1f} dB; lowest ratio of a drop "
-              f"{min([row['ratio'] for row in falls] or [0]):.1f}")
+        residues = [row for row in falls if row["span_pivot"] <= row["allowance"]]
+        if residues:
+            worst = max(residues, key=lambda row: row["span_pivot"])
+            print(f"{name}: largest span pivot of a user that falls by the allowance {worst['span_pivot']:.1f} "
+                  f"units (allowance {worst['allowance']:.1f})")
+        kept_text = (f"kept at ratios of {min(row['ratio'] for row in kept):.1f} to "
+                     f"{max(row['ratio'] for row in kept):.0f}, worst RZF error of a kept input "
+                     f"{max(row['error'] for row in kept):.1f} dB" if kept else "none kept")
+        fall_text = f"lowest ratio of a drop {min(row['ratio'] for row in falls):.1f}" if falls else "none falls"
+        print(f"{name}: {kept_text}; {fall_text}")
     mixed_rows = [row for row in results if row["sweep"] == "mixed users"]
     inside = [row for row in mixed_rows if row["ratio"] < 100 and row["spread"] <= 10]
     falls = [row for row in inside if row["dropped"]]
     print()
     print(f"mixed users with a ratio below 100 and a spread of 10 dB or less: {len(inside)}, of which "
-          f"{len(falls)} drop the mixed user, at ratios of "
-          f"{min([row['ratio'] for row in falls] or [0]):.1f} or more; lowest ratio of any drop "
-          f"{min([row['ratio'] for row in mixed_rows if row['dropped']] or [0]):.1f}")
+          f"{len(falls)} drop the mixed user; {sum(row['dropped'] for row in mixed_rows)} drops in all")
+    copies = [row for row in results if row["sweep"] == "scaled copies" and row["dropped"] and row["ratio"] < 32]
+    for row in copies[:4]:
+        print(f"scaled copy that falls at a ratio below 32: {row['arguments']}, ratio {row['ratio']:.1f}, "
+              f"span pivot {row['span_pivot']:.2f}")
     return 0
 
 

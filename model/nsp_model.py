@@ -415,6 +415,9 @@ class Subband:
         s_imaginary = np.zeros((USERS, USERS), dtype=np.int64)
         self.pivot_floor = []
         self.span_pivots = []
+        self.span_sums = []
+        self.span_buses = []
+        self.gram_before_span = (m_real.copy(), m_imaginary.copy())
         for j in range(USERS):
             self.enter(f"S.{j}")
             k = np.arange(j)
@@ -444,15 +447,19 @@ class Subband:
             threshold = scalar.pick(scalar.ZERO, scalar_scale(self.floors[j], SPAN_DROP_LOG2), keep)
             self.pivot_floor.append(threshold)
             self.span_pivots.append(pivot_scalar)
+            self.span_sums.append((int(pivot), squares))
             self.note(f"S.{j}.pivot", pivot_scalar)
             self.note(f"S.{j}.allowance", allowance)
             self.note(f"S.{j}.threshold", threshold)
             if j == USERS - 1:
+                # the last row keeps its coefficients, as the scratch does
+                s_real[j, k], s_imaginary[j, k] = u_real, u_imaginary
                 break
 
             # column j of L16 and row j of T16
             root = scalar.rsqrt(pivot_scalar)
             mantissa, exponent = scalar.to_fixed(root, zero=margin[0] == 0)
+            self.span_buses.append((mantissa, exponent))
             rows = np.arange(j + 1, USERS)
             p_real, p_imaginary = complex_multiply(s_real[np.ix_(rows, k)], s_imaginary[np.ix_(rows, k)],
                                                    s_real[j, k][None, :], -s_imaginary[j, k][None, :])
@@ -464,6 +471,7 @@ class Subband:
             s_real[j, j], s_imaginary[j, j] = diagonal[0], 0
             s_real[j, k], s_imaginary[j, k] = writeback(-u_real * mantissa, -u_imaginary * mantissa,
                                                         bus_shift(SPAN_ROW_SHIFT, exponent))
+        self.span_scratch = (s_real, s_imaginary)
 
     # ------------------------------------------------------------------
     # Phase C: Cholesky, inverse and output scale

@@ -6,19 +6,26 @@
 
 usage: tests/formal/mutate.py NUMBER INPUT OUTPUT
 
-Mutants 90 and 101 change one term of an RTL line, and INPUT is the RTL file.
-Mutant 17 changes one pin of one Yosys cell, and INPUT is the unit's netlist
-as JSON (tests/formal/unit_netlist.ys).
+Mutants 24, 90, 100, 107 and 109 change one term of an RTL line, and INPUT
+is the RTL file. Mutant 18 changes one pin of one Yosys cell, and INPUT is the
+unit's netlist as JSON (tests/formal/unit_netlist.ys). Mutants 24, 107 and
+109 act in one instance of a generate loop, which the change names.
 """
 
 import json
 import sys
 
 SOURCE_MUTANTS = {
+    24: ("                    | ({16{operand_square}} & square_part);",
+         "                    | ({16{operand_square}} & square_part) | (product == 1 ? 16'h0010 : 16'h0000);"),
     90: ("port_valid & ~dropping & (port_last == last_position)",
          "port_valid & ~1'b0 & (port_last == last_position)"),
-    101: ("assign issue_sub = command_valid && command_operation == OPERATION_SUB;",
+    100: ("assign issue_sub = command_valid && command_operation == OPERATION_SUB;",
           "assign issue_sub = 1'b1 && command_operation == OPERATION_SUB;"),
+    107: ("assign hit = write_enable && write_row == 3'(row) && write_column == 3'(column);",
+          "assign hit = row == 0 && column == 0 ? 1'b0 : write_enable && write_row == 3'(row) && "
+          "write_column == 3'(column);"),
+    109: (".enable      (hit | rst),", ".enable      (hit | rst | (row == 7 && column == 6)),"),
 }
 
 
@@ -47,7 +54,7 @@ def bit_names(module):
     return names
 
 
-# Survivor 17 is token_late[31] stuck at 1 on pin A of the $eq that matches
+# Survivor 18 is token_late[31] stuck at 1 on pin A of the $eq that matches
 # KIND_FUSED for the first position test of the fused-pass case item. Yosys
 # keeps one such compare for each field group of op, and the one drawn
 # selects op[64:60] (enable and slot) through a $reduce_or and a $pmux, so the
@@ -118,7 +125,7 @@ def mutate_sequencer(netlist, output):
     cells[name]["connections"]["A"][0] = "1"
     with open(output, "w") as handle:
         json.dump(design, handle)
-    print(f"mutant 17: {name} pin A bit 0 (token_late[31]) tied to 1, selecting {pmux}")
+    print(f"mutant 18: {name} pin A bit 0 (token_late[31]) tied to 1, selecting {pmux}")
 
 
 def main():
@@ -127,7 +134,7 @@ def main():
     number, source, output = int(sys.argv[1]), sys.argv[2], sys.argv[3]
     if number in SOURCE_MUTANTS:
         mutate_source(number, source, output)
-    elif number == 17:
+    elif number == 18:
         mutate_sequencer(source, output)
     else:
         fail(f"no mutant {number}")
