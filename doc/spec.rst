@@ -1104,6 +1104,10 @@ r12_combined_users        4         a user that is the difference of two
 r12_weak_copies           3         a user 20 or 15 dB down and its copy
 r12_correlated_users      3         a user mixed with another after a weak
                                     user, LAMBDA M_00 / 7.2
+r12_chained_users         4         a user along the weak direction of three
+                                    chained users, LAMBDA 1e-3 and 3e-3
+r12_weak_correlated_users 3         a weak user mixed with another after a
+                                    weaker user, LAMBDA M_00 / 2.9 to M_00 / 6
 ========================  ========  =============================================
 
 The two subbands of r3_scale give identical output beats. Every output beat
@@ -1201,6 +1205,15 @@ The outline of section 14.2 (core 247.86 by 165.24 um, die 250.02 by
 and stays fixed. After the freeze an RTL change needs a reason from a report,
 a review finding or a failing test, and the coverage bars are checked on
 every landing.
+
+The span unit of section 6.4 is such a change (design review, section 5).
+With it the synthesis gives 99,013 cells and 23,343 um2 with the SRAMs,
+against 81,066 cells before it. With every flip-flop at the size of its
+scan twin the standard cells take 13,673 um2, so the placement starts at
+60.0% of the base core and 72.9% of the derivative's, against 54% and 65%
+when the outlines were sized. Both outlines stay as they are, and the
+floorplan check holds the starting utilization within 2 points of 60% and
+73%.
 
 14.5 Derivative outline
 -----------------------

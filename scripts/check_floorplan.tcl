@@ -94,7 +94,9 @@ if {[info exists ::env(SYNTH_DB)] && [file exists $::env(SYNTH_DB)]} {
   }
   set start [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
   puts [format "  starting utilization %.1f%% from %.1f um2 of synthesized cells" $start $synth_area]
-  set planned [expr {[info exists ::env(NSP_VARIANT)] && $::env(NSP_VARIANT) eq "small" ? 65.0 : 54.0}]
+  # The outlines were sized at 54% and 65% from the first synthesis and stay
+  # fixed, and the span unit's cells raise the start to 60% and 73%.
+  set planned [expr {[info exists ::env(NSP_VARIANT)] && $::env(NSP_VARIANT) eq "small" ? 73.0 : 60.0}]
   if {abs($start - $planned) > 2.0} {
     fail [format "starting utilization %.1f%% is not within 2 points of %.0f%%" $start $planned]
   }
