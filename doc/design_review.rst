@@ -295,3 +295,17 @@ architecture.
      - moderate
      - The outlines are kept, and both are laid out again.
      - sign-off runs of both outlines
+   * - S6
+     - The block exponents sC and g are set in phases N and G before the span
+       decisions and count a user that falls. A fallen user 3 dB or more
+       above the other users costs them accuracy: -24.3 dB for the other
+       users of S1 of ``r12_strong_dependent_users`` against -46.5 dB with
+       that user's channel at zero, and 587 of the 2,880 combinations of the
+       sweep beyond the limit of their seven users.
+     - serious
+     - Open. Setting either exponent again after the span decisions would
+       need the projection or the Gram passes again, or wider pbuf and Gram
+       scratch entries, within the latency and the cell ceiling; neither is
+       in this release.
+     - ``edge_cases`` (``r12_strong_dependent_users``, bit-equal to the
+       model); ``test_strong_dependent_users.py`` (strict expected failures)

@@ -470,6 +470,12 @@ and sC is set the same way from the channel norms. A unitary update keeps the
 column norms, so no later write-back of A or P can saturate except by
 rounding.
 
+sC counts every user, a user that falls later in phase G (section 7.4)
+included. A user that falls with a channel norm well above the others' sets
+sC alone, and the projected channels of the other users then keep up to 2
+bits fewer in pbuf than with that user's channel at zero. Section 12 gives
+the accuracy that this costs; it is a known issue of this release.
+
 7.2 Reflector turnaround
 ------------------------
 
@@ -507,6 +513,11 @@ After G.D the scalar unit forms lambda_s = LAMBDA 2^(-2 sC) and
 X = max_v(M_vv) + lambda_s, and sets g = max(0, E(X) - 14), where E(X) is
 the bit length of the integer part of X. Every entry of M16 + lambda_g I then
 lies below 2^14 in magnitude, with lambda_g = lambda_s 2^-g.
+
+g is set before the span decisions of section 7.4 and counts every user. A
+user that falls with the largest diagonal entry of M sets g, and the entries
+of M16 of the other users then keep up to 5 bits fewer than with that user's
+channel at zero (section 12, a known issue of this release).
 
 7.4 Cholesky turnaround and span decisions
 ------------------------------------------
@@ -563,7 +574,9 @@ pivot can.
 
 An absent user (M_jj = 0) has s_j = 0 and falls at any LAMBDA. With r_j = 0,
 column j of L, row and column j of T and of B, and the weights of user j are
-zero, and eT and sB are set from the other users alone.
+zero, and eT and sB are set from the other users alone. The block exponents
+sC and g, which are set before the span decisions, still count a user that
+falls (sections 7.1 and 7.3).
 
 The scalar sequence of column j of the span unit is listed below, with c0
 the cycle in which the span pivot is read. F16 holds the cap, and F17 to F19
@@ -880,6 +893,7 @@ r12_weak_copies           -78.1         -35.4 (1)   4.3e-3
 r12_correlated_users      -78.2         -50.0       1.8e-4
 r12_chained_users         -77.8         -39.6 (1)   1.2e-3
 r12_weak_correlated_users -78.3         -41.9       1.7e-3
+r12_strong_dependent_users -77.9        -24.3 (1)   1.5e-2
 ========================  ============  ==========  ================
 
 (1) Against the reference of the users that keep weights. The weights of a
@@ -910,6 +924,37 @@ third workload subband, 144 and 864 subbands) to the same rows. In the sweep
 of the weak mixed user, nine kept users miss their row by up to 1 dB, eight
 at ratios of 72 to 98 and spreads of 13 to 19 dB and one at a ratio of 27.2
 (-44.0 dB), and that test is a strict expected failure.
+
+A user that falls leaves the other users their accuracy only where it is
+not the strongest user by much. The block exponents sC and g count it
+(sections 7.1 and 7.3), so that a fallen user above the others costs them
+bits in pbuf and in M16. In r12_strong_dependent_users user 6 lies in the
+span of users 1 to 3, chained at 0.95, and 5.5 to 15.1 dB above the
+strongest other user, and falls in every subband. The other seven users
+read the figures below against their own RZF precoder, against -46.5,
+-48.7, -47.4 and -43.5 dB with user 6's channel at zero. No part saturates,
+and the leakage is -77.9 dB or lower.
+
+====  =================  ==========  ==========  =======================
+case  ratio, spread (7)  error (dB)  norm error  row of the seven users
+====  =================  ==========  ==========  =======================
+S1    44.1, 3.4 dB       -24.3       7.4e-3      -41.7 dB, 2.7e-3
+S2    19.1, 3.4 dB       -28.4       1.5e-2      -45.0 dB, 1e-3
+S3    27.9, 3.4 dB       -40.7       9.8e-4      -45.0 dB, 1e-3
+S4    84.1, 4.0 dB       -28.3       5.9e-3      -41.7 dB, 2.7e-3
+====  =================  ==========  ==========  =======================
+
+The model tests hold the other users of every combination of the sweep
+below in which user 6 falls (2,342 of 2,880) to the looser of their row and
+their own figures with user 6's channel at zero (1 dB and twice the norm
+error above those). 587 miss, a median of 3.9 dB and up to 17.4 dB beyond,
+all with user 6 3 dB or more above the strongest other user (54 of 263 from
+3 to 6 dB above, 129 of 306 from 6 to 10 dB and 404 of 450 above 10 dB), 559
+of them at coefficient scale 3 and 28 at scale 1. Those tests and the case's
+accuracy test are strict expected failures: the loss is a known issue of
+this release, not a limit. With user 6's channel at zero, 19 of the
+combinations miss the row of their seven users by up to 1.3 dB (two
+of them also by 5% in the norm error).
 
 The limits hold for full-rank coupling, user powers within 10 dB of each
 other, an eigenvalue ratio of M + lambda I below 100 (below 30 where two
@@ -1108,6 +1153,8 @@ r12_chained_users         4         a user along the weak direction of three
                                     chained users, LAMBDA 1e-3 and 3e-3
 r12_weak_correlated_users 3         a weak user mixed with another after a
                                     weaker user, LAMBDA M_00 / 2.9 to M_00 / 6
+r12_strong_dependent_users 4        a user 5.5 to 15 dB above the others in the
+                                    span of chained users, LAMBDA 0 to 2e-2
 ========================  ========  =============================================
 
 The two subbands of r3_scale give identical output beats. Every output beat

@@ -419,6 +419,41 @@ to those of release 1.2. Run against the model before the span unit (commit
 0.279, E1 to E3 drop user 5, the chained sweep misses in 133 of 144
 subbands, and the weak mixed sweep drops user 5 in 245 of 864.
 
+``test_strong_dependent_users.py`` checks the other users where a user in
+the span of other users falls, for the cases of
+``r12_strong_dependent_users`` (S1 to S4, combinations of the sweep below)
+and for every combination of ``model/dependent_sweep.py`` (2,880 inputs, of
+which user 6 falls in 2,342). The other users must lie inside the looser of
+the section 12 row of their own eigenvalue ratio and spread and their own
+figures with user 6's channel set to zero (1 dB and twice the norm error
+above those).
+
+===================================================  ========================  ====================================
+tests                                                inputs                    checks
+===================================================  ========================  ====================================
+``test_strong_cases_are_combinations_of_the_sweep``  S1 to S4                  G, H and LAMBDA equal the sweep's
+``test_strong_user_falls`` (4)                       S1 to S4                  only user 6 has zero weights, no
+                                                                               saturation, leakage below -70 dB
+``test_strong_user_is_above_the_others`` (4)         S1 to S4                  user 6 5 dB or more above the others
+``test_channel_zero_meets_the_rows`` (4)             S1 to S4, user 6 at zero  the other users inside their row
+``test_strong_user_leaves_the_others_``              S1 to S4                  the other users inside the limit
+``their_accuracy`` (4, strict expected                                         above
+failures)
+``test_combination_sweep_drops``                     the 2,880 combinations    user 6 falls in 2,342
+``test_combination_sweep_keeps_the_``                the 2,880 combinations    no saturation, leakage, and where
+``others_accuracy`` (strict expected                                           user 6 falls the limit above
+failure)
+===================================================  ========================  ====================================
+
+The file gives 14 passed and 5 strict expected failures in about 27 s on
+four workers. The expected failures are the known issue of section 12: the
+block exponents sC and g count the fallen user, and S1 to S4 read -24.3,
+-28.4, -40.7 and -28.3 dB against -41.7, -45, -45 and -41.7 dB, and 587 of
+the combinations miss. Run against the model before the span unit (commit
+``5b34187``, with the case list of this file added), 3 tests fail: user 6
+keeps weights in S2 (-2.7 dB), S2's accuracy test then passes against its
+strict mark, and user 6 falls in 1,646 combinations, of which 277 miss.
+
 ``model/dependent_sweep.py`` gives the wider sweeps of section 12
 (combinations of up to four users, scaled copies, chained users, weak mixed
 users and mixed users), which no test holds to a limit. Its mixed users that

@@ -25,7 +25,7 @@ WORKERS = 4
 TABLE_CASES = ("workload", "r1_backtoback", "r3_scale", "r9_zero_coupling", "r9_rank1_fullscale",
                "r9_correlated", "r9_zero_user", "r11_complex_coupling", "r12_dependent_users", "r12_absent_user",
                "r12_dependent_weak_users", "r12_combined_users", "r12_weak_copies", "r12_correlated_users",
-               "r12_chained_users", "r12_weak_correlated_users")
+               "r12_chained_users", "r12_weak_correlated_users", "r12_strong_dependent_users")
 
 
 # ----------------------------------------------------------------------------

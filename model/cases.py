@@ -380,6 +380,38 @@ def weak_correlated_users():
     return subbands
 
 
+def drawn_coefficients(index, count, scale):
+    """Complex Gaussian coefficients of count users at a norm of scale sqrt(count), generator seeded with 7 and index."""
+    generator = np.random.default_rng([7, index])
+    weights = (generator.normal(size=count) + 1j * generator.normal(size=count)) / np.sqrt(2)
+    return weights * (scale * np.sqrt(count) / np.linalg.norm(weights))
+
+
+def strong_dependent_users():
+    """A strong user in the span of chained users.
+
+    User 2 is mixed with user 1 at correlation 0.95, and user 3 then with
+    the new user 2, and user 6 carries a1 h1 + a2 h2 + a3 h3 (n = 3) or
+    a1 h1 + a2 h2 (n = 2), with the coefficients of drawn_coefficients, as
+    the combinations of model/dependent_sweep.py draw them. LAMBDA is a
+    fraction of the mean eigenvalue of M of the changed subband: S1
+    (workload subband 0, n = 3, scale 3) at 0, S2 (as S1) at 1e-2, S3
+    (subband 0, n = 3, scale 1) at 2e-2 and S4 (subband 18, n = 2,
+    scale 3) at 0. User 6 lies 15.1, 15.1, 5.5 and 11.4 dB above the
+    strongest other user.
+    """
+    base = workload(count=19)
+    subbands = []
+    for index, count, scale, word in ((0, 3, 3.0, 0), (0, 3, 3.0, 0x25b2098), (0, 3, 1.0, 0x256bb42),
+                                      (18, 2, 3.0, 0)):
+        channels = base[index]["H"].copy()
+        channels[2] = quantize(0.95 * channels[1] + np.sqrt(1 - 0.95 ** 2) * channels[2])
+        channels[3] = quantize(0.95 * channels[2] + np.sqrt(1 - 0.95 ** 2) * channels[3])
+        coefficients = drawn_coefficients(index, count, scale)
+        channels[6] = quantize(sum(weight * channels[user] for weight, user in zip(coefficients, (1, 2, 3))))
+        subbands.append(subband(base[index]["G"], channels, word))
+    return subbands
+
 CASES = {
     "workload": workload,
     "r1_backtoback": back_to_back,
@@ -400,4 +432,5 @@ CASES = {
     "r12_correlated_users": correlated_users,
     "r12_chained_users": chained_users,
     "r12_weak_correlated_users": weak_correlated_users,
+    "r12_strong_dependent_users": strong_dependent_users,
 }

@@ -43,14 +43,12 @@ def at_fraction(coupling, channels, fraction):
 
 def combination(index, rho, count, scale, fraction):
     """User 6 as a combination of count users among 1, 2, 3 and 0, users 1 to 3 chained at rho."""
-    generator = np.random.default_rng([7, index])
     base = workload()[index]
     channels = base["H"].copy()
     channels[2] = cases.quantize(rho * channels[1] + np.sqrt(1 - rho ** 2) * channels[2])
     channels[3] = cases.quantize(rho * channels[2] + np.sqrt(1 - rho ** 2) * channels[3])
     sources = [1, 2, 3, 0][:count]
-    weights = (generator.normal(size=count) + 1j * generator.normal(size=count)) / np.sqrt(2)
-    weights *= scale * np.sqrt(count) / np.linalg.norm(weights)
+    weights = cases.drawn_coefficients(index, count, scale)
     channels[6] = cases.quantize(sum(weight * channels[source] for weight, source in zip(weights, sources)))
     return at_fraction(base["G"], channels, fraction), 6
 

@@ -2157,7 +2157,7 @@ module nsp_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_edge_cases();
-    string names [0:17];
+    string names [0:18];
     int    first;
     int    count;
     int    total;
@@ -2165,7 +2165,7 @@ module nsp_tb;
               "r9_zero_user", "r11_complex_coupling", "pivot_reciprocal", "single_path", "lambda_limits",
               "r12_dependent_users", "r12_absent_user", "r12_dependent_weak_users", "r12_combined_users",
               "r12_weak_copies", "r12_correlated_users", "r12_chained_users",
-              "r12_weak_correlated_users"};
+              "r12_weak_correlated_users", "r12_strong_dependent_users"};
     total = 0;
     foreach (names[index]) begin
       load_case(names[index], first, count);
