@@ -32,3 +32,42 @@ def rzf_of_users(case, users):
     regularization = cases.lambda_value(case["lambda"]) * np.eye(len(users))
     weights = basis @ effective.conj().T @ np.linalg.pinv(gram + regularization, hermitian=True)
     return weights * (reference.OUTPUT_NORM / np.linalg.norm(weights))
+
+
+def zero_columns(weights):
+    return [user for user in range(8) if not np.any(weights[:, user])]
+
+
+def saturated_parts(weights):
+    parts = np.concatenate([weights.real.ravel(), weights.imag.ravel()])
+    return int(np.isin(parts, (-32768, 32767)).sum())
+
+
+def norm_error(weights):
+    return abs(np.linalg.norm(weights) / 2 ** 15 - 1)
+
+
+def conditions(case, users):
+    """Eigenvalue ratio of M + lambda I and power spread in dB of the given users."""
+    effective = case["H"][users] @ reference.null_space_basis(case["G"])
+    gram = effective @ effective.conj().T
+    eigenvalues = np.linalg.eigvalsh(gram) + cases.lambda_value(case["lambda"])
+    diagonal = np.real(np.diag(gram))
+    ratio = eigenvalues[-1] / eigenvalues[0] if eigenvalues[0] > 0 else np.inf
+    return ratio, 10 * np.log10(diagonal.max() / diagonal.min())
+
+
+def row_of(rows, value):
+    for bound, error, norm in rows:
+        if value <= bound:
+            return error, norm
+    return None
+
+
+def limit_of(case, users, ratio_rows, spread_rows):
+    """Section 12 figures (RZF error dB, norm error) for the given users, the looser of the two rows, or None beyond them."""
+    ratio, spread = conditions(case, users)
+    by_ratio, by_spread = row_of(ratio_rows, ratio), row_of(spread_rows, spread)
+    if by_ratio is None or by_spread is None:
+        return None
+    return max(by_ratio[0], by_spread[0]), max(by_ratio[1], by_spread[1])

@@ -7,7 +7,8 @@ import pytest
 
 import cases
 import reference
-from helpers import reference_of, run, rzf_of_users
+from helpers import (conditions, limit_of, norm_error, reference_of, run, rzf_of_users, saturated_parts,
+                     zero_columns)
 
 COMBINED = list(zip(("A1", "A2", "A3", "A4"), cases.combined_users()))
 WEAK_COPIES = list(zip(("B1", "B2", "B3"), cases.weak_copies()))
@@ -39,43 +40,9 @@ def result(name, case):
     return RESULTS[name]
 
 
-def zero_columns(weights):
-    return [user for user in range(8) if not np.any(weights[:, user])]
-
-
-def saturated_parts(weights):
-    parts = np.concatenate([weights.real.ravel(), weights.imag.ravel()])
-    return int(np.isin(parts, (-32768, 32767)).sum())
-
-
-def norm_error(weights):
-    return abs(np.linalg.norm(weights) / 2 ** 15 - 1)
-
-
-def conditions(case, users):
-    """Eigenvalue ratio of M + lambda I and power spread in dB of the given users."""
-    effective = case["H"][users] @ reference.null_space_basis(case["G"])
-    gram = effective @ effective.conj().T
-    eigenvalues = np.linalg.eigvalsh(gram) + cases.lambda_value(case["lambda"])
-    diagonal = np.real(np.diag(gram))
-    ratio = eigenvalues[-1] / eigenvalues[0] if eigenvalues[0] > 0 else np.inf
-    return ratio, 10 * np.log10(diagonal.max() / diagonal.min())
-
-
-def row_of(rows, value):
-    for bound, error, norm in rows:
-        if value <= bound:
-            return error, norm
-    return None
-
-
 def accuracy_limit(case, users):
     """Section 12 figures for the given users, or None beyond its rows."""
-    ratio, spread = conditions(case, users)
-    by_ratio, by_spread = row_of(RATIO_ROWS, ratio), row_of(SPREAD_ROWS, spread)
-    if by_ratio is None or by_spread is None:
-        return None
-    return max(by_ratio[0], by_spread[0]), max(by_ratio[1], by_spread[1])
+    return limit_of(case, users, RATIO_ROWS, SPREAD_ROWS)
 
 
 def within_limits(case):

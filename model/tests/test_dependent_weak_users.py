@@ -7,7 +7,7 @@ import pytest
 
 import cases
 import reference
-from helpers import run, rzf_of_users
+from helpers import norm_error, run, rzf_of_users, saturated_parts, zero_columns
 
 # name       subband  source  scale  copy  LAMBDA
 COPIES = (
@@ -54,19 +54,6 @@ def result(name, case):
         weights, beats, _ = run(case)
         RESULTS[name] = (weights, beats)
     return RESULTS[name]
-
-
-def zero_columns(weights):
-    return [user for user in range(8) if not np.any(weights[:, user])]
-
-
-def norm_error(weights):
-    return abs(np.linalg.norm(weights) / 2 ** 15 - 1)
-
-
-def saturated_parts(weights):
-    parts = np.concatenate([weights.real.ravel(), weights.imag.ravel()])
-    return int(np.isin(parts, (-32768, 32767)).sum())
 
 
 def parametrize(subbands, marks=None):
