@@ -35,24 +35,27 @@ edge_cases       R1, R3, R9, R11, weak-pivot and span cases, saturation, LAMBDA 
 2. Mutants
 ==========
 
-The last mutant run (``signoff --only mutants`` on the RTL of the span unit,
-commit ``977fffa``) caught 28 of 30 mutants drawn over all modules and 16 of
+The last mutant run (``signoff --only mutants`` in CI at commit
+``c56e95f``, RTL of the span unit, with ``r12_strong_dependent_users`` in
+``edge_cases``) caught 28 of 30 mutants drawn over all modules and 17 of
 20 in control logic, with one more proved equivalent and replaced (93.3% and
-80.0%). Six survivors remain, because the testbench, which drives the top,
+85.0%). Five survivors remain, because the testbench, which drives the top,
 does not reach what they change. Mutants 18, 90 and 100 are the changes that
 earlier draws numbered 17, 90 and 101, and each of those was traced in
 simulation with the mutant switched by a plusarg against an unchanged copy,
 over the ``edge_cases`` and ``framing`` runs, with every element-bus load,
 lane operand, scalar command, the scalar bus and ``m_axis`` identical. The
-other three change the span unit, which reaches the output only through the
+other two change the span unit, which reaches the output only through the
 decisions of the specification, section 7.4, and a small error in its sums
-changes no decision of the bench's inputs. They were not traced. Each
+changes no decision of the bench's inputs. They were not traced. Mutant
+109, a survivor of the run at ``977fffa``, is caught in ``edge_cases`` since
+the strong dependent users joined it, and its unit test stays. Each
 survivor is settled at the unit that it changes, by a proof of equivalence
 or by a unit test that kills it, as listed below.
 
-======  =============  ========================================  ===========================
+======  =============  ===========================================  ==============================
 mutant  unit           change                                    result
-======  =============  ========================================  ===========================
+======  =============  ===========================================  ==============================
 18      nsp_sequencer  ``token_late[31]`` stuck at 1 in one      proved equivalent
                        ``KIND_FUSED`` compare of the op decode
 24      nsp_span       bit 4 of operand A of the b d product of  killed by ``span_tb``
@@ -61,16 +64,16 @@ mutant  unit           change                                    result
 100     nsp_scalar     ``command_valid`` stuck at 1 in           killed by the idle command
                        ``issue_sub``                             test of ``scalar_tb``
 107     nsp_span       write of scratch entry (0, 0) stuck at 0  killed by ``span_tb``
-109     nsp_span       clock gate of scratch entry (7, 6)        killed by ``span_tb``
-                       always open
-======  =============  ========================================  ===========================
+109     nsp_span       clock gate of scratch entry (7, 6)        killed by ``span_tb``; caught
+                       always open                               by the bench since ``c56e95f``
+======  =============  ===========================================  ==============================
 
 The make targets below run these checks (``scripts/formal.mk``). The mutated
 copies are built at run time under ``build/formal``, by
-``tests/formal/mutate.py`` for the six survivors and by ``patch`` for
+``tests/formal/mutate.py`` for the six mutants above and by ``patch`` for
 mutant 29, and the RTL is not changed. The span unit's bench
 (``tests/unit/span_tb.sv``) replays the schedule's 260 span ops on the unit
-for 48 subbands of the test vectors (the workload and the cases of
+for 52 subbands of the test vectors (the workload and the cases of
 ``r9_zero_user`` and ``r12``) and compares the pivot and square sums that the
 scalar unit reads and the scratch after the last column with the model. It
 fails on a changed expected value. The run times are wall-clock times on the
@@ -90,8 +93,8 @@ target                  content and expected outcome                         run
 ======================  ===================================================  ========
 
 The unit benches do not count in the sign-off mutant check, which runs the
-top-level testbench only, so the sign-off run still lists the six mutants
-as survivors.
+top-level testbench only, so the sign-off run still lists mutants 18, 24,
+90, 100 and 107 as survivors.
 
 2.1 Mutant 18
 -------------

@@ -34,7 +34,8 @@ def entries(real, imaginary):
 def subbands():
     chosen = list(cases.workload())
     for name in ("r12_dependent_users", "r12_absent_user", "r12_combined_users", "r12_weak_copies",
-                 "r12_correlated_users", "r12_chained_users", "r12_weak_correlated_users", "r9_zero_user"):
+                 "r12_correlated_users", "r12_chained_users", "r12_weak_correlated_users", "r12_strong_dependent_users",
+                 "r9_zero_user"):
         chosen.extend(cases.CASES[name]())
     return chosen
 
