@@ -263,11 +263,21 @@ checks that no control output is unknown after both resets at their minimum
 lengths, for nine relative offsets of the two resets. ``scripts/scan_shift_sim.py``
 writes the placed netlist, traces the 16 chains from ``scan_in`` to
 ``scan_out`` and shifts five patterns through all of them in shift mode with
-the platform's cell models. On the run 002 placement the chains held 761 to
-762 flip-flops (clk, chains 0 to 14) and 159 (reg_clk, chain 15), and every
-pattern came out intact with all 125 clock-gate enables at 0. Both scripts
-fail on their bad inputs (``make -f scripts/checks.mk check-scripts-fail``).
-The shift simulation takes about 13 minutes and is not part of CI.
+the platform's cell models. Those models carry no delays, so each cell of the
+clock tree is one zero-time event. The simulated copy puts each flip-flop's
+output net behind 1 ps, so that every flip-flop samples its scan input before
+an output of the same edge changes, whatever the number of tree cells ahead
+of its clock pin. The simulation thus judges the chains' order, lengths,
+inversions and clock gates; hold in shift is judged by sign-off's shift mode
+at SS, TT and FF, not by this simulation. On the run 002 placement the chains
+held 761 to 762 flip-flops (clk, chains 0 to 14) and 159 (reg_clk, chain 15),
+and every pattern came out intact with all 125 clock-gate enables at 0. Both
+scripts fail on their bad inputs (``make -f scripts/checks.mk
+check-scripts-fail``). The same target also shifts a good input that must
+pass: the placed netlist with 16 buffers ahead of the clock pin of one chain
+flip-flop (``tests/cases/scan_break_chain.py deep``), which the simulation
+without the output delay failed as one shift short. The shift simulation
+takes about 13 minutes and is not part of CI.
 
 5. Leaf relocation
 ==================

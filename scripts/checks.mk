@@ -41,3 +41,6 @@ check-scripts-fail:
 	$(PYTHON) tests/cases/scan_break_chain.py hold $(SCAN_BAD)/nsp_place.v $(SCAN_BAD)/hold.v
 	$(call expect_fail,scan_hold,$(PYTHON) scripts/scan_shift_sim.py \
 	  --netlist $(SCAN_BAD)/hold.v --work $(SCAN_BAD)/hold,wrong bits)
+	@echo "---- scan_deep_clock (a good input: 16 more buffers ahead of one clock pin break no chain)"
+	$(PYTHON) tests/cases/scan_break_chain.py deep $(SCAN_BAD)/nsp_place.v $(SCAN_BAD)/deep.v
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(SCAN_BAD)/deep.v --work $(SCAN_BAD)/deep

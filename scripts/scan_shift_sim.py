@@ -417,6 +417,63 @@ def reset_synchronizers(design):
 # Simulation
 # ============================================================================
 
+# The cell models carry no delays, so every cell of the clock tree is one
+# zero-time event, and a flip-flop whose clock passes more tree cells than
+# its neighbour's could take the neighbour's new output on the same edge. In
+# silicon the clock-to-output delay and the hold check of sign-off's shift
+# mode decide that, not the number of cells. The simulated copy therefore
+# puts each flip-flop's output net behind CLOCK_TO_OUTPUT ps, more than any
+# zero-time chain of events, so that every flip-flop samples its scan input
+# before any output of that edge changes. The simulation judges the chains'
+# order, length, inversions and clock gates; the shift's hold is sign-off's.
+CLOCK_TO_OUTPUT = 1
+FLOP_INSTANCE = re.compile(r"^(\s*)((?:DFF|SDF)\w*)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.S | re.M)
+OUTPUT_PIN = re.compile(r"\.(QN|Q)\(\s*([^()]*?)\s*\)")
+
+
+def with_output_delays(text, netlist, top):
+    """The netlist text with each flip-flop's output net driven through a delay."""
+    if "scan_shift_q" in text:
+        fail("simulated copy: the netlist already has names that start with scan_shift_q")
+    pieces = []
+    declarations = []
+    unconnected = 0
+    position = 0
+    for match in FLOP_INSTANCE.finditer(text):
+        name = match.group(3).strip()
+        if name.startswith("\\"):
+            name = name[1:]
+        body = match.group(4)
+        outputs = OUTPUT_PIN.findall(body)
+        if len(outputs) != 1:
+            fail(f"simulated copy: {name} has {len(outputs)} output connections")
+        pin, net = outputs[0]
+        if not net:
+            unconnected += 1
+            continue
+        inner = f"scan_shift_q{len(declarations)}"
+        declarations.append((f"  wire {inner};", f"  assign #{CLOCK_TO_OUTPUT} {net} = {inner};"))
+        start = match.start(4)
+        pieces.append(text[position:start])
+        pieces.append(OUTPUT_PIN.sub(f".{pin}({inner})", body, count=1))
+        position = match.end(4)
+    pieces.append(text[position:])
+    flops = sum(1 for instance in netlist.instances.values() if FLOP.match(instance.cell))
+    if len(declarations) + unconnected != flops:
+        fail(f"simulated copy: found {len(declarations) + unconnected} of {flops} flip-flops")
+    edited = "".join(pieces)
+    # The new nets are declared ahead of the instances that use them.
+    module = re.search(r"\bmodule\s+" + re.escape(top) + r"\b", edited)
+    header = edited.find(");", module.end()) if module else -1
+    end = re.compile(r"\bendmodule\b").search(edited, header) if header >= 0 else None
+    if end is None:
+        fail(f"simulated copy: no module {top} with a port list and endmodule")
+    wires = "\n".join(wire for wire, _ in declarations)
+    assigns = "\n".join(assign for _, assign in declarations)
+    return (edited[:header + 2] + "\n" + wires + "\n" + edited[header + 2:end.start()]
+            + assigns + "\n" + edited[end.start():])
+
+
 def escaped(name):
     return "\\" + name + " "
 
@@ -510,9 +567,6 @@ def main():
     with open(netlist_path) as handle:
         text = handle.read()
     text = re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", text)
-    simulated = os.path.join(work, "nsp_shift.v")
-    with open(simulated, "w") as handle:
-        handle.write("`timescale 1ps/1ps\n" + text)
 
     model_directory = os.path.join(arguments.flow_home, "platforms/asap7/verilog/stdcell")
     models = [os.path.join(model_directory, name) for name in MODEL_FILES]
@@ -579,6 +633,12 @@ def main():
     print("no chain mixes clk and reg_clk flip-flops, and none holds a reset synchronizer stage")
 
     # ---- Shift simulation ----------------------------------------------------
+    simulated = os.path.join(work, "nsp_shift.v")
+    delayed = with_output_delays(text, netlist, arguments.top)
+    with open(simulated, "w") as handle:
+        handle.write("`timescale 1ps/1ps\n" + delayed)
+    print(f"flip-flop outputs behind {CLOCK_TO_OUTPUT} ps in the simulated copy: "
+          f"{sum(1 for instance in netlist.instances.values() if FLOP.match(instance.cell))}")
     version = run(["iverilog", "-V"], os.path.join(work, "iverilog_version.log"), 60, "iverilog -V")
     print(version[0] if version else "iverilog gave no version")
     include_directory = os.path.join(work, "include")
