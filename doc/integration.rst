@@ -950,3 +950,20 @@ port registers from clk mean     22.0 ps             21.6 ps
 clk insertion delay at TT        327.4 ps            328.6 ps
 static drop VDD / VSS            5.65 / 4.77 mV      5.65 / 5.98 mV
 ===============================  ==================  ==================
+
+18. Span unit
+=============
+
+The span unit of the specification, sections 6.4 and 7.4 (``nsp_span``,
+RTL of commit ``1904c28``), is one lane with its own operand register,
+scalar bus and a scratch of 36 entries in flip-flops, which decides in
+phase G which users fall. Ports, registers, latency, outline, pins,
+straps, clocks and resets stay those of sections 2 to 10, 15 and 16. The
+synthesis grows from 81,066 to about 99,000 cells, and the placement
+starts at 60.0% of the base core and 72.9% of the derivative's
+(specification, section 14.4).
+
+No finished layout with the span unit is recorded yet. Runs 075 (base)
+and 076 (derivative) build the head from empty build folders. Until they
+are signed off, the signed-off layouts are those of section 17, whose RTL
+is not that of the head.

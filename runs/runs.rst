@@ -626,3 +626,33 @@ reported by the flow at the last stage reached.
      - 0
      - 34,521 (die)
      - ``067_dependent_users.rst``
+   * - 072
+     - ``1904c28``
+     - ``make signoff FLOW_ROUTE_CORES=7`` from empty (span unit); routed and closed, sign-off verdict not read before the machine was lost; scan shift of ``0300d10`` fails chain 7 (957 of 958 shifts)
+     - 0.0 (global route)
+     -
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``072_span_unit.rst``
+   * - 073
+     - ``1904c28``
+     - ``make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`` from empty (span unit); routed and closed, sign-off verdict not read before the machine was lost; ``SCAN SHIFT PASS``
+     - -0.15 (global route)
+     -
+     -
+     - 0
+     - 0
+     - 34,521 (die)
+     - ``072_span_unit.rst``
+   * - 074
+     - ``1904c28``
+     - ``make signoff FLOW_ROUTE_CORES=7`` from empty at ``d124a16``; ``SIGNOFF PASS nsp: 28 passed``, every own script passes; no record kept (folder lost)
+     - +0.34 (sign-off, SS)
+     - 0
+     -
+     - 0
+     - 0
+     - 41,853 (die)
+     - ``072_span_unit.rst``

@@ -17,35 +17,92 @@ flow-picture` from `6_final.odb`.*
 
 ## Status
 
-**Both outlines are signed off with the pivot thresholds of commit
-`217abe1`.** Run 068 (base) ended `SIGNOFF PASS nsp: 28 passed` at 57.50
-mW and run 069 (derivative) `SIGNOFF PASS nsp-small: 28 passed` at 58.23
-mW, both from empty build folders, with every own script passing on the
-final databases. Their layout files are those of commit `d456374`: the
-RTL, the model and every flow stage up to the detailed route are those of
-`217abe1`, and the closing ECO is that of `d456374`
-(`runs/067_dependent_users.rst`). No file that a stage reads has changed
-since, so a build of the head is a build of that commit.
+**The RTL of the head is the span unit, and no finished layout of this
+repository carries it yet.** The span unit (`nsp_span`, commits
+`98c585e`, `977fffa`, `e23a14d` and `1904c28`; specification, sections 6.4
+and 7.4) forms the Cholesky factor of M16 without lambda while the Gram
+passes run, and decides from it which users fall. In the cases and sweeps
+of the specification, section 12, a user along the weak direction of
+chained users falls with no all-zero or saturated output
+(`r12_chained_users`), and a weak correlated user keeps its weights
+(`r12_weak_correlated_users`). The latency (8,562 cycles), the 8,691
+cycles a subband and the Cholesky turnaround are unchanged. The RTL has
+not changed since `1904c28`, and `make signoff` at the head synthesizes
+and lays out the span unit.
 
-The thresholds (specification, section 7.4) give a user that lies in the
-span of the earlier users zero weights up to a cap, and a user falls only
-where the eigenvalue ratio of M + lambda I is 32 or more. In the cases and
-sweeps of the specification, section 12, no output is then all zero or
-saturated, but some dependent users still keep their weights with large
-norm errors (listed below). They take 140 scalar commands in phase G. The latency (8,562
-cycles), the 8,691 cycles a subband, the Cholesky turnaround and every
-earlier test vector are unchanged. The bench runs the cases
-`r12_combined_users`, `r12_weak_copies` and `r12_correlated_users`, which
-the RTL before `217abe1` fails (all-zero weights in the first subband).
+The last finished and recorded layouts are runs 068 (base) and 069
+(derivative), at the layout files of commit `d456374` with the RTL of
+`217abe1` (the pivot thresholds, under Earlier releases below). The RTL of
+the head is not that of any recorded layout. Runs 075 (base) and 076
+(derivative) build the head from empty build folders
+(`runs/072_span_unit.rst`); their results are not yet in this document.
 
-* The `--record` rows of both outlines in `runs/signoff.csv` are those of
-  runs 068 and 069.
-* On their builds, at `d456374`, `signoff run --release` ended `SIGNOFF
-  PASS nsp: 29 passed` and `SIGNOFF PASS nsp-small: 29 passed` (all 16
-  recorded figures within 2% each), and `make views-check` ended `VIEWS
-  PASS`, `VIEW PASS SS` and `VIEW PASS FF` for both outlines.
+What is open:
 
-## Targets and results
+* **A strong user that falls costs the other users accuracy (not
+  mended).** The block exponents sC (specification, section 7.1) and g
+  (section 7.3) are set before the span decisions and count a user that
+  falls later. In `r12_strong_dependent_users` user 6 lies in the span of
+  users 1 to 3, 5.5 to 15.1 dB above the strongest other user, and falls;
+  the other seven users read -24.3, -28.4, -40.7 and -28.3 dB against
+  their own RZF precoder (S1 to S4), against -46.5, -48.7, -47.4 and
+  -43.5 dB with user 6's channel at zero and rows of -41.7, -45.0, -45.0
+  and -41.7 dB. Of the 2,342 combinations of the sweep in which user 6
+  falls, 587 miss by up to 17.4 dB. The model tests that hold the case and
+  the sweep to the rows are strict expected failures. A mend must keep the
+  weights of every input in which no user falls bit for bit and the fixed
+  latency, so it cannot change how sC and g are set; it needs the kept
+  users' projection or Gram entries formed again at their own exponents
+  after the span decisions, which the schedule has no cycles for. It is a
+  change of the schedule or of the lane architecture and is not made.
+* With user 6's channel at zero, 19 combinations of that sweep miss the
+  row of their seven users by up to 1.3 dB.
+* A user that shares 70% or more of its power with another user keeps its
+  weights beyond the rows: 480 of the 4,320 mixed inputs of
+  `model/dependent_sweep.py` read worse than their rows, 174 of them with
+  norm errors above 1e-2 (up to 0.087). In the sweep of the weak mixed
+  user nine kept users miss their row by up to 1 dB (a strict expected
+  failure).
+* Users 12 dB or more below the others keep the norm error of their power
+  spread: subband E of `r12_dependent_weak_users` reads -40.9 dB and
+  1.13e-3, and three copies of a source 12 dB down read up to 1.19e-3
+  (strict expected failures). A copy of a source scaled to 0.1, at 0.1 of
+  that source, falls at LAMBDA of 0.1 and 1 of the mean eigenvalue, at
+  ratios of 3.4 to 28.2, because its diagonal entry of M16 rounds to zero.
+* The scan shift simulation (`scripts/scan_shift_sim.py`) runs the kit's
+  cell models, which carry no delays, with each flip-flop's output behind
+  1 ps. It judges the order and length of each chain, not hold in shift,
+  which is sign-off's shift mode.
+* The SRAM figures rest on a typical-only view.
+* Listed, not done: a clock gate on the sequencer's rarely written
+  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`), and an
+  own workload activity of the final netlist (Verilator 5.046 stopped with
+  an internal error). The base's clock-route detour of run 046 was never
+  explained.
+
+Each run is listed in `runs/runs.rst`.
+
+## Earlier releases
+
+### Pivot thresholds (runs 068 and 069)
+
+Run 068 (base) ended `SIGNOFF PASS nsp: 28 passed` at 57.50 mW and run
+069 (derivative) `SIGNOFF PASS nsp-small: 28 passed` at 58.23 mW, both
+`make signoff` from empty build folders, with every own script passing on
+the final databases. Their layout files are those of commit `d456374`:
+the RTL, the model and every flow stage up to the detailed route are those
+of `217abe1`, and the closing ECO is that of `d456374`
+(`runs/067_dependent_users.rst`). On their builds, at `d456374`, `signoff
+run --release` ended `SIGNOFF PASS nsp: 29 passed` and `SIGNOFF PASS
+nsp-small: 29 passed` (all 16 recorded figures within 2% each), and `make
+views-check` ended `VIEWS PASS`, `VIEW PASS SS` and `VIEW PASS FF` for
+both outlines.
+
+The pivot thresholds give a user that lies in the span of the earlier
+users zero weights up to a cap. With them a user along the weak direction
+of chained users gets all-zero or saturated weights
+(`r12_chained_users`), and a weak correlated user after a weak earlier
+user is dropped (`r12_weak_correlated_users`); the span unit mends both.
 
 The table gives the targets against run 068 (base) and run 069
 (derivative), both at the layout files of commit `d456374` (RTL of
@@ -81,69 +138,6 @@ typical-only view are marked as estimates.
 | outline | die at most 41,853.4 um2 (base), 34,600 um2 (derivative) | 250.02 x 167.40 um | 226.692 x 152.28 um (34,520.7 um2) | met |
 | size | at most 100,000 cells | 81,066 synthesized | 81,066 synthesized | met |
 | clk register spread at SS (aim, not a bar) | 60 ps | 105.0 ps (391.7 to 496.7 ps) | 128.0 ps (363.5 to 491.5 ps) | aim missed |
-
-What is closed: both outlines with the pivot thresholds of `217abe1`, in
-every check of `signoff` and every own script, and the RTL checks (bench
-with the dependent-user cases, mutants, coverage, gate-level simulation
-and equivalence).
-
-What is open or unchecked:
-
-* Kept dependent users with large norm errors. `model/dependent_sweep.py`
-  finds norm errors above 1e-2 in 96 of 1,234 kept combinations (up to
-  0.735) and in 27 of 465 kept scaled copies (up to 0.184). Section 12 of
-  the specification lists them, and no test holds them to a limit. They
-  keep their weights in two ways: 88 combinations and 16 copies because
-  their threshold is held at the cap (coefficient scales of 1 and 3,
-  copies at 2 and 4 times their source, LAMBDA of 1e-2 to 3e-2 of the mean
-  eigenvalue),
-  the others because the source weight is formed from the diagonal
-  entries of M (combinations along the weak direction of users correlated
-  at 0.95, copies of a source 20 dB down). A threshold that tells such a
-  user from an independent one needs row j of L weighted by the earlier
-  pivots (specification, section 7.4). That needs a weighted square for
-  each pair of users. The lanes have no free accumulator for it, and the
-  scalar unit has no free command cycles for it inside the fixed latency,
-  so it is a change of the lane or scalar-unit architecture. It is not
-  made.
-* A user falls only at an eigenvalue ratio of 32 or more, and only with
-  29% or more of its energy in the span of the earlier users. Between a
-  ratio of 32 and 100 that can drop a user that is not a nearly dependent
-  pair in the sense of the limits. The sweeps found none (every user that
-  fell there shares 80% or more of its power with another), but the rule
-  does not exclude it.
-* A kept dependent user is a few dB less accurate than an independent
-  pair at the same eigenvalue ratio (section 12: a combined user at 3e-2 of
-  the mean eigenvalue, ratios of 71 to 122, -36.5 dB and 6.7e-3). Copies
-  whose source lies 12 dB or more below the other users keep the norm
-  error of that weak source (strict expected failures of the model
-  tests).
-* The margins are thin: setup +0.81 ps at SS in the base and +0.53 ps in
-  the derivative, hold +2.29 and +3.04 ps at FF. The clk register spread
-  (105.0 and 128.0 ps) is above the 60 ps that the clock design aims at.
-* The closing ECO's slew step (`design`) repairs nothing on the routed
-  database, because repair_design there works on wire-load models
-  (EST-0027). The `split` step and the routed rounds do the slew work. In
-  run 068 one net (300.7 ps at SS) stays over the routed rounds' 300 ps,
-  because an SRAM holds its buffer point.
-* The own power scripts ran on both builds: `make power-groups` ended
-  `result PASS` (the kinds and units agree with sign-off's power), and
-  `make idle-power` gave 8.14 mW (base) and 8.13 mW (derivative) from
-  cells and SRAM views at TT, 29.1 mW each with the 21 mW SRAM budget, with
-  1.95% and 1.98% of the pins without idle activity. `make eco-markers`
-  found no router marker in either closing ECO (`ECO MARKERS PASS`,
-  `ECO MARKERS GDS PASS`).
-* The SRAM figures rest on a typical-only view. Mutants 90 and 101 are
-  killed only by unit benches.
-* Listed, not done: a clock gate on the sequencer's rarely written
-  registers (estimated 2 to 3 mW, `runs/035_power_breakdown.rst`), and an
-  own workload activity of the final netlist (Verilator 5.046 stopped with
-  an internal error). The base's clock-route detour of run 046 was never
-  explained.
-
-Each run is listed in `runs/runs.rst`.
-
-## Earlier releases
 
 ### Release 1.2
 
@@ -305,18 +299,21 @@ clocks and insertion delay, resets, port budgets, timing views, scan, the
 two-instance rules, the SRAM model and what is not signed off; its
 section 15 gives release 1.1's outline, pins, straps, insertion delay and
 two-instance rules, section 16 release 1.2's power and sign-off state,
-and section 17 that of the pivot thresholds. `make NSP_VARIANT=small
+section 17 that of the pivot thresholds, and section 18 that of the span
+unit. `make NSP_VARIANT=small
 signoff` writes the derivative's views
 under `build/views-small`.
 
-The head of this repository builds the pivot thresholds of `217abe1`
-with the closing ECO of `d456374`, as runs 068 and 069 did: run `make
-signoff FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
-FLOW_ROUTE_CORES=7` in two clean clones with `build/` empty (3 h 16 min
-and 2 h 57 min side by side). `make views-check` (with `NSP_VARIANT=small`
-for the derivative) then checks the views, and `signoff run
-signoff/nsp.toml --release` (with `-D variant=small -D suffix=-small -D
+The head of this repository builds the span unit: run `make signoff
+FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
+FLOW_ROUTE_CORES=7` in two clean clones with `build/` empty, as runs 075
+and 076 did side by side. `make views-check` (with `NSP_VARIANT=small` for
+the derivative) then checks the views, and `signoff run signoff/nsp.toml
+--release` (with `-D variant=small -D suffix=-small -D
 flow=build/flow-small` for the derivative) runs the release bars.
+
+The layouts of the pivot thresholds (runs 068 and 069) are built in the
+same way at commit `d456374` (3 h 16 min and 2 h 57 min side by side).
 
 Release 1.2's release commit is `a9db540` (its layout's files are those of
 `313fc8b`). To repeat its base build (runs 052 and 056), run `make
