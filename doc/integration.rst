@@ -963,7 +963,7 @@ synthesis grows from 81,066 to about 99,000 cells, and the placement
 starts at 60.0% of the base core and 72.9% of the derivative's
 (specification, section 14.4).
 
-No finished layout with the span unit is recorded yet. Runs 075 (base)
-and 076 (derivative) build the head from empty build folders. Until they
+No finished layout with the span unit is recorded yet. Runs 077 (base)
+and 078 (derivative) build the head from empty build folders. Until they
 are signed off, the signed-off layouts are those of section 17, whose RTL
 is not that of the head.

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =========================================================
-Runs 072 to 076: the span unit, both outlines from empty
+Runs 072 to 078: the span unit, both outlines from empty
 =========================================================
 
 1. Runs
@@ -29,17 +29,17 @@ testbench (the case ``r12_strong_dependent_users``) and documents, but no
 file that a flow stage reads, so that the runs' sign-off and bench read
 the testbench of the lock.
 
-======================  ==============  ==============
-stage                   run 072 (base)  run 073 (der.)
-======================  ==============  ==============
-synthesis               4 min 19 s      4 min 14 s
-global placement        18 min 7 s      18 min 53 s
-clock tree              1 h 12 min 58 s 42 min 22 s
-global route            29 min 23 s     26 min 55 s
-detailed route          1 h 4 min 23 s  1 h 16 min 22 s
-closing ECO and fill    59 min 51 s     1 h 26 min 58 s
-final report            8 min 21 s      6 min 53 s
-======================  ==============  ==============
+======================  ================  ================
+stage                   run 072 (base)    run 073 (der.)
+======================  ================  ================
+synthesis               4 min 19 s        4 min 14 s
+global placement        18 min 7 s        18 min 53 s
+clock tree              1 h 12 min 58 s   42 min 22 s
+global route            29 min 23 s       26 min 55 s
+detailed route          1 h 4 min 23 s    1 h 16 min 22 s
+closing ECO and fill    59 min 51 s       1 h 26 min 58 s
+final report            8 min 21 s        6 min 53 s
+======================  ================  ================
 
 2. Global and detailed route
 ============================
@@ -114,5 +114,17 @@ the figures above are those read at the end of the run.
 Runs 075 and 076 are ``make signoff FLOW_ROUTE_CORES=7`` and ``make
 NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7``, side by side from 20:09
 UTC on 2026-12-30 in clones at ``d124a16`` with empty build folders, the
-other stages at the flow's eight threads. They are the layouts of the
-head. Their results follow when the runs end.
+other stages at the flow's eight threads. Synthesis gave 99,013 cells.
+The derivative reached its global route at 22:32 UTC and the base at
+22:50 UTC; their later stages and verdicts were not read before the
+machine was lost with their build folders, and they left no ``--record``
+row.
+
+7. Runs 077 and 078
+===================
+
+Runs 077 and 078 are the same two commands, side by side from 11:17 UTC
+on 2027-01-01 in clones at ``d00d59a`` with empty build folders, the other
+stages at the flow's eight threads. ``d00d59a`` changes documents only
+since ``d124a16``, so the flow files are those of runs 074 to 076. They
+are the layouts of the head. Their results follow when the runs end.

@@ -656,3 +656,23 @@ reported by the flow at the last stage reached.
      - 0
      - 41,853 (die)
      - ``072_span_unit.rst``
+   * - 075
+     - ``1904c28``
+     - ``make signoff FLOW_ROUTE_CORES=7`` from empty at ``d124a16``; reached global route, then lost with the machine before any result was read
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``072_span_unit.rst``
+   * - 076
+     - ``1904c28``
+     - ``make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`` from empty at ``d124a16``; reached global route, then lost with the machine before any result was read
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``072_span_unit.rst``
