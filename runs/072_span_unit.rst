@@ -127,4 +127,28 @@ Runs 077 and 078 are the same two commands, side by side from 11:17 UTC
 on 2027-01-01 in clones at ``d00d59a`` with empty build folders, the other
 stages at the flow's eight threads. ``d00d59a`` changes documents only
 since ``d124a16``, so the flow files are those of runs 074 to 076. They
-are the layouts of the head. Their results follow when the runs end.
+are the layouts of the head. The stages ended at these times (UTC, the
+times of their logs):
+
+======================  ================  ================
+stage                   run 077 (base)    run 078 (der.)
+======================  ================  ================
+synthesis               11:29             11:29
+floorplan               11:34             11:35
+placement               12:34             12:37
+clock tree              14:28             13:46
+global route            15:07             14:21
+detailed route          16:48             16:11
+======================  ================  ================
+
+Both global routes ended without overflow, at 34.69% (base) and 42.16%
+(derivative) of the routing resource, as in runs 072 and 073. Both
+detailed routes ended with 0 violations, at 1,004,870 um (base) and
+963,067 um (derivative) of wire. The first routed rounds of the closing
+ECO read as in runs 072 and 073::
+
+    run 077  [INFO FLW-1020] ECO: routed round 0, worst hold -6.65 ps, 1 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 33.7 ps)
+    run 078  [INFO FLW-1020] ECO: routed round 0, worst hold -5.42 ps, 2 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 27.3 ps)
+
+At 17:57 UTC both were in the closing ECO's second routed round. Their
+sign-off follows when the runs end.
