@@ -964,6 +964,7 @@ starts at 60.0% of the base core and 72.9% of the derivative's
 (specification, section 14.4).
 
 No finished layout with the span unit is recorded yet. Runs 077 (base)
-and 078 (derivative) build the head from empty build folders. Until they
-are signed off, the signed-off layouts are those of section 17, whose RTL
+and 078 (derivative) built the head from empty build folders through the
+detailed route (0 violations) and did not reach sign-off within their
+session. Until a layout of the head is signed off, the signed-off layouts are those of section 17, whose RTL
 is not that of the head.

@@ -150,5 +150,14 @@ ECO read as in runs 072 and 073::
     run 077  [INFO FLW-1020] ECO: routed round 0, worst hold -6.65 ps, 1 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 33.7 ps)
     run 078  [INFO FLW-1020] ECO: routed round 0, worst hold -5.42 ps, 2 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 27.3 ps)
 
-At 17:57 UTC both were in the closing ECO's second routed round. Their
-sign-off follows when the runs end.
+The base's second routed round closed hold as in run 072::
+
+    run 077  [INFO FLW-1020] ECO: routed round 1, worst hold 1.83 ps, 0 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 33.6 ps)
+    run 077  [INFO FLW-1044] ECO: routed, worst signal load slew 295.9 ps at _120405_/B, 0 signal nets over 300 ps
+
+At 18:33 UTC the base was in the fill stage after its closing ECO and the
+derivative in the ECO's second routed round, with the final report, the
+hand-off views and sign-off still to run in both. Sign-off could not
+finish within the session that ran them, whose stop ends every run, so
+neither has a sign-off verdict, a ``--record`` row or a layout picture in
+this repository.

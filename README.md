@@ -34,10 +34,12 @@ The last finished and recorded layouts are runs 068 (base) and 069
 (derivative), at the layout files of commit `d456374` with the RTL of
 `217abe1` (the pivot thresholds, under Earlier releases below). The RTL of
 the head is not that of any recorded layout. Runs 075 and 076 built the
-head and were lost with their machine before any result was read; runs
-077 (base) and 078 (derivative) build it again from empty build folders
-(`runs/072_span_unit.rst`), and their results are not yet in this
-document.
+head and were lost with their machine before any result was read. Runs
+077 (base) and 078 (derivative) built it again from empty build folders
+at `d00d59a` and reached the closing ECO with no global-route overflow
+and 0 detailed-route violations (the base's ECO closing hold at +1.83 ps),
+but could not reach sign-off within their session, so no layout of the
+span unit has a sign-off verdict or a record (`runs/072_span_unit.rst`).
 
 What is open:
 
@@ -309,7 +311,8 @@ under `build/views-small`.
 The head of this repository builds the span unit: run `make signoff
 FLOW_ROUTE_CORES=7` and `make NSP_VARIANT=small signoff
 FLOW_ROUTE_CORES=7` in two clean clones with `build/` empty, as runs 077
-and 078 do side by side. `make views-check` (with `NSP_VARIANT=small` for
+and 078 did side by side (about 7 h 15 min to the closing ECO's fill
+stage; more than the 8 h of one session to sign-off). `make views-check` (with `NSP_VARIANT=small` for
 the derivative) then checks the views, and `signoff run signoff/nsp.toml
 --release` (with `-D variant=small -D suffix=-small -D
 flow=build/flow-small` for the derivative) runs the release bars.
