@@ -155,6 +155,11 @@ The base's second routed round closed hold as in run 072::
     run 077  [INFO FLW-1020] ECO: routed round 1, worst hold 1.83 ps, 0 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 33.6 ps)
     run 077  [INFO FLW-1044] ECO: routed, worst signal load slew 295.9 ps at _120405_/B, 0 signal nets over 300 ps
 
+and the derivative's as in run 073, read at 18:51 UTC::
+
+    run 078  [INFO FLW-1020] ECO: routed round 1, worst hold 3.14 ps, 0 SRAM clock leads outside 42 to 78 ps, 0 ungated port registers over 40 ps late (latest 27.3 ps)
+    run 078  [INFO FLW-1044] ECO: routed, worst signal load slew 282.8 ps at _112971_/A2, 0 signal nets over 300 ps
+
 At 18:33 UTC the base was in the fill stage after its closing ECO and the
 derivative in the ECO's second routed round, with the final report, the
 hand-off views and sign-off still to run in both. Sign-off could not

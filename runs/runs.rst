@@ -678,7 +678,7 @@ reported by the flow at the last stage reached.
      - ``072_span_unit.rst``
    * - 077
      - ``1904c28``
-     - ``make signoff FLOW_ROUTE_CORES=7`` from empty at ``d00d59a``; global route without overflow, detailed route 0 violations, closing ECO hold +1.83 ps; in the fill stage when its session ran out, before sign-off
+     - ``make signoff FLOW_ROUTE_CORES=7`` from empty at ``d00d59a``; global route without overflow, detailed route 0 violations, closing ECO hold +1.83 ps; in the final report when its session ran out, before sign-off
      -
      -
      -
@@ -688,7 +688,7 @@ reported by the flow at the last stage reached.
      - ``072_span_unit.rst``
    * - 078
      - ``1904c28``
-     - ``make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`` from empty at ``d00d59a``; global route without overflow, detailed route 0 violations; in the closing ECO when its session ran out, before sign-off
+     - ``make NSP_VARIANT=small signoff FLOW_ROUTE_CORES=7`` from empty at ``d00d59a``; global route without overflow, detailed route 0 violations, closing ECO hold +3.14 ps; in the closing ECO's fill when its session ran out, before sign-off
      -
      -
      -
